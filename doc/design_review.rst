@@ -1,0 +1,101 @@
+Design review
+=============
+
+The plan was held against the requirements by reviewers who had no part in writing it. Each finding below was worked as a
+concrete case, and the plan was changed as its fix says. A finding stays open until the test or run named with it passes.
+The test names are runs of the testbench (``+test=NAME``) or flow runs recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A halfword write to STAGE3 followed at once by a word write to CMD. With a one-cycle ERROR the command's address
+       phase is taken in the error cycle and the command runs with the old STAGE3.
+     - high
+     - OKAY with zero wait states, ERROR always in the two-cycle form from registers, and an errored transfer has no
+       effect.
+     - ``ahb`` run, with the bench's protocol assertions
+   * - R2
+     - CMD write followed at once by a STATUS read returns BUSY 0, and a STAGE0 write at once after a CMD write changes
+       the pending command.
+     - high
+     - The command copies the staging words into a held payload, and BUSY is set from the data phase of the command
+       write.
+     - ``ahb`` run (CMD then STATUS, CMD then STAGE0, CMD then CMD)
+   * - R3
+     - A fabric reset during a clear lets a stale acknowledge complete the next command, which never reached the core.
+     - high
+     - Toggle request and acknowledge with a payload that is never reset. The core realigns its acknowledge when it sees
+       the fabric in reset (see C4 for the replay that the plan's version allowed).
+     - ``resets`` run
+   * - R4
+     - With two-flop reset synchronizers an AHB transfer or a key in the first cycle after its reset ends is dropped.
+     - high
+     - Both resets are deasserted synchronously and timed as inputs, so release acts at the first edge. The windows
+       around a core reset are stated in the interface specification.
+     - ``resets`` run (key and AHB command in the first cycle after each reset)
+   * - R5
+     - A read slot after a lookup of another leaf returns the previous leaf's words from gated lane registers, and the
+       readback has no qualified path to the fabric clock.
+     - medium
+     - Registers on the slot's path load on a lookup or a read slot. The core holds a readback register and toggles
+       read-done through a synchronizer, and the fabric copies on that toggle.
+     - ``readback`` run, and the sign-off crossing check
+   * - R6
+     - One rule write costs 45 to 55 ns with a four-phase handshake, so the idle tenth is mostly unused.
+     - medium
+     - Toggle handshake with acknowledge on capture, and staging separate from the payload. Rule writes then run at the
+       rate at which the bus delivers their nine transfers. Node writes issued back to back by polling BUSY are bound by
+       the request and acknowledge round trip (about 6 ``hclk`` cycles) and commit in every first or second idle slot
+       under nine keys in ten cycles, not in every consecutive one. This part of the fix is not met, and a payload queue
+       of two entries would be needed for it.
+     - ``workload`` run, which prints the idle slots that carried a command
+   * - R7
+     - The sizing rule (synthesized cells nearest 50,000) can pick a RULE_SLOTS that the floorplan cannot hold.
+     - high
+     - The floorplan is derived from RULE_SLOTS, the macro sizes and the outline by script, and is derived again for the
+       chosen value.
+     - First synthesis counts and the placement run under ``runs/``
+   * - R8
+     - First-level correction followed by cut extraction in one cycle sums to about 1.0 ns at SS, and the leaf address
+       pins at the far end of the leaf macros lengthen rank 7.
+     - medium
+     - Correction moves into rank 3, leaving rank 4 to the extraction. Leaf macros are flipped so their address pins face
+       south.
+     - Placed timing report of the trial run, worst paths of ranks 3, 4 and 7
+   * - C1
+     - Request and acknowledge at 1. A rule write is captured and acknowledged, a node write waits in the payload, and
+       ``core_rst_n`` pulses. The rule is lost with the core's command register, and the node write alone runs, so the
+       node points at a leaf with old rules.
+     - high
+     - When the fabric sees the core in reset it sets its request to 0 and sets the sticky CMD_LOST status, and command
+       writes get ERROR until software clears it. Every command held by either side at the reset is dropped, and
+       software reissues them.
+     - ``resets`` run
+   * - C2
+     - A reset asserted at any time meets no setup or hold time at the flops, so one leaf macro's write enable can clear
+       while the other's survives, leaving a rule with halves of two rules and valid check bits.
+     - high
+     - Each internal reset is the pin ORed with its own two-flop synchronized copy, so assertion acts at a clock edge two
+       cycles later and release stays immediate. The minimum reset lengths include the two cycles.
+     - ``resets`` run (reset asserted in each cycle of a rule write, halves read back as one rule)
+   * - C3
+     - A second read can be accepted before the fabric has copied the first one's result, so it reads the second word as
+       the first, and two toggles within one ``hclk`` period can cancel.
+     - medium
+     - BUSY stays 1 after a read command until the fabric has copied its result. A read pending at a core reset is
+       dropped and CMD_LOST is set.
+     - ``readback`` run (reads issued back to back by polling BUSY)
+   * - C4
+     - Request and acknowledge at 1 after a clear-error. An uncorrectable error is logged, then ``hresetn`` alone
+       pulses. The request resets to 0, the core sees a new command and replays clear-error, which erases the log.
+     - high
+     - While the core sees the fabric in reset it holds its acknowledge and read-done toggles at 0 and captures
+       nothing, so no held payload is replayed. A command that the core had not captured is dropped.
+     - ``resets`` run (error logged, then a fabric reset alone at both toggle parities)

@@ -1,0 +1,430 @@
+Hazel-CLS interface
+===================
+
+Hazel-CLS takes one 128-bit key with a 16-bit tag in any core cycle and returns, exactly 11 core cycles later, the OR of the
+64-bit tool bitmaps of every rule in the selected leaf that matches the key. Tables are loaded and read through an AHB-Lite
+slave on the fabric clock. This document gives everything that is visible at the ports and in the registers, and is the
+reference for the testbench and the reference model.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - south
+     - core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core_clk
+     - south
+     - core reset, active low, deasserted synchronously
+   * - ``key_valid``
+     - in
+     - 1
+     - core_clk
+     - south
+     - a key is presented in this cycle
+   * - ``key_data``
+     - in
+     - 128
+     - core_clk
+     - south
+     - lookup key
+   * - ``key_tag``
+     - in
+     - 16
+     - core_clk
+     - south
+     - tag returned with the result
+   * - ``res_valid``
+     - out
+     - 1
+     - core_clk
+     - south
+     - result valid
+   * - ``res_bitmap``
+     - out
+     - 64
+     - core_clk
+     - south
+     - OR of the bitmaps of matching rules, zero on a miss
+   * - ``res_tag``
+     - out
+     - 16
+     - core_clk
+     - south
+     - the key's tag
+   * - ``res_miss``
+     - out
+     - 1
+     - core_clk
+     - south
+     - no rule matched
+   * - ``hclk``
+     - in
+     - 1
+     - 
+     - west
+     - fabric clock, 500 MHz, asynchronous to ``core_clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - west
+     - fabric reset, active low, deasserted synchronously
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     - 
+     - hclk
+     - west
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     - 
+     - hclk
+     - west
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - west
+     - uncorrectable error seen and interrupt enabled
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - east
+     - scan shift enable, also the clock gates' test enable; held 0 in function
+   * - ``scan_in[15:0]``
+     - in
+     - 16
+     - 
+     - east
+     - scan chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     - 
+     - east
+     - scan chain outputs, tied low in the RTL and connected when the chains are stitched
+
+All inputs are sampled on the rising edge of their clock. All outputs come straight from registers, except ``hrdata``,
+which is selected from registers by the registered address of the data phase.
+
+Lookup
+------
+
+A key is taken in every cycle in which ``key_valid`` is high at a rising edge of ``core_clk``. There is no backpressure.
+If ``key_valid`` is high at edge *n*, ``res_valid`` is high after edge *n* + 11 together with that key's ``res_tag``,
+``res_bitmap`` and ``res_miss``, and low after every edge that has no such key. ``res_bitmap`` is zero when ``res_miss``
+is high, and ``res_tag``, ``res_bitmap`` and ``res_miss`` are zero while ``res_valid`` is low.
+
+The key fields are ``src_ip[127:96]``, ``dst_ip[95:64]``, ``src_port[63:48]``, ``dst_port[47:32]``, ``proto[31:24]``,
+``vlan[23:12]``, ``in_port[11:6]`` and six reserved bits, which only a cut can read.
+
+A cut at position *p* and width *w* gives the index ``(key >> p) & ((1 << w) - 1)``, where key bits above 127 read as zero.
+A lookup goes as follows.
+
+1. If the root cut's lookup enable is 0, the result is a miss and no table is read.
+2. The root cut gives the first-level index (0 to 255).
+3. If the first-level node is empty or uncorrectable, the result is a miss. Otherwise its cut gives an index *i*, and the
+   second-level address is ``(base + i) mod 2048``.
+4. If the second-level node is empty or uncorrectable, the result is a miss. Otherwise it names a leaf (0 to 255).
+5. Each rule slot *s* of that leaf (0 to RULE_SLOTS - 1) matches when both of its halves decode without an uncorrectable
+   error, its valid bit is 1 and every field matches the key. The result is the OR of the bitmaps of the matching slots,
+   and a miss if none matches.
+
+Every key sees each table either wholly before or wholly after any command, in the order of key and command slot
+(see Command slots).
+
+Table formats
+-------------
+
+Root cut, a core register.
+
+=========  ===============================================================
+Bits       Field
+=========  ===============================================================
+6:0        position
+11:8       width; 9 to 15 act as 8
+16         lookup enable
+=========  ===============================================================
+
+First-level node (256 words) and second-level node (2048 words) have 32 data bits each.
+
+=================  ==========  =================================================================
+Node               Bits        Field
+=================  ==========  =================================================================
+first level        0           type: 0 empty, 1 cut
+first level        7:1         second-level cut position
+first level        11:8        second-level cut width; 12 to 15 act as 11
+first level        22:12       second-level base
+second level       0           type: 0 empty, 1 leaf
+second level       8:1         leaf index
+=================  ==========  =================================================================
+
+Data bits that no field names are stored and read back, and have no effect on a lookup.
+
+A rule is two halves of 120 data bits. Its fields match as follows.
+
+======  ========  ==================  ================================================================
+Half    Bits      Field               Match
+======  ========  ==================  ================================================================
+0       0         valid               must be 1
+0       32:1      source address      the top *len* bits equal those of ``src_ip``
+0       38:33     source length       *len*, 0 to 32; 33 to 63 act as 32
+0       70:39     destination address the top *len* bits equal those of ``dst_ip``
+0       76:71     destination length  as the source length
+0       92:77     source port low     ``src_port`` >= low
+0       108:93    source port high    ``src_port`` <= high
+0       116:109   protocol            equals ``proto``, unless the wildcard is set
+0       117       protocol wildcard
+1       15:0      destination port low ``dst_port`` >= low
+1       31:16     destination port high ``dst_port`` <= high
+1       43:32     VLAN                equals ``vlan``, unless the wildcard is set
+1       44        VLAN wildcard
+1       108:45    tool bitmap
+======  ========  ==================  ================================================================
+
+Bits 119:118 of half 0 and 119:109 of half 1 are stored and have no effect.
+
+Error correction
+----------------
+
+Every stored word is an extended Hamming code: 32 data bits with 7 check bits, and 120 data bits with 8 check bits.
+Data bit *j* has the Hamming position given by the (*j* + 1)-th positive integer that is not a power of two
+(3, 5, 6, 7, 9, ...). Check bit *i*, for *i* below 6 (32 data bits) or 7 (120 data bits), is the XOR of the data bits
+whose position has bit *i* set. The last check bit is the XOR of all data bits and all other check bits. The stored word
+holds the data in its low bits and the check bits above them, so a node is bits 38:0 of a 64-bit macro word (bits 63:39
+are written as zero and not read) and a rule half is a 128-bit macro word.
+
+Decoding forms the syndrome *s* (bit *i* is check bit *i* XOR the recomputed one) and the parity *q* of the whole stored
+word.
+
+==========================  ======================================  =================
+Case                        Data returned                           Verdict
+==========================  ======================================  =================
+*s* = 0, *q* = 0            as stored                               clean (0)
+*q* = 1, *s* = 0 or a power  as stored                               corrected (1)
+of two
+*q* = 1, *s* names a data   that bit inverted                       corrected (1)
+bit
+*q* = 1, *s* names no bit   as stored                               uncorrectable (2)
+*q* = 0, *s* not 0          as stored                               uncorrectable (2)
+==========================  ======================================  =================
+
+An all-zero word is a code word, and decodes as an empty node or an invalid rule, so a cleared table misses.
+
+Errors are counted per table access of a lookup: the first-level node when the lookup enable is 1, the second-level node
+when the first-level node is a cut and not uncorrectable, and the leaf (all halves of all slots together) when the
+second-level node is a leaf and not uncorrectable. An access with an uncorrectable word adds 1 to the uncorrectable
+count, and an access with a corrected word and no uncorrectable one adds 1 to the corrected count. Both counts are 16
+bits and saturate at 65535. Reads by command are not counted.
+
+The error log holds the first uncorrectable access since the core's reset or the last clear-error command. Accesses in
+the same cycle belong to different keys, and the oldest key's is taken first: the leaf, then the second level, then the
+first level. For a leaf the lowest slot with an uncorrectable half is logged. Logging sets the core's sticky error flag.
+
+Registers
+---------
+
+Every register is 32 bits wide and is accessed with word transfers (``hsize`` = 2) only.
+
+========  ===========  ======  ====================================================================
+Offset    Name         Access  Content
+========  ===========  ======  ====================================================================
+0x000     STAGE0       RW      staging word 0; ... up to 0x01C STAGE7
+0x020     CMD          RW      a write issues a command; a read returns the held command word
+0x024     STATUS       R/W1C   bit 0 BUSY, bit 1 CORE_RESET, bit 2 CMD_LOST (write 1 to clear), bit 3 ERROR
+0x028     CTRL         RW      bit 0 IRQ_EN
+0x040     READBACK0    R       readback word 0; ... up to 0x05C READBACK7
+0x060     RBSTAT       R       bits 1:0 verdict of the node or of half 0, bits 3:2 verdict of half 1
+0x07C     ID           R       bits 7:0 RULE_SLOTS
+========  ===========  ======  ====================================================================
+
+Other offsets read as zero and ignore writes. Bits that the table does not name read as zero, except in STAGE0 to
+STAGE7, which hold all 32 bits. The fabric reset clears STAGE0 to STAGE7, CTRL, READBACK0 to READBACK7, RBSTAT and
+CMD_LOST. It does not clear the held command (payload).
+
+CMD fields:
+
+======  ===========================================================================================
+Bits    Field
+======  ===========================================================================================
+2:0     operation: 0 write, 1 read, 2 clear, 3 clear-error, 4 write raw; 5 to 7 do nothing
+6:4     target: 0 root cut, 1 first-level node, 2 second-level node, 3 rule, 4 counters and error log;
+        5 to 7 do nothing
+18:8    address: first-level node in bits 15:8, second-level node in bits 18:8, leaf in bits 15:8
+26:24   rule slot, 0 to RULE_SLOTS - 1; a higher slot does nothing
+======  ===========================================================================================
+
+Operations:
+
+- Write: the root cut takes STAGE0 in its own format. A node takes STAGE0 as its 32 data bits, with check bits generated
+  in the core. A rule takes half 0 from ``{STAGE3[23:0], STAGE2, STAGE1, STAGE0}`` and half 1 from
+  ``{STAGE7[23:0], STAGE6, STAGE5, STAGE4}``. A write to the counters does nothing.
+- Write raw: as write, but the stored word is given whole, check bits included. A node takes STAGE0 as its data and
+  STAGE1[6:0] as its check bits. A rule half takes all 128 bits of its four staging words, check bits in the top byte.
+  The root cut is written as by write. This is how software and the testbench plant errors.
+- Read: the raw stored word and the decoder's verdict go to READBACK0 to READBACK7 and RBSTAT. Root cut: READBACK0 in
+  its own format. Node: READBACK0 is the stored data and READBACK1[6:0] the stored check bits, with the verdict in
+  RBSTAT[1:0]. Rule: READBACK0 to 3 hold half 0 as 128 bits and READBACK4 to 7 half 1, with the verdicts in RBSTAT.
+  Counters: READBACK0 is the corrected count, READBACK1 the uncorrectable count and READBACK2 the error log. Every
+  READBACK word and RBSTAT bit that the target does not use reads as zero.
+- Clear: writes zero to every word of every table macro (all first-level, second-level and leaf words), over 256 command
+  slots, address by address. Target, address and slot are ignored. The root cut is not changed.
+- Clear-error: zeroes both counts and the error log, and clears the sticky error flag.
+
+Error log (READBACK2 after a read of the counters):
+
+======  ====================================================================
+Bits    Field
+======  ====================================================================
+0       valid
+2:1     table: 1 first level, 2 second level, 3 leaf
+5:3     rule slot, for a leaf
+18:8    address: first-level index, second-level address or leaf index
+======  ====================================================================
+
+``irq`` is high while IRQ_EN is 1 and the fabric sees the sticky error flag (STATUS.ERROR), and it is registered.
+
+Bus protocol
+------------
+
+The slave answers OKAY with zero wait states. A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready`` are high
+at an edge. A write takes effect at the end of its data phase, and a read in the next transfer returns it. A register
+read returns the state after every earlier write, including one in the transfer just before it.
+
+ERROR is always given in the two-cycle form: ``hreadyout`` low with ``hresp`` high, then ``hreadyout`` high with
+``hresp`` high. A transfer that gets ERROR has no effect. The causes are:
+
+- ``hsize`` other than 2 (word), for any offset, read or write;
+- a write to CMD while BUSY is 1, CORE_RESET is 1 or CMD_LOST is 1.
+
+A transfer presented while ``hready`` is low is not taken, so the transfer that a master cancels in the first ERROR
+cycle has no effect.
+
+Commands
+--------
+
+A write to CMD that is accepted copies STAGE0 to STAGE7 and the command word into the held payload and toggles the
+request. STAGE0 to STAGE7 can then be written at once for the next command, because the payload is separate.
+
+BUSY is 1 from the data phase of an accepted command write (so a STATUS read in the next transfer returns 1) until the
+core has acknowledged the command, and for a read until the fabric has also copied the result into READBACK0 to
+READBACK7 and RBSTAT. Software polls BUSY before the next command and before reading the readback registers.
+
+The core captures the payload into its own command register when that register is free and the synchronized request has
+differed from the acknowledge for two consecutive core cycles, and toggles the acknowledge at once. It holds the command
+until its command slot has passed the last table it uses (and, for clear, until all 256 slots have passed). The next
+command can therefore be accepted by the fabric while the core waits for a slot.
+
+Command slots
+-------------
+
+The core turns a cycle with no key (``key_valid`` low at rank 1) into a command slot whenever its command register holds
+a command whose write data are ready. The slot replaces the lookup of that cycle and passes the pipeline in its place.
+The root cut and the first-level table are written or read when the slot is at rank 2, the second-level table at rank 5
+and the leaves at rank 7. Every key taken before the slot is looked up wholly in the old tables and root cut, and every
+key after it wholly in the new ones. A write changes exactly one word of one table (a rule is both halves of one slot).
+Multi-word updates are ordered by software: leaves before the nodes that point at them.
+
+With keys in nine of every ten cycles, a command waits at most ten cycles for its slot. A command slot begins at the
+first idle cycle after the command's write data are ready, which is two core cycles after capture. The request and
+acknowledge round trip is about 6 ``hclk`` cycles, so single-word commands issued back to back by polling BUSY commit
+about once every 12 ns, which under nine keys in ten cycles is every first or second idle slot.
+
+A clear uses 256 consecutive command slots; keys between them see each macro word either old or zero, so each gets its
+old result or a miss.
+
+Ordering cases
+--------------
+
+=====================================================  ============================================================
+Case                                                   Outcome
+=====================================================  ============================================================
+Command slot against keys in flight                    keys before the slot use the old tables, keys after the new
+Two commands back to back                              the second gets ERROR while BUSY; once accepted, slots run in
+                                                       order of acceptance
+Staging writes while a command is pending              allowed; the pending command uses the payload copied at its
+                                                       acceptance
+Read command against a write of the same word          they run in order of acceptance; a read after a write returns
+                                                       the new word
+Register read against a register write                 the read returns the write, even in the next transfer
+Clear against lookups                                  each key gets its old result or a miss
+Root cut or lookup enable change against keys          keys before the slot use the old root cut, keys after the new
+Read of a word against a lookup of the same word       independent; the lookup is unaffected
+Uncorrectable errors in the same cycle                 the oldest key's access is logged first
+=====================================================  ============================================================
+
+Resets
+------
+
+Both resets are asserted at any time and deasserted synchronously to their own clock. Each side forms its internal reset
+as the pin ORed with a two-flop synchronized copy of the pin, so assertion takes effect at the third rising edge at which
+the pin is low, and release takes effect at the first edge at which the pin is high. Every register with a reset is
+reset synchronously. The request, acknowledge, read-done and reset-state synchronizers have no reset and follow the
+other side at all times.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+If ``core_rst_n`` is low at edges *E1*, *E2*, *E3*, ..., the core runs normally at *E1* and *E2* (keys taken there
+enter rank 1, and results due there are delivered) and is reset from *E3* on. ``res_valid`` is low after *E3* until the
+reset ends, and every key whose result was not delivered by *E2* is dropped. The reset clears the root cut (so lookups
+miss until software writes it), the pipeline, the command register and any clear in progress, both counts, the error log
+and the sticky error flag. Table macros keep their contents. The acknowledge and read-done toggles go to 0.
+
+The fabric sees the core in reset (STATUS.CORE_RESET) within 3 ``hclk`` edges after *E3*. It then sets its request to 0,
+drops any read that was pending (BUSY falls), and sets CMD_LOST. A command accepted by the fabric between *E1* and that
+moment, or held by the core at *E3*, is lost. A read pending at *E3* may end with undefined readback words. While
+CORE_RESET or CMD_LOST is 1, command writes get ERROR. Software clears CMD_LOST once CORE_RESET is 0, reissues the
+commands that it cannot show were completed, and writes the root cut.
+
+If ``core_rst_n`` is high at edge *R*, a key taken at *R* is looked up (it misses until the root cut is written), and
+CORE_RESET falls within 1 ``core_clk`` edge and 3 ``hclk`` edges after *R*.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+If ``hresetn`` is low at edges *H1*, *H2*, *H3*, ..., the slave runs normally at *H1* and *H2* and is reset from *H3* on:
+``hreadyout`` is 1 and ``hresp`` 0 from then until the reset ends. The reset clears the registers listed under
+Registers, the request and the fabric's copy of the read-done toggle, and ``irq``. The held payload is kept. The core
+sees the fabric in reset within 3 ``core_clk`` edges and then sets its acknowledge and read-done toggles to 0 without
+executing anything, so a command that it had not captured by then is dropped, and a command that it had captured is
+completed. Lookups, tables, counts, the error log and the error flag are unaffected. If ``hresetn`` is high at edge *R*,
+a transfer taken at *R* is answered normally, a command included.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` must be low for at least 16 consecutive ``core_clk`` edges, and ``hresetn`` for at least 8 consecutive
+``hclk`` edges. These cover the two edges before the internal reset takes effect, clearing the 11-rank pipeline, and
+the other side seeing the reset and realigning its toggles through both synchronizers (3 edges of the other clock for
+the reset state, one edge to realign, and 3 edges back). Both resets may overlap in any way.
+
+Reset windows
+~~~~~~~~~~~~~
+
+==========================================================  ====================================================
+Window                                                      Length
+==========================================================  ====================================================
+Fabric accepts commands during a core reset it has not     from *E1* to 3 ``hclk`` edges after *E3*; those
+seen                                                        commands are lost and CMD_LOST is set
+Commands get ERROR after a core reset                       from CORE_RESET rising until software clears CMD_LOST
+Core captures commands during a fabric reset it has not    a command accepted at *H2* or earlier and not yet
+seen                                                        captured is either executed or dropped
+==========================================================  ====================================================

@@ -1,0 +1,189 @@
+Hazel-CLS plan
+==============
+
+Hazel-CLS is one classifier slice of a packet broker. In every core cycle it can take a 128-bit key with a 16-bit tag,
+walk a two-level cut tree held in SRAM, compare the key against the rules of one leaf in RULE_SLOTS parallel lanes, and
+return the OR of the matching rules' 64-bit tool bitmaps with the tag and a miss flag exactly 11 core cycles later.
+Tables are loaded through an AHB-Lite slave on the fabric clock and committed into the idle slot that the ingress
+pipeline leaves in every ten cycles. The block is implemented flat as one level, ``hazel_cls``, on ASAP7 with the new
+memory release, which has no 2048x39 macro.
+
+Ports, registers, table formats, the error-correcting code and the command and reset behaviour are specified in the
+interface specification (``doc/interface.rst``). This document gives the implementation: pipeline, memories, clocks,
+floorplan and the budgets behind them.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Core clock ``core_clk``
+     - 1.0 GHz at SS, 0.63 V, 100 C; hold also at FF
+   * - Fabric clock ``hclk``
+     - 500 MHz, asynchronous to the core clock
+   * - Scan shift (mode ``shift``)
+     - 100 MHz on both clocks
+   * - Latency and throughput
+     - 11 core cycles from key to result, one lookup per cycle
+   * - Sustained lookups
+     - at least 892.9 Mpps (nine keys in ten cycles give 900)
+   * - Uncertainty
+     - 30 ps setup, 8 ps hold, in every mode
+   * - On-chip variation
+     - 5% on cells and nets, 10% on the macros, which have a typical view only
+   * - Key and result ports (south edge)
+     - 650 ps input and output delay
+   * - AHB-Lite ports (west edge)
+     - 0.9 ns input and 1.0 ns output delay
+   * - Outline
+     - rectangle of about 1.5:1 at 52% starting utilization, fixed at RTL freeze
+   * - Layers
+     - signals on M2 to M7, power on M8 and M9
+   * - Static IR drop
+     - 3% per rail, with 1.5 mW per 256x64 and 2.5 mW per 256x128 macro at least
+   * - Threshold voltage
+     - SLVT at most 25% of cells, LVT unrestricted
+
+Pipeline
+--------
+
+A key with ``key_valid`` high at edge *n* gives ``res_valid`` high after edge *n* + 11, for every key and at any
+RULE_SLOTS. Ranks 1 and 11 are the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rank
+     - Register at the end of the cycle
+     - Work in the cycle
+   * - 1
+     - key, tag and valid port registers
+     - none, because the key has 350 ps left after its 650 ps input delay
+   * - 2
+     - first-level macro address, inside the macro
+     - root cut extraction
+   * - 3
+     - corrected first-level node
+     - 218 ps access, wire and SEC-DED correction
+   * - 4
+     - second-level index and base
+     - cut extraction from the key
+   * - 5
+     - second-level macro address, inside eight macros, and the registered bank number
+     - base plus index, bank enable, wire to the eight macros
+   * - 6
+     - raw second-level node, 39 bits
+     - access, bank select over eight macros by the registered bank number, wire
+   * - 7
+     - leaf macro address, inside 2 x RULE_SLOTS macros
+     - SEC-DED correction, leaf index to every leaf macro
+   * - 8
+     - raw leaf words, 256 bits per lane
+     - access, short wire into lane registers beside the macro pins
+   * - 9
+     - corrected rule per lane
+     - SEC-DED correction of both halves
+   * - 10
+     - per lane: match and masked bitmap
+     - prefix, range, protocol and VLAN compare
+   * - 11
+     - result port registers
+     - OR over lanes, miss, tag
+
+A command slot takes the place of a lookup in a cycle with no key at rank 1, and passes the ranks as a lookup does. The
+root cut and the first level are written or read at rank 2, the second level at rank 5 and the leaves at rank 7, so
+every key before the slot sees the old tables and every key after it the new ones. The registers that a read passes
+load on a lookup or on a read slot, and clock gating never leaves a stale word in them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Content
+   * - ``cls_key_port``
+     - port registers, rank 1
+   * - ``cls_root_cut``
+     - root cut register and extraction, rank 2
+   * - ``cls_cut_extract``
+     - index from key, position and width, used at ranks 2 and 4
+   * - ``cls_secded_enc``, ``cls_secded_dec``
+     - extended Hamming code for 32 and 120 data bits
+   * - ``cls_level1``
+     - first-level macro, node register, correction, second-level index
+   * - ``cls_level2``
+     - eight banks, address add, bank enable, bank select, node register
+   * - ``cls_lane``, ``cls_rule_match``
+     - one rule slot: two leaf macros, raw and corrected registers, compare
+   * - ``cls_result``
+     - OR over lanes, miss, tag, result port registers
+   * - ``cls_commit``
+     - core side of commands: capture, idle-slot scheduling, write data, readback, clear, counters, error log
+   * - ``cls_ahb_slave``
+     - AHB-Lite protocol, register file, staging, fabric side of the handshake
+   * - ``cls_reset_cond``
+     - internal reset: the pin ORed with its two-flop synchronized copy
+   * - ``cls_sync``, ``cls_clock_gate``
+     - two-flop synchronizer and the kit's integrated clock gate (ICGx1)
+   * - ``cls_sram_256x64``, ``cls_sram_256x128``
+     - wrappers around the release's ``fakeram_256x64`` and ``fakeram_256x128``
+
+Memory release
+--------------
+
+``scripts/release_memories.tcl`` derives the release from the installed kit into ``build/release``: the LEF abstract,
+the typical Liberty view and a behavioural model written by the script, for ``fakeram_256x64`` and
+``fakeram_256x128`` only. Synthesis, layout and sign-off read macros only from there, so a reference to the withdrawn
+2048x39 shape cannot resolve. ``scripts/check_withdrawn.sh`` fails when the shape appears in the release or in any
+netlist of the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macro
+     - Count
+     - Size (um)
+   * - First level
+     - fakeram_256x64
+     - 1
+     - 16.72 x 42
+   * - Second level
+     - fakeram_256x64
+     - 8
+     - 16.72 x 42
+   * - Leaves
+     - fakeram_256x128
+     - 2 x RULE_SLOTS
+     - 16.72 x 84
+
+The macros' Liberty is typical only, so sign-off applies a 10% derate to them, and every figure that depends on their
+timing or power is an estimate. Their model ORs nothing: a write replaces the word, and a read returns the word from
+before the edge. With ``ce_in`` low their read data are undefined, and the design never uses them then.
+
+Clocks and resets
+-----------------
+
+``core_clk`` enters at the centre of the south edge and ``hclk`` on the west edge. The two are asynchronous. The
+signals that cross are the command request, the held payload, the acknowledge, the read-done toggle with the readback
+words, each side's reset state and the core's sticky error flag. Every control bit crosses through a two-flop
+synchronizer, and the wide data are taken only as qualified by a synchronized toggle. Each crossing is bounded by a
+1.0 ns maximum delay with hold cut.
+
+Both resets are deasserted synchronously to their own clock and timed as inputs (``core_rst_n`` with a 500 ps input
+delay, ``hresetn`` with the AHB's 0.9 ns). Each side forms its internal reset as the pin ORed with a two-flop
+synchronized copy, so an assertion at any time acts at a clock edge and a release acts at once. Minimum reset lengths
+are 16 ``core_clk`` and 8 ``hclk`` cycles.
+
+Scan
+----
+
+Full scan uses the kit's SDFH flops, which have only an inverted output, swapped in after the floorplan and stitched by
+location after global placement into 16 chains: chains 0 to 13 on ``core_clk`` and chains 14 and 15 on ``hclk``. No
+chain crosses clocks, and none ends on a synchronizer's first stage. The clock gates' test enable is ``scan_en``, which
+gets a buffer tree. Mode ``shift`` holds ``scan_en`` at 1 with both clocks at 10 ns.
