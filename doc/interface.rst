@@ -128,8 +128,9 @@ Lookup
 ------
 
 A key is taken in every cycle in which ``key_valid`` is high at a rising edge of ``core_clk``. There is no backpressure.
-If ``key_valid`` is high at edge *n*, ``res_valid`` is high after edge *n* + 11 together with that key's ``res_tag``,
-``res_bitmap`` and ``res_miss``, and low after every edge that has no such key. ``res_bitmap`` is zero when ``res_miss``
+If ``key_valid`` is sampled high at edge *n*, ``res_valid`` goes high after edge *n* + 10, so that the receiver samples
+it at edge *n* + 11, together with that key's ``res_tag``, ``res_bitmap`` and ``res_miss``. The latency is therefore 11
+core cycles, port registers included. ``res_valid`` is low in every cycle that carries no such result. ``res_bitmap`` is zero when ``res_miss``
 is high, and ``res_tag``, ``res_bitmap`` and ``res_miss`` are zero while ``res_valid`` is low.
 
 The key fields are ``src_ip[127:96]``, ``dst_ip[95:64]``, ``src_port[63:48]``, ``dst_port[47:32]``, ``proto[31:24]``,

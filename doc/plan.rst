@@ -50,7 +50,7 @@ Targets
 Pipeline
 --------
 
-A key with ``key_valid`` high at edge *n* gives ``res_valid`` high after edge *n* + 11, for every key and at any
+A key with ``key_valid`` high in cycle *n* gives ``res_valid`` high in cycle *n* + 11, for every key and at any
 RULE_SLOTS. Ranks 1 and 11 are the port registers.
 
 .. list-table::
