@@ -56,7 +56,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets +seed=1",
+      "+test=ecc",
+      "+test=readback",
+      "+test=ahb",
+      "+test=cuts",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
