@@ -564,7 +564,8 @@ module hazel_cls_tb;
     key_valid <= entry.valid;
     key_data <= entry.valid ? entry.key : $urandom;
     key_tag <= entry.valid ? next_tag : 16'd0;
-    if (entry.valid) next_tag++;
+    // Step by an odd stride, so that every tag bit toggles early in a run
+    if (entry.valid) next_tag += 16'h9E37;
   end
 
   task automatic core_cycles(int count);
@@ -1442,6 +1443,9 @@ module hazel_cls_tb;
     $display("  counts %0d corrected, %0d uncorrectable", readback.word[0], readback.word[1]);
     status_mask = 32'h6;
 
+    $display("  single errors at every data position of every decoder");
+    correct_every_position(41);
+
     // Fabric reset alone must not replay clear-error
     $display("  fabric reset after a logged error");
     for (int parity = 0; parity < 2; parity++) fabric_reset_after_error(parity);
@@ -1479,6 +1483,44 @@ module hazel_cls_tb;
   endtask
 
   // Root cut and node cuts at their limits, with keys in flight
+  // Prefix lengths 0 to 33 and range bounds, each with keys just inside and just outside
+  task automatic match_edges(int path);
+    bit [127:0] base_key = random_key();
+    base_key[127:120] = 8'(path);
+    for (int length = 0; length < 34; length++) begin
+      bit [119:0] half0;
+      bit [119:0] half1;
+      bit [15:0] low = 16'($urandom_range(1, 60000));
+      bit [15:0] high = low + 16'($urandom_range(0, 4000));
+      half0 = rule_half0(1'b1, base_key[127:96], 6'(length), base_key[95:64], 6'(length), low, high, 8'd0, 1'b1, 2'd0);
+      half1 = rule_half1(low, high, 12'd0, 1'b1, {$urandom, $urandom}, 11'd0);
+      write_rule(path, 0, half0, half1);
+      settle();
+      for (int side = 0; side < 2; side++) begin
+        int outside = 31 - length;
+        for (int shift = -1; shift <= 1; shift++) begin
+          bit [127:0] key = base_key;
+          int bit_index = outside + shift;
+          key[63:48] = side ? high : low;
+          key[47:32] = side ? high : low;
+          if (bit_index >= 0 && bit_index < 24) key[96 + bit_index] ^= 1'b1;
+          if (bit_index >= 0 && bit_index < 32) key[64 + bit_index] ^= 1'b1;
+          send_key(key);
+        end
+        begin
+          bit [127:0] key = base_key;
+          key[63:48] = side ? high + 16'd1 : low - 16'd1;
+          key[47:32] = side ? high : low;
+          send_key(key);
+          key[63:48] = side ? high : low;
+          key[47:32] = side ? high + 16'd1 : low - 16'd1;
+          send_key(key);
+        end
+      end
+      drain_keys();
+    end
+  endtask
+
   task automatic test_cuts();
     int offsets[$] = '{0, 1, 63, 64, 100, 119, 120, 121, 125, 126, 127};
     int widths[$] = '{0, 1, 4, 7, 8, 9, 12, 15};
@@ -1496,6 +1538,12 @@ module hazel_cls_tb;
       write_node(T_FIRST, index, first_node(1'b1, offset, width > 15 ? 15 : width, base, 9'($urandom)));
     end
     write_node(T_FIRST, 255, first_node(1'b1, 120, 11, 2046, 9'd0));
+    $display("prefix lengths and range bounds");
+    write_root(120, 8, 1'b1);
+    write_node(T_FIRST, 50, first_node(1'b1, 0, 0, 1000, 9'd0));
+    write_node(T_SECOND, 1000, second_node(1'b1, 77, 23'd0));
+    match_edges(50);
+
     $display("root cut changes with keys in flight");
     for (int n = 0; n < 60; n++) begin
       int offset = offsets[$urandom_range(offsets.size() - 1)];
@@ -1749,6 +1797,21 @@ module hazel_cls_tb;
     recover_fabric();
     read_word(T_ROOT, 0, 0, readback);
     read_word(T_FIRST, 5, 0, readback);
+
+    // The slave runs normally for two edges after hresetn falls
+    $display("reads in the first cycles of a fabric reset");
+    q.delete();
+    q.push_back(read_transfer(STAGE0));
+    q.push_back(read_transfer(STAGE0 + 12'h4));
+    q[1].check = 1'b0;
+    ahb_write(STAGE0, 32'h5A5A_0001);
+    ahb_write(STAGE0 + 12'h4, 32'h5A5A_0002);
+    fork
+      fabric_reset(8);
+      ahb_run(q);
+    join
+    status_mask = 32'h6;
+    hclk_cycles(8);
   endtask
 
   // Command accepted just before a reset of the given kind, d hclk cycles earlier
@@ -1832,6 +1895,47 @@ module hazel_cls_tb;
     checks++;
     if (node_new && !rule_new) fail("node written while the rule that it points at was dropped");
     resolve_uncertain();
+  endtask
+
+  // Rule that only the given key matches, so that nearly every data bit decides the match or the bitmap
+  task automatic exact_rule(bit [127:0] key, int slot, output bit [119:0] half0, output bit [119:0] half1);
+    half0 = rule_half0(1'b1, key[127:96], 6'd32, key[95:64], 6'd32, key[63:48], key[63:48], key[31:24], 1'b0, 2'd0);
+    half1 = rule_half1(key[47:32], key[47:32], key[23:12], 1'b0, {$urandom, $urandom} | (64'd1 << slot), 11'd0);
+  endtask
+
+  // Single data-bit errors at every position of every rule half and node decoder, seen through lookups
+  task automatic correct_every_position(int path);
+    bit [127:0] key = random_key();
+    bit [119:0] half0[8];
+    bit [119:0] half1[8];
+    key[127:120] = 8'(path);
+    for (int slot = 0; slot < rule_slots; slot++) begin
+      exact_rule(key, slot, half0[slot], half1[slot]);
+      write_rule(path, slot, half0[slot], half1[slot]);
+    end
+    settle();
+    for (int position = 0; position < 120; position++) begin
+      for (int slot = 0; slot < rule_slots; slot++) begin
+        bit [127:0] stored0 = encode_half(half0[slot]);
+        bit [127:0] stored1 = encode_half(half1[slot]);
+        stored0[(position + 20 * slot) % 120] ^= 1'b1;
+        stored1[(position + 20 * slot + 7) % 120] ^= 1'b1;
+        write_raw_rule(path, slot, stored0, stored1);
+      end
+      if (position < 32) begin
+        write_raw_node(T_FIRST, path, encode_node(states[states.size() - 1].first[path][31:0]) ^ (39'd1 << position));
+        write_raw_node(T_SECOND, 40 * path, encode_node(states[states.size() - 1].second[40 * path][31:0]) ^ (39'd1 << position));
+      end
+      settle();
+      send_key(key);
+      send_key(key ^ (128'd1 << (position + 8)));
+      drain_keys();
+      if (position % 40 == 39) $display("    positions up to %0d", position);
+    end
+    for (int slot = 0; slot < rule_slots; slot++) write_rule(path, slot, half0[slot], half1[slot]);
+    write_node(T_FIRST, path, states[states.size() - 1].first[path][31:0]);
+    write_node(T_SECOND, 40 * path, states[states.size() - 1].second[40 * path][31:0]);
+    settle();
   endtask
 
   // Error logged, then a fabric reset alone; the log must survive at either toggle parity
