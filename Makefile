@@ -1,0 +1,51 @@
+# Hazel-CLS block build
+
+DESIGN := hazel_cls
+RULE_SLOTS ?= 6
+BUILD := build
+STAMPS := $(BUILD)/stamps
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+RELEASE := $(BUILD)/release
+THREADS ?= 8
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+MODEL_FILES := model/cls_model_pkg.sv
+BENCH_FILES := tb/hazel_cls_tb.sv
+MACRO_MODELS := $(RELEASE)/verilog/fakeram_256x64.v $(RELEASE)/verilog/fakeram_256x128.v
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+
+export DESIGN RULE_SLOTS BUILD PLATFORM RELEASE THREADS
+
+.PHONY: all release check-withdrawn bench ci signoff clean FORCE
+all: place
+
+# Content stamps
+$(STAMPS)/rtl.sha: FORCE
+	@scripts/stamp.sh $@ $(RTL_FILES)
+$(STAMPS)/release.sha: FORCE
+	@scripts/stamp.sh $@ scripts/release_memories.tcl
+$(STAMPS)/constraints.sha: FORCE
+	@scripts/stamp.sh $@ $(CONSTRAINTS)
+
+# Memory release
+release: $(RELEASE)/done
+$(RELEASE)/done: $(STAMPS)/release.sha
+	tclsh scripts/release_memories.tcl $(PLATFORM) $(RELEASE)
+	touch $@
+
+# Withdrawn shape in the release and every netlist
+check-withdrawn: release
+	scripts/check_withdrawn.sh $(RELEASE) $(wildcard $(BUILD)/synth/*.v $(BUILD)/pnr/*.v)
+
+include tools/tools.mk
+-include tools/sim.mk
+-include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/*
+
+# Integration checks, as run on every landing
+ci:
+	scripts/ci.sh
+-include flow/report.mk
+-include tools/signoff_sim.mk

@@ -1,0 +1,43 @@
+#!/bin/bash
+# Integration checks
+set -u
+passed=0
+failed=0
+missed=()
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+step() {
+    local name=$1
+    shift
+    echo "ci: $name"
+    local started=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - started)) s"
+    else
+        failed=$((failed + 1))
+        missed+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - started)) s; last lines of $log_dir/$name.log:"
+        tail -n 30 "$log_dir/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# A check that must fail on its bad input
+expect_failure() {
+    ! "$@"
+}
+
+step release make release
+step withdrawn make check-withdrawn
+step withdrawn_bad_input expect_failure scripts/check_withdrawn.sh tests/cases/withdrawn_shape.v
+step signoff_function signoff run signoff/hazel_cls.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench}" --out build/signoff/ci_function
+step place make place
+step early make early
+step floorplan make check-floorplan
+step floorplan_bad_input make check-floorplan-bad
+step equivalence make equiv
+
+echo "ci: missed: ${missed[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
