@@ -1,0 +1,81 @@
+# Layout flow
+
+PNR_DIR := $(BUILD)/pnr
+PNR_SCRIPTS := flow/$(DESIGN)
+PNR_SDC := constraints/flow.sdc
+PNR_ENV := NETLIST=$(SYNTH_NETLIST) PNR_DIR=$(PNR_DIR) FLOW_SDC=$(PNR_SDC)
+
+.PHONY: floorplan pdn place cts route eco layout early check-floorplan check-floorplan-bad
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+pdn: $(PNR_DIR)/2_pdn.odb
+place: $(PNR_DIR)/3_place.odb
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_route.odb
+eco: $(PNR_DIR)/6_eco.odb
+layout: $(PNR_DIR)/final.gds
+
+# Content stamps of the flow's inputs
+$(STAMPS)/pnr_netlist.sha: $(SYNTH_NETLIST) FORCE
+	@scripts/stamp.sh $@ $(SYNTH_NETLIST)
+$(STAMPS)/pnr_common.sha: FORCE
+	@scripts/stamp.sh $@ flow/lib.tcl $(PNR_SCRIPTS)/setup.tcl $(PNR_SDC)
+$(STAMPS)/pnr_finish.sha: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/finish.tcl flow/merge_gds.py flow/picture.tcl
+$(STAMPS)/pnr_%.sha: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/$*.tcl
+
+# Run one stage with its log
+# Usage: $(call pnr_stage,SCRIPT,LOG)
+define pnr_stage
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "flow: $(1) -> $(PNR_DIR)/logs/$(2).log"
+	@$(PNR_ENV) $(PNR_RUN) $(PNR_SCRIPTS)/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 || \
+	    { tail -n 20 $(PNR_DIR)/logs/$(2).log; echo "flow: $(1) failed"; exit 1; }
+	@grep '^flow: ' $(PNR_DIR)/logs/$(2).log | tail -n 8
+endef
+
+# Stages
+$(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(STAMPS)/pnr_netlist.sha $(STAMPS)/synth_rule_slots \
+        $(RELEASE)/done $(STAMPS)/pnr_common.sha $(STAMPS)/pnr_floorplan.sha $(STAMPS)/pnr_scan.sha
+	$(call pnr_stage,floorplan,1_floorplan)
+
+$(PNR_DIR)/2_pdn.odb $(PNR_DIR)/2_pdn.def &: $(PNR_DIR)/1_floorplan.odb $(STAMPS)/pnr_pdn.sha
+	$(call pnr_stage,pdn,2_pdn)
+
+$(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def &: $(PNR_DIR)/2_pdn.odb $(STAMPS)/pnr_place.sha $(STAMPS)/pnr_scan.sha
+	$(call pnr_stage,place,3_place)
+
+$(PNR_DIR)/4_cts.odb $(PNR_DIR)/4_cts.def &: $(PNR_DIR)/3_place.odb $(STAMPS)/pnr_clock.sha
+	$(call pnr_stage,clock,4_cts)
+
+$(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def &: $(PNR_DIR)/4_cts.odb $(STAMPS)/pnr_route.sha
+	$(call pnr_stage,route,5_route)
+
+$(PNR_DIR)/6_eco.odb $(PNR_DIR)/6_eco.def &: $(PNR_DIR)/5_route.odb $(STAMPS)/pnr_eco.sha
+	$(call pnr_stage,eco,6_eco)
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds &: $(PNR_DIR)/6_eco.odb \
+        $(STAMPS)/pnr_finish.sha
+	$(call pnr_stage,finish,final)
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(PNR_DIR)/3_place.def
+	$(PNR_ENV) CHECK_DEF=$(PNR_DIR)/3_place.def $(PNR_RUN) scripts/check_floorplan.tcl
+
+# Same check on a routing ceiling raised by hand, which must fail on exactly that item
+FLOORPLAN_BAD_CASE := tests/cases/floorplan_signal_ceiling_m8.tcl
+check-floorplan-bad: $(PNR_DIR)/3_place.def
+	@mkdir -p $(PNR_DIR)/logs
+	@$(PNR_ENV) CHECK_DEF=$(PNR_DIR)/3_place.def CHECK_SETTINGS=$(FLOORPLAN_BAD_CASE) $(PNR_RUN) \
+	    scripts/check_floorplan.tcl > $(PNR_DIR)/logs/check_floorplan_bad.log 2>&1; \
+	    status=$$?; grep '^check_floorplan: ' $(PNR_DIR)/logs/check_floorplan_bad.log | grep -v ': pass: '; \
+	    if [ $$status -ne 0 ] && grep -q '^check_floorplan: FAIL: signal layers M2-M8' $(PNR_DIR)/logs/check_floorplan_bad.log; then \
+	        echo "check_floorplan: $(FLOORPLAN_BAD_CASE) fails as it must"; \
+	    else \
+	        echo "check_floorplan: $(FLOORPLAN_BAD_CASE) was not caught"; exit 1; \
+	    fi
+
+# Constraints and taps of the placed design
+early: $(PNR_DIR)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/3_place.def

@@ -1,0 +1,80 @@
+# Hazel-CLS layout settings
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Design and inputs
+set design hazel_cls
+set rule_slots [setting RULE_SLOTS ""]
+if {![string is integer -strict $rule_slots]} {
+    error "setup: RULE_SLOTS is not set"
+}
+set threads [setting THREADS 8]
+set build_dir [setting BUILD build]
+set platform [setting PLATFORM /opt/orfs/flow/platforms/asap7]
+set release [setting RELEASE $build_dir/release]
+set netlist [setting NETLIST $build_dir/synth/hazel_cls.v]
+set pnr_dir [setting PNR_DIR $build_dir/pnr]
+set flow_sdc [setting FLOW_SDC constraints/flow.sdc]
+set vt_list {L R SL}
+set_thread_count $threads
+
+# Floorplan
+set target_utilization 0.52
+set aspect_ratio 1.5
+set core_margin 2.16
+set north_strip 4.32
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set macro_halo 2.0
+set lane_channel 22.0
+set lane_channel_min 10.0
+set column_gap 1.08
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set south_pin_layer M5
+set side_pin_layer M4
+
+# Scan
+set scan_chains 16
+set scan_core_chains 14
+set scan_first_stage_pattern *sync_stage1*
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m8 {width 1.6 spacing 1.0 pitch 10.8 offset 2.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+set cut_pitch_stack 0.08
+set stack_rows 6
+set cut_pitch_top 0.114
+
+# Placement
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# Clock tree
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set hold_margin [setting HOLD_MARGIN 10]
+set setup_margin 30
+set slew_margin 10
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
+set fill_cells {}
+foreach vt $vt_list {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
