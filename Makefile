@@ -49,3 +49,12 @@ ci:
 	scripts/ci.sh
 -include flow/report.mk
 -include tools/signoff_sim.mk
+
+# Whole sign-off from the committed files, then the project's own checks
+.PHONY: signoff own-checks
+signoff: layout
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) | tee $(BUILD)/signoff.log
+	$(MAKE) --no-print-directory own-checks
+
+own-checks: layout
+	$(MAKE) --no-print-directory check-withdrawn scan-sim xprop-sim report-targets

@@ -1484,7 +1484,7 @@ module hazel_cls_tb;
 
   // Root cut and node cuts at their limits, with keys in flight
   // Prefix lengths 0 to 33 and range bounds, each with keys just inside and just outside
-  task automatic match_edges(int path);
+  task automatic match_edges(int path, int leaf);
     bit [127:0] base_key = random_key();
     base_key[127:120] = 8'(path);
     for (int length = 0; length < 34; length++) begin
@@ -1494,7 +1494,10 @@ module hazel_cls_tb;
       bit [15:0] high = low + 16'($urandom_range(0, 4000));
       half0 = rule_half0(1'b1, base_key[127:96], 6'(length), base_key[95:64], 6'(length), low, high, 8'd0, 1'b1, 2'd0);
       half1 = rule_half1(low, high, 12'd0, 1'b1, {$urandom, $urandom}, 11'd0);
-      write_rule(path, 0, half0, half1);
+      for (int slot = 0; slot < rule_slots; slot++) begin
+        half1[108:45] = {$urandom, $urandom};
+        write_rule(leaf, slot, half0, half1);
+      end
       settle();
       for (int side = 0; side < 2; side++) begin
         int outside = 31 - length;
@@ -1542,7 +1545,7 @@ module hazel_cls_tb;
     write_root(120, 8, 1'b1);
     write_node(T_FIRST, 50, first_node(1'b1, 0, 0, 1000, 9'd0));
     write_node(T_SECOND, 1000, second_node(1'b1, 77, 23'd0));
-    match_edges(50);
+    match_edges(50, 77);
 
     $display("root cut changes with keys in flight");
     for (int n = 0; n < 60; n++) begin
@@ -1812,6 +1815,12 @@ module hazel_cls_tb;
     join
     status_mask = 32'h6;
     hclk_cycles(8);
+
+    // Check that the reset cleared the staging words
+    q.delete();
+    q.push_back(read_transfer(STAGE0));
+    q.push_back(read_transfer(STAGE0 + 12'h4));
+    ahb_run(q);
   endtask
 
   // Command accepted just before a reset of the given kind, d hclk cycles earlier
