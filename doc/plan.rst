@@ -187,3 +187,140 @@ Full scan uses the kit's SDFH flops, which have only an inverted output, swapped
 location after global placement into 16 chains: chains 0 to 13 on ``core_clk`` and chains 14 and 15 on ``hclk``. No
 chain crosses clocks, and none ends on a synchronizer's first stage. The clock gates' test enable is ``scan_en``, which
 gets a buffer tree. Mode ``shift`` holds ``scan_en`` at 1 with both clocks at 10 ns.
+
+Sizing
+------
+
+RULE_SLOTS sets the number of lanes, and the rule is to take the value between 3 and 6 whose synthesized standard-cell
+count comes nearest the 50,000 instances of the specification, adding and removing nothing to reach it. The first
+synthesis of the whole RTL at each value (``make synth-counts``) gave these counts, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RULE_SLOTS
+     - Standard cells
+     - Flops
+     - Macros
+   * - 3
+     - 15,268
+     - 4,971
+     - 15
+   * - 4
+     - 17,691
+     - 5,521
+     - 17
+   * - 5
+     - 19,246
+     - 6,071
+     - 19
+   * - 6
+     - 21,219
+     - 6,621
+     - 21
+
+Every value is far below 50,000, and 6 is nearest, so RULE_SLOTS is 6. The estimate of 25,000 to 35,000 logic cells in
+the first plan was high: a lane is mostly registers and XOR trees, which map to few cells. The floorplan below is derived
+for 6 and is produced by the same scripts for any value.
+
+Floorplan
+---------
+
+The die is wider than tall. Keys enter and results leave at the south edge, so the tree is stacked upward and the
+bitmaps come back down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value at RULE_SLOTS = 6
+   * - Macro area
+     - 9 x 16.72 x 42 + 2 x RULE_SLOTS x 16.72 x 84
+     - 23,175 um2
+   * - Core
+     - (cells, taps and macros) / 0.52 at 1.5:1, snapped to rows and sites
+     - 279.94 x 186.84 um (52,303 um2)
+   * - Die
+     - core plus a 2.16 um margin, and a 4.32 um routing strip at the north edge
+     - 284.26 x 195.48 um (55,566 um2)
+   * - Lane column
+     - two leaf macros back to back with their pin edges facing a channel
+     - 2 x 16.72 um plus the channel
+   * - Lane channel
+     - (core width - RULE_SLOTS x 33.44 - gaps) / RULE_SLOTS, at least 10 um
+     - 12.14 um
+   * - Gap between columns
+     - 1.08 um, because abutting macro obstructions break the M4 spacing rule
+     - 1.08 um
+   * - Macro halo
+     - room for about five hold buffers on every macro input
+     - 2.0 um
+
+- North: one column per lane against the north edge. Each column holds the lane's two leaf macros, flipped so that both
+  pin edges face the lane channel and the address pins are at the south end. The lane's raw registers, correction and
+  compare are placed in its channel.
+- Middle: the eight second-level macros sit below the leaf macros, two per column in the columns nearest the centre,
+  facing the same channels. The bank select is made in the channels and joined at the centre.
+- South band: the key and result port registers beside their pins, the root cut, the first-level macro (in the south band
+  because six columns leave no wider centre channel), the result OR at the centre, and the AHB slave and command logic
+  at the west end.
+- Pins: key pins in bit order west of centre on the south edge (M5), result pins east of centre, ``core_clk`` and
+  ``core_rst_n`` at the centre; AHB pins, ``hclk``, ``hresetn`` and ``irq`` on the west edge (M4); scan pins on the east
+  edge (M4).
+
+Every macro, pin and keep-out is placed by ``flow/hazel_cls/floorplan.tcl``, which finds each object by name and
+derives its position from the macro sizes, RULE_SLOTS and the outline. ``scripts/check_floorplan.tcl`` holds the placed
+design to these targets in CI.
+
+The north routing strip was added after the first full-size layout at RULE_SLOTS = 6 failed global routing once timing
+repair had added its buffers. The leaf macros' read-data pins face the channels at the north end, and the east-west
+wiring there had no room.
+
+Timing budgets
+--------------
+
+All budgets are at SS, 0.63 V, 100 C with 30 ps setup uncertainty and 5% on-chip variation. The macros' access is
+218 ps from their typical view, 240 ps with the 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Key pin to rank 1
+     - 1000 - 650 - 30 = 320 ps for the port buffer, wire and setup, so rank 1 sits near its pins
+   * - Rank 11 to result pin
+     - 320 ps for clock to output, wire and buffer
+   * - Rank 2, root cut extraction
+     - a 128:1 select per index bit after the position's fan-out buffers, into the first-level address pins
+   * - Rank 3, first-level read and correction
+     - 240 ps access and about 500 ps of correction
+   * - Rank 4, cut extraction
+     - about 570 ps after the position's fan-out buffers
+   * - Rank 6, second-level read
+     - 240 ps access, 2:1 and 4:1 select and about 130 um of wire, about 500 ps in all
+   * - Rank 7, leaf address
+     - correction and the wire to 12 leaf macros' address pins, the tightest rank at about 850 ps
+   * - Rank 8, leaf read
+     - 240 ps access and under 20 um to the lane registers
+   * - AHB ports
+     - 0.9 ns input and 1.0 ns output on a 2 ns clock, from and to registers (hrdata through the read select)
+   * - Crossings
+     - 1.0 ns maximum delay, hold cut
+   * - Macro hold
+     - 50 ps on every input at every corner (55 ps derated), met by buffers beside the pin edges
+
+Power and IR drop
+-----------------
+
+The grid is a mesh of M8 (1.6 um straps at 10.8 um) and M9 (1.6 um straps at 21.6 um), which are the block's supply
+pins, joined to M5 straps (0.12 um at 5.4 um) that cross the macros' M4 supply pins and the M1 and M2 rails through via
+stacks. The static drop limit is 3% of the supply on each rail (21 mV at the typical corner's 0.7 V). The macros carry
+at least 9 x 1.5 + 12 x 2.5 = 43.5 mW at full read rate. Sign-off feeds the grid over its M9 pins.
+
+Threshold voltage
+-----------------
+
+Synthesis maps to LVT, with RVT where slack allows. SLVT is used only by the layout's timing repair, and
+``scripts/report_targets.tcl`` fails when it exceeds 25% of the standard cells.

@@ -31,7 +31,7 @@ expect_failure() {
 step release make release
 step withdrawn make check-withdrawn
 step withdrawn_bad_input expect_failure scripts/check_withdrawn.sh tests/cases/withdrawn_shape.v
-step signoff_function signoff run signoff/hazel_cls.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench}" --out build/signoff/ci_function
+step signoff_function signoff run signoff/hazel_cls.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_function
 step place make place
 step early make early
 step floorplan make check-floorplan

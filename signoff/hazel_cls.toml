@@ -63,3 +63,32 @@ name = ["h*", "irq"]
 modes = ["shift"]
 input_ns = [0.0, 0.9]
 output_ns = [0.0, 1.0]
+
+# AHB inputs that a word-only slave does not need
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "every register is a word, so the byte address bits are not decoded, and SEQ and NONSEQ transfers are handled alike"
+
+# Clock-domain crossings between core_clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.cmd_req", "u_commit.cmd_ack", "u_commit.log_valid", "u_commit.rd_done"]
+reason = "request, acknowledge and read-done toggles and the sticky error flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_slave.fab_in_reset", "u_commit.core_in_reset"]
+reason = "each side's reset state, through a two-flop synchronizer into the other side's realignment logic"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.cmd_payload"]
+to = ["u_commit.command_q"]
+reason = "the payload is held from the command's acceptance and is captured only after the synchronized request has differed from the acknowledge for two cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_commit.rd_stat", "u_commit.rd_data"]
+to = ["u_ahb_slave.readback_status", "u_ahb_slave.readback"]
+reason = "the readback words are held by the core and copied by the fabric only on the synchronized read-done toggle"
