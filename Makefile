@@ -58,3 +58,4 @@ signoff: layout
 
 own-checks: layout
 	$(MAKE) --no-print-directory check-withdrawn scan-sim xprop-sim report-targets
+-include flow/views.mk
