@@ -29,14 +29,14 @@ expect_failure() {
 }
 
 step release make release
-step withdrawn make check-withdrawn
 step withdrawn_bad_input expect_failure scripts/check_withdrawn.sh tests/cases/withdrawn_shape.v
 step signoff_function signoff run signoff/hazel_cls.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_function
 step place make place
+step withdrawn make check-withdrawn
 step early make early
 step floorplan make check-floorplan
 step floorplan_bad_input make check-floorplan-bad
-step equivalence make equiv
+step equivalence make equiv EQUIV_NETLIST=build/pnr/3_place.v
 
 echo "ci: missed: ${missed[*]:-none}"
 echo "$passed passed, $failed failed"

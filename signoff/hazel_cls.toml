@@ -92,3 +92,24 @@ scheme = "qualified"
 from = ["u_commit.rd_stat", "u_commit.rd_data"]
 to = ["u_ahb_slave.readback_status", "u_ahb_slave.readback"]
 reason = "the readback words are held by the core and copied by the fabric only on the synchronized read-done toggle"
+
+# Scan ports, timed on the clock of their chain; the specification gives them no budget, so each side gets half the period
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
