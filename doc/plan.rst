@@ -324,3 +324,21 @@ Threshold voltage
 
 Synthesis maps to LVT, with RVT where slack allows. SLVT is used only by the layout's timing repair, and
 ``scripts/report_targets.tcl`` fails when it exceeds 25% of the standard cells.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``ba54a69`` with RULE_SLOTS = 6, after the first whole layout had met timing at every
+rank, so no report called for a change. The outline is fixed with it: core 279.936 x 186.840 um and die
+284.256 x 195.480 um (55,566 um2), set in ``flow/hazel_cls/setup.tcl``. From here on an RTL change needs a reason from a
+report, a review finding or a failing test, and is recorded with that reason.
+
+Sign-off
+--------
+
+The installed sign-off command judges the block (``signoff/hazel_cls.toml``, which includes the specification's locked
+limits). The block is flat, so its timing in both modes at the slow, typical and fast corners is the flat timing of the
+whole design, and no separate flat analysis is needed. The project's own checks cover what the command does not
+measure: the scan shift through every chain, a four-state simulation in which no control output is unknown after
+reset, the withdrawn-shape check, and the utilization, SLVT share and port-register clock arrival
+(``make own-checks``). The SDC sets no clock-path slew limit, so no own slew measurement is needed.

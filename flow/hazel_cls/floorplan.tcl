@@ -50,6 +50,13 @@ puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2" $cell_
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] [expr {$site_width * 8}]]
 set core_height [snap [expr {$core_area / $core_width}] $row_height]
+# Keep the outline that was fixed at RTL freeze, and show how far the derived one has moved
+if {[lindex $frozen_outline 0] == $rule_slots} {
+    puts [format "floorplan: derived core %.3f x %.3f um, frozen core %.3f x %.3f um" \
+        $core_width $core_height [lindex $frozen_outline 1] [lindex $frozen_outline 2]]
+    set core_width [lindex $frozen_outline 1]
+    set core_height [lindex $frozen_outline 2]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 # Leave a routing strip above the leaf macros, whose read data pins face north.
 set die_height [expr {$core_height + 2 * $core_margin + $north_strip}]

@@ -28,6 +28,8 @@ set target_utilization 0.52
 set aspect_ratio 1.5
 set core_margin 2.16
 set north_strip 4.32
+# Core outline fixed at RTL freeze: RULE_SLOTS, width and height in um
+set frozen_outline {6 279.936 186.840}
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
