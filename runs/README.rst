@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is a layout or sign-off run that decided something. Timing is at SS, 0.63 V, 100 C. Figures marked *flow* are
+the layout flow's own estimates; the others are from the sign-off command on the final layout. Every timing and power
+figure rests on the macros' typical-only view with a 10% derate, so it is an estimate. Area is the core utilization
+(cells, taps and macros over the core).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RULE_SLOTS
+     - Stage reached
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC markers
+     - Area
+     - Record
+   * - synth-counts
+     - 3 to 6
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,268 to 21,219 cells
+     - ``sizing.rst``
+   * - trial-4
+     - 4
+     - GDS
+     - +0.023 to +0.049 (flow)
+     - 0 (flow)
+     - +0.013 (flow)
+     - 0
+     - not run
+     - 
+     - ``sizing.rst``
+   * - trial-6a
+     - 6
+     - global route, failed
+     - 
+     - 
+     - 
+     - 8,559 (GRT-0232)
+     - 
+     - 
+     - ``route_congestion.rst``
+   * - trial-6b
+     - 6
+     - GDS
+     - 
+     - 
+     - 
+     - 0
+     - 408 (M6.W.2)
+     - 
+     - ``route_congestion.rst``
+   * - main-1
+     - 6
+     - GDS and a whole sign-off
+     - +0.089
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 54.5%
+     - ``signoff_1.rst``
+   * - main-2
+     - 6
+     - whole sign-off with the configuration fixes of main-1
+     - +0.089
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 54.5%
+     - ``signoff_2.rst``
+
+``signoff.csv`` holds the figures that the sign-off command records, and ``layout.png`` is the routed layout of main-1
+with the supply nets hidden.
