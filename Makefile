@@ -53,8 +53,10 @@ ci:
 # Whole sign-off from the committed files, then the project's own checks
 .PHONY: signoff own-checks
 signoff: layout
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) | tee $(BUILD)/signoff.log
-	$(MAKE) --no-print-directory own-checks
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 own-checks: layout
 	$(MAKE) --no-print-directory check-withdrawn scan-sim xprop-sim report-targets
