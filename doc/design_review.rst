@@ -55,7 +55,9 @@ The test names are runs of the testbench (``+test=NAME``) or flow runs recorded 
        the request and acknowledge round trip (about 6 ``hclk`` cycles) and commit in every first or second idle slot
        under nine keys in ten cycles, not in every consecutive one. This part of the fix is not met, and a payload queue
        of two entries would be needed for it.
-     - ``workload`` run, which prints the idle slots that carried a command
+     - ``workload`` run: 622 of 1,519 idle slots carried a command, every command committed in the first or second
+       idle slot after its acceptance (70 and 129 of 199), and 29 of 199 followed the previous command in the very
+       next idle slot (run main-2). Open for the consecutive-slot part.
    * - R7
      - The sizing rule (synthesized cells nearest 50,000) can pick a RULE_SLOTS that the floorplan cannot hold.
      - high
