@@ -79,6 +79,16 @@ figure rests on the macros' typical-only view with a 10% derate, so it is an est
      - 0
      - 54.5%
      - ``signoff_2.rst``
+   * - main-3
+     - 6
+     - ``make signoff`` from a clean checkout of ``63dbed6``: layout, sign-off and own checks
+     - +0.089
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 54.5%
+     - ``signoff_3.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command records, and ``layout.png`` is the routed layout of main-1
 with the supply nets hidden.
