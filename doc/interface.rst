@@ -369,7 +369,15 @@ Clear against lookups                                  each key gets its old res
 Root cut or lookup enable change against keys          keys before the slot use the old root cut, keys after the new
 Read of a word against a lookup of the same word       independent; the lookup is unaffected
 Uncorrectable errors in the same cycle                 the oldest key's access is logged first
+Clear-error against errors of keys in flight           clear-error acts in its slot's rank-2 cycle; an error
+                                                       registered in that cycle is dropped, and every later one is
+                                                       counted, including those of keys taken before the slot whose
+                                                       second-level or leaf access comes after it
 =====================================================  ============================================================
+
+Every command takes exactly one slot (a clear takes 256), including one that does nothing. A read of a target or rule
+slot that does nothing completes with zero readback words and verdicts. BUSY falls when the core captures a command,
+before its slot has run, so BUSY 0 after a write means that the command was taken, not that the table has changed.
 
 Resets
 ------
