@@ -79,7 +79,7 @@ The test names are runs of the testbench (``+test=NAME``) or flow runs recorded 
      - When the fabric sees the core in reset it sets its request to 0 and sets the sticky CMD_LOST status, and command
        writes get ERROR until software clears it. Every command held by either side at the reset is dropped, and
        software reissues them.
-     - ``resets`` run
+     - ``resets`` run; the sign-off fault ``request_kept_over_core_reset`` shows that it fails without the fix
    * - C2
      - A reset asserted at any time meets no setup or hold time at the flops, so one leaf macro's write enable can clear
        while the other's survives, leaving a rule with halves of two rules and valid check bits.
@@ -93,11 +93,13 @@ The test names are runs of the testbench (``+test=NAME``) or flow runs recorded 
      - medium
      - BUSY stays 1 after a read command until the fabric has copied its result. A read pending at a core reset is
        dropped and CMD_LOST is set.
-     - ``readback`` run (reads issued back to back by polling BUSY)
+     - ``readback`` run (reads issued back to back by polling BUSY); the sign-off fault ``busy_before_readback``
+       shows that it fails without the fix
    * - C4
      - Request and acknowledge at 1 after a clear-error. An uncorrectable error is logged, then ``hresetn`` alone
        pulses. The request resets to 0, the core sees a new command and replays clear-error, which erases the log.
      - high
      - While the core sees the fabric in reset it holds its acknowledge and read-done toggles at 0 and captures
        nothing, so no held payload is replayed. A command that the core had not captured is dropped.
-     - ``resets`` run (error logged, then a fabric reset alone at both toggle parities)
+     - ``ecc`` run (clear-error as the last command, an error logged after it, then a fabric reset alone at both toggle
+       parities); the sign-off fault ``replay_after_fabric_reset`` shows that it fails without the fix

@@ -113,3 +113,23 @@ input_ns = [0.0, 5.0]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 5.0]
+
+# Faults special to this design, each of which a test must catch
+[[fault]]
+patch = "tests/faults/replay_after_fabric_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/request_kept_over_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/busy_before_readback.patch"
+fails = "bench"
+
+[[fault]]
+name = "withdrawn_in_release"
+patch = "tests/faults/withdrawn_in_release.patch"
+build = "make release"
+command = "scripts/check_withdrawn.sh build/release"
+says = "withdrawn: FAIL"

@@ -1947,19 +1947,19 @@ module hazel_cls_tb;
     settle();
   endtask
 
-  // Error logged, then a fabric reset alone; the log must survive at either toggle parity
+  // Clear-error as the last command, an error logged after it, then a fabric reset alone; the log must survive
   task automatic fabric_reset_after_error(int parity);
     readback_t readback;
     bit [127:0] key;
-    simple_command(OP_CLEAR_ERROR, T_COUNTERS);
-    settle();
     write_raw_node(T_FIRST, 30, encode_node(states[states.size() - 1].first[30][31:0]) ^ 39'h3);
     settle();
+    if (parity != 0) read_word(T_ROOT, 0, 0, readback);
+    simple_command(OP_CLEAR_ERROR, T_COUNTERS);
+    core_cycles(40);
     key = random_key();
     key[127:120] = 8'd30;
     send_key(key);
     drain_keys();
-    if (parity != 0) read_word(T_ROOT, 0, 0, readback);
     core_cycles(8);
     fabric_reset(8);
     status_mask = 32'h6;
