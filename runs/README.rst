@@ -89,6 +89,16 @@ figure rests on the macros' typical-only view with a 10% derate, so it is an est
      - 0
      - 54.5%
      - ``signoff_3.rst``
+   * - main-4
+     - 6
+     - ``make signoff`` from a clean checkout of ``f395b8a``, with the planted faults
+     - +0.089
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 54.5%
+     - ``signoff_3.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command records, and ``layout.png`` is the routed layout of main-1
 with the supply nets hidden.

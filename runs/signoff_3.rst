@@ -20,3 +20,17 @@ exactly (every recorded figure equal), and the ``record`` check compared them wi
 Not applicable, as the command reports: ``frozen`` (no ECO freezes a start), ``antenna`` (the kit has no antenna
 rules), ``rebuilt`` (no committed view is compared), ``levels`` (the block is flat) and ``faults`` (no project fault is
 listed). The figures are those of ``signoff_2.rst``.
+
+main-4
+------
+
+The same command on a clean checkout of ``f395b8a``, which adds four planted faults to the configuration and the exact
+clear-error case to the bench, rebuilt the same layout and ended::
+
+    PASS  faults       4 of 4 items passed, 74 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hazel_cls: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every own check passed again. The faults are a fabric reset that replays the held command, a core reset that keeps the
+fabric's request, BUSY that falls before the readback is copied (each caught by the bench) and a release that derives
+the withdrawn shape (caught by the withdrawn-shape check).

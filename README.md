@@ -11,13 +11,13 @@ pipeline leaves in every ten cycles. The block is flat, on ASAP7 at 1.0 GHz, and
 
 ## Status
 
-The block is **signed off**: `make signoff` from a clean checkout of commit `63dbed6` gave `SIGNOFF PASS hazel_cls: 29
-passed` and every own check passed (run main-3 in `runs/`). RTL freeze was declared at commit `ba54a69`
+The block is **signed off**: `make signoff` from a clean checkout of commit `f395b8a` gave `SIGNOFF PASS hazel_cls: 30
+passed`, planted faults included, and every own check passed (run main-4 in `runs/`). RTL freeze was declared at commit `ba54a69`
 (RULE_SLOTS = 6), and the outline is fixed with it: die 284.256 x 195.480 um (55,566 um2), core 279.936 x 186.840 um.
 One review finding stays open: back-to-back node writes do not fill every consecutive idle slot (R6 in
 `doc/design_review.rst`), which no target of the specification requires.
 
-| Target | Specification | Measured (main-3, commit `63dbed6`) |
+| Target | Specification | Measured (main-4, commit `f395b8a`) |
 |---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +0.089 ns (TT +0.165, FF +0.197) |
 | Hold at FF, SS and TT | slack >= 0 | +0.012 ns at FF, +0.030 ns at SS |
