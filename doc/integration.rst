@@ -33,7 +33,8 @@ Every view is written from the routed database ``build/pnr/final.odb`` into ``bu
    * - ``build/release/lef``, ``build/release/lib``, ``build/release/verilog``
      - memory release
 
-The abstract blocks every layer from M1 to M9 over the whole outline, so you must route nothing over the block. Signal
+The abstract blocks every layer from M1 to M8 over the whole outline, so you must route no signal over the block. M9
+is left open, because it holds only the supply straps, which are the block's supply pins and where your grid lands. Signal
 pins are minimum-width shapes at the die edge. The GDS holds the two memory masters as empty cells named
 ``fakeram_256x64`` and ``fakeram_256x128``, because the kit's fake memories have no layout. You must place their layout
 in these cells, or keep them as black boxes in your own checks.

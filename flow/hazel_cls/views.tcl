@@ -66,6 +66,18 @@ if {$corner eq "SS"} {
     # Write the abstract with the pins as placed
     set abstract $views_dir/$design.lef
     write_abstract_lef -bloat_occupied_layers $abstract
+
+    # Drop the M9 obstruction, because M9 holds only the supply pins and the chip's grid must land on them
+    set handle [open $abstract r]
+    set text [read $handle]
+    close $handle
+    set count [regsub {(\n\s*LAYER M9 ;\n\s*RECT[^;]*;)(?=\n\s*END)} $text {} text]
+    if {$count != 1} {
+        error "views: expected one M9 obstruction in $abstract, found $count"
+    }
+    set handle [open $abstract w]
+    puts -nonewline $handle $text
+    close $handle
     puts "views: wrote $abstract"
 
     # List the signal pins along each edge
