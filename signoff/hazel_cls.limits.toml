@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 50,000 standard-cell instances
-cells = 100000
+# ceiling: twice the 21,219 cells of the first synthesis at six rule slots
+cells = 42000
 
 [limits]
 ir_drop_pct = 3
@@ -71,3 +71,8 @@ min = 892.9
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 11
+
+# outline fixed at RTL freeze, 284.256 x 195.480 um
+[[goal]]
+figure = "die_area_um2"
+max = 55567
