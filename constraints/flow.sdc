@@ -42,9 +42,13 @@ set_input_delay {*}$core_budget -max 500 [get_ports core_rst_n]
 set_input_delay {*}$core_budget -min 0 [get_ports core_rst_n]
 
 # Scan enable
-# Give scan_en the whole cycle on both clocks, because it changes only between shift and capture.
-set_input_delay {*}$core_budget -max 0 -add_delay [get_ports scan_en]
-set_input_delay {*}$core_budget -min 0 -add_delay [get_ports scan_en]
+# scan_en changes only in scan test, where both clocks run at the 10 ns test period, and it reaches
+# the pin 0.5 to 5.0 ns after a rising edge. Bound it by the test period on either clock, because
+# the function period does not apply to it. The bound names the port, so it also takes the place of
+# the crossing bound for scan_en, and the hold check stays at the launching edge.
+set_input_delay {*}$core_budget -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$core_budget -min 500 -add_delay [get_ports scan_en]
+set_max_delay 10000 -from [get_ports scan_en]
 
 # AHB-Lite slave, interrupt and fabric reset
 set fabric_budget [at_mean_arrival hclk]
@@ -54,8 +58,8 @@ set_input_delay {*}$fabric_budget -max 900 $fabric_inputs
 set_input_delay {*}$fabric_budget -min 0 $fabric_inputs
 set_output_delay {*}$fabric_budget -max 1000 $fabric_outputs
 set_output_delay {*}$fabric_budget -min 0 $fabric_outputs
-set_input_delay {*}$fabric_budget -max 0 -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric_budget -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_budget -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_budget -min 500 -add_delay [get_ports scan_en]
 
 # Scan ports
 # Time the scan ports on the clock of their chain, because the first and last flops of a stitched

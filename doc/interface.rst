@@ -124,6 +124,17 @@ Ports
 All inputs are sampled on the rising edge of their clock. All outputs come straight from registers, except ``hrdata``,
 which is selected from registers by the registered address of the data phase.
 
+Scan enable
+-----------
+
+``scan_en`` is held at 0 in function mode. It changes only in scan test, in which ``core_clk`` and ``hclk`` run in
+phase at the 10 ns test period for shift and for capture alike, so capture is not at speed. Each change must reach the
+pin no earlier than 0.5 ns and no later than 5.0 ns after a rising edge of the test clocks, counted from the mean
+clock arrival at the block's registers like every other port budget. ``scan_en`` is therefore stable from 5.0 ns
+before each rising edge until 0.5 ns after it, and it never changes while the clocks are low, when the clock gates'
+latches are open. As an input budget this is an input delay of 0.5 ns minimum and 5.0 ns maximum on both clocks at
+the 10 ns test period.
+
 Lookup
 ------
 

@@ -5,9 +5,12 @@ module scan_shift_tb;
 
   localparam int CHAINS = 16;
   localparam real PERIOD_NS = 10.0;
+  localparam real SCAN_EN_EARLIEST_NS = 0.5;
+  localparam real SCAN_EN_LATEST_NS = 5.0;
 
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
+  logic scan_en = 1'b1;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
@@ -31,7 +34,7 @@ module scan_shift_tb;
       .key_valid(1'b0),
       .key_data(128'd0),
       .key_tag(16'd0),
-      .scan_en(1'b1),
+      .scan_en(scan_en),
       .scan_in(scan_in),
       .scan_out(scan_out),
       .hreadyout(hreadyout),
@@ -47,6 +50,37 @@ module scan_shift_tb;
   // Run both clocks in phase at the shift period
   always #(PERIOD_NS / 2) core_clk = ~core_clk;
   always #(PERIOD_NS / 2) hclk = ~hclk;
+
+  // Pulse scan_en low inside its window every 16 cycles
+  // The pulse ends before the clocks fall, so no flop captures and no clock gate opens on it. With
+  // +scan_en_outside_window it starts 0.2 ns after the edge, which the window check must reject.
+  real pulse_start_ns;
+  initial begin
+    pulse_start_ns = $test$plusargs("scan_en_outside_window") ? 0.2 : 1.0;
+    forever begin
+      repeat (16) @(posedge core_clk);
+      #(pulse_start_ns) scan_en = 1'b0;
+      #(3.0) scan_en = 1'b1;
+    end
+  end
+
+  // Check every scan_en change against its window
+  realtime core_rise_ns;
+  realtime fabric_rise_ns;
+  int window_errors;
+  int scan_en_changes;
+  always @(posedge core_clk) core_rise_ns = $realtime;
+  always @(posedge hclk) fabric_rise_ns = $realtime;
+  always @(scan_en) begin
+    scan_en_changes++;
+    if ($realtime - core_rise_ns < SCAN_EN_EARLIEST_NS || $realtime - core_rise_ns > SCAN_EN_LATEST_NS ||
+        $realtime - fabric_rise_ns < SCAN_EN_EARLIEST_NS || $realtime - fabric_rise_ns > SCAN_EN_LATEST_NS) begin
+      window_errors++;
+      if (window_errors <= 3)
+        $display("scan_shift: scan_en changed %0.2f ns after the core_clk edge and %0.2f ns after the hclk edge, outside %0.1f to %0.1f ns",
+                 $realtime - core_rise_ns, $realtime - fabric_rise_ns, SCAN_EN_EARLIEST_NS, SCAN_EN_LATEST_NS);
+    end
+  end
 
   int length[CHAINS];
   bit inverted[CHAINS];
@@ -120,9 +154,14 @@ module scan_shift_tb;
                mismatches[chain]);
       if (mismatches[chain] != 0 || compared[chain] < length[chain]) errors++;
     end
+    $display("scan_shift: scan_en changed %0d times, %0d outside its window", scan_en_changes, window_errors);
     if (errors != 0) begin
       $display("scan_shift: FAIL: %0d of %0d chains shift wrongly", errors, CHAINS);
       $fatal(1, "scan shift failed");
+    end
+    if (window_errors != 0 || scan_en_changes == 0) begin
+      $display("scan_shift: FAIL: scan_en left its window %0d times in %0d changes", window_errors, scan_en_changes);
+      $fatal(1, "scan_en window");
     end
     $display("scan_shift: PASS: %0d chains shift their patterns", CHAINS);
     $finish;
