@@ -25,7 +25,8 @@ $(NETLIST_CELLS)/done: $(CELL_MODELS_RVT)
 	@touch $@
 
 # Shift every chain of the final netlist
-# Usage: make scan-sim [SCAN_NETLIST=FILE]
+# Usage: make scan-sim [SCAN_NETLIST=FILE] [SCAN_PLUSARGS=...]
+SCAN_PLUSARGS ?=
 scan-sim: $(NETLIST_CELLS)/done
 	@mkdir -p $(SCAN_DIR)
 	@test -s $(SCAN_NETLIST) || { echo "scan-sim: FAIL: no netlist $(SCAN_NETLIST)"; exit 1; }
@@ -38,15 +39,15 @@ scan-sim: $(NETLIST_CELLS)/done
 	@printf '%s\n' tb/scan_shift_tb.sv $(SCAN_NETLIST) $(wildcard $(RELEASE)/verilog/*.v) > $(SCAN_DIR)/files.f
 	@echo "scan-sim: simulating, log in $(SCAN_DIR)/scan_shift.log"
 	@$(SIM_RUN) sim -f $(SCAN_DIR)/files.f -f $(NETLIST_CELLS)/cells.f --top scan_shift_tb -nospecify \
-	    $$(cat $(SCAN_DIR)/plusargs.txt) > $(SCAN_DIR)/scan_shift.log 2>&1; status=$$?; \
+	    $$(cat $(SCAN_DIR)/plusargs.txt) $(SCAN_PLUSARGS) > $(SCAN_DIR)/scan_shift.log 2>&1; status=$$?; \
 	    grep '^scan_shift: ' $(SCAN_DIR)/scan_shift.log | grep -v ': cycle '; \
 	    if [ $$status -ne 0 ] || ! grep -q '^scan_shift: PASS' $(SCAN_DIR)/scan_shift.log; then \
 	        tail -n 5 $(SCAN_DIR)/scan_shift.log; echo "scan-sim: FAIL: $(SCAN_NETLIST)"; exit 1; \
 	    fi
 	@echo "scan-sim: PASS: $(SCAN_NETLIST)"
 
-# Same check on netlist copies with one scan input bypassed and one scan enable tied low, each of
-# which must fail
+# Same check on netlist copies with one scan input bypassed and one scan enable tied low, and with
+# scan_en pulsed outside its window, each of which must fail
 SCAN_FAULTS := si se
 scan-sim-bad: $(NETLIST_CELLS)/done
 	@test -s $(SCAN_NETLIST) || { echo "scan-sim-bad: FAIL: no netlist $(SCAN_NETLIST)"; exit 1; }
@@ -59,6 +60,15 @@ scan-sim-bad: $(NETLIST_CELLS)/done
 	    grep -E 'FAIL|error|expected' $(BUILD)/scan/bad_$$fault/run.log | grep -v '^make' | head -n 6; \
 	    echo "scan-sim-bad: the $$fault fault fails as it must"; \
 	done
+	@mkdir -p $(BUILD)/scan/bad_window
+	@if $(MAKE) --no-print-directory scan-sim SCAN_DIR=$(BUILD)/scan/bad_window \
+	        SCAN_PLUSARGS=+scan_en_outside_window > $(BUILD)/scan/bad_window/run.log 2>&1; then \
+	    echo "scan-sim-bad: FAIL: scan_en outside its window was not caught"; exit 1; \
+	fi; \
+	grep -q 'scan_shift: FAIL: scan_en left its window' $(BUILD)/scan/bad_window/run.log || \
+	    { echo "scan-sim-bad: FAIL: the window fault failed for another reason"; exit 1; }; \
+	grep -E 'scan_en' $(BUILD)/scan/bad_window/run.log | head -n 3; \
+	echo "scan-sim-bad: scan_en outside its window fails as it must"
 	@echo "scan-sim-bad: PASS: every fault was caught"
 
 # Four-state reset run of each netlist from unknown registers and memories
