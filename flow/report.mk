@@ -32,3 +32,49 @@ report-targets-bad:
 	    else \
 	        echo "report-targets-bad: FAIL: $(TARGETS_BAD_CASE) was not caught"; exit 1; \
 	    fi
+
+# Clock trees, cell classes and hold buffers of the floorplan and the final layout
+
+CLOCKS_DIR := $(BUILD)/clocks
+CLOCKS_STAGES := 1_floorplan final
+CLOCKS_ENV := $(PNR_ENV) FLOW_SDC=constraints/func.sdc CLOCKS_DIR=$(CLOCKS_DIR)
+
+.PHONY: report-clocks report-clocks-bad
+
+# Report the classes and utilization of each stage, and the clock figures of the final one
+report-clocks:
+	@mkdir -p $(CLOCKS_DIR)
+	@for stage in $(CLOCKS_STAGES); do \
+	    echo "report-clocks: $$stage, log in $(CLOCKS_DIR)/$$stage.log"; \
+	    $(CLOCKS_ENV) CLOCKS_STAGE=$$stage timeout 900 $(PNR_RUN) scripts/report_clocks.tcl \
+	        > $(CLOCKS_DIR)/$$stage.log 2>&1; status=$$?; \
+	    grep '^report_clocks: ' $(CLOCKS_DIR)/$$stage.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^report_clocks: PASS' $(CLOCKS_DIR)/$$stage.log; then \
+	        tail -n 5 $(CLOCKS_DIR)/$$stage.log; echo "report-clocks: FAIL: $$stage"; exit 1; \
+	    fi; \
+	done
+	@echo "report-clocks: PASS: $(CLOCKS_STAGES)"
+
+# Each bad case on the final stage must fail with its own message
+CLOCKS_BAD_CASES := \
+    clocks_macro_clock_cut:'FAIL: SS: no clock arrival at 1 flop or macro clock pins' \
+    clocks_unnamed_buffer:'FAIL: 1 cells in no class' \
+    clocks_missing_spef:'FAIL: no parasitics'
+report-clocks-bad:
+	@mkdir -p $(CLOCKS_DIR)/bad
+	@missed=0; \
+	for entry in $(CLOCKS_BAD_CASES); do \
+	    case_name=$${entry%%:*}; expected=$${entry#*:}; \
+	    log=$(CLOCKS_DIR)/bad/$$case_name.log; \
+	    echo "report-clocks-bad: $$case_name, log in $$log"; \
+	    $(CLOCKS_ENV) CLOCKS_DIR=$(CLOCKS_DIR)/bad CLOCKS_STAGE=final CLOCKS_CASE=tests/cases/$$case_name.tcl \
+	        timeout 900 $(PNR_RUN) scripts/report_clocks.tcl > $$log 2>&1; status=$$?; \
+	    grep '^report_clocks: ' $$log | grep -E 'case|FAIL'; \
+	    if [ $$status -ne 0 ] && grep -qF "report_clocks: $$expected" $$log; then \
+	        echo "report-clocks-bad: $$case_name fails as it must"; \
+	    else \
+	        echo "report-clocks-bad: $$case_name was not caught"; missed=$$((missed + 1)); \
+	    fi; \
+	done; \
+	if [ $$missed -ne 0 ]; then echo "report-clocks-bad: FAIL: $$missed cases not caught"; exit 1; fi; \
+	echo "report-clocks-bad: PASS: every case failed as it must"
