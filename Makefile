@@ -59,5 +59,5 @@ signoff: layout
 	exit $$status
 
 own-checks: layout
-	$(MAKE) --no-print-directory check-withdrawn scan-sim xprop-sim report-targets
+	$(MAKE) --no-print-directory check-withdrawn scan-sim xprop-sim report-targets report-clocks
 -include flow/views.mk
