@@ -36,8 +36,10 @@ read_constraints
 set_wire_values
 set spef $pnr_dir/$stage.spef
 if {$stage ne "1_floorplan" && [file exists $spef]} {
-    read_spef $spef
-    say "parasitics from $spef"
+    foreach {corner tag} $corners {
+        read_spef -corner $corner $spef
+    }
+    say "parasitics from $spef at each corner"
 }
 say "loaded $database"
 
