@@ -59,7 +59,8 @@ report-clocks:
 CLOCKS_BAD_CASES := \
     clocks_macro_clock_cut:'FAIL: SS: no clock arrival at 1 flop or macro clock pins' \
     clocks_unnamed_buffer:'FAIL: 1 cells in no class' \
-    clocks_missing_spef:'FAIL: no parasitics'
+    clocks_missing_spef:'FAIL: no parasitics' \
+    clocks_hclk_root_cut:'FAIL: hclk: no clock buffers on the tree'
 report-clocks-bad:
 	@mkdir -p $(CLOCKS_DIR)/bad
 	@missed=0; \

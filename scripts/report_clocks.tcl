@@ -463,7 +463,7 @@ foreach {corner tag} $corners {
             continue
         }
         set worst {}
-        foreach {what pins} [list "clock pin" [dict get $sink_pins $clock] "tree" [dict get $tree_pins_of $clock]] {
+        foreach {what pins} [list clock [dict get $sink_pins $clock] tree [dict get $tree_pins_of $clock]] {
             set slews {}
             set unread 0
             foreach pin $pins {
@@ -475,12 +475,12 @@ foreach {corner tag} $corners {
                 }
             }
             if {$unread > 0 || [llength $slews] == 0} {
-                fail "$clock $tag: slew unread at $unread of [llength $pins] $what pins"
+                fail "$clock $tag: slew read at [llength $slews] of [llength $pins] $what pins"
                 continue
             }
             lassign [lindex [lsort -real -decreasing -index 0 $slews] 0] slew pin
-            lappend worst [format "%.1f ps at %s %s" $slew $what [string map {\\ {}} $pin]]
-            puts $report [format "slew_%s_%s_%s_ps %.1f" $clock $tag [string map {" " _} $what] $slew]
+            lappend worst [format "%.1f ps at %s pin %s" $slew $what [string map {\\ {}} $pin]]
+            puts $report [format "slew_%s_%s_%s_pin_ps %.1f" $clock $tag $what $slew]
         }
         say "$clock $tag worst slew [join $worst {, }]"
     }
@@ -566,7 +566,7 @@ proc root_port {net} {
 set end_kinds_of [dict create]
 set root_port_of [dict create]
 set hold_kinds [dict create SI 0 SE 0 D 0 macro 0 other 0]
-set mixed 0
+set mixed [dict create]
 set from_scan_enable 0
 foreach {inst class} $class_of {
     if {$class ne "hold"} {
@@ -578,7 +578,7 @@ foreach {inst class} $class_of {
         dict incr hold_kinds [lindex $kinds 0]
     } else {
         dict incr hold_kinds other
-        incr mixed
+        dict incr mixed [join [lsort $kinds] " and "]
     }
     set input [$inst findITerm A]
     if {$input ne "NULL" && [$input getNet] ne "NULL" && [root_port [$input getNet]] eq "scan_en"} {
@@ -591,7 +591,14 @@ foreach {kind count} $hold_kinds {
     lappend parts "$kind $count"
     puts $report "hold_$kind $count"
 }
-say "hold buffers $hold_total by the pins they feed: [join $parts {, }] ($mixed of the other feed pins of several kinds)"
+say "hold buffers $hold_total by the pins they feed: [join $parts {, }]"
+set parts {}
+foreach {kinds count} $mixed {
+    lappend parts "$kinds $count"
+}
+if {[llength $parts] > 0} {
+    say "hold buffers counted as other because they feed pins of several kinds: [join $parts {, }]"
+}
 say "hold buffers driven from scan_en through buffers alone: $from_scan_enable"
 puts $report "hold_from_scan_en $from_scan_enable"
 
