@@ -1,109 +1,293 @@
-Hazel-CLS integration
-=====================
+Hazel-CLS integration guide
+===========================
 
-Hazel-CLS is a flat ASAP7 block with the top cell ``hazel_cls``, 284.256 um wide and 195.48 um tall. It runs on two
-asynchronous clocks, ``core_clk`` at 1.0 GHz for the lookup path and ``hclk`` at 500 MHz for its AHB-Lite slave. Keys
-enter and results leave on the south edge, the AHB-Lite port and ``irq`` sit on the west edge and the scan ports on the
-east edge. Signals are routed on M2 to M7, and the supply pins are the M9 straps.
+Hazel-CLS is a flat ASAP7 block with the top cell ``hazel_cls``, 284.256 um wide and 195.480 um tall. It takes a key on
+the south edge in any cycle of ``core_clk`` (1.0 GHz) and returns its result on the same edge 11 cycles later. Tables
+are loaded through an AHB-Lite slave on the west edge, clocked by ``hclk`` (500 MHz), which is asynchronous to
+``core_clk``. The scan ports are on the east edge, and the north edge has no pins. Inside the block, signals are routed
+on M2 to M7 and the supply is brought up to straps on M9, which are the block's supply pins.
 
-Hand-off
---------
+Positions, timing and power below come from run main-4, the signed-off layout at commit ``f395b8a``, and each figure
+says so. Port budgets, reset lengths and the scan enable budget are part of the design and hold for every run.
 
-Every view is written from the routed database ``build/pnr/final.odb`` into ``build/views``.
+Hand-off views
+--------------
+
+``make views`` writes every view from the routed database ``build/pnr/final.odb`` into ``build/views``.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
-   * - ``build/views/hazel_cls.gds``
+   * - ``hazel_cls.gds``
      - routed layout with the standard cells merged in
-   * - ``build/views/hazel_cls.lef``
+   * - ``hazel_cls.lef``
      - abstract with the pins as placed
-   * - ``build/views/hazel_cls_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing views at the kit's SS, TT and FF corners
-   * - ``build/views/hazel_cls.v``
-     - routed netlist
-   * - ``build/views/hazel_cls.spef``
+   * - ``hazel_cls_SS.lib``, ``hazel_cls_TT.lib``, ``hazel_cls_FF.lib``
+     - timing views at the kit's SS, TT and FF corners, in function mode
+   * - ``hazel_cls.v``
+     - routed netlist with the scan chains stitched
+   * - ``hazel_cls.spef``
      - parasitics extracted from the routed wires
-   * - ``build/views/func.sdc``, ``build/views/shift.sdc``
+   * - ``func.sdc``, ``shift.sdc``
      - function and scan shift constraints, in ps and fF
-   * - ``build/views/pin_order.txt``
+   * - ``func_model.sdc``
+     - the function constraints without the driving cell, from which the timing views are written
+   * - ``pin_order.txt``
      - every signal pin with its edge, layer and centre in um, in order along each edge
-   * - ``build/release/lef``, ``build/release/lib``, ``build/release/verilog``
-     - memory release
 
-The abstract blocks every layer from M1 to M8 over the whole outline, so you must route no signal over the block. M9
-is left open, because it holds only the supply straps, which are the block's supply pins and where your grid lands. Signal
-pins are minimum-width shapes at the die edge. The GDS holds the two memory masters as empty cells named
-``fakeram_256x64`` and ``fakeram_256x128``, because the kit's fake memories have no layout. You must place their layout
-in these cells, or keep them as black boxes in your own checks.
+The abstract blocks every layer from M1 to M8 over the whole outline, so you must route no signal over the block. M9 is
+left open, because it holds only the supply straps. Signal pins are minimum-width shapes at the die edge, 0.024 um wide
+and 0.084 um deep.
 
-The timing views are written with one corner loaded in each session, so each view carries its own corner's delays. They
-are written from the function constraints without the driving cell, so your own drivers are timed at the top and are
-not counted twice. The constraints read the sign-off's SDC helper for the clock arrival (``at_mean_arrival``), so you
-need that helper wherever you read them.
+The GDS holds the two memory masters as empty cells named ``fakeram_256x64`` and ``fakeram_256x128``, because the kit's
+fake memories have no layout. You must place their layout in these cells, or keep them as black boxes in your own
+checks.
 
-Rebuilding the views
---------------------
-
-Run ``make views`` to write the views again. It reruns the layout first when any of its inputs has changed, then writes
-each corner in a session of its own and checks that every file is there and that the abstract holds every port of the
-netlist and both supply pins. The logs are in ``build/views/logs``, and the last line reads ``views: PASS`` when the
-check passes.
-
-Run ``make signoff`` to rerun the whole sign-off on the same layout, followed by the project's own checks.
+The constraints source the sign-off command's SDC procedures for the clock arrival (``at_mean_arrival``), so these
+must be installed wherever you read them.
 
 Pins
 ----
 
-Every pin lies on the south, west or east edge, and none on the north edge. The groups below are given in order along
-each edge, from west to east on the south edge and from south to north on the west and east edges. Buses run from bit 0
-upward. ``build/views/pin_order.txt`` gives every pin's exact position.
+Every signal pin has its own shape on the south, west or east edge. Order along the edge counts from west to east on
+the south edge and from south to north on the west and east edges. Buses run from bit 0 upward. The table is generated
+from the abstract and the pin order of run main-4's views by ``scripts/pin_table.py``. After ``make views`` you can
+write it again with the command below.
+
+.. code-block:: sh
+
+   python3 scripts/pin_table.py build/views/hazel_cls.lef build/views/pin_order.txt --doc doc/integration.rst
+
+.. pin table start
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
+   * - Pin
+     - Direction
+     - Edge
      - Layer
-     - Groups in order
-     - Span (um)
-   * - south
+     - Order along the edge
+     - Centre (um)
+     - Pitch (um)
+   * - ``key_data[127:0]``
+     - input
+     - south
      - M5
-     - ``key_data[127:0]``, ``key_tag[15:0]``, ``key_valid``
-     - x 9.084 to 139.692
-   * - south
+     - 1 to 128
+     - x 9.084 to 124.236
+     - 0.864 to 0.912
+   * - ``key_tag[15:0]``
+     - input
+     - south
      - M5
-     - ``core_clk``, ``core_rst_n``
-     - x 141.132 and 143.148
-   * - south
+     - 129 to 144
+     - x 125.148 to 138.780
+     - 0.864 to 0.912
+   * - ``key_valid``
+     - input
+     - south
      - M5
-     - ``res_valid``, ``res_miss``, ``res_tag[15:0]``, ``res_bitmap[63:0]``
-     - x 144.924 to 274.812
-   * - west
+     - 145
+     - x 139.692
+     -
+   * - ``core_clk``
+     - input
+     - south
+     - M5
+     - 146
+     - x 141.132
+     -
+   * - ``core_rst_n``
+     - input
+     - south
+     - M5
+     - 147
+     - x 143.148
+     -
+   * - ``res_valid``
+     - output
+     - south
+     - M5
+     - 148
+     - x 144.924
+     -
+   * - ``res_miss``
+     - output
+     - south
+     - M5
+     - 149
+     - x 146.556
+     -
+   * - ``res_tag[15:0]``
+     - output
+     - south
+     - M5
+     - 150 to 165
+     - x 148.140 to 172.188
+     - 1.584 to 1.632
+   * - ``res_bitmap[63:0]``
+     - output
+     - south
+     - M5
+     - 166 to 229
+     - x 173.772 to 274.812
+     - 1.584 to 1.632
+   * - ``hclk``
+     - input
+     - west
      - M4
-     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
-       ``hwdata[31:0]``, ``hready``, ``hrdata[31:0]``, ``hreadyout``, ``hresp``, ``irq``
-     - y 5.388 to 190.092
-   * - east
+     - 1
+     - y 5.388
+     -
+   * - ``hresetn``
+     - input
+     - west
      - M4
-     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - y 7.164 to 188.316
+     - 2
+     - y 7.452
+     -
+   * - ``hsel``
+     - input
+     - west
+     - M4
+     - 3
+     - y 9.564
+     -
+   * - ``haddr[11:0]``
+     - input
+     - west
+     - M4
+     - 4 to 15
+     - y 11.676 to 34.764
+     - 2.064 to 2.112
+   * - ``htrans[1:0]``
+     - input
+     - west
+     - M4
+     - 16 to 17
+     - y 36.876 to 38.940
+     - 2.064
+   * - ``hwrite``
+     - input
+     - west
+     - M4
+     - 18
+     - y 41.052
+     -
+   * - ``hsize[2:0]``
+     - input
+     - west
+     - M4
+     - 19 to 21
+     - y 43.164 to 47.340
+     - 2.064 to 2.112
+   * - ``hwdata[31:0]``
+     - input
+     - west
+     - M4
+     - 22 to 53
+     - y 49.452 to 114.540
+     - 2.064 to 2.112
+   * - ``hready``
+     - input
+     - west
+     - M4
+     - 54
+     - y 116.652
+     -
+   * - ``hrdata[31:0]``
+     - output
+     - west
+     - M4
+     - 55 to 86
+     - y 118.716 to 183.804
+     - 2.064 to 2.112
+   * - ``hreadyout``
+     - output
+     - west
+     - M4
+     - 87
+     - y 185.916
+     -
+   * - ``hresp``
+     - output
+     - west
+     - M4
+     - 88
+     - y 188.028
+     -
+   * - ``irq``
+     - output
+     - west
+     - M4
+     - 89
+     - y 190.092
+     -
+   * - ``scan_en``
+     - input
+     - east
+     - M4
+     - 1
+     - y 7.164
+     -
+   * - ``scan_in[15:0]``
+     - input
+     - east
+     - M4
+     - 2 to 17
+     - y 12.828 to 97.740
+     - 5.616 to 5.664
+   * - ``scan_out[15:0]``
+     - output
+     - east
+     - M4
+     - 18 to 33
+     - y 103.404 to 188.316
+     - 5.616 to 5.664
 
-The key and result pins stand 0.864 um apart at the least, the AHB-Lite pins about 2.1 um and the scan pins about
-5.6 um. Place the blocks that drive the keys and take the results below the south edge, and the fabric to the west.
+.. pin table end
 
-Clocks and resets
------------------
+Place the logic that drives the keys and takes the results below the south edge, and the AHB-Lite fabric to the west.
+``core_clk`` enters near the centre of the south edge and ``hclk`` at the south end of the west edge.
 
-Drive ``core_clk`` into the pin at the centre of the south edge and ``hclk`` into the lowest pin of the west edge. The
-two clocks are asynchronous, and every crossing between them lies inside the block. The timing views give each clock's
-insertion delay to the block's registers as its minimum and maximum clock tree path. Balance your clock tree to that
-delay, because the port budgets below are measured from the clock as it arrives at the block's registers, not at its
-pins.
+Clocks
+------
 
-Both resets are active low. You can assert them at any time, without regard to the clock. You must deassert each one
-synchronously to its own clock and hold it low for a minimum length.
+The two clocks are asynchronous, and every crossing between them lies inside the block. Each port is timed on the clock
+of its own interface (see Port budgets), so no path from or to a port crosses the clocks.
+
+Every port budget is counted from the mean clock arrival at the block's registers, not from the clock pin. Balance your
+clock tree to the block's insertion delay, so that your registers see the clock when the block's registers do. The
+timing views give the insertion delay as the minimum and maximum clock tree path of each clock pin. The mean arrivals of
+run main-4 are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mean arrival at SS
+     - At TT
+     - At FF
+   * - ``core_clk``
+     - 1.0 ns
+     - 273 ps
+     - 201 ps
+     - 160 ps
+   * - ``hclk``
+     - 2.0 ns
+     - 246 ps
+     - 184 ps
+     - 148 ps
+
+Resets
+------
+
+Both resets are active low. You can assert either one at any time, without regard to its clock. You must deassert it
+synchronously to its own clock, because it is timed as an input, and hold it low for at least its minimum length.
 
 .. list-table::
    :header-rows: 1
@@ -119,16 +303,35 @@ synchronously to its own clock and hold it low for a minimum length.
    * - ``hresetn``
      - ``hclk``
      - 8 cycles
-     - 0.9 ns
+     - 900 ps
 
-What each side does during and after a reset is given in the interface specification, section Resets.
+Each side ORs its reset pin with a two-flop synchronized copy of it. Assertion therefore takes effect at the third
+rising edge at which the pin is low, and release at the first edge at which it is high. The minimum lengths cover these
+two edges, the 11-rank pipeline, and the other side seeing the reset and realigning its handshake through both
+synchronizers. The two resets may overlap in any way.
+
+A core reset alone resets the lookup side from its third low edge on. Results not delivered by then are dropped, and
+``res_valid`` stays low until the reset ends. The root cut, the pipeline, the command register, any clear in progress,
+the error counts, the error log and the sticky error flag are cleared. The table memories keep their contents, but every
+lookup misses until software writes the root cut again. Within 3 ``hclk`` edges the AHB-Lite side sees the core in
+reset, drops a pending read and sets CMD_LOST. Command writes then get ERROR until software clears CMD_LOST, which it
+can do once CORE_RESET has fallen. Software must then reissue every command that it cannot show was completed.
+
+A fabric reset alone resets the AHB-Lite slave from its third low edge on. ``hreadyout`` is 1 and ``hresp`` is 0 until
+the reset ends. The staging, control and readback registers, CMD_LOST and ``irq`` are cleared, and the command payload
+already handed over is kept. Within 3 ``core_clk`` edges the core sees the fabric in reset. A command that the core had
+not captured by then is dropped, and one that it had captured is completed. Lookups, tables, error counts and the error
+log are not affected.
+
+The interface specification, section Resets, gives the exact windows around each reset.
 
 Port budgets
 ------------
 
-The budgets assume that a BUFx4_ASAP7_75t_L drives every input and that every output carries 10 fF. An input delay is
-the time that your logic may take after the clock edge, and an output delay is the time that your logic needs before
-the next one. The minimum delay of every port is 0.
+An input delay is the time that your logic may take after the clock edge, and an output delay is the time that your
+logic needs before the next edge. The minimum delay of every port in the table is 0. The budgets assume that a
+BUFx4_ASAP7_75t_L drives every input and that every output carries 10 fF. If your drivers are weaker or your loads
+larger, the budgets no longer hold, and you must time the ports at the top with the timing views.
 
 .. list-table::
    :header-rows: 1
@@ -145,62 +348,155 @@ the next one. The minimum delay of every port is 0.
      - ``core_clk``
      -
      - 650 ps
-   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 500 ps
+     -
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
      - ``hclk``
-     - 0.9 ns
+     - 900 ps
      -
    * - ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
      - ``hclk``
      -
-     - 1.0 ns
+     - 1000 ps
    * - ``scan_in[13:0]``, ``scan_out[13:0]``
      - ``core_clk``
      - 500 ps
      - 500 ps
    * - ``scan_in[15:14]``, ``scan_out[15:14]``
      - ``hclk``
-     - 1.0 ns
-     - 1.0 ns
+     - 1000 ps
+     - 1000 ps
 
-If your drivers are weaker or your loads larger, the budgets no longer hold, and you must check the ports at the top
-with the timing views. ``haddr[1:0]`` and ``htrans[0]`` have no timing arc in the views, because the slave takes word
-transfers only and reads only the upper bit of ``htrans``.
+The function and shift constraints give the functional ports the same budgets. In shift, the scan ports get 5000 ps
+on both clocks at the 10 ns test period. ``scan_en`` has a budget of its own, given under Scan.
+
+``haddr[1:0]`` and ``htrans[0]`` are not read, because the slave takes word transfers only and treats SEQ and NONSEQ
+alike. They have no timing arc in the views.
+
+Scan
+----
+
+The block has full scan with 16 chains. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 13 are
+clocked by ``core_clk`` and chains 14 and 15 by ``hclk``, and no chain crosses clocks. ``scan_en`` is the shift enable
+and also the test enable of every clock gate, so every gated clock runs while it is high.
+
+The lengths below were traced on the routed netlist of run main-4 by ``scripts/scan_chains.py``, which ``make scan-sim``
+runs before it shifts every chain. An inverted chain gives out the complement of the bit shifted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flops)
+     - Inverted
+   * - 0 to 3, 5 to 8, 10 to 12
+     - ``core_clk``
+     - 413
+     - yes
+   * - 4, 9, 13
+     - ``core_clk``
+     - 414
+     - no
+   * - 14, 15
+     - ``hclk``
+     - 418
+     - no
+
+The 16 chains hold all 6621 flops of the block (run main-4). The longest chain sets the shift length at 418 cycles.
+
+Scan enable budget
+~~~~~~~~~~~~~~~~~~
+
+In function mode the chip holds ``scan_en`` at 0.
+
+In scan test the tester runs ``core_clk`` and ``hclk`` in phase at the 10 ns test period, for shift and capture alike,
+so capture is not at speed. ``scan_en`` changes only in scan test. Each change must reach the pin no earlier than
+0.5 ns and no later than 5.0 ns after a rising edge of the test clocks, counted from the mean clock arrival at the
+block's registers like every other port budget. ``scan_en`` is therefore stable from 5.0 ns before each rising edge
+until 0.5 ns after it. It never changes while the clocks are low, because the clock gates' latches are open then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clocks
+     - Period
+     - Input delay, minimum
+     - Input delay, maximum
+   * - ``scan_en``
+     - ``core_clk`` and ``hclk``
+     - 10 ns
+     - 0.5 ns
+     - 5.0 ns
+
+The layout flow's constraints time ``scan_en`` against each function clock with an input delay of 500 ps minimum and
+5000 ps maximum, and a multicycle of 10 ``core_clk`` (5 ``hclk``) periods for setup, with the hold check kept at the
+launching edge. Sign-off never times ``scan_en``. It holds it at 0 in function mode and at 1 in shift mode by case
+analysis. Before this budget the flow timed ``scan_en`` at 0 ps minimum and maximum on both function clocks, which cost
+about 350 hold buffers on the scan enable tree (run main-4).
 
 Supply
 ------
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Each is a set of 13 straps on M9, 1.6 um wide at a pitch of
-21.6 um, running from y 2.151 to y 189.009. The first ``VSS`` strap lies at x 5.36 and the first ``VDD`` strap at
-x 7.96. Connect your grid to the straps from above with V9 along their whole length. The sign-off feeds the grid
-over the whole of each strap, and its drop figure holds only for a connection of that kind.
+21.6 um, running from y 2.151 to y 189.009. The first ``VSS`` strap spans x 5.36 to 6.96 and the first ``VDD`` strap
+x 7.96 to 9.56, so each pair is 1.0 um apart (abstract of run main-4). Below them the block's own mesh has M8 straps at
+10.8 um and M5 straps at 5.4 um, joined by via stacks to the M1 and M2 rails and to the M4 supply pins of the memories.
 
-Scan
-----
+Connect your grid to every M9 strap along its whole length, with V9 cuts from the Pad layer above. The block's drop was
+analysed with an ideal supply on each of the 13 straps of each net, and it holds only for a connection of that kind.
 
-The block has 16 scan chains. Chains 0 to 13 are clocked by ``core_clk`` and chains 14 and 15 by ``hclk``, and no chain
-crosses clocks. ``scan_en`` is the shift enable and also the test enable of every clock gate, so while it is high every
-gated clock runs. Hold ``scan_en`` at 0 in function. Shift with both clocks at 10 ns, as ``build/views/shift.sdc``
-constrains it.
+Power and IR drop
+-----------------
 
-The timing views are written in function mode, with ``scan_en`` held at 0. They carry no arc for ``scan_en`` and do not
-describe shift. Time shift at the top with the netlist, the parasitics and ``build/views/shift.sdc``.
+The specification's static drop limit is 3% of the supply per rail. The block itself uses 0.84% of it (5.85 mV on
+``VSS`` and 5.67 mV on ``VDD``, run main-4), so the drop of your grid down to the M9 straps must stay within the
+remaining 2.16%.
 
-Memories
---------
+At the sustained workload (nine keys in ten cycles with table writes in the idle cycles, function mode, TT) the block
+draws 72.7 mW, of which 59.7 mW is in the memories (run main-4). This figure is an estimate, because the memories'
+Liberty is typical only. The same view stands in at every corner with a 10% derate (0.90 early and 1.10 late), and the
+activity came from a simulation without cell delays, which leaves out glitch power.
 
-``scripts/release_memories.tcl`` derives ``fakeram_256x64`` and ``fakeram_256x128`` from the installed kit into
-``build/release`` (``make release``). It writes their abstract, their Liberty view and a behavioural model, and nothing
-else. Synthesis, layout and sign-off read the memories only from there. The 2048x39 shape is withdrawn, and
-``scripts/check_withdrawn.sh`` fails on any reference to it in the release or in any netlist of the build
-(``make check-withdrawn``). Run it on your own netlists too.
+Hold margin for flat timing
+---------------------------
 
-The memories' Liberty is typical only. The same view stands in at every corner, with a 10% derate (0.90 early and 1.10
-late), so the block's SS and FF views contain the memories at typical delay with that derate. Every figure that depends
-on the memories' timing or power is an estimate.
+Hold inside a block reads 4 to 6 ps worse in flat timing at a top than when the block is timed alone. The block's
+worst hold slack is +12 ps at FF (run main-4), so it keeps that margin.
 
-Open items
-----------
+What the timing views leave out
+-------------------------------
 
-What has been signed off, and what has not, is in the README's results table. Note also that the timing views leave
-out the bounds of the clock crossings, which are path exceptions between the clocks. No path from or to a port crosses
-the clocks, so the port arcs are not affected.
+.. TODO: crossing exceptions and shift mode, to be written with the reworked timing views.
+
+Rebuilding the memory release and the views
+-------------------------------------------
+
+``make release`` derives ``fakeram_256x64`` and ``fakeram_256x128`` from the installed kit into ``build/release``. It
+writes their abstract, their typical Liberty view and a behavioural model, and nothing else. Synthesis, layout and
+sign-off read the memories only from there. The 2048x39 shape is withdrawn, and ``make check-withdrawn`` fails on any
+reference to it in the release or in a netlist of the build. Run ``scripts/check_withdrawn.sh`` on your own netlists
+too.
+
+``make views`` writes the views again. It reruns the layout first when any of its inputs has changed, then writes each
+corner in a session of its own. It checks that every file is there and that the abstract holds every port of the netlist
+and both supply pins. The logs are in ``build/views/logs``, and the last line reads ``views: PASS`` when the check
+passes.
+
+What is not checked
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Extent
+   * - DRC
+     - the sign-off command's sample of 116 of the die's 580 windows (run main-4)
+   * - Memories in DRC and LVS
+     - black boxes, taken as their abstract's pins, because the kit has no layout for them
+   * - Antennas
+     - not checked, because the kit has no antenna rules
