@@ -16,6 +16,15 @@ scan_stitch_chains
 buffer_ports -inputs -outputs
 global_connect
 
+# Keep the port buffers
+# Timing repair can remove a port's buffer and drive logic straight from the pin. Fixing the port
+# nets keeps every buffer in place, and repair can still size it.
+foreach port [get_ports *] {
+    if {[get_full_name $port] ni {core_clk hclk}} {
+        set_dont_touch [get_nets -of_objects $port]
+    }
+}
+
 # Place again for timing with the chains in
 global_placement -timing_driven -density $place_density -skip_initial_place
 estimate_parasitics -placement
