@@ -33,9 +33,10 @@ $(RELEASE)/done: $(STAMPS)/release.sha
 	tclsh scripts/release_memories.tcl $(PLATFORM) $(RELEASE)
 	touch $@
 
-# Withdrawn shape in the release and every netlist
+# Withdrawn shape in the release, every netlist and the layout files
 check-withdrawn: release
-	scripts/check_withdrawn.sh $(RELEASE) $(wildcard $(BUILD)/synth/*.v $(BUILD)/pnr/*.v)
+	@test -n "$(wildcard $(BUILD)/synth/*.v)" || { echo "withdrawn: FAIL, no synthesized netlist in $(BUILD)/synth"; exit 1; }
+	scripts/check_withdrawn.sh $(RELEASE) $(wildcard $(BUILD)/synth/*.v $(BUILD)/pnr/*.v $(BUILD)/pnr/*.def $(BUILD)/pnr/*.gds)
 
 include tools/tools.mk
 -include tools/sim.mk
