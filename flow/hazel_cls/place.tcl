@@ -17,11 +17,12 @@ buffer_ports -inputs -outputs
 global_connect
 
 # Keep the port buffers
-# Timing repair can remove a port's buffer and drive logic straight from the pin. Fixing the port
-# nets keeps every buffer in place, and repair can still size it.
-foreach port [get_ports *] {
-    if {[get_full_name $port] ni {core_clk hclk}} {
-        set_dont_touch [get_nets -of_objects $port]
+# Timing repair can remove a port's buffer and drive logic straight from the pin. Fixing the
+# signal port nets keeps every buffer in place, and repair can still size it. The supply nets stay
+# free, because the fill cells are connected to them after routing.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {core_clk hclk}} {
+        [$bterm getNet] setDoNotTouch 1
     }
 }
 
