@@ -1,16 +1,16 @@
 name,figure,value
 hazel_cls,bench_latency_cycles,11
 hazel_cls,bench_lookup_mpps,900
-hazel_cls,cell_area_um2,5089.46
+hazel_cls,cell_area_um2,4897.9
 hazel_cls,core_area_um2,52303.2
 hazel_cls,die_area_um2,55566.4
 hazel_cls,excepted_endpoints,2168
 hazel_cls,exceptions,10
-hazel_cls,hold_slack_ns,0.01232
+hazel_cls,hold_slack_ns,0.012067
 hazel_cls,max_delays_ns,1
 hazel_cls,period_ns,1
-hazel_cls,power_mw,72.6595
-hazel_cls,setup_slack_ns,0.089403
+hazel_cls,power_mw,72.357
+hazel_cls,setup_slack_ns,0.075566
 hazel_cls,synth_cells,21219
 hazel_cls,timed_endpoints,31040
-hazel_cls,wire_length_um,747613
+hazel_cls,wire_length_um,731379
