@@ -79,3 +79,21 @@ report-clocks-bad:
 	done; \
 	if [ $$missed -ne 0 ]; then echo "report-clocks-bad: FAIL: $$missed cases not caught"; exit 1; fi; \
 	echo "report-clocks-bad: PASS: every case failed as it must"
+
+# Worst slack into each rank and at each port group, from the sign-off timing facts
+SIGNOFF_TIMING := $(BUILD)/signoff/$(DESIGN)/timing
+.PHONY: report-ranks report-ranks-bad
+report-ranks:
+	@mkdir -p $(TARGETS_DIR)
+	@python3 scripts/rank_slack.py $(SIGNOFF_TIMING)/func/SS/sta.tsv --check setup | tee $(TARGETS_DIR)/ranks_setup_SS.rpt
+	@python3 scripts/rank_slack.py $(SIGNOFF_TIMING)/func/FF/sta.tsv --check hold | tee $(TARGETS_DIR)/ranks_hold_FF.rpt
+
+# Same report with the output port paths taken out, which must fail
+report-ranks-bad:
+	@mkdir -p $(TARGETS_DIR)/bad
+	@grep -v 'output setup' $(SIGNOFF_TIMING)/func/SS/sta.tsv > $(TARGETS_DIR)/bad/sta_no_outputs.tsv
+	@if python3 scripts/rank_slack.py $(TARGETS_DIR)/bad/sta_no_outputs.tsv > $(TARGETS_DIR)/bad/ranks.log; then \
+	    echo "report-ranks-bad: FAIL: missing output port paths were not caught"; exit 1; \
+	fi; \
+	tail -n 1 $(TARGETS_DIR)/bad/ranks.log; \
+	echo "report-ranks-bad: PASS: missing output port paths fail as they must"
