@@ -57,20 +57,22 @@ The test names are runs of the testbench (``+test=NAME``) or flow runs recorded 
        of two entries would be needed for it.
      - ``workload`` run: 622 of 1,519 idle slots carried a command, every command committed in the first or second
        idle slot after its acceptance (70 and 129 of 199), and 29 of 199 followed the previous command in the very
-       next idle slot (run main-2). Open for the consecutive-slot part.
+       next idle slot (runs main-2 and main-5, with the same bench lines). Open for the consecutive-slot part.
    * - R7
      - The sizing rule (synthesized cells nearest 50,000) can pick a RULE_SLOTS that the floorplan cannot hold.
      - high
      - The floorplan is derived from RULE_SLOTS, the macro sizes and the outline by script, and is derived again for the
        chosen value.
-     - First synthesis counts and the placement run under ``runs/``
+     - First synthesis counts and the trial placements (run record "Sizing and trial placement"), and the
+       signed-off layout at six slots (run main-5)
    * - R8
      - First-level correction followed by cut extraction in one cycle sums to about 1.0 ns at SS, and the leaf address
        pins at the far end of the leaf macros lengthen rank 7.
      - medium
      - Correction moves into rank 3, leaving rank 4 to the extraction. Leaf macros are flipped so their address pins face
        south.
-     - Placed timing report of the trial run, worst paths of ranks 3, 4 and 7
+     - Placed timing report of the trial run, worst paths of ranks 3, 4 and 7, and sign-off's slack into every rank
+       (run main-5: +166.9, +180.3 and +91.5 ps)
    * - C1
      - Request and acknowledge at 1. A rule write is captured and acknowledged, a node write waits in the payload, and
        ``core_rst_n`` pulses. The rule is lost with the core's command register, and the node write alone runs, so the

@@ -9,7 +9,7 @@ pipeline leaves in every ten cycles. The block is implemented flat as one level,
 memory release, which has no 2048x39 macro.
 
 Ports, registers, table formats, the error-correcting code and the command and reset behaviour are specified in the
-interface specification (``doc/interface.rst``). This document gives the implementation: pipeline, memories, clocks,
+interface specification, Hazel-CLS interface. This document gives the implementation: pipeline, memories, clocks,
 floorplan and the budgets behind them.
 
 Targets
@@ -191,9 +191,10 @@ gets a buffer tree. Mode ``shift`` holds ``scan_en`` at 1 with both clocks at 10
 Sizing
 ------
 
-RULE_SLOTS sets the number of lanes, and the rule is to take the value between 3 and 6 whose synthesized standard-cell
-count comes nearest the 50,000 instances of the specification, adding and removing nothing to reach it. The first
-synthesis of the whole RTL at each value (``make synth-counts``) gave these counts, macros excluded.
+RULE_SLOTS sets the number of lanes. The specification first estimated the block at 50,000 standard-cell instances,
+and the rule was to take the value between 3 and 6 whose synthesized count comes nearest that figure, adding and
+removing nothing to reach it. The first synthesis of the whole RTL at each value (``make synth-counts``) gave these
+counts, macros excluded.
 
 .. list-table::
    :header-rows: 1
@@ -219,9 +220,70 @@ synthesis of the whole RTL at each value (``make synth-counts``) gave these coun
      - 6,621
      - 21
 
-Every value is far below 50,000, and 6 is nearest, so RULE_SLOTS is 6. The estimate of 25,000 to 35,000 logic cells in
-the first plan was high: a lane is mostly registers and XOR trees, which map to few cells. The floorplan below is derived
-for 6 and is produced by the same scripts for any value.
+Every value is far below 50,000, and 6 is nearest, so RULE_SLOTS is 6. The estimate was high, because a lane is mostly
+registers and XOR trees, which map to few cells. The specification's size is now the first synthesis at six slots,
+21,219 cells, and its ceiling is twice that, 42,000 cells. The floorplan below is derived for 6 and is produced by the
+same scripts for any value.
+
+The final layout (run main-5) has these instances, against the first plan's estimate. The estimate counted about 5,300
+flops at four slots and 25,000 to 35,000 logic cells, about 4,500 um2 of cells in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Estimate
+     - Synthesis at 6 slots
+     - Final layout, main-5
+   * - Logic cells
+     - 25,000 to 35,000
+     - 14,550
+     - 14,354
+   * - Flops
+     - about 5,300 (4 slots)
+     - 6,621
+     - 6,621
+   * - Clock gates
+     - one per wide register group
+     - 48
+     - 48
+   * - Clock buffers
+     - 
+     - 
+     - 502
+   * - Hold repair buffers
+     - about five on each macro input
+     - 
+     - 5,502, of which 1,001 feed macro pins
+   * - Timing repair buffers
+     - 
+     - 
+     - 6,558
+   * - Port buffers
+     - 
+     - 
+     - 346
+   * - Standard cells, taps and fill left out
+     - 30,000 to 40,000
+     - 21,219
+     - 33,931
+   * - Cell area
+     - about 4,500 um2
+     - 3,558 um2
+     - 4,898 um2
+   * - Utilization, cells, taps and macros over the core
+     - 52%
+     - 52.47% at the floorplan
+     - 54.10%
+   * - Threshold mix of the standard cells
+     - mostly LVT, SLVT at most 25%
+     - 35.30% LVT, 64.70% RVT
+     - 24.37% LVT, 57.89% RVT, 17.74% SLVT
+
+Layout added 12,712 cells to the synthesized netlist, 60% more than synthesis gave, and they are buffers: hold
+repair on the scan chains (2,915 feed scan inputs), on the macros' inputs and on the ports with a zero minimum delay,
+and timing repair of the wide fan-outs of the cut positions and the leaf index. The counts are from ``make
+report-clocks`` on the final database, and the run record "Closure of the final layout, main-5" has them by run.
 
 Floorplan
 ---------
@@ -310,6 +372,52 @@ All budgets are at SS, 0.63 V, 100 C with 30 ps setup uncertainty and 5% on-chip
      - 1.0 ns maximum delay, hold cut
    * - Macro hold
      - 50 ps on every input at every corner (55 ps derated), met by buffers beside the pin edges
+
+Margins at sign-off
+-------------------
+
+Run main-5 signed off with these margins. Setup slack in function mode is +75.6 ps at SS, +157.3 ps at TT and
++197.1 ps at FF, and +579.4 ps in shift mode at SS. Hold slack is +31.0 ps at SS, +18.5 ps at TT and +12.1 ps at FF
+in both modes. The worst setup paths are the key inputs into their port registers, which carry hold buffers because
+the key budget allows a change right at the clock edge. The worst hold paths are neighbouring scan flops.
+
+Each port budget keeps some slack of its own, so the chip can spend that much more on its side of the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Setup slack at SS
+     - Hold slack at FF
+   * - Key inputs
+     - 650 ps input delay, 0 ps minimum
+     - +75.6 ps
+     - +23.8 ps
+   * - Result outputs
+     - 650 ps output delay, 0 ps minimum
+     - +139.1 ps
+     - +44.5 ps
+   * - ``core_rst_n``
+     - 500 ps input delay, 0 ps minimum
+     - +95.6 ps
+     - +38.3 ps
+   * - AHB inputs
+     - 0.9 ns input delay, 0 ns minimum
+     - +377.7 ps
+     - +18.9 ps
+   * - AHB outputs and ``irq``
+     - 1.0 ns output delay, 0 ns minimum
+     - +167.8 ps
+     - +78.1 ps
+   * - Scan inputs and outputs, function clocks
+     - half the period
+     - +150.1 ps
+     - +31.4 ps
+
+Hold inside a block reads 4 to 6 ps worse in flat timing at a top than in the block alone. The block keeps +12.1 ps at FF, so at least 6 ps of hold remain
+for the chip after that, and the flow's hold repair works to a 10 ps margin to keep it. Setup has more room: a key input
+can arrive up to 75 ps after its 650 ps budget before the tightest path fails.
 
 Power and IR drop
 -----------------

@@ -99,6 +99,17 @@ figure rests on the macros' typical-only view with a 10% derate, so it is an est
      - 0
      - 54.5%
      - ``signoff_3.rst``
+   * - main-5
+     - 6
+     - whole sign-off with ``--record`` of ``47c76a8``: the scan enable budget and the kept port buffers
+     - +0.076
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 54.1%
+     - ``closure.rst``
 
-``signoff.csv`` holds the figures that the sign-off command records, and ``layout.png`` is the routed layout of main-1
-with the supply nets hidden.
+``signoff.csv`` holds the figures that the sign-off command records (renewed by main-5), ``workload.rst`` and
+``withdrawn.rst`` record the two results of the memory change, and ``layout.png`` is the routed layout with the supply
+nets hidden.
