@@ -2,45 +2,107 @@
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_CORNERS := SS TT FF
-VIEWS_FILES := $(DESIGN).lef $(DESIGN).gds $(DESIGN).v $(DESIGN).spef func.sdc shift.sdc pin_order.txt \
-    $(foreach corner,$(VIEWS_CORNERS),$(DESIGN)_$(corner).lib)
+VIEWS_MODES := func shift
+VIEWS_RUN ?=
+VIEWS_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
+VIEWS_TOLERANCE_PS ?= 2
+VIEWS_BAD_DIR := $(BUILD)/views_bad
+VIEWS_LIB_DIR := $(BUILD)/views_lib
+VIEWS_BAD_CASES := $(sort $(wildcard tests/cases/views_*.sh))
+PYTHON ?= python3
 
-.PHONY: views
+# Open tools for the steps that must match sign-off's extraction and timer
+VIEWS_OPENROAD := openroad -no_init -exit
+VIEWS_TIMER := sta -no_init -no_splash -threads 1 -exit
+VIEWS_ENV := $(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LIB_DIR=$(VIEWS_LIB_DIR)
+VIEWS_CHECK_ENV := RELEASE=$(RELEASE) VIEWS_LIB_DIR=$(VIEWS_LIB_DIR) DESIGN=$(DESIGN)
+
+.PHONY: views views-check views-slack views-bad
 
 views: $(VIEWS_DIR)/done
 
-# Write each corner's Liberty in a session of its own, because with several corners loaded every
-# view gets the slow corner's clock-to-output. The slow session also writes the abstract, the pin
-# order and the copies.
-$(VIEWS_DIR)/done: $(PNR_DIR)/final.odb $(PNR_SCRIPTS)/views.tcl constraints/func.sdc constraints/shift.sdc
-	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
-	@for corner in $(VIEWS_CORNERS); do \
-	    log=$(VIEWS_DIR)/logs/$$corner.log; \
-	    echo "views: $$corner -> $$log"; \
-	    $(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(PNR_RUN) $(PNR_SCRIPTS)/views.tcl > $$log 2>&1 || \
-	        { tail -n 20 $$log; echo "views: $$corner failed"; exit 1; }; \
-	    grep '^views: ' $$log; \
+# Copy the kit's Liberty for the timer, with the enable condition taken off the clock gates
+# With scan_en held at 1 the timer passes no edge through a conditioned gate and leaves every
+# gated register unclocked in shift mode, where sign-off times them.
+$(VIEWS_LIB_DIR)/done:
+	@rm -rf $(VIEWS_LIB_DIR) && mkdir -p $(VIEWS_LIB_DIR)
+	@for lib in $(PLATFORM)/lib/NLDM/*.lib*; do \
+	    name=$$(basename $$lib .gz); \
+	    case $$name in \
+	        *_SEQ_*) zcat -f $$lib | sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' > $(VIEWS_LIB_DIR)/$$name; \
+	            dropped=$$(( $$(zcat -f $$lib | wc -l) - $$(wc -l < $(VIEWS_LIB_DIR)/$$name) )); \
+	            echo "views: $$name without $$dropped clock gate conditions"; \
+	            [ $$dropped -gt 0 ] || { echo "views: FAIL: no clock gate condition in $$lib"; exit 1; } ;; \
+	        *) ln -s $$lib $(VIEWS_LIB_DIR)/$$(basename $$lib) ;; \
+	    esac; \
 	done
-
-	@echo "views: checking $(VIEWS_DIR)"
-	@for file in $(VIEWS_FILES); do \
-	    [ -s $(VIEWS_DIR)/$$file ] || { echo "views: FAIL: $(VIEWS_DIR)/$$file missing or empty"; exit 1; }; \
-	done
-	@awk '/^module $(DESIGN) /{inside = 1} inside && /^endmodule/{exit} \
-	    inside && $$1 ~ /^(input|output|inout)$$/ { \
-	        if ($$2 ~ /^\[/) { \
-	            split(substr($$2, 2, length($$2) - 2), range, ":"); name = $$3; sub(/;$$/, "", name); \
-	            low = range[1] < range[2] ? range[1] : range[2]; high = range[1] + range[2] - low; \
-	            for (bit = low; bit <= high; bit++) print name "[" bit "]"; \
-	        } else { name = $$2; sub(/;$$/, "", name); print name } \
-	    }' $(VIEWS_DIR)/$(DESIGN).v | sort > $(VIEWS_DIR)/logs/ports.txt
-	@awk '$$1 == "PIN" {print $$2}' $(VIEWS_DIR)/$(DESIGN).lef | sort > $(VIEWS_DIR)/logs/lef_pins.txt
-	@ports=$$(wc -l < $(VIEWS_DIR)/logs/ports.txt); \
-	    missing=$$(comm -23 $(VIEWS_DIR)/logs/ports.txt $(VIEWS_DIR)/logs/lef_pins.txt); \
-	    if [ "$$ports" -eq 0 ]; then echo "views: FAIL: no ports read from $(DESIGN).v"; exit 1; fi; \
-	    if [ -n "$$missing" ]; then echo "views: FAIL: ports missing from $(DESIGN).lef:" $$missing; exit 1; fi; \
-	    for supply in VDD VSS; do \
-	        grep -qx $$supply $(VIEWS_DIR)/logs/lef_pins.txt || { echo "views: FAIL: no $$supply pin in $(DESIGN).lef"; exit 1; }; \
-	    done; \
-	    echo "views: PASS: $(words $(VIEWS_FILES)) files, $$ports ports and VDD, VSS in $(DESIGN).lef"
 	@touch $@
+
+# Check a views folder: files, abstract, layout, then each mode's constraints in a fresh timer
+# Usage: $(call views_check,FOLDER)
+define views_check
+	$(PYTHON) scripts/check_views.py $(1) $(DESIGN) $(RELEASE)
+	@rm -f $(1)/logs/timing.tsv
+	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	    log=$(1)/logs/timing_$${mode}_$${corner}.log; \
+	    $(VIEWS_CHECK_ENV) VIEWS_DIR=$(1) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_RECORD=$(1)/logs/timing.tsv \
+	        $(VIEWS_TIMER) scripts/check_view_timing.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep '^check_view_timing: ' $$log | tail -n 1; \
+	    grep -q '^check_view_timing: PASS' $$log && [ $$status -eq 0 ] || \
+	        { tail -n 5 $$log; echo "check_view_timing: FAIL: $$mode at $$corner, see $$log"; exit 1; }; \
+	done; done
+endef
+
+# Extract again and write the constraints in the open tools, each corner's Liberty in a session of
+# its own (with several corners loaded, every view gets the slow corner's clock-to-output), and the
+# abstract, pin order and copies in the slow session.
+$(VIEWS_DIR)/done: $(VIEWS_LIB_DIR)/done $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_SCRIPTS)/views.tcl $(CONSTRAINTS) \
+        scripts/release_memories.tcl scripts/check_views.py scripts/check_view_timing.tcl scripts/views_manifest.py
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
+	@run() { \
+	    log=$(VIEWS_DIR)/logs/$$1.log; shift; echo "views: $$(basename $$log .log) -> $$log"; \
+	    env $(VIEWS_ENV) "$$@" > $$log 2>&1 || { tail -n 20 $$log; echo "views: FAIL: $$(basename $$log .log)"; exit 1; }; \
+	    grep '^views: ' $$log || true; \
+	}; \
+	run parasitics VIEW_TASK=parasitics $(VIEWS_OPENROAD) $(PNR_SCRIPTS)/views.tcl && \
+	for mode in $(VIEWS_MODES); do \
+	    run constraints_$$mode VIEW_TASK=constraints VIEW_MODE=$$mode $(VIEWS_OPENROAD) $(PNR_SCRIPTS)/views.tcl || exit 1; \
+	done && \
+	for corner in $(VIEWS_CORNERS); do \
+	    run liberty_$$corner VIEW_TASK=liberty VIEW_CORNER=$$corner $(PNR_RUN) $(PNR_SCRIPTS)/views.tcl || exit 1; \
+	done
+	$(call views_check,$(VIEWS_DIR))
+	$(PYTHON) scripts/views_manifest.py $(VIEWS_DIR) $(PNR_DIR) "$(VIEWS_RUN)"
+	@touch $@
+
+# Check the views again without rebuilding them
+views-check: $(VIEWS_LIB_DIR)/done
+	$(call views_check,$(VIEWS_DIR))
+
+# Compare the fresh timer's slacks with the sign-off figures of the same layout
+views-slack: $(VIEWS_DIR)/done
+	$(PYTHON) scripts/compare_view_slack.py $(VIEWS_DIR)/logs/timing.tsv $(VIEWS_SIGNOFF_REPORT) $(VIEWS_TOLERANCE_PS)
+
+# Plant each fault of tests/cases/views_*.sh in a copy of the views and require the failure that
+# its expect line names
+views-bad: $(VIEWS_DIR)/done
+	@status=0; \
+	for case in $(VIEWS_BAD_CASES); do \
+	    name=$$(basename $$case .sh); copy=$(VIEWS_BAD_DIR)/$$name; \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    rm -rf $$copy && mkdir -p $(VIEWS_BAD_DIR) && cp -r $(VIEWS_DIR) $$copy && rm -f $$copy/done; \
+	    echo "views-bad: $$name plants a fault and must fail with '$$expect'"; \
+	    if [ -z "$$expect" ] || ! sh $$case $$copy; then \
+	        echo "views-bad: FAIL: $$name could not plant its fault"; status=1; continue; \
+	    fi; \
+	    $(MAKE) --no-print-directory views-check VIEWS_DIR=$$copy > $$copy/logs/check.log 2>&1; \
+	    result=$$?; \
+	    if [ $$result -ne 0 ] && grep -qF -- "$$expect" $$copy/logs/check.log; then \
+	        echo "views-bad: $$name caught: $$(grep -F -- "$$expect" $$copy/logs/check.log | head -n 1)"; \
+	    else \
+	        echo "views-bad: FAIL: $$name was not caught, see $$copy/logs/check.log"; status=1; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "views-bad: PASS: every planted fault failed the check"; fi; \
+	exit $$status

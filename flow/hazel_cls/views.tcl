@@ -2,141 +2,229 @@
 
 source flow/hazel_cls/setup.tcl
 set views_dir [setting VIEWS_DIR $build_dir/views]
-set corner [setting VIEW_CORNER ""]
-if {$corner ni {SS TT FF}} {
-    error "views: VIEW_CORNER must be SS, TT or FF, not '$corner'"
-}
+set task [setting VIEW_TASK ""]
+set corner [setting VIEW_CORNER SS]
+set mode [setting VIEW_MODE func]
+set corners {SS TT FF}
+set parasitics $views_dir/$design.spef
+set lib_dir [setting VIEWS_LIB_DIR $platform/lib/NLDM]
 file mkdir $views_dir
 
-# Read the kit and the memories at this corner alone
-# The macros' only view is typical, so it stands in at every corner.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $vt_list {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+if {$task ni {parasitics constraints liberty}} {
+    error "views: VIEW_TASK must be parasitics, constraints or liberty, not '$task'"
 }
-foreach macro [glob $release/lef/*.lef] {
-    read_lef $macro
+if {$corner ni $corners} {
+    error "views: VIEW_CORNER must be SS, TT or FF, not '$corner'"
 }
-foreach vt $vt_list {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-        set pattern $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib*
-        set found [glob -nocomplain $pattern]
-        if {[llength $found] != 1} {
-            error "views: expected one Liberty file for $pattern, found [llength $found]"
-        }
-        read_liberty [lindex $found 0]
+
+proc read_abstracts {} {
+    global platform release vt_list
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt $vt_list {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro [lsort [glob $release/lef/*.lef]] {
+        read_lef $macro
     }
 }
-foreach lib [glob $release/lib/*.lib] {
-    read_liberty $lib
+
+# Read the Liberty of one corner, into a named timing corner where several are loaded
+# The macros' only view is typical, so it stands in at every corner.
+proc read_corner {corner args} {
+    global lib_dir release vt_list
+    foreach vt $vt_list {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+            set pattern $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib*
+            set found [glob -nocomplain $pattern]
+            if {[llength $found] != 1} {
+                error "views: expected one Liberty file for $pattern, found [llength $found]"
+            }
+            read_liberty {*}$args [lindex $found 0]
+        }
+    }
+    foreach lib [lsort [glob $release/lib/*.lib]] {
+        read_liberty {*}$args $lib
+    }
 }
+
+# Extract the parasitics as sign-off does
+# The layout tool's extractor gives about 5% more coupling and ground capacitance than the open
+# extractor that sign-off runs, so the views are extracted again from the DEF in the open tool.
+# The cut layers get the platform's via resistance, which the technology LEF does not carry.
+if {$task eq "parasitics"} {
+    read_abstracts
+    read_def $pnr_dir/final.def
+    set tech [ord::get_db_tech]
+    set handle [open $platform/setRC.tcl]
+    set cuts 0
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohms]} {
+            [$tech findLayer $layer] setResistance [expr {$kohms * 1000.0}]
+            incr cuts
+        }
+    }
+    close $handle
+    if {$cuts == 0} {
+        error "views: no via resistance in $platform/setRC.tcl"
+    }
+    puts "views: resistance of $cuts cut layers from setRC.tcl"
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $parasitics
+    puts "views: wrote $parasitics"
+    exit
+}
+
+# Write the constraints of one mode with the clock arrival resolved
+# The port budgets count from the registers' mean clock arrival, which the sign-off SDC helper finds
+# in the timed layout. Written back from a session with all corners loaded, each budget names the
+# reference register that lies nearest that mean at every corner, and the helper is no longer needed.
+if {$task eq "constraints"} {
+    read_abstracts
+    define_corners {*}$corners
+    foreach name $corners {
+        read_corner $name -corner $name
+    }
+    read_def $pnr_dir/final.def
+    read_spef $parasitics
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+    puts "views: timed $mode at [join $corners {, }]"
+
+    set constraints $views_dir/$mode.sdc
+    set scratch $constraints.tmp
+    write_sdc -no_timestamp -digits 4 $scratch
+    set handle [open $scratch]
+    set text [read $handle]
+    close $handle
+    file delete $scratch
+    set references {}
+    foreach {match pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+        lappend references $pin
+    }
+    set references [lsort -unique $references]
+    if {[llength $references] == 0} {
+        error "views: $mode constraints name no reference pin for the clock arrival"
+    }
+    set handle [open $constraints w]
+    puts $handle "# Hazel-CLS $mode mode constraints (ps, fF), written from the routed layout"
+    puts $handle "set_units -time ps -capacitance fF"
+    puts -nonewline $handle $text
+    close $handle
+    foreach reference $references {
+        puts "views: $mode budgets count from $reference"
+    }
+    puts "views: wrote $constraints"
+    exit
+}
+
+# Read the kit at this corner alone and the routed design on the view parasitics
+read_abstracts
+read_corner $corner
 read_db $pnr_dir/final.odb
+read_spef $parasitics
 puts "views: loaded final at $corner"
 
 # Drop the driving cells from the function constraints
 # write_timing_model adds the clock port's driving cell to every arc, so the views are written
 # without any, and the chip's own drivers come in at the top.
-set model_sdc $views_dir/func_model.sdc
-set source [open constraints/func.sdc]
+set model_sdc $views_dir/logs/func_model.sdc
+set source [open $views_dir/func.sdc]
 set lines [split [read $source] \n]
 close $source
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if {[llength $kept] == [llength $lines]} {
-    error "views: constraints/func.sdc has no set_driving_cell line to drop"
+    error "views: $views_dir/func.sdc has no set_driving_cell line to drop"
 }
 set target [open $model_sdc w]
 puts -nonewline $target [join $kept \n]
 close $target
-puts "views: wrote $model_sdc without [expr {[llength $lines] - [llength $kept]}] set_driving_cell line(s)"
+puts "views: wrote $model_sdc without [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines"
 
-# Time the routed design on its extracted wires
-read_spef $pnr_dir/final.spef
-set ::clock_tree_built 1
+# Time the routed design and write the timing view of this corner
 read_sdc $model_sdc
 puts "views: setup_wns_ns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]]"
 puts "views: hold_wns_ns [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
-
-# Write the timing view of this corner
-set liberty $views_dir/hazel_cls_${corner}.lib
-write_timing_model -library_name hazel_cls_${corner} -cell_name $design $liberty
+set liberty $views_dir/${design}_${corner}.lib
+write_timing_model -library_name ${design}_${corner} -cell_name $design $liberty
 puts "views: wrote $liberty"
 
-# Write the corner-free views once, in the slow session
-if {$corner eq "SS"} {
-    # Write the abstract with the pins as placed
-    set abstract $views_dir/$design.lef
-    write_abstract_lef -bloat_occupied_layers $abstract
+if {$corner ne "SS"} {
+    exit
+}
 
-    # Drop the M9 obstruction, because M9 holds only the supply pins and the chip's grid must land on them
-    set handle [open $abstract r]
-    set text [read $handle]
-    close $handle
-    set count [regsub {(\n\s*LAYER M9 ;\n\s*RECT[^;]*;)(?=\n\s*END)} $text {} text]
-    if {$count != 1} {
-        error "views: expected one M9 obstruction in $abstract, found $count"
-    }
-    set handle [open $abstract w]
-    puts -nonewline $handle $text
-    close $handle
-    puts "views: wrote $abstract"
+# Write the abstract with the pins as placed
+# M9 holds only the supply pins, where the chip's grid lands, so its obstruction is dropped.
+set abstract $views_dir/$design.lef
+write_abstract_lef -bloat_occupied_layers $abstract
+set handle [open $abstract r]
+set text [read $handle]
+close $handle
+set count [regsub {(\n\s*LAYER M9 ;\n\s*RECT[^;]*;)(?=\n\s*END)} $text {} text]
+if {$count != 1} {
+    error "views: expected one M9 obstruction in $abstract, found $count"
+}
+set handle [open $abstract w]
+puts -nonewline $handle $text
+close $handle
+puts "views: wrote $abstract"
 
-    # List the signal pins along each edge
-    set block [ord::get_db_block]
-    set dbu [expr {double([$block getDbUnitsPerMicron])}]
-    set die [$block getDieArea]
-    set edges {south {} west {} north {} east {}}
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set bpins [$bterm getBPins]
-        if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
-            error "views: port [$bterm getName] has not exactly one pin shape"
-        }
-        set box [lindex [[lindex $bpins 0] getBoxes] 0]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        if {[$box yMin] == [$die yMin]} {
-            set edge south
-            set along $x
-        } elseif {[$box yMax] == [$die yMax]} {
-            set edge north
-            set along $x
-        } elseif {[$box xMin] == [$die xMin]} {
-            set edge west
-            set along $y
-        } elseif {[$box xMax] == [$die xMax]} {
-            set edge east
-            set along $y
-        } else {
-            error "views: port [$bterm getName] lies on no edge of the die"
-        }
-        dict lappend edges $edge [list $along [$bterm getName] [[$box getTechLayer] getName] $x $y]
+# Find the edge of every signal pin
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set edges {south {} east {} north {} west {}}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
     }
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
+        error "views: port [$bterm getName] has not exactly one pin shape"
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[$box yMin] == [$die yMin]} {
+        set edge south
+        set along $x
+    } elseif {[$box xMax] == [$die xMax]} {
+        set edge east
+        set along $y
+    } elseif {[$box yMax] == [$die yMax]} {
+        set edge north
+        set along [expr {-$x}]
+    } elseif {[$box xMin] == [$die xMin]} {
+        set edge west
+        set along [expr {-$y}]
+    } else {
+        error "views: port [$bterm getName] lies on no edge of the die"
+    }
+    dict lappend edges $edge [list $along [$bterm getName] [[$box getTechLayer] getName] $x $y]
+}
 
-    set pin_order $views_dir/pin_order.txt
-    set target [open $pin_order w]
-    puts $target "# port edge layer x_um y_um, south and north edges west to east, west and east edges south to north"
-    set count 0
-    dict for {edge pins} $edges {
-        foreach pin [lsort -real -index 0 $pins] {
-            lassign $pin along name layer x y
-            puts $target [format "%-16s %-5s %-3s %10.3f %10.3f" $name $edge $layer $x $y]
-            incr count
-        }
-        puts "views: $edge edge [llength $pins] pins"
+# Write the pin order around the die
+set pin_order $views_dir/pin_order.txt
+set target [open $pin_order w]
+puts $target "# counter-clockwise from the lower left corner: south edge west to east, east edge south to north,\
+    north edge east to west, west edge north to south; columns: index port edge layer x_um y_um"
+set index 0
+dict for {edge pins} $edges {
+    foreach pin [lsort -real -index 0 $pins] {
+        lassign $pin along port layer x y
+        incr index
+        puts $target [format "%-4d %-16s %-5s %-3s %10.3f %10.3f" $index $port $edge $layer $x $y]
     }
-    close $target
-    puts "views: wrote $pin_order with $count pins"
+    puts "views: $edge edge [llength $pins] pins"
+}
+close $target
+puts "views: wrote $pin_order with $index pins"
 
-    # Copy the layout, netlist, parasitics and constraints
-    foreach {from to} [list \
-            $pnr_dir/final.gds $views_dir/$design.gds \
-            $pnr_dir/final.v $views_dir/$design.v \
-            $pnr_dir/final.spef $views_dir/$design.spef \
-            constraints/func.sdc $views_dir/func.sdc \
-            constraints/shift.sdc $views_dir/shift.sdc] {
-        file copy -force $from $to
-        puts "views: copied $from to $to"
-    }
+# Copy the layout, the netlist and the memory release script
+foreach {from to} [list \
+        $pnr_dir/final.gds $views_dir/$design.gds \
+        $pnr_dir/final.v $views_dir/$design.v \
+        scripts/release_memories.tcl $views_dir/release_memories.tcl] {
+    file copy -force $from $to
+    puts "views: copied $from to $to"
 }

@@ -1,0 +1,142 @@
+# View timing check
+
+# Reads only the hand-off views and the kit, so that neither the layout database nor the
+# sign-off SDC helper is in the session.
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set design [setting DESIGN hazel_cls]
+set views_dir [setting VIEWS_DIR build/views]
+set lib_dir [setting VIEWS_LIB_DIR /opt/orfs/flow/platforms/asap7/lib/NLDM]
+set release [setting RELEASE build/release]
+set corner [setting VIEW_CORNER ""]
+set mode [setting VIEW_MODE ""]
+set record [setting VIEW_RECORD ""]
+set name "check_view_timing"
+
+proc fail {text} {
+    global name
+    puts "$name: FAIL: $text"
+    exit 1
+}
+
+if {$corner ni {SS TT FF} || $mode eq "" || $record eq ""} {
+    fail "VIEW_CORNER (SS, TT or FF), VIEW_MODE and VIEW_RECORD must be set"
+}
+set netlist $views_dir/$design.v
+set parasitics $views_dir/$design.spef
+set constraints $views_dir/$mode.sdc
+foreach file [list $netlist $parasitics $constraints] {
+    if {![file isfile $file] || [file size $file] == 0} {
+        fail "$file missing or empty"
+    }
+}
+
+# Read the kit at this corner and the memory release
+# Silence the kit's Liberty notes and the black boxes of fill and tap cells, which have no timing.
+puts "$name: $mode at $corner"
+suppress_msg 1212 198
+foreach vt {L R SL} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+        set pattern $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib*
+        set found [glob -nocomplain $pattern]
+        if {[llength $found] != 1} {
+            fail "expected one Liberty file for $pattern, found [llength $found]"
+        }
+        read_liberty [lindex $found 0]
+    }
+}
+foreach lib [lsort [glob -nocomplain $release/lib/*.lib]] {
+    read_liberty $lib
+}
+
+# Read the netlist and its parasitics
+read_verilog $netlist
+link_design $design
+sta::redirect_string_begin
+set read_failed [catch {read_spef $parasitics} message]
+set read_text [sta::redirect_string_end]
+if {$read_failed} {
+    fail "$parasitics reads with an error: $message"
+}
+set complaints [lsearch -all -inline -regexp [split $read_text \n] {(?i)warning|error}]
+if {[llength $complaints] > 0} {
+    fail "$parasitics reads with [llength $complaints] warning(s), first: [lindex $complaints 0]"
+}
+puts "$name: read $netlist and $parasitics"
+
+# Read the view constraints and stop on any error or warning
+# The timer prints warnings without raising them, so the read is captured and every line that
+# names a warning or an error fails the view.
+sta::redirect_string_begin
+set read_failed [catch {read_sdc $constraints} message]
+set read_text [sta::redirect_string_end]
+if {$read_failed} {
+    fail "$constraints reads with an error: $message"
+}
+set complaints [lsearch -all -inline -regexp [split $read_text \n] {(?i)warning|error}]
+if {[llength $complaints] > 0} {
+    fail "$constraints reads with [llength $complaints] warning(s), first: [lindex $complaints 0]"
+}
+puts "$name: read $constraints"
+
+# Time as sign-off does, with recovery, removal and clock gating checks
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# Check every loaded net and every endpoint
+# A driver whose net reaches no other pin has no wire, so only loaded nets must be annotated.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+    fail "cannot read the parasitic annotation report"
+}
+set unannotated {}
+foreach line [lrange [split $annotation \n] 1 end] {
+    set driver [string trim $line]
+    if {$driver eq "" || [string match "Found *" $driver]} {
+        continue
+    }
+    if {[llength [get_ports -quiet $driver]] == 1} {
+        set net [get_nets -quiet $driver]
+    } elseif {[llength [get_pins -quiet $driver]] == 1} {
+        set net [get_nets -quiet -of_objects [get_pins $driver]]
+    } else {
+        fail "cannot find the unannotated driver $driver"
+    }
+    if {[llength $net] == 0} {
+        continue
+    }
+    set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+    if {$others > 0} {
+        lappend unannotated $driver
+    }
+}
+if {[llength $unannotated] > 0} {
+    fail "[llength $unannotated] loaded nets without parasitics, first: [lindex $unannotated 0]"
+}
+puts "$name: every loaded net annotated"
+
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained [sta::redirect_string_end]
+set lines [lsearch -all -inline -not -regexp [split $unconstrained \n] {^\s*$}]
+if {[llength $lines] > 0} {
+    fail "$constraints leaves endpoints unconstrained: [lindex $lines 0] [lindex $lines 1]"
+}
+puts "$name: no unconstrained endpoint"
+
+# Record the worst slacks
+set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+if {abs($setup) > 1e6 || abs($hold) > 1e6} {
+    fail "no timed path in $mode at $corner"
+}
+set handle [open $record a]
+puts $handle [format "%s\t%s\t%.6f\t%.6f" $mode $corner $setup $hold]
+close $handle
+puts [format "%s: PASS: %s at %s setup %.4f ns hold %.4f ns" $name $mode $corner $setup $hold]
