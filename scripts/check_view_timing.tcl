@@ -69,8 +69,8 @@ if {[llength $complaints] > 0} {
 puts "$name: read $netlist and $parasitics"
 
 # Read the view constraints and stop on any error or warning
-# The timer prints warnings without raising them, so the read is captured and every line that
-# names a warning or an error fails the view.
+# The timer only warns about a clock or an object that it cannot find, so the read is captured
+# and a warning fails the view as an error does.
 sta::redirect_string_begin
 set read_failed [catch {read_sdc $constraints} message]
 set read_text [sta::redirect_string_end]
@@ -79,7 +79,7 @@ if {$read_failed} {
 }
 set complaints [lsearch -all -inline -regexp [split $read_text \n] {(?i)warning|error}]
 if {[llength $complaints] > 0} {
-    fail "$constraints reads with [llength $complaints] warning(s), first: [lindex $complaints 0]"
+    fail "$constraints reads with an error: [lindex $complaints 0] ([llength $complaints] in all)"
 }
 puts "$name: read $constraints"
 
