@@ -7,13 +7,15 @@ are loaded through an AHB-Lite slave on the west edge, clocked by ``hclk`` (500 
 ``core_clk``. The scan ports are on the east edge, and the north edge has no pins. Inside the block, signals are routed
 on M2 to M7 and the supply is brought up to straps on M9, which are the block's supply pins.
 
-Positions, timing and power below come from run main-4, the signed-off layout at commit ``f395b8a``, and each figure
+Positions, timing and power below come from run main-5, the signed-off layout of commit ``47c76a8``, and each figure
 says so. Port budgets, reset lengths and the scan enable budget are part of the design and hold for every run.
 
 Hand-off views
 --------------
 
-``make views`` writes every view from the routed database ``build/pnr/final.odb`` into ``build/views``.
+``make views VIEWS_RUN=NAME`` writes every view from the routed layout ``build/pnr/final.odb`` into ``build/views``
+and checks it. Each Liberty view is written in a session of its own, with only that corner loaded, and from the
+function constraints without driving cells, so that no arc carries the clock port's driver.
 
 .. list-table::
    :header-rows: 1
@@ -21,21 +23,24 @@ Hand-off views
    * - File
      - Content
    * - ``hazel_cls.gds``
-     - routed layout with the standard cells merged in
+     - routed layout with the kit's standard cells merged in
    * - ``hazel_cls.lef``
-     - abstract with the pins as placed
+     - abstract with the pins as placed and the supply pins on M9
+   * - ``pin_order.txt``
+     - every signal pin with its edge, layer and centre in um, counter-clockwise from the lower-left corner, as its
+       first line states
    * - ``hazel_cls_SS.lib``, ``hazel_cls_TT.lib``, ``hazel_cls_FF.lib``
      - timing views at the kit's SS, TT and FF corners, in function mode
    * - ``hazel_cls.v``
      - routed netlist with the scan chains stitched
    * - ``hazel_cls.spef``
-     - parasitics extracted from the routed wires
+     - parasitics extracted again from the routed wires, with the same extractor and via resistance as sign-off
    * - ``func.sdc``, ``shift.sdc``
-     - function and scan shift constraints, in ps and fF
-   * - ``func_model.sdc``
-     - the function constraints without the driving cell, from which the timing views are written
-   * - ``pin_order.txt``
-     - every signal pin with its edge, layer and centre in um, in order along each edge
+     - function and scan shift constraints in ps and fF, which need no procedure of the sign-off command
+   * - ``release_memories.tcl``
+     - the memory release script
+   * - ``manifest.txt``
+     - size and SHA-256 of every file, and the commit and run that they were built from
 
 The abstract blocks every layer from M1 to M8 over the whole outline, so you must route no signal over the block. M9 is
 left open, because it holds only the supply straps. Signal pins are minimum-width shapes at the die edge, 0.024 um wide
@@ -45,15 +50,46 @@ The GDS holds the two memory masters as empty cells named ``fakeram_256x64`` and
 fake memories have no layout. You must place their layout in these cells, or keep them as black boxes in your own
 checks.
 
-The constraints source the sign-off command's SDC procedures for the clock arrival (``at_mean_arrival``), so these
-must be installed wherever you read them.
+The view constraints give every port budget against a reference clock pin, the register whose arrival lies nearest
+the mean arrival of its clock, as ``-reference_pin``. They read in a plain timer. ``make views`` reads the view
+netlist, SPEF and constraints in a fresh timer session at each corner, and ``make views-slack`` compares the slacks
+with sign-off's. For run main-5 every slack was within 1.5 ps of sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views and sign-off
+   * - func
+     - SS
+     - +77.0 ps
+     - +75.6 ps
+     - +31.0 ps
+   * - func
+     - TT
+     - +158.7 ps
+     - +157.3 ps
+     - +18.5 ps
+   * - func
+     - FF
+     - +198.3 ps
+     - +197.1 ps
+     - +12.1 ps
+   * - shift
+     - SS, TT, FF
+     - +579.4, +708.3, +786.0 ps
+     - the same
+     - as in func
 
 Pins
 ----
 
 Every signal pin has its own shape on the south, west or east edge. Order along the edge counts from west to east on
 the south edge and from south to north on the west and east edges. Buses run from bit 0 upward. The table is generated
-from the abstract and the pin order of run main-4's views by ``scripts/pin_table.py``. After ``make views`` you can
+from the abstract and the pin order of run main-5's views by ``scripts/pin_table.py``. After ``make views`` you can
 write it again with the command below.
 
 .. code-block:: sh
@@ -262,7 +298,7 @@ of its own interface (see Port budgets), so no path from or to a port crosses th
 Every port budget is counted from the mean clock arrival at the block's registers, not from the clock pin. Balance your
 clock tree to the block's insertion delay, so that your registers see the clock when the block's registers do. The
 timing views give the insertion delay as the minimum and maximum clock tree path of each clock pin. The mean arrivals of
-run main-4 are listed below.
+run main-5 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +315,7 @@ run main-4 are listed below.
      - 160 ps
    * - ``hclk``
      - 2.0 ns
-     - 246 ps
+     - 247 ps
      - 184 ps
      - 148 ps
 
@@ -382,7 +418,7 @@ The block has full scan with 16 chains. Chain *n* runs from ``scan_in[n]`` to ``
 clocked by ``core_clk`` and chains 14 and 15 by ``hclk``, and no chain crosses clocks. ``scan_en`` is the shift enable
 and also the test enable of every clock gate, so every gated clock runs while it is high.
 
-The lengths below were traced on the routed netlist of run main-4 by ``scripts/scan_chains.py``, which ``make scan-sim``
+The lengths below were traced on the routed netlist of run main-5 by ``scripts/scan_chains.py``, which ``make scan-sim``
 runs before it shifts every chain. An inverted chain gives out the complement of the bit shifted in.
 
 .. list-table::
@@ -405,7 +441,7 @@ runs before it shifts every chain. An inverted chain gives out the complement of
      - 418
      - no
 
-The 16 chains hold all 6621 flops of the block (run main-4). The longest chain sets the shift length at 418 cycles.
+The 16 chains hold all 6621 flops of the block (run main-5, the same as main-4). The longest chain sets the shift length at 418 cycles.
 
 Scan enable budget
 ~~~~~~~~~~~~~~~~~~
@@ -433,17 +469,17 @@ until 0.5 ns after it. It never changes while the clocks are low, because the cl
      - 5.0 ns
 
 The layout flow's constraints time ``scan_en`` against each function clock with an input delay of 500 ps minimum and
-5000 ps maximum, and a multicycle of 10 ``core_clk`` (5 ``hclk``) periods for setup, with the hold check kept at the
-launching edge. Sign-off never times ``scan_en``. It holds it at 0 in function mode and at 1 in shift mode by case
-analysis. Before this budget the flow timed ``scan_en`` at 0 ps minimum and maximum on both function clocks, which cost
-about 350 hold buffers on the scan enable tree (run main-4).
+5000 ps maximum, bounded by a maximum delay of 10 ns from the port, so that the hold check stays at the launching edge.
+Sign-off never times ``scan_en``. It holds it at 0 in function mode and at 1 in shift mode by case analysis. Before
+this budget the flow timed ``scan_en`` at 0 ps minimum and maximum on both function clocks, which cost 395 hold
+buffers on the scan enable tree (run main-4). Run main-5 has none there, and hold is still met at every corner.
 
 Supply
 ------
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Each is a set of 13 straps on M9, 1.6 um wide at a pitch of
 21.6 um, running from y 2.151 to y 189.009. The first ``VSS`` strap spans x 5.36 to 6.96 and the first ``VDD`` strap
-x 7.96 to 9.56, so each pair is 1.0 um apart (abstract of run main-4). Below them the block's own mesh has M8 straps at
+x 7.96 to 9.56, so each pair is 1.0 um apart (abstract of run main-5). Below them the block's own mesh has M8 straps at
 10.8 um and M5 straps at 5.4 um, joined by via stacks to the M1 and M2 rails and to the M4 supply pins of the memories.
 
 Connect your grid to every M9 strap along its whole length, with V9 cuts from the Pad layer above. The block's drop was
@@ -452,12 +488,12 @@ analysed with an ideal supply on each of the 13 straps of each net, and it holds
 Power and IR drop
 -----------------
 
-The specification's static drop limit is 3% of the supply per rail. The block itself uses 0.84% of it (5.85 mV on
-``VSS`` and 5.67 mV on ``VDD``, run main-4), so the drop of your grid down to the M9 straps must stay within the
-remaining 2.16%.
+The specification's static drop limit is 3% of the supply per rail. The block itself uses 0.83% of it (5.82 mV on
+``VSS`` and 5.63 mV on ``VDD``, run main-5), so the drop of your grid down to the M9 straps must stay within the
+remaining 2.17%.
 
 At the sustained workload (nine keys in ten cycles with table writes in the idle cycles, function mode, TT) the block
-draws 72.7 mW, of which 59.7 mW is in the memories (run main-4). This figure is an estimate, because the memories'
+draws 72.4 mW, of which 59.7 mW is in the memories (run main-5). This figure is an estimate, because the memories'
 Liberty is typical only. The same view stands in at every corner with a 10% derate (0.90 early and 1.10 late), and the
 activity came from a simulation without cell delays, which leaves out glitch power.
 
@@ -465,12 +501,20 @@ Hold margin for flat timing
 ---------------------------
 
 Hold inside a block reads 4 to 6 ps worse in flat timing at a top than when the block is timed alone. The block's
-worst hold slack is +12 ps at FF (run main-4), so it keeps that margin.
+worst hold slack is +12.1 ps at FF (run main-5), so at least 6 ps remain after that. The worst hold paths are
+neighbouring scan flops inside the block, and every port path keeps more: +18.9 ps on the AHB inputs and +23.8 ps on
+the key inputs at FF.
 
 What the timing views leave out
 -------------------------------
 
-.. TODO: crossing exceptions and shift mode, to be written with the reworked timing views.
+The Liberty views describe function mode only. They have no arc for ``scan_en``, which function mode holds at 0, and
+no shift mode. They leave out the bounds of the clock crossings, because every crossing lies inside the block and no
+port path crosses the clocks. The memories inside them are typical only, with the 10% derate, at every corner. To time
+shift mode at the top, read the view netlist, SPEF and ``shift.sdc`` in your timer. With the kit's own Liberty the
+timer leaves the registers behind the clock gates unclocked in shift mode, because the gates' clock arcs carry an
+enable condition: use a copy of the kit's sequential Liberty with that condition removed, as ``make views`` does in
+``build/views_lib``.
 
 Rebuilding the memory release and the views
 -------------------------------------------
@@ -481,10 +525,10 @@ sign-off read the memories only from there. The 2048x39 shape is withdrawn, and 
 reference to it in the release or in a netlist of the build. Run ``scripts/check_withdrawn.sh`` on your own netlists
 too.
 
-``make views`` writes the views again. It reruns the layout first when any of its inputs has changed, then writes each
-corner in a session of its own. It checks that every file is there and that the abstract holds every port of the netlist
-and both supply pins. The logs are in ``build/views/logs``, and the last line reads ``views: PASS`` when the check
-passes.
+``make views VIEWS_RUN=NAME`` writes the views again. It reruns the layout first when any of its inputs has changed,
+then writes each corner in a session of its own. It fails on a missing or empty file, a pin of the abstract that the
+netlist lacks, or constraints that read with an error or leave an endpoint unconstrained. ``make views-bad`` plants
+each of these faults in a copy and shows that it fails. The logs are in ``build/views/logs``.
 
 What is not checked
 -------------------
@@ -495,7 +539,7 @@ What is not checked
    * - Item
      - Extent
    * - DRC
-     - the sign-off command's sample of 116 of the die's 580 windows (run main-4)
+     - the sign-off command's sample of 116 of the die's 580 windows (run main-5)
    * - Memories in DRC and LVS
      - black boxes, taken as their abstract's pins, because the kit has no layout for them
    * - Antennas

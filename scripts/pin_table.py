@@ -46,10 +46,16 @@ def read_order(order_path):
             if line.startswith("#") or not line.strip():
                 continue
             words = line.split()
+            if len(words) == 6 and words[0].isdigit():
+                words = words[1:]
             if len(words) != 5 or words[1] not in EDGE_AXIS:
                 fail(f"{order_path}:{number}: cannot read '{line.rstrip()}'")
             name, edge, layer, x, y = words
             pins.append({"name": name, "edge": edge, "layer": layer, "x": float(x), "y": float(y)})
+
+    # Count along each edge from west to east or from south to north, whatever order the file has
+    edges = ["south", "west", "north", "east"]
+    pins.sort(key=lambda pin: (edges.index(pin["edge"]), pin[EDGE_AXIS[pin["edge"]]]))
     return pins
 
 
