@@ -1446,6 +1446,9 @@ module hazel_cls_tb;
     $display("  single errors at every data position of every decoder");
     correct_every_position(41);
 
+    $display("  single errors in each lane alone, with keys that read the bit");
+    correct_each_lane(48);
+
     // Fabric reset alone must not replay clear-error
     $display("  fabric reset after a logged error");
     for (int parity = 0; parity < 2; parity++) fabric_reset_after_error(parity);
@@ -1945,6 +1948,100 @@ module hazel_cls_tb;
     write_node(T_FIRST, path, states[states.size() - 1].first[path][31:0]);
     write_node(T_SECOND, 40 * path, states[states.size() - 1].second[40 * path][31:0]);
     settle();
+  endtask
+
+  // Result of one rule slot on its own
+  function automatic result_t slot_result(bit [127:0] key, bit [119:0] half0, bit [119:0] half1);
+    result_t result;
+    result.miss = !rule_match(key, half0, half1);
+    result.bitmap = result.miss ? 64'd0 : half1[108:45];
+    return result;
+  endfunction
+
+  // Find a key whose result changes when one data bit of the rule is inverted; the candidates are the rule's
+  // own key, that key at each inverted port bound, and that key with one bit inverted below the routing byte
+  function automatic bit reading_key(bit [127:0] key, bit [119:0] half0, bit [119:0] half1, int half, int data_bit,
+                                     output bit [127:0] found);
+    bit [119:0] bent0 = half0;
+    bit [119:0] bent1 = half1;
+    bit [127:0] candidates[$];
+    bit [127:0] candidate;
+    if (half == 0) bent0[data_bit] ^= 1'b1;
+    else bent1[data_bit] ^= 1'b1;
+    candidates.push_back(key);
+    candidate = key; candidate[63:48] = bent0[92:77]; candidates.push_back(candidate);
+    candidate = key; candidate[63:48] = bent0[108:93]; candidates.push_back(candidate);
+    candidate = key; candidate[47:32] = bent1[15:0]; candidates.push_back(candidate);
+    candidate = key; candidate[47:32] = bent1[31:16]; candidates.push_back(candidate);
+    for (int b = 0; b < 120; b++) candidates.push_back(key ^ (128'd1 << b));
+    foreach (candidates[i]) begin
+      result_t clean = slot_result(candidates[i], half0, half1);
+      result_t bent = slot_result(candidates[i], bent0, bent1);
+      if (!results_equal(clean, bent.miss, bent.bitmap)) begin
+        found = candidates[i];
+        return 1'b1;
+      end
+    end
+    found = key;
+    return 1'b0;
+  endfunction
+
+  // Each slot alone in a leaf of its own, so that no other slot's bitmap or match can hide a wrong correction.
+  // Every stored bit of both halves is inverted in turn, and each lane gets its rule's key and, for a data bit
+  // that a field reads, a key whose result depends on that bit. Inverting one of the low five bits of a prefix
+  // length of 32 gives 33 to 48, which act as 32, so a length is set to 31 while its own bits carry the error.
+  task automatic correct_each_lane(int first_path);
+    bit [127:0] key[8];
+
+    // Route path p through its own first- and second-level node to leaf p
+    for (int slot = 0; slot < rule_slots; slot++) begin
+      int path = first_path + slot;
+      key[slot] = random_key();
+      key[slot][127:120] = 8'(path);
+      write_node(T_SECOND, 1900 + slot, second_node(1'b1, path, 23'($urandom)));
+      write_node(T_FIRST, path, first_node(1'b1, 0, 0, 1900 + slot, 9'($urandom)));
+    end
+    settle();
+
+    for (int position = 0; position < 128; position++) begin
+      bit [119:0] half0[8];
+      bit [119:0] half1[8];
+
+      // Plant the error in every lane at once
+      for (int slot = 0; slot < rule_slots; slot++) begin
+        bit [127:0] stored0;
+        bit [127:0] stored1;
+        int source_length = (position >= 33 && position <= 38) ? 31 : 32;
+        int destination_length = (position >= 71 && position <= 76) ? 31 : 32;
+        bit [127:0] k = key[slot];
+        half0[slot] = rule_half0(1'b1, k[127:96], 6'(source_length), k[95:64], 6'(destination_length),
+                                 k[63:48], k[63:48], k[31:24], 1'b0, 2'($urandom));
+        half1[slot] = rule_half1(k[47:32], k[47:32], k[23:12], 1'b0, {$urandom, $urandom}, 11'($urandom));
+        stored0 = encode_half(half0[slot]) ^ (128'd1 << position);
+        stored1 = encode_half(half1[slot]) ^ (128'd1 << position);
+        write_raw_rule(first_path + slot, slot, stored0, stored1);
+      end
+      settle();
+
+      // Send each lane's key and the keys that read the inverted bit
+      for (int slot = 0; slot < rule_slots; slot++) begin
+        send_key(key[slot]);
+        if (position < 120) begin
+          for (int half = 0; half < 2; half++) begin
+            bit [127:0] reader;
+            bit spare = (half == 0) ? position >= 118 : position >= 109;
+            bit found = reading_key(key[slot], half0[slot], half1[slot], half, position, reader);
+            if (found) send_key(reader);
+            checks++;
+            if (found == spare)
+              fail($sformatf("data bit %0d of half %0d is %s, yet %s key reads it", position, half,
+                             spare ? "spare" : "a field bit", found ? "a" : "no"));
+          end
+        end
+      end
+      drain_keys();
+      if (position % 32 == 31) $display("    lanes alone, positions up to %0d", position);
+    end
   endtask
 
   // Clear-error as the last command, an error logged after it, then a fabric reset alone; the log must survive
