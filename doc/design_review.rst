@@ -103,3 +103,59 @@ The test names are runs of the testbench (``+test=NAME``) or flow runs recorded 
        nothing, so no held payload is replayed. A command that the core had not captured is dropped.
      - ``ecc`` run (clear-error as the last command, an error logged after it, then a fabric reset alone at both toggle
        parities); the sign-off fault ``replay_after_fabric_reset`` shows that it fails without the fix
+
+Surviving mutants
+-----------------
+
+The sign-off mutant check of run main-4 (commit ``f395b8a``) caught 27 of the 30 mutants drawn over all modules. The
+three survivors are all in the data correction of a rule half 1 decoder, in the comparison ``syndrome == POSITION``
+that decides whether one data bit is inverted. Each changes one data bit of one lane, and each of those bits is read
+by a field of the rule format, so each is answered by a bench check and none needs a proof of equivalence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 24 30
+
+   * - Mutant
+     - Change in the half 1 decoder
+     - Data bit and field
+     - Caught by
+   * - 21
+     - Lane 4, comparison inverted. Data bit 9 is inverted on every corrected error in another bit, and is not
+       corrected when the error is in it.
+     - Bit 9 (position 14), destination port low, bit 9
+     - ``ecc`` run, lanes alone: with the error in bit 0, a key one below the destination port low bound matched
+   * - 23
+     - Lane 1, bit 3 of the constant inverted, so data bit 101 is compared with position 101 instead of 109. An error
+       in bit 101 is not corrected, and an error in data bit 93 (position 101) inverts bit 101 as well.
+     - Bit 101 (position 109), tool bitmap bit 56. Bit 93 is tool bitmap bit 48.
+     - ``ecc`` run, lanes alone: bitmap bit 56 wrong with the error in bit 93, and again in bit 101
+   * - 30
+     - Lane 0, syndrome bit 5 inverted, so data bit 3 is compared with position 39 instead of 7. An error in bit 3 is
+       not corrected, and an error in data bit 32 (position 39) inverts bit 3 as well.
+     - Bit 3 (position 7), destination port low, bit 3. Bit 32 is VLAN bit 0.
+     - ``ecc`` run, lanes alone: lane 0 missed its own key with the error in bit 3
+
+The earlier step of the ``ecc`` run, which plants an error at every data position, writes all six slots of one leaf as
+exact rules for the same key. A wrong bitmap bit in one slot was hidden by the same bit in another slot's bitmap, a slot
+that missed was hidden by the others' matches, and a port bound was read only in the direction in which the key lay at
+the bound.
+
+The ``ecc`` run therefore has a second step, in which every rule slot stands alone in a leaf of its own. Each of the 128
+stored bits of both halves is inverted in turn in every lane, and each lane gets its rule's key and, for every data bit
+that a field reads, a key that the reference model shows to depend on that bit. A prefix length is set to 31 while its
+own bits carry the error, because inverting one of the low five bits of 32 gives a length that acts as 32. The step
+fails when a field bit finds no such key or a spare bit finds one, so its keys follow the rule format of the interface
+specification. Every data bit that a field reads is reached in this way in every lane, not only the three survivors'
+bits.
+
+With this step, the function sign-off at commit ``f0a3890`` (lock, design, bench, coverage and mutants) caught all 30
+mutants over all modules and all 20 in control logic, each survivor above in the ``ecc`` run. Line coverage stayed at
+100% (468 of 468) and branch coverage at 98.7% (150 of 152, the same two branches of the commit logic as in main-4). The
+``ecc`` run grew from 52 to 87 µs of simulated time, and the eight bench runs took 5.4 s together in Verilator. The
+lock check had no lock file to compare against in that checkout and reported not applicable.
+
+The draw follows the text of each expression and the check's default seed, so an unchanged RTL gives the same mutants
+from run to run. The run at ``f0a3890`` drew exactly the list of main-4. An edit to the RTL can move the draw near the
+edited expression, and the check's ``--seed`` option draws another set. You can repeat one mutant's run with the command
+file that the check writes beside its log (``mutants/runs/NUMBER.log.cmd`` in the sign-off output folder).
