@@ -430,6 +430,7 @@ module hazel_cls_tb;
   longint     first_result_edge = -1;
   longint     last_result_edge = -1;
   longint     results_seen = 0;
+  longint     keys_taken = 0;
   int         max_latency = 0;
   int         generator_next_seq = 0;
   int         probe_target = -1;
@@ -545,7 +546,10 @@ module hazel_cls_tb;
         record.edge_number = core_edge;
         record.time_taken = $realtime - period_ns / 2.0;
         record.idle_before = idle_count;
-        if (core_check_enable) inflight.push_back(record);
+        if (core_check_enable) begin
+          inflight.push_back(record);
+          keys_taken++;
+        end
       end else begin
         idle_times.push_back($realtime - period_ns / 2.0);
         idle_count++;
@@ -1253,6 +1257,8 @@ module hazel_cls_tb;
     int start_idle;
     int start_commits;
     longint end_edge;
+    longint start_keys;
+    longint start_edge;
     int updates = 0;
     real mpps;
     bring_up();
@@ -1260,6 +1266,8 @@ module hazel_cls_tb;
     key_mode = 1;
     start_idle = idle_count;
     start_commits = commits_total;
+    start_keys = keys_taken;
+    start_edge = core_edge;
     $display("loading tables under traffic");
     load_tree(32, 32, 128);
     $display("streaming updates");
@@ -1284,6 +1292,8 @@ module hazel_cls_tb;
     mpps = (results_seen - 1) / ((last_result_edge - first_result_edge) * period_ns / 1000.0);
     $display("FIGURE lookup_mpps %0.1f", mpps);
     $display("FIGURE latency_cycles %0d", max_latency);
+    $display("keys offered %0d in %0d core cycles from edge %0d, results %0d",
+             keys_taken - start_keys, core_edge - start_edge, start_edge, results_seen);
     $display("idle slots %0d, carrying a command %0d", idle_count - start_idle, commits_total - start_commits);
     $display("commit slot known exactly for %0d commands, %0d of them in consecutive idle slots", commits_exact, consecutive_commits);
     $display("idle slots from acceptance to commit: first %0d, second %0d, third %0d, later %0d",
