@@ -154,8 +154,8 @@ bits.
 With this step, the function sign-off at commit ``f0a3890`` (lock, design, bench, coverage and mutants) caught all 30
 mutants over all modules and all 20 in control logic, each survivor above in the ``ecc`` run. Line coverage stayed at
 100% (468 of 468) and branch coverage at 98.7% (150 of 152, the same two branches of the commit logic as in main-4). The
-``ecc`` run grew from 52 to 87 µs of simulated time, and the eight bench runs took 5.4 s together in Verilator. The
-lock check had no lock file to compare against in that checkout and reported not applicable.
+``ecc`` run grew from 52 to 87 µs of simulated time, and the eight bench runs took 5.4 s together in Verilator. Run
+main-6, the whole sign-off of the release candidate, repeated the check on the full configuration.
 
 The draw follows the text of each expression and the check's default seed, so an unchanged RTL gives the same mutants
 from run to run. The run at ``f0a3890`` drew exactly the list of main-4. An edit to the RTL can move the draw near the

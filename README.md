@@ -11,33 +11,35 @@ pipeline leaves in every ten cycles. The block is flat, on ASAP7 at 1.0 GHz, and
 
 ## Status
 
-The block is **signed off**: `make signoff` from a clean checkout of commit `f395b8a` gave `SIGNOFF PASS hazel_cls: 30
-passed`, planted faults included, and every own check passed (run main-4 in `runs/`). RTL freeze was declared at commit `ba54a69`
-(RULE_SLOTS = 6), and the outline is fixed with it: die 284.256 x 195.480 um (55,566 um2), core 279.936 x 186.840 um.
-One review finding stays open: back-to-back node writes do not fill every consecutive idle slot (R6 in
-`doc/design_review.rst`), which no target of the specification requires.
+The block is **signed off**: a whole sign-off of commit `47c76a8` gave `SIGNOFF PASS hazel_cls: 29 passed`, planted
+faults and the die-area goal included, and every own check passed (run main-5 in `runs/`). RTL freeze was declared at
+commit `ba54a69` (RULE_SLOTS = 6), and the outline is fixed with it: die 284.256 x 195.480 um (55,566 um2), core
+279.936 x 186.840 um. One review finding stays open: back-to-back node writes do not fill every consecutive idle slot
+(R6 in `doc/design_review.rst`), which no target of the specification requires.
 
-| Target | Specification | Measured (main-4, commit `f395b8a`) |
+| Target | Specification | Measured (main-5, commit `47c76a8`) |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +0.089 ns (TT +0.165, FF +0.197) |
-| Hold at FF, SS and TT | slack >= 0 | +0.012 ns at FF, +0.030 ns at SS |
-| Scan shift at 100 MHz | slack >= 0 | +0.558 ns setup at SS, all 16 chains shift |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +0.076 ns (TT +0.157, FF +0.197) |
+| Hold at FF, SS and TT | slack >= 0 | +0.012 ns at FF, +0.018 ns at TT, +0.031 ns at SS |
+| Scan shift at 100 MHz | slack >= 0 | +0.579 ns setup at SS, all 16 chains shift |
 | Latency, key to result | 11 cycles at most | 11 cycles for every result |
 | Sustained lookups, nine keys in ten cycles | >= 892.9 Mpps | 900 Mpps, with table writes in the idle tenth |
-| Outline and starting utilization | about 1.5:1 at 52% | 1.498:1, 52.5% at the floorplan, 54.5% routed |
+| Outline and starting utilization | about 1.5:1 at 52% | 1.498:1, 52.5% at the floorplan, 54.1% routed |
+| Die area, fixed at RTL freeze | at most 55,567 um2 | 55,566 um2 |
+| Cells | at most 42,000 synthesized | 21,219 synthesized, 33,931 placed |
 | Signal and supply layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply pins on M9 |
-| Static IR drop | 3% per rail | 0.84% (5.9 mV), fed over the M9 pins |
-| SLVT share | at most 25% of cells | 17.65% |
-| Withdrawn 2048x39 shape | in no release or netlist | none in the release or any of the 10 netlists |
+| Static IR drop | 3% per rail | 0.83% (5.8 mV), fed over the M9 pins |
+| SLVT share | at most 25% of cells | 17.74% |
+| Withdrawn 2048x39 shape | in no release or netlist | none in the release, the 10 netlists, 8 DEF files or the GDS |
 | DRC and LVS | no class beyond a stock block's | 0 markers beyond stock, LVS clean |
-| Power at the workload | estimate only | 72.7 mW, of which 59.7 mW in the macros |
+| Power at the workload | estimate only | 72.4 mW, of which 59.7 mW in the macros |
 
 Every timing and power figure rests on the macros' typical-only Liberty with a 10% derate, so it is an estimate. DRC
 ran on 116 of the die's 580 windows, and the macros have no layout in the kit.
 
 ## Using it
 
-You need the installed `signoff` command (the project's sign-off, which judges every check), make, Tcl and Python 3,
+You need the installed `signoff` command (the project's sign-off, which judges every check), make, Tcl, Python 3, OpenROAD and OpenSTA,
 the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and the synthesis, layout, simulation and equivalence tools
 listed with their versions in `tools/README.rst`. Make `build/` a link to a folder of your own outside the checkout if
 you want results to survive a new clone.
@@ -47,8 +49,8 @@ you want results to survive a new clone.
 | `bash .ci/run` | the test command: memory release, withdrawn-shape check, bench, coverage and mutants, flow through placement, early sign-off, floorplan check and equivalence |
 | `make release` | `build/release`: the memory release derived from the kit |
 | `make synth`, `make place`, `make layout` | synthesis, placement, and the routed layout with its GDS in `build/pnr` |
-| `make views` | hand-off views in `build/views`: GDS, LEF with the pin order, Liberty at SS, TT and FF, netlist, SPEF, constraints |
-| `make signoff` | the whole layout, the sign-off command and the project's own checks (scan shift, reset state, targets) |
+| `make views VIEWS_RUN=NAME` | hand-off views in `build/views`: GDS, LEF with the pin order, Liberty at SS, TT and FF, netlist, SPEF, constraints, the release script and a manifest, each checked |
+| `make signoff` | the whole layout, the sign-off command and the project's own checks (withdrawn shape, scan shift, reset state, targets, clock trees and cell classes) |
 
 ## Documents
 
@@ -56,5 +58,5 @@ you want results to survive a new clone.
 - `doc/interface.rst`: ports, registers, formats and behaviour, enough to verify from
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: notes for the chip team
-- `runs/`: run records and the sign-off figures
+- `runs/`: run records and the sign-off figures, with the closure record of the final layout (`runs/closure.rst`)
 - `tools/`: every tool-specific script, option and note
