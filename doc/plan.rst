@@ -448,5 +448,6 @@ The installed sign-off command judges the block (``signoff/hazel_cls.toml``, whi
 limits). The block is flat, so its timing in both modes at the slow, typical and fast corners is the flat timing of the
 whole design, and no separate flat analysis is needed. The project's own checks cover what the command does not
 measure: the scan shift through every chain, a four-state simulation in which no control output is unknown after
-reset, the withdrawn-shape check, and the utilization, SLVT share and port-register clock arrival
-(``make own-checks``). The SDC sets no clock-path slew limit, so no own slew measurement is needed.
+reset, the withdrawn-shape check, the utilization, SLVT share and port-register clock arrival, and the clock trees
+and cell classes of the final layout (``make own-checks``). The SDC sets no clock-path slew limit, so the clock slews
+that ``make report-clocks`` gives are figures, not a check.
