@@ -109,6 +109,26 @@ figure rests on the macros' typical-only view with a 10% derate, so it is an est
      - 0
      - 54.1%
      - ``closure.rst``
+   * - main-6
+     - 6
+     - ``make signoff`` from a clean checkout of ``26d4711``, release 1.0
+     - +0.076
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 54.1%
+     - ``release.rst``
+   * - rel-1.0
+     - 6
+     - ``signoff run --release`` on the build of main-6, and the views
+     - +0.076
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 54.1%
+     - ``release.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command records (renewed by main-5), ``workload.rst`` and
 ``withdrawn.rst`` record the two results of the memory change, and ``layout.png`` is the routed layout with the supply

@@ -1,0 +1,131 @@
+Hazel-CLS release 1.0
+=====================
+
+Release 1.0 is the Hazel-CLS classifier slice at RULE_SLOTS = 6, laid out flat on ASAP7 and signed off at 1.0 GHz and
+11 cycles on the memory release without the 2048x39 macro. It is commit ``26d4711``. ``make signoff`` from a
+clean checkout of that commit (run main-6) and ``signoff run signoff/hazel_cls.toml --release`` on the same build
+(run rel-1.0) both passed, with nothing pending.
+
+Contents
+--------
+
+The repository holds everything that builds the block: the RTL (``rtl/``), the reference model and testbenches
+(``model/``, ``tb/``), the constraints of both modes and of the layout (``constraints/``), the memory release script
+(``scripts/release_memories.tcl``), synthesis and the layout flow (``tools/``, ``flow/``), the sign-off configuration
+with the specification's locked limits (``signoff/``), and the documents (``doc/``) and run records (``runs/``).
+
+The chip team receives these views, built by ``make views VIEWS_RUN=rel-1.0`` into ``build/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``hazel_cls.gds``
+     - routed layout with the kit's standard cells; the two memories are empty cells
+   * - ``hazel_cls.lef``, ``pin_order.txt``
+     - abstract with the pins as placed and the supply pins on M9, and the pin order
+   * - ``hazel_cls_SS.lib``, ``hazel_cls_TT.lib``, ``hazel_cls_FF.lib``
+     - timing views of function mode, one corner each
+   * - ``hazel_cls.v``, ``hazel_cls.spef``
+     - routed netlist and its parasitics
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints of both modes that read in a plain timer
+   * - ``release_memories.tcl``
+     - the memory release script
+   * - ``manifest.txt``
+     - size and SHA-256 of every file, with the commit and run
+
+The integration guide (Hazel-CLS integration guide) describes the pins, clocks, resets, budgets, scan, supply and the
+views.
+
+Building
+--------
+
+With the installed tools that ``tools/README.rst`` lists and the ASAP7 platform under ``$FLOW_HOME/platforms/asap7``:
+
+.. code-block:: sh
+
+   make signoff                      # memory release, synthesis, layout to GDS, sign-off and own checks
+   signoff run signoff/hazel_cls.toml --release --out build/signoff/release
+   make views VIEWS_RUN=rel-1.0      # hand-off views and their checks
+   make views-slack                  # view timing against sign-off, within 2 ps
+
+The layout repeats exactly at 8 threads (``THREADS=8``, the default). ``bash .ci/run`` runs the integration checks.
+
+Figures
+-------
+
+All figures are from run main-6 on commit ``26d4711``, which rebuilt the layout of run main-5 exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.0
+   * - Core clock at SS, 0.63 V, 100 C
+     - 1.0 GHz, setup slack at least 0
+     - +75.6 ps (TT +157.3 ps, FF +197.1 ps)
+   * - Hold at SS, TT and FF
+     - slack at least 0
+     - +31.0, +18.5 and +12.1 ps
+   * - Scan shift at 100 MHz
+     - slack at least 0
+     - +579.4 ps setup at SS; all 16 chains shift
+   * - Latency, key to result
+     - 11 cycles at most
+     - 11 cycles for every result
+   * - Sustained lookups, nine keys in ten cycles
+     - at least 892.9 Mpps
+     - 900 Mpps, with 622 table writes in the idle tenth
+   * - Outline and utilization
+     - about 1.5:1 at 52%, die at most 55,567 um2
+     - 284.256 x 195.480 um (55,566 um2), 52.5% at the floorplan, 54.1% routed
+   * - Cells
+     - at most 42,000 synthesized
+     - 21,219 synthesized, 33,931 placed
+   * - Layers
+     - signals M1 to M7, power M8 and M9
+     - signals M2 to M7, supply pins on M9
+   * - Static IR drop
+     - 3% per rail
+     - 0.83% (5.8 mV), fed over the M9 pins
+   * - SLVT share
+     - at most 25% of cells
+     - 17.74%
+   * - Withdrawn 2048x39 shape
+     - in no release or netlist
+     - none in the release, the netlists, the DEF files or the GDS
+   * - DRC and LVS
+     - no class beyond a stock block's
+     - 0 markers beyond stock, LVS clean
+   * - Power at the workload
+     - estimate only
+     - 72.4 mW at TT, of which 59.7 mW in the memories
+   * - Coverage and mutants
+     - 90% lines and branches, 85% and 70% of mutants
+     - 100% lines, 98.7% branches, 30 of 30 and 20 of 20 mutants caught
+
+Every timing and power figure rests on the memories' typical-only Liberty with a 10% derate, so it is an estimate.
+
+Open and unchecked
+------------------
+
+- Review finding R6 is only partly met. Back-to-back node writes issued by polling BUSY commit in the first or second
+  idle slot after their acceptance, not in every consecutive one (29 of 199 in the very next idle slot in the workload
+  run). A two-entry payload queue would be needed. No target of the specification requires it.
+- DRC ran on the sign-off command's sample of 116 of the die's 580 windows.
+- The memories have no layout in the kit. They are empty cells in the GDS and black boxes in DRC and LVS.
+- The kit has no antenna rules, so antennas are not checked.
+- The static IR drop is fed over all M9 pins of the block, because the chip's bump positions are not known, so the
+  0.83% is the block's own share of the 3% limit.
+- The Liberty views are written by the layout tool's timer. Their arcs were not compared with sign-off's timer, which
+  read the same layout 31.7 ps more optimistically at SS in run main-4. They describe function mode only, without
+  ``scan_en`` arcs or the bounds of the clock crossings.
+- The ``scan_en`` budget (0.5 to 5.0 ns after a rising edge of the 10 ns test clocks) is a requirement on the chip. The
+  block's scan shift run checks its own stimulus against it, and sign-off holds ``scan_en`` constant in each mode.
+- The bench plants single-bit errors with one reading key per data bit. A fault that shows only with an error in a
+  check bit and a key reading another data bit would not be caught. The same-cycle ordering step of the ``ecc`` run
+  meets only correctable errors, so the ordering of uncorrectable accesses in one cycle is not exercised there.
+- The withdrawn-shape check looks for the shape's name, not for a memory of that size under another name.
