@@ -38,8 +38,29 @@ check-withdrawn: release
 	@test -n "$(wildcard $(BUILD)/synth/*.v)" || { echo "withdrawn: FAIL, no synthesized netlist in $(BUILD)/synth"; exit 1; }
 	scripts/check_withdrawn.sh $(RELEASE) $(wildcard $(BUILD)/synth/*.v $(BUILD)/pnr/*.v $(BUILD)/pnr/*.def $(BUILD)/pnr/*.gds)
 
+# Release 1.1: the RTL patch applied to a copy of the RTL
+# ECO_FAULT names a further patch, planted after the release patch by a fault of the 1.1 sign-off.
+ECO_BUILD := $(BUILD)/eco
+ECO_RTL_DIR := $(ECO_BUILD)/rtl
+ECO_RTL_FILES := $(sort $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES)) $(ECO_RTL_DIR)/cls_sync_early.sv)
+ECO_FAULT ?=
+
+.PHONY: eco-rtl
+$(STAMPS)/eco_rtl.sha: FORCE
+	@scripts/stamp.sh $@ $(RTL_FILES) eco/rtl.patch $(ECO_FAULT)
+
+eco-rtl: $(ECO_RTL_DIR)/done
+$(ECO_RTL_DIR)/done: $(STAMPS)/eco_rtl.sha
+	rm -rf $(ECO_RTL_DIR)
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl $(ECO_RTL_DIR)
+	patch -d $(ECO_BUILD) -p1 --no-backup-if-mismatch --batch < eco/rtl.patch
+	$(if $(ECO_FAULT),patch -d $(ECO_BUILD) -p1 --no-backup-if-mismatch --batch < $(ECO_FAULT))
+	touch $@
+
 include tools/tools.mk
 -include tools/sim.mk
+-include eco/eco.mk
 -include flow/flow.mk
 
 clean:
