@@ -22,6 +22,16 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(SYNTH_INPUTS) $(STAMPS)/synth_rule_slots
 	$(SYNTH_RUN) tools/synth.tcl $(SYNTH_DIR) $(RULE_SLOTS) $(SYNTH_THREADS) $(RTL_FILES)
 
+# Synthesize the patched RTL of release 1.1
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
+$(ECO_SYNTH_NETLIST): $(ECO_RTL_DIR)/done $(STAMPS)/constraints.sha $(RELEASE)/done tools/synth.tcl $(STAMPS)/synth_rule_slots
+	$(SYNTH_RUN) tools/synth.tcl $(ECO_SYNTH_DIR) $(RULE_SLOTS) $(SYNTH_THREADS) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR).log 2>&1 || \
+	    { tail -n 20 $(ECO_SYNTH_DIR).log; exit 1; }
+
 # Synthesize the candidate rule slot counts side by side
 COUNT_SLOTS := 3 4 5 6
 COUNT_NETLISTS := $(foreach slots,$(COUNT_SLOTS),$(BUILD)/synth_rs$(slots)/$(DESIGN).v)
