@@ -71,19 +71,25 @@
  
    // Check the address phase
    logic take;
-@@ -119,7 +133,10 @@
+@@ -119,8 +133,15 @@
  
    assign take = hsel & htrans[1] & hready;
    assign size_error = hsize != 3'd2;
 -  assign busy = (cmd_req ^ ack_seen) | read_pending | command_accept;
+-  assign command_error = hwrite & (haddr[11:2] == WORD_CMD) & (busy | core_reset_seen | cmd_lost);
 +  assign entry0_held = cmd_req ^ ack_seen;
 +  assign entry1_held = cmd_req1 ^ ack1_seen;
 +  assign read_offered = hwdata[2:0] == OP_READ;
-+  assign busy = (entry0_held & entry1_held) | read_pending | (command_accept & (entry0_held | entry1_held | read_offered));
-   assign command_error = hwrite & (haddr[11:2] == WORD_CMD) & (busy | core_reset_seen | cmd_lost);
++  assign busy = (entry0_held & entry1_held) | read_pending | (command_accept & (entry0_held | entry1_held));
++
++  // Refuse a command behind a read in its data phase too
++  // The read's op code is taken from hwdata here and not in the status word, so that no path runs from hwdata to
++  // hrdata.
++  assign command_error = hwrite & (haddr[11:2] == WORD_CMD) & (busy | (command_accept & read_offered) | core_reset_seen | cmd_lost);
    assign transfer_error = size_error | command_error;
  
-@@ -192,32 +209,80 @@
+   always_ff @(posedge hclk) begin
+@@ -192,32 +213,80 @@
      assign stage[word] = stage_word;
    end
  
@@ -169,7 +175,7 @@
    // Follow the read-done toggle
    logic read_done_previous;
    logic readback_copy;
-@@ -305,7 +370,7 @@
+@@ -305,7 +374,7 @@
        hrdata = readback[data_word[2:0]];
      end else begin
        case (data_word)
