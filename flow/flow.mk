@@ -79,3 +79,38 @@ check-floorplan-bad: $(PNR_DIR)/3_place.def
 # Constraints and taps of the placed design
 early: $(PNR_DIR)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/3_place.def
+
+# Release 1.1: functional ECO on the routed 1.0 layout, into a build folder of its own
+ECO_PNR_DIR := $(ECO_BUILD)/pnr
+ECO_PNR_ENV := NETLIST=$(ECO_SYNTH_NETLIST) PNR_DIR=$(ECO_PNR_DIR) FLOW_SDC=$(PNR_SDC) ECO_START=$(PNR_DIR)/final.odb
+
+.PHONY: eco-layout
+eco-layout: $(ECO_PNR_DIR)/final.gds
+
+$(STAMPS)/eco_netlist.sha: $(ECO_SYNTH_NETLIST) FORCE
+	@scripts/stamp.sh $@ $(ECO_SYNTH_NETLIST)
+$(STAMPS)/eco_start.sha: $(PNR_DIR)/final.odb FORCE
+	@scripts/stamp.sh $@ $(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/final.spef
+
+# Run one ECO stage with its log
+# Usage: $(call eco_stage,SCRIPT,LOG)
+define eco_stage
+	@mkdir -p $(ECO_PNR_DIR)/logs
+	@echo "flow: $(1) -> $(ECO_PNR_DIR)/logs/$(2).log"
+	@$(ECO_PNR_ENV) $(PNR_RUN) $(PNR_SCRIPTS)/$(1).tcl > $(ECO_PNR_DIR)/logs/$(2).log 2>&1 || \
+	    { tail -n 20 $(ECO_PNR_DIR)/logs/$(2).log; echo "flow: $(1) failed"; exit 1; }
+	@grep '^flow: \|^eco: ' $(ECO_PNR_DIR)/logs/$(2).log | tail -n 12
+endef
+
+# List the new registers and the changed cones from the synthesis of the patched RTL
+$(ECO_PNR_DIR)/eco_cones.tcl: $(STAMPS)/eco_netlist.sha $(STAMPS)/eco_start.sha eco/cones.txt scripts/eco_cones.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py $(ECO_SYNTH_NETLIST) $(PNR_DIR)/final.v eco/cones.txt $@
+
+$(ECO_PNR_DIR)/6_eco.odb $(ECO_PNR_DIR)/6_eco.def &: $(ECO_PNR_DIR)/eco_cones.tcl $(STAMPS)/pnr_common.sha \
+        $(STAMPS)/pnr_eco_1.1.sha
+	$(call eco_stage,eco_1.1,6_eco)
+
+$(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/final.gds &: \
+        $(ECO_PNR_DIR)/6_eco.odb $(STAMPS)/pnr_finish.sha
+	$(call eco_stage,finish,final)
