@@ -81,8 +81,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Sort the instances into classes by flow name and master
 # Synthesis names its cells _N_, its registers after the RTL with a $_ suffix, and the cells that
-# the RTL instantiates by their hierarchical path. Any other name, or a master that does not fit
-# the name, puts a cell in no class, because a step outside this list then made it.
+# the RTL instantiates by their hierarchical path. The functional ECO of release 1.1 names its own
+# cells eco_*. Any other name, or a master that does not fit the name, puts a cell in no class,
+# because a step outside this list then made it.
 set named_classes {
     {^clkbuf_}             clock_buffer {^(BUF|CKINV|INV)}
     {^hold[0-9]+$}         hold         {^(BUF|HB)}
@@ -92,6 +93,9 @@ set named_classes {
     {^(input|output)[0-9]+$} port_buffer {^(BUF|HB)}
     {^(PHY_EDGE_ROW|TAP_TAPCELL_ROW)_} tap {^TAPCELL}
     {^FILLER_}             fill         {^(FILLER|DECAP)}
+    {^eco_clock_[0-9]+$}   clock_buffer {^(BUF|CKINV|INV)}
+    {^eco_(cone|entry|readback)_} logic {^(?!SDF|DFF|ICG)}
+    {^eco_fill_}           fill         {^(FILLER|DECAP)}
 }
 set class_names {
     logic        "logic"
