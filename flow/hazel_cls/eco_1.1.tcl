@@ -434,21 +434,26 @@ proc follow_path {net target_inst target_pin} {
     return {}
 }
 
-proc cmd_readers {net} {
-    # Return the pins that read net for CMD, through buffers shared with the scan path
+proc cmd_readers {net {parity 0}} {
+    # Return the pins that read net for CMD, each with the count of inverters before it modulo 2,
+    # through buffers and inverters that the scan path or the command register may share
     set readers {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal] || [string match eco_* [$inst getName]]} {
             continue
         }
-        if {[[$iterm getMTerm] getName] eq "SI"} {
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SI" || ([string match SDFH* $master] && $pin eq "D")} {
             continue
         }
-        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-            lappend readers {*}[cmd_readers [pin_net $inst Y]]
+        if {[regexp {^(BUF|HB)} $master]} {
+            lappend readers {*}[cmd_readers [pin_net $inst Y] $parity]
+        } elseif {[string match INV* $master]} {
+            lappend readers {*}[cmd_readers [pin_net $inst Y] [expr {1 - $parity}]]
         } else {
-            lappend readers $iterm
+            lappend readers [list $iterm $parity]
         }
     }
     return $readers
@@ -531,10 +536,23 @@ for {set bit 0} {$bit < 288} {incr bit} {
         if {[llength $readers] == 0} {
             error "eco: no CMD reader of cmd_payload\[$bit\]"
         }
-        set output [select_cell eco_readback_$bit [[lindex $readers 0] getInst] $readback_pair $first_net \
-            [pin_net $second QN]]
-        foreach iterm $readers {
-            attach [$iterm getInst] [[$iterm getMTerm] getName] $output
+        set first_reader [lindex $readers 0 0]
+        set outputs [list [select_cell eco_readback_$bit [$first_reader getInst] $readback_pair $first_net \
+            [pin_net $second QN]]]
+        set inverter [new_cell $inverter_master eco_readback_${bit}_invert [$first_reader getInst]]
+        attach $inverter A [lindex $outputs 0]
+        lappend outputs [new_net eco_select]
+        attach $inverter Y [lindex $outputs 1]
+        set used {0 0}
+        foreach reader $readers {
+            lassign $reader iterm parity
+            attach [$iterm getInst] [[$iterm getMTerm] getName] [lindex $outputs $parity]
+            lset used $parity 1
+        }
+        if {![lindex $used 1]} {
+            odb::dbInst_destroy $inverter
+            odb::dbNet_destroy [lindex $outputs 1]
+            set new_cells [lsearch -all -inline -not -exact $new_cells $inverter]
         }
         incr readback_cells
     }
