@@ -37,7 +37,18 @@ puts "path_breakdown: timed [file tail $input(odb)] with [file tail $input(spef)
 package require json
 set report [file join [pwd] build/targets/path_breakdown.json]
 file mkdir [file dirname $report]
-report_checks -path_delay $check -group_path_count $count -format json > $report
+# BREAKDOWN_THROUGH limits the paths to those through cells of the given name patterns
+set through {}
+if {[info exists ::env(BREAKDOWN_THROUGH)] && $::env(BREAKDOWN_THROUGH) ne ""} {
+    set cells [get_cells $::env(BREAKDOWN_THROUGH)]
+    if {[llength $cells] == 0} {
+        puts "path_breakdown: FAIL: no cell matches $::env(BREAKDOWN_THROUGH)"
+        exit 1
+    }
+    set through [list -through $cells]
+    puts "path_breakdown: paths through [llength $cells] cells of $::env(BREAKDOWN_THROUGH)"
+}
+report_checks -path_delay $check -group_path_count $count {*}$through -format json > $report
 set handle [open $report]
 set checks [dict get [json::json2dict [read $handle]] checks]
 close $handle
