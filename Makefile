@@ -82,4 +82,23 @@ signoff: layout
 
 own-checks: layout
 	$(MAKE) --no-print-directory check-withdrawn scan-sim xprop-sim report-targets report-clocks
+
+# Release 1.1: sign-off of the ECO layout, then the same own checks on its netlists and layout
+ECO_OWN_CHECKS := PNR_DIR=$(ECO_PNR_DIR) SCAN_DIR=$(ECO_BUILD)/scan XPROP_DIR=$(ECO_BUILD)/xprop \
+    XPROP_NETLISTS="$(ECO_SYNTH_NETLIST) $(ECO_PNR_DIR)/final.v" TARGETS_DIR=$(ECO_BUILD)/targets TARGETS_STAGES=final \
+    CLOCKS_DIR=$(ECO_BUILD)/clocks CLOCKS_STAGES=final
+.PHONY: signoff-1.1 own-checks-1.1 check-withdrawn-1.1
+signoff-1.1: eco-layout eco-tb
+	status=0; \
+	signoff run signoff/$(DESIGN)_1.1.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-1.1 || status=1; \
+	exit $$status
+
+own-checks-1.1: eco-layout
+	$(MAKE) --no-print-directory check-withdrawn-1.1
+	$(MAKE) --no-print-directory $(ECO_OWN_CHECKS) scan-sim xprop-sim report-targets report-clocks
+
+check-withdrawn-1.1: release
+	scripts/check_withdrawn.sh $(RELEASE) $(ECO_SYNTH_NETLIST) $(ECO_RTL_FILES) \
+	    $(wildcard $(ECO_PNR_DIR)/*.v $(ECO_PNR_DIR)/*.def $(ECO_PNR_DIR)/*.gds)
 -include flow/views.mk

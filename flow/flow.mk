@@ -114,3 +114,15 @@ $(ECO_PNR_DIR)/6_eco.odb $(ECO_PNR_DIR)/6_eco.def &: $(ECO_PNR_DIR)/eco_cones.tc
 $(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/final.gds &: \
         $(ECO_PNR_DIR)/6_eco.odb $(STAMPS)/pnr_finish.sha
 	$(call eco_stage,finish,final)
+
+# Picture of the ECO region, with the new cells highlighted
+ECO_NEW_CELLS := eco_cone_* eco_entry_* eco_readback_* eco_clock_* u_ahb_slave.cmd_payload1* u_ahb_slave.u_payload1_gate* \
+    u_ahb_slave.cmd_req1* u_ahb_slave.write_pointer* u_ahb_slave.last_entry* u_ahb_slave.u_ack1_sync* \
+    u_commit.u_request1_sync* u_commit.request1_differs_q* u_commit.cmd_ack1* u_commit.read_pointer* u_commit.read_done_muted*
+.PHONY: eco-picture
+eco-picture: $(ECO_PNR_DIR)/pictures/eco_region.png
+$(ECO_PNR_DIR)/pictures/eco_region.png: $(ECO_PNR_DIR)/final.def flow/eco_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_CELLS="$(ECO_NEW_CELLS)" \
+	    openroad -gui -exit -no_init flow/eco_picture.tcl > $(@D)/eco_region.log 2>&1 || { tail -n 5 $(@D)/eco_region.log; exit 1; }
+	@grep '^picture: ' $(@D)/eco_region.log

@@ -1,0 +1,146 @@
+# Hazel-CLS release 1.1 sign-off configuration
+
+include = "signoff/hazel_cls.limits.toml"
+design = "eco/design.json"
+patience = 3
+
+[files]
+synth = "build/eco/synth/hazel_cls.v"
+def = "build/eco/pnr/final.def"
+gds = "build/eco/pnr/final.gds"
+
+# Memory release, derived from the kit by the build
+[[macro]]
+name = "fakeram_256x64"
+lef = "build/release/lef/fakeram_256x64.lef"
+lib = { typical = "build/release/lib/fakeram_256x64.lib" }
+model = ["build/release/verilog/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "build/release/lef/fakeram_256x128.lef"
+lib = { typical = "build/release/lib/fakeram_256x128.lib" }
+model = ["build/release/verilog/fakeram_256x128.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan, stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, and scan_en is held low in function"
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+# Port budgets that the specification states outside the locked table
+[[timing.port]]
+name = ["core_rst_n"]
+input_ns = [0.0, 0.5]
+
+# Shift mode keeps the function budgets on the functional ports
+[[timing.port]]
+name = ["key_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["h*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 1.0]
+
+# AHB inputs that a word-only slave does not need
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "every register is a word, so the byte address bits are not decoded, and SEQ and NONSEQ transfers are handled alike"
+
+# Clock-domain crossings between core_clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.cmd_req", "u_ahb_slave.cmd_req1", "u_commit.cmd_ack", "u_commit.cmd_ack1", "u_commit.log_valid", "u_commit.rd_done"]
+reason = "request, acknowledge and read-done toggles of both entries and the sticky error flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_slave.fab_in_reset", "u_commit.core_in_reset"]
+reason = "each side's reset state, through a two-flop synchronizer into the other side's realignment logic"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.cmd_payload", "u_ahb_slave.cmd_payload1"]
+to = ["u_commit.command_q"]
+reason = "each entry's payload is held from the command's acceptance and is captured only after that entry's synchronized request has differed from its acknowledge for two cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_commit.rd_stat", "u_commit.rd_data"]
+to = ["u_ahb_slave.readback_status", "u_ahb_slave.readback"]
+reason = "the readback words are held by the core and copied by the fabric only on the synchronized read-done toggle"
+
+# Scan ports, timed on the clock of their chain; the specification gives them no budget, so each side gets half the period
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# Faults special to this design, each of which a test must catch
+[[fault]]
+name = "withdrawn_in_release"
+patch = "tests/faults/withdrawn_in_release.patch"
+build = "make release"
+command = "scripts/check_withdrawn.sh build/release"
+says = "withdrawn: FAIL"
+
+# Release 1.1 is a functional ECO of the routed 1.0 layout
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    # cells that the ECO adds, all named eco_*, and the new registers with the second payload gate
+    "eco_*",
+    "u_ahb_slave.cmd_payload1*", "u_ahb_slave.cmd_req1*", "u_ahb_slave.write_pointer*",
+    "u_ahb_slave.last_entry*", "u_ahb_slave.u_ack1_sync*", "u_ahb_slave.u_payload1_gate*",
+    "u_commit.u_request1_sync*", "u_commit.request1_differs_q*", "u_commit.cmd_ack1*",
+    "u_commit.read_pointer*", "u_commit.read_done_muted*",
+    # start cells of the old fan-in cones that the ECO sweeps, as its report eco_removed.txt lists them
+    "_24112_", "_24118_", "_24119_", "_24121_", "_24122_", "_24123_",
+    "_24124_", "_24125_", "_24126_", "_24127_", "_24129_", "_24130_",
+    "_24131_", "_25760_", "_26235_", "_30389_", "_30962_", "_38483_",
+    "_38488_", "_38489_", "_38490_", "_38491_", "_38492_", "_38493_",
+    "_38494_", "_38495_", "_38496_", "_38497_", "_38531_", "_38565_",
+    "_38566_", "_38567_", "_38591_", "_38593_", "hold18098", "hold18108",
+    "load_slew12180", "rebuffer10233", "rebuffer13774", "rebuffer438", "rebuffer4888", "rebuffer4936",
+    "rebuffer4937", "rebuffer4945", "rebuffer4946", "rebuffer4964",
+]
+reason = "The ECO adds the second payload entry with a copy of the first entry's clock gate and buffer stage, the new control registers on the clock leaves of the registers that they follow, and their cones. The four start clock buffers that gain those registers or the gate copy as sinks (clkbuf_leaf_1_hclk, clkbuf_leaf_9_hclk, clkbuf_leaf_12_hclk, clkbuf_leaf_20_core_clk) are counted by the check under the added sinks, so they need no entry of their own. The swept cells formed the 1.0 fan-in cones of the registers and outputs whose function changes, and drive nothing after the new cones take over. Fill under new cells is taken out and is not a placement change."
