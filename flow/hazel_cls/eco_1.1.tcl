@@ -126,6 +126,10 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [$inst getPlacementStatus]
     dict set start_places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+set start_nets [dict create]
+foreach net [$block getNets] {
+    dict set start_nets [$net getName] 1
+}
 puts "eco: [dict size $start_cells] start cells, [llength $fill] fill cells"
 
 # Trace the scan chains of the start layout
@@ -669,8 +673,9 @@ dict for {domain flops} $by_domain {
 # under its own name.
 set fill_removed {}
 set rounds {}
+set ever_touched [dict create]
 proc repair_round {name} {
-    global block db start_cells start_places fill fill_removed touched_nets pnr_dir fill_cells
+    global block db start_cells start_places start_nets fill fill_removed touched_nets ever_touched pnr_dir fill_cells
     global slew_margin setup_margin hold_margin signal_layers top_signal_layer rounds
 
     # Take out the fill and lock the start cells
@@ -689,6 +694,20 @@ proc repair_round {name} {
     detailed_placement
     report_stage ${name}_placed
 
+    # Hold the start nets that the ECO has not touched, so that repair stays on the new paths
+    dict for {net_name net} $touched_nets {
+        dict set ever_touched $net_name 1
+    }
+    set held_nets {}
+    foreach net [$block getNets] {
+        set net_name [$net getName]
+        if {[dict exists $start_nets $net_name] && ![dict exists $ever_touched $net_name]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+    puts "eco: $name: [llength $held_nets] untouched start nets held"
+
     # Repair, recording the nets whose pins change
     set connections [dict create]
     foreach net [$block getNets] {
@@ -703,6 +722,9 @@ proc repair_round {name} {
     repair_design -slew_margin $slew_margin
     repair_timing -hold -hold_margin $hold_margin {*}$options
     detailed_placement
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
     foreach net [$block getNets] {
         set net_name [$net getName]
         if {[$net getSigType] ne "SIGNAL"} {
