@@ -1,23 +1,39 @@
 # Hand-off views
 
-VIEWS_DIR := $(BUILD)/views
+VIEWS_PNR_DIR ?= $(PNR_DIR)
+VIEWS_DIR ?= $(BUILD)/views
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_RUN ?=
 VIEWS_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
+VIEWS_PIN_ORDER_REFERENCE ?=
 VIEWS_TOLERANCE_PS ?= 2
-VIEWS_BAD_DIR := $(BUILD)/views_bad
-VIEWS_LIB_DIR := $(BUILD)/views_lib
+VIEWS_BAD_DIR ?= $(VIEWS_DIR)_bad
+VIEWS_LIB_DIR ?= $(BUILD)/views_lib
 VIEWS_BAD_CASES := $(sort $(wildcard tests/cases/views_*.sh))
+VIEWS_LAYOUT := $(addprefix $(VIEWS_PNR_DIR)/,final.odb final.def final.v final.gds)
 PYTHON ?= python3
+
+# Liberty comparison
+# 80 ps is the only clock slew between 0 and 160 ps, and 46.08 fF the smaller of the two loads, that
+# are index points of every table of the three views, so that no value is interpolated. The arcs are
+# held to the 2 ps of the slack comparison, because at an index point the view and the timer do the
+# same sums, and only about 6 ps of the block's hold slack remain once flat timing at a top has
+# taken its share.
+VIEWS_LIBERTY_CORNERS ?= $(VIEWS_CORNERS)
+VIEWS_LIBERTY_CLOCK_SLEW_PS ?= 80
+VIEWS_LIBERTY_DATA_SLEW_PS ?= 20
+VIEWS_LIBERTY_LOAD_FF ?= 46.08
+VIEWS_LIBERTY_TOLERANCE_PS ?= 2
+VIEWS_LIBERTY_DERATE ?= 1
 
 # Open tools for the steps that must match sign-off's extraction and timer
 VIEWS_OPENROAD := openroad -no_init -exit
 VIEWS_TIMER := sta -no_init -no_splash -threads 1 -exit
-VIEWS_ENV := $(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LIB_DIR=$(VIEWS_LIB_DIR)
+VIEWS_ENV := $(PNR_ENV) VIEWS_PNR_DIR=$(VIEWS_PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LIB_DIR=$(VIEWS_LIB_DIR)
 VIEWS_CHECK_ENV := RELEASE=$(RELEASE) VIEWS_LIB_DIR=$(VIEWS_LIB_DIR) DESIGN=$(DESIGN)
 
-.PHONY: views views-check views-slack views-bad
+.PHONY: views views-check views-slack views-liberty views-bad views-1.1
 
 views: $(VIEWS_DIR)/done
 
@@ -41,7 +57,7 @@ $(VIEWS_LIB_DIR)/done:
 # Check a views folder: files, abstract, layout, then each mode's constraints in a fresh timer
 # Usage: $(call views_check,FOLDER)
 define views_check
-	$(PYTHON) scripts/check_views.py $(1) $(DESIGN) $(RELEASE)
+	$(PYTHON) scripts/check_views.py $(1) $(DESIGN) $(RELEASE) $(VIEWS_PIN_ORDER_REFERENCE)
 	@rm -f $(1)/logs/timing.tsv
 	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	    log=$(1)/logs/timing_$${mode}_$${corner}.log; \
@@ -57,7 +73,7 @@ endef
 # Extract again and write the constraints in the open tools, each corner's Liberty in a session of
 # its own (with several corners loaded, every view gets the slow corner's clock-to-output), and the
 # abstract, pin order and copies in the slow session.
-$(VIEWS_DIR)/done: $(VIEWS_LIB_DIR)/done $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_SCRIPTS)/views.tcl $(CONSTRAINTS) \
+$(VIEWS_DIR)/done: $(VIEWS_LIB_DIR)/done $(VIEWS_LAYOUT) $(PNR_SCRIPTS)/views.tcl $(CONSTRAINTS) \
         scripts/release_memories.tcl scripts/check_views.py scripts/check_view_timing.tcl scripts/views_manifest.py
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
 	@run() { \
@@ -73,7 +89,7 @@ $(VIEWS_DIR)/done: $(VIEWS_LIB_DIR)/done $(PNR_DIR)/final.odb $(PNR_DIR)/final.d
 	    run liberty_$$corner VIEW_TASK=liberty VIEW_CORNER=$$corner $(PNR_RUN) $(PNR_SCRIPTS)/views.tcl || exit 1; \
 	done
 	$(call views_check,$(VIEWS_DIR))
-	$(PYTHON) scripts/views_manifest.py $(VIEWS_DIR) $(PNR_DIR) "$(VIEWS_RUN)"
+	$(PYTHON) scripts/views_manifest.py $(VIEWS_DIR) $(VIEWS_PNR_DIR) "$(VIEWS_RUN)" $(VIEWS_PIN_ORDER_REFERENCE)
 	@touch $@
 
 # Check the views again without rebuilding them
@@ -84,19 +100,29 @@ views-check: $(VIEWS_LIB_DIR)/done
 views-slack: $(VIEWS_DIR)/done
 	$(PYTHON) scripts/compare_view_slack.py $(VIEWS_DIR)/logs/timing.tsv $(VIEWS_SIGNOFF_REPORT) $(VIEWS_TOLERANCE_PS)
 
+# Compare each Liberty view with a fresh timer on the view netlist, parasitics and constraints
+views-liberty: $(VIEWS_LIB_DIR)/done
+	$(PYTHON) scripts/compare_view_liberty.py $(VIEWS_DIR) $(DESIGN) "$(VIEWS_LIBERTY_CORNERS)" \
+	    "$(VIEWS_TIMER)" "$(VIEWS_CHECK_ENV) VIEW_DERATE=$(VIEWS_LIBERTY_DERATE)" \
+	    $(VIEWS_LIBERTY_CLOCK_SLEW_PS) $(VIEWS_LIBERTY_DATA_SLEW_PS) $(VIEWS_LIBERTY_LOAD_FF) \
+	    $(VIEWS_LIBERTY_TOLERANCE_PS) $(VIEWS_DIR)/logs/liberty_compare.tsv
+
 # Plant each fault of tests/cases/views_*.sh in a copy of the views and require the failure that
-# its expect line names
+# its expect line names, from views-check or from the target that its target line names
+# Each copy is held to the pin order of the views that it was copied from.
 views-bad: $(VIEWS_DIR)/done
 	@status=0; \
 	for case in $(VIEWS_BAD_CASES); do \
 	    name=$$(basename $$case .sh); copy=$(VIEWS_BAD_DIR)/$$name; \
 	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    target=$$(sed -n 's/^# target: //p' $$case); \
 	    rm -rf $$copy && mkdir -p $(VIEWS_BAD_DIR) && cp -r $(VIEWS_DIR) $$copy && rm -f $$copy/done; \
-	    echo "views-bad: $$name plants a fault and must fail with '$$expect'"; \
+	    echo "views-bad: $$name plants a fault and must fail $${target:-views-check} with '$$expect'"; \
 	    if [ -z "$$expect" ] || ! sh $$case $$copy; then \
 	        echo "views-bad: FAIL: $$name could not plant its fault"; status=1; continue; \
 	    fi; \
-	    $(MAKE) --no-print-directory views-check VIEWS_DIR=$$copy > $$copy/logs/check.log 2>&1; \
+	    $(MAKE) --no-print-directory $${target:-views-check} VIEWS_DIR=$$copy \
+	        VIEWS_PIN_ORDER_REFERENCE=$(VIEWS_DIR)/pin_order.txt > $$copy/logs/check.log 2>&1; \
 	    result=$$?; \
 	    if [ $$result -ne 0 ] && grep -qF -- "$$expect" $$copy/logs/check.log; then \
 	        echo "views-bad: $$name caught: $$(grep -F -- "$$expect" $$copy/logs/check.log | head -n 1)"; \
@@ -106,3 +132,12 @@ views-bad: $(VIEWS_DIR)/done
 	done; \
 	if [ $$status -eq 0 ]; then echo "views-bad: PASS: every planted fault failed the check"; fi; \
 	exit $$status
+
+# Make the views of release 1.1 from its own layout, beside those of 1.0
+# Usage: make views-1.1 VIEWS_RUN=NAME
+VIEWS_ECO := VIEWS_PNR_DIR=$(ECO_BUILD)/pnr VIEWS_DIR=$(ECO_BUILD)/views \
+    VIEWS_SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_1.1/report.json VIEWS_PIN_ORDER_REFERENCE=$(BUILD)/views/pin_order.txt
+
+views-1.1:
+	$(MAKE) --no-print-directory views views-slack $(VIEWS_ECO)
+	$(MAKE) --no-print-directory views-liberty $(VIEWS_ECO)

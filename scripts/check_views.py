@@ -21,13 +21,14 @@ def finish():
     if failures:
         print("%s: FAIL: %d problem(s), first: %s" % (NAME, len(failures), failures[0]))
         sys.exit(1)
-    print("%s: PASS: every file present, abstract, pin order and layout agree with the netlist" % NAME)
+    print("%s: PASS: every file present, abstract, clock pins, pin order and layout agree with the netlist" % NAME)
     sys.exit(0)
 
 
-if len(sys.argv) != 4:
-    sys.exit("usage: check_views.py VIEWS_DIR DESIGN RELEASE_DIR")
-views_dir, design, release = sys.argv[1:]
+if len(sys.argv) not in (4, 5):
+    sys.exit("usage: check_views.py VIEWS_DIR DESIGN RELEASE_DIR [REFERENCE_PIN_ORDER]")
+views_dir, design, release = sys.argv[1:4]
+reference = sys.argv[4] if len(sys.argv) == 5 else ""
 corners = ["SS", "TT", "FF"]
 modes = ["func", "shift"]
 expected = ["%s.%s" % (design, kind) for kind in ("lef", "gds", "v", "spef")]
@@ -98,6 +99,19 @@ for name in supplies:
     report(pins[name]["layers"] == {"M9"} and len(pins[name]["rects"]) > 0,
            "supply pin %s has %d shapes, on %s" % (name, len(pins[name]["rects"]), ", ".join(sorted(pins[name]["layers"]))))
 
+# Check that every clock pin is marked as one
+clocks = set()
+for mode in modes:
+    with open(os.path.join(views_dir, mode + ".sdc")) as handle:
+        clocks.update(re.findall(r"^\s*create_clock\s.*\[get_ports \{?([^}\]]+?)\}?\]", handle.read(), re.M))
+report(len(clocks) > 0, "clocks enter at %s" % ", ".join(sorted(clocks)))
+for name in sorted(clocks):
+    use = pins[name]["use"] if name in pins else "missing"
+    report(use == "CLOCK", "clock pin %s is USE %s in %s.lef" % (name, use, design))
+for name in sorted(set(signals) - clocks):
+    if pins[name]["use"] != "SIGNAL":
+        report(False, "pin %s is USE %s in %s.lef, but no clock enters there" % (name, pins[name]["use"], design))
+
 # Check the pin order against the abstract
 order = []
 with open(os.path.join(views_dir, "pin_order.txt")) as handle:
@@ -120,6 +134,17 @@ for line in lines[1:]:
         report(False, "pin_order.txt puts %s on %s at %s %s, off its LEF shape" % (name, layer, x, y))
 report(sorted(order) == signals and len(order) == len(set(order)),
        "pin_order.txt lists each of the %d signal pins once" % len(order))
+
+# Compare the pin order with that of an earlier release
+if reference:
+    with open(reference) as handle:
+        earlier = handle.read().splitlines()
+    changed = [(number, old, new) for number, (old, new) in enumerate(zip(earlier, lines), 1) if old != new]
+    for number, old, new in changed[:10]:
+        report(False, "pin_order.txt line %d differs from %s: '%s' there, '%s' here" % (number, reference, old, new))
+    report(len(earlier) == len(lines),
+           "pin_order.txt has %d lines, %s has %d" % (len(lines), reference, len(earlier)))
+    report(not changed, "pin_order.txt equals %s (%d lines differ)" % (reference, len(changed)))
 
 # Check the layout's cells
 # Every cell needs its layout but the memories, which the kit ships without one.

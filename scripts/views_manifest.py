@@ -24,9 +24,10 @@ def git(*args):
     return result.stdout
 
 
-if len(sys.argv) != 4:
-    sys.exit("usage: views_manifest.py VIEWS_DIR LAYOUT_DIR RUN")
-views_dir, layout_dir, run = sys.argv[1:]
+if len(sys.argv) not in (4, 5):
+    sys.exit("usage: views_manifest.py VIEWS_DIR LAYOUT_DIR RUN [REFERENCE_PIN_ORDER]")
+views_dir, layout_dir, run = sys.argv[1:4]
+reference = sys.argv[4] if len(sys.argv) == 5 else ""
 manifest = os.path.join(views_dir, "manifest.txt")
 
 # Name the checkout and the layout run
@@ -54,6 +55,7 @@ lines = [
     "run %s" % run,
     "note the memories fakeram_256x64 and fakeram_256x128 have no layout in the kit and are empty cells in hazel_cls.gds",
     "note hazel_cls.spef is extracted again from final.def by the open extractor with the platform's via resistance",
+    "note hazel_cls.lef gives the clock pins USE CLOCK, where the routed database has them as signals",
     "note the Liberty views describe function mode only, without the bounds of the clock crossings",
     "",
     "# layout  size_bytes  sha256  file",
@@ -63,6 +65,11 @@ for name in sources:
     if not os.path.isfile(path):
         sys.exit("%s: FAIL: %s missing" % (NAME, path))
     lines.append("layout %12d %s %s" % (os.path.getsize(path), digest(path), name))
+if reference:
+    if not os.path.isfile(reference):
+        sys.exit("%s: FAIL: %s missing" % (NAME, reference))
+    lines += ["", "# pin order reference  size_bytes  sha256  file",
+              "reference %12d %s %s" % (os.path.getsize(reference), digest(reference), reference)]
 lines += ["", "# view  size_bytes  sha256  file"]
 for name in files:
     path = os.path.join(views_dir, name)

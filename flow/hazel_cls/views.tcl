@@ -2,6 +2,7 @@
 
 source flow/hazel_cls/setup.tcl
 set views_dir [setting VIEWS_DIR $build_dir/views]
+set layout_dir [setting VIEWS_PNR_DIR $pnr_dir]
 set task [setting VIEW_TASK ""]
 set corner [setting VIEW_CORNER SS]
 set mode [setting VIEW_MODE func]
@@ -53,7 +54,7 @@ proc read_corner {corner args} {
 # The cut layers get the platform's via resistance, which the technology LEF does not carry.
 if {$task eq "parasitics"} {
     read_abstracts
-    read_def $pnr_dir/final.def
+    read_def $layout_dir/final.def
     set tech [ord::get_db_tech]
     set handle [open $platform/setRC.tcl]
     set cuts 0
@@ -85,7 +86,7 @@ if {$task eq "constraints"} {
     foreach name $corners {
         read_corner $name -corner $name
     }
-    read_def $pnr_dir/final.def
+    read_def $layout_dir/final.def
     read_spef $parasitics
     set ::clock_tree_built 1
     read_sdc constraints/$mode.sdc
@@ -121,7 +122,7 @@ if {$task eq "constraints"} {
 # Read the kit at this corner alone and the routed design on the view parasitics
 read_abstracts
 read_corner $corner
-read_db $pnr_dir/final.odb
+read_db $layout_dir/final.odb
 read_spef $parasitics
 puts "views: loaded final at $corner"
 
@@ -153,6 +154,28 @@ if {$corner ne "SS"} {
     exit
 }
 
+# Mark the clock ports
+# The routed database keeps every port as a signal. Each port where a clock of the function
+# constraints is created is set to CLOCK in this session only, so that the abstract says so.
+set block [ord::get_db_block]
+set clock_ports {}
+foreach line $lines {
+    if {[regexp {^\s*create_clock\s.*\[get_ports \{?([^\}\]]+)\}?\]} $line -> port]} {
+        lappend clock_ports [string trim $port]
+    }
+}
+if {[llength $clock_ports] == 0} {
+    error "views: $views_dir/func.sdc creates no clock on a port"
+}
+foreach port [lsort -unique $clock_ports] {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "views: clock port $port is not a port of $design"
+    }
+    $bterm setSigType CLOCK
+    puts "views: $port marked as a clock pin"
+}
+
 # Write the abstract with the pins as placed
 # M9 holds only the supply pins, where the chip's grid lands, so its obstruction is dropped.
 set abstract $views_dir/$design.lef
@@ -170,7 +193,6 @@ close $handle
 puts "views: wrote $abstract"
 
 # Find the edge of every signal pin
-set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set edges {south {} east {} north {} west {}}
@@ -222,8 +244,8 @@ puts "views: wrote $pin_order with $index pins"
 
 # Copy the layout, the netlist and the memory release script
 foreach {from to} [list \
-        $pnr_dir/final.gds $views_dir/$design.gds \
-        $pnr_dir/final.v $views_dir/$design.v \
+        $layout_dir/final.gds $views_dir/$design.gds \
+        $layout_dir/final.v $views_dir/$design.v \
         scripts/release_memories.tcl $views_dir/release_memories.tcl] {
     file copy -force $from $to
     puts "views: copied $from to $to"
