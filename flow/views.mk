@@ -73,13 +73,16 @@ endef
 # Extract again and write the constraints in the open tools, each corner's Liberty in a session of
 # its own (with several corners loaded, every view gets the slow corner's clock-to-output), and the
 # abstract, pin order and copies in the slow session.
+# Each timing model gets the derates of the function constraints on its clock-to-output arcs, which
+# the model writer leaves out, before it becomes the view.
 $(VIEWS_DIR)/done: $(VIEWS_LIB_DIR)/done $(VIEWS_LAYOUT) $(PNR_SCRIPTS)/views.tcl $(CONSTRAINTS) \
-        scripts/release_memories.tcl scripts/check_views.py scripts/check_view_timing.tcl scripts/views_manifest.py
+        scripts/release_memories.tcl scripts/check_views.py scripts/check_view_timing.tcl scripts/views_manifest.py \
+        scripts/derate_view_liberty.py
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
 	@run() { \
 	    log=$(VIEWS_DIR)/logs/$$1.log; shift; echo "views: $$(basename $$log .log) -> $$log"; \
 	    env $(VIEWS_ENV) "$$@" > $$log 2>&1 || { tail -n 20 $$log; echo "views: FAIL: $$(basename $$log .log)"; exit 1; }; \
-	    grep '^views: ' $$log || true; \
+	    grep -E '^(views|derate_view_liberty): ' $$log || true; \
 	}; \
 	run parasitics VIEW_TASK=parasitics $(VIEWS_OPENROAD) $(PNR_SCRIPTS)/views.tcl && \
 	for mode in $(VIEWS_MODES); do \
@@ -87,6 +90,8 @@ $(VIEWS_DIR)/done: $(VIEWS_LIB_DIR)/done $(VIEWS_LAYOUT) $(PNR_SCRIPTS)/views.tc
 	done && \
 	for corner in $(VIEWS_CORNERS); do \
 	    run liberty_$$corner VIEW_TASK=liberty VIEW_CORNER=$$corner $(PNR_RUN) $(PNR_SCRIPTS)/views.tcl || exit 1; \
+	    run derate_$$corner $(PYTHON) scripts/derate_view_liberty.py $(VIEWS_DIR)/logs/$(DESIGN)_$${corner}_model.lib \
+	        constraints/func.sdc $(VIEWS_DIR)/$(DESIGN)_$$corner.lib || exit 1; \
 	done
 	$(call views_check,$(VIEWS_DIR))
 	$(PYTHON) scripts/views_manifest.py $(VIEWS_DIR) $(VIEWS_PNR_DIR) "$(VIEWS_RUN)" $(VIEWS_PIN_ORDER_REFERENCE)

@@ -57,6 +57,8 @@ lines = [
     "note hazel_cls.spef is extracted again from final.def by the open extractor with the platform's via resistance",
     "note hazel_cls.lef gives the clock pins USE CLOCK, where the routed database has them as signals",
     "note the Liberty views describe function mode only, without the bounds of the clock crossings",
+    "note the clock-to-output arcs of the Liberty views carry the derates of the function constraints, scaled in after "
+    "the timing model was written",
     "",
     "# layout  size_bytes  sha256  file",
 ]

@@ -142,13 +142,14 @@ puts -nonewline $target [join $kept \n]
 close $target
 puts "views: wrote $model_sdc without [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines"
 
-# Time the routed design and write the timing view of this corner
+# Time the routed design and write the timing model of this corner
+# The model's clock-to-output arcs lack the derates, so the views flow scales them into the view.
 read_sdc $model_sdc
 puts "views: setup_wns_ns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]]"
 puts "views: hold_wns_ns [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
-set liberty $views_dir/${design}_${corner}.lib
-write_timing_model -library_name ${design}_${corner} -cell_name $design $liberty
-puts "views: wrote $liberty"
+set model $views_dir/logs/${design}_${corner}_model.lib
+write_timing_model -library_name ${design}_${corner} -cell_name $design $model
+puts "views: wrote $model"
 
 if {$corner ne "SS"} {
     exit

@@ -1,0 +1,257 @@
+#!/usr/bin/env python3
+# Derated clock-to-output arcs
+
+import re
+import sys
+
+NAME = "derate_view_liberty"
+MARK = "clock-to-output delays derated"
+DELAY_TABLES = {"cell_rise", "cell_fall"}
+SLEW_TABLES = {"rise_transition", "fall_transition"}
+OUTPUT_TYPES = {"rising_edge", "falling_edge"}
+INPUT_TYPES = {
+    "setup_rising", "setup_falling", "hold_rising", "hold_falling",
+    "recovery_rising", "recovery_falling", "removal_rising", "removal_falling",
+    "min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path",
+}
+TOKEN = re.compile(r'/\*.*?\*/|\\\n|"[^"]*"|[{}();:,]|[^\s{}();:,"\\/]+|\s+', re.S)
+
+
+class ParseError(Exception):
+    pass
+
+
+def fail(text):
+    print("%s: FAIL: %s" % (NAME, text))
+    sys.exit(1)
+
+
+def read_derates(path):
+    """Return the early and late factors that the constraints put on every cell and net."""
+    factors = {}
+    named = []
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.strip()
+        if "timing_derate" not in line or line.startswith("#"):
+            continue
+        where = "%s line %d" % (path, number)
+        if not line.startswith("set_timing_derate "):
+            raise ParseError("%s: cannot read '%s'" % (where, line))
+        objects = ""
+        found = re.match(r"^(.*?)\s*(\[[^\]]*\])$", line)
+        if found:
+            line, objects = found.groups()
+        side = kind = factor = None
+        for word in line.split()[1:]:
+            if word in ("-early", "-late") and side is None:
+                side = word[1:]
+            elif word in ("-cell_delay", "-net_delay") and kind is None:
+                kind = word[1:]
+            elif re.fullmatch(r"\d+(\.\d+)?", word) and factor is None:
+                factor = float(word)
+            else:
+                raise ParseError("%s: cannot read '%s' in '%s'" % (where, word, line))
+        if None in (side, kind, factor):
+            raise ParseError("%s: expected -early or -late, -cell_delay or -net_delay and a factor" % where)
+        if objects:
+            named.append("%s %s %g on %s" % (side, kind, factor, objects))
+            continue
+        if (side, kind) in factors and factors[(side, kind)] != factor:
+            raise ParseError("%s: a second %s %s derate" % (where, side, kind))
+        factors[(side, kind)] = factor
+
+    result = {}
+    for side in ("early", "late"):
+        cell = factors.get((side, "cell_delay"))
+        net = factors.get((side, "net_delay"))
+        if cell is None or net is None:
+            raise ParseError("%s: no %s derate on every cell and net" % (path, side))
+        if cell != net:
+            raise ParseError("%s: %s derate %g on cells but %g on nets, which one factor cannot carry" % (
+                path, side, cell, net))
+        result[side] = cell
+    if not 0 < result["early"] <= 1 <= result["late"]:
+        raise ParseError("%s: early %g and late %g do not bracket 1" % (path, result["early"], result["late"]))
+    return result, named
+
+
+def read_liberty(path):
+    """Parse Liberty into groups of (kind, arguments, attributes, groups, spans of the values strings)."""
+    with open(path) as handle:
+        text = handle.read()
+    tokens = []
+    position = 0
+    for match in TOKEN.finditer(text):
+        if match.start() != position:
+            raise ParseError("%s: cannot read '%s' at offset %d" % (path, text[position:match.start()][:20], position))
+        position = match.end()
+        word = match.group(0)
+        if word.isspace() or word.startswith("/*") or word == "\\\n":
+            continue
+        tokens.append((word, match.start(), match.end()))
+    if position != len(text):
+        raise ParseError("%s: cannot read '%s' at offset %d" % (path, text[position:][:20], position))
+    index = 0
+
+    def take(expected=None):
+        nonlocal index
+        if index >= len(tokens):
+            raise ParseError("%s ends early" % path)
+        token = tokens[index]
+        if expected is not None and token[0] != expected:
+            raise ParseError("%s: expected '%s', found '%s' at offset %d" % (path, expected, token[0], token[1]))
+        index += 1
+        return token
+
+    def peek():
+        if index >= len(tokens):
+            raise ParseError("%s ends early" % path)
+        return tokens[index][0]
+
+    def group(kind):
+        take("(")
+        arguments = []
+        spans = []
+        while peek() != ")":
+            word, start, end = take()
+            if word != ",":
+                arguments.append(word.strip('"'))
+                spans.append((start, end))
+        take(")")
+        if index < len(tokens) and peek() == "{":
+            take("{")
+            attributes = {}
+            groups = []
+            while peek() != "}":
+                name = take()[0]
+                if peek() == ":":
+                    take(":")
+                    value = []
+                    while peek() != ";":
+                        value.append(take()[0].strip('"'))
+                    take(";")
+                    attributes[name] = " ".join(value)
+                else:
+                    inner = group(name)
+                    if inner[3] is None:
+                        attributes[name] = inner
+                    else:
+                        groups.append(inner)
+            take("}")
+            return (kind, arguments, attributes, groups, spans)
+        if index < len(tokens) and peek() == ";":
+            take(";")
+        return (kind, arguments, None, None, spans)
+
+    library = group(take()[0])
+    if index != len(tokens):
+        raise ParseError("%s: text after the library group" % path)
+    if library[0] != "library":
+        raise ParseError("%s: begins with %s, not a library group" % (path, library[0]))
+    return text, library
+
+
+def scale_values(table, factor, where):
+    values = table[2].get("values")
+    if values is None or not values[1]:
+        raise ParseError("%s: %s has no values" % (where, table[0]))
+    edits = []
+    for (start, end), row in zip(values[4], values[1]):
+        try:
+            numbers = [float(entry) for entry in row.split(",")]
+        except ValueError:
+            raise ParseError("%s: cannot read %s values '%s'" % (where, table[0], row))
+        scaled = ",".join(("%.2f" % (entry * factor)).rstrip("0").rstrip(".") for entry in numbers)
+        edits.append((start, end, '"%s"' % scaled))
+    return edits
+
+
+def derate(library, factors):
+    cells = [group for group in library[3] if group[0] == "cell"]
+    if not cells:
+        raise ParseError("no cell in the library")
+    edits = []
+    counts = {"early": 0, "late": 0, "outputs": 0}
+    for cell in cells:
+        pins = []
+        for group in cell[3]:
+            if group[0] == "pin":
+                pins.append((group, group[2].get("direction", "")))
+            elif group[0] == "bus":
+                for inner in group[3]:
+                    if inner[0] == "pin":
+                        pins.append((inner, inner[2].get("direction", group[2].get("direction", ""))))
+        for pin, direction in pins:
+            name = pin[1][0]
+            timings = [group for group in pin[3] if group[0] == "timing"]
+            if direction == "input":
+                for timing in timings:
+                    timing_type = timing[2].get("timing_type", "combinational")
+                    if timing_type not in INPUT_TYPES:
+                        raise ParseError("input pin %s has a %s arc, which is no check" % (name, timing_type))
+                continue
+            if direction != "output":
+                raise ParseError("pin %s has direction '%s'" % (name, direction))
+            if timings:
+                counts["outputs"] += 1
+            arcs = {}
+            for timing in timings:
+                timing_type = timing[2].get("timing_type", "combinational")
+                related = timing[2].get("related_pin", "")
+                where = "pin %s %s arc from %s" % (name, timing_type, related)
+                if timing_type not in OUTPUT_TYPES:
+                    raise ParseError("%s: only clock-to-output arcs can be derated" % where)
+                side = "early" if "sdf_cond" in timing[2] else "late"
+                arcs.setdefault((timing_type, related), []).append(side)
+                tables = [group[0] for group in timing[3]]
+                if not DELAY_TABLES & set(tables):
+                    raise ParseError("%s: no cell_rise or cell_fall table" % where)
+                for table in timing[3]:
+                    if table[0] in DELAY_TABLES:
+                        edits += scale_values(table, factors[side], where)
+                    elif table[0] not in SLEW_TABLES:
+                        raise ParseError("%s: unknown table %s" % (where, table[0]))
+                counts[side] += 1
+            # The early arc is the one with an sdf_cond, so each clock needs exactly one of each.
+            for (timing_type, related), sides in sorted(arcs.items()):
+                if sorted(sides) != ["early", "late"]:
+                    raise ParseError("pin %s has %s arcs from %s, not one early and one late" % (
+                        name, " and ".join(sorted(sides)), related))
+    if counts["outputs"] == 0:
+        raise ParseError("no output pin with a clock-to-output arc")
+    return edits, counts
+
+
+if len(sys.argv) != 4:
+    sys.exit("usage: derate_view_liberty.py MODEL_LIB CONSTRAINTS_SDC VIEW_LIB")
+model, constraints, view = sys.argv[1:4]
+
+# Read the factors
+try:
+    factors, named = read_derates(constraints)
+except (OSError, ParseError) as error:
+    fail(str(error))
+print("%s: %s derates cells and nets by %g early and %g late" % (NAME, constraints, factors["early"], factors["late"]))
+for line in named:
+    print("%s: left out %s, which views-liberty shows if it lies on a clock-to-output path" % (NAME, line))
+
+# Scale the delay tables
+try:
+    text, library = read_liberty(model)
+    if MARK in text:
+        raise ParseError("derated already")
+    edits, counts = derate(library, factors)
+except (OSError, ParseError) as error:
+    fail("%s: %s" % (model, error))
+for start, end, replacement in sorted(edits, reverse=True):
+    text = text[:start] + replacement + text[end:]
+head = re.search(r"^library\s*\(", text, re.M).start()
+text = "%s/* %s by %g late and %g early, as %s gives */\n%s" % (
+    text[:head], MARK, factors["late"], factors["early"], constraints, text[head:])
+with open(view, "w") as handle:
+    handle.write(text)
+print("%s: %d late and %d early arcs of %d outputs, %d delay rows scaled" % (
+    NAME, counts["late"], counts["early"], counts["outputs"], len(edits)))
+print("%s: wrote %s" % (NAME, view))
