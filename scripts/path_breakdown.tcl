@@ -37,7 +37,8 @@ puts "path_breakdown: timed [file tail $input(odb)] with [file tail $input(spef)
 package require json
 set report [file join [pwd] build/targets/path_breakdown.json]
 file mkdir [file dirname $report]
-# BREAKDOWN_THROUGH limits the paths to those through cells of the given name patterns
+# BREAKDOWN_THROUGH limits the paths to those through cells of the given name patterns, and
+# BREAKDOWN_TO to those that end at the given pins
 set through {}
 if {[info exists ::env(BREAKDOWN_THROUGH)] && $::env(BREAKDOWN_THROUGH) ne ""} {
     set cells [get_cells $::env(BREAKDOWN_THROUGH)]
@@ -47,6 +48,9 @@ if {[info exists ::env(BREAKDOWN_THROUGH)] && $::env(BREAKDOWN_THROUGH) ne ""} {
     }
     set through [list -through $cells]
     puts "path_breakdown: paths through [llength $cells] cells of $::env(BREAKDOWN_THROUGH)"
+}
+if {[info exists ::env(BREAKDOWN_TO)] && $::env(BREAKDOWN_TO) ne ""} {
+    lappend through -to [get_pins $::env(BREAKDOWN_TO)]
 }
 report_checks -path_delay $check -group_path_count $count {*}$through -format json > $report
 set handle [open $report]
