@@ -25,12 +25,13 @@ function constraints without driving cells, so that no arc carries the clock por
    * - ``hazel_cls.gds``
      - routed layout with the kit's standard cells merged in
    * - ``hazel_cls.lef``
-     - abstract with the pins as placed and the supply pins on M9
+     - abstract with the pins as placed, ``core_clk`` and ``hclk`` as clock pins (``USE CLOCK``) and the supply pins
+       on M9
    * - ``pin_order.txt``
      - every signal pin with its edge, layer and centre in um, counter-clockwise from the lower-left corner, as its
        first line states
    * - ``hazel_cls_SS.lib``, ``hazel_cls_TT.lib``, ``hazel_cls_FF.lib``
-     - timing views at the kit's SS, TT and FF corners, in function mode
+     - timing views at the kit's SS, TT and FF corners, in function mode, with the block's derates in every arc
    * - ``hazel_cls.v``
      - routed netlist with the scan chains stitched
    * - ``hazel_cls.spef``
@@ -83,6 +84,64 @@ with sign-off's. For run main-5 every slack was within 1.5 ps of sign-off's.
      - +579.4, +708.3, +786.0 ps
      - the same
      - as in func
+
+Timing views
+~~~~~~~~~~~~
+
+The timing views carry the on-chip variation derates of the function constraints, 0.95 early and 1.05 late on every
+cell and wire inside the block. The setup and hold arcs are written with them by the layout tool. The clock-to-output
+arcs are written without them and are scaled afterwards, the late arc by 1.05 and the early arc by 0.95. Each of these
+arcs starts at the clock pin and contains the block's clock tree, which the timer derates like the data path, so the
+whole delay table is scaled. The transition tables are not scaled, because a derate changes no slew. The memories'
+derate of 0.90 and 1.10 does not enter, since no path runs from a memory to a port.
+
+Every output has two clock-to-output arcs on its clock. One of them, marked with an ``sdf_cond``, holds the early
+delay, so your timer takes the larger of the two for setup and the smaller for hold. Because the block's derates are
+already in its arcs, you must not derate the block's instance again at the top. Set its cell delay derate to 1.0, and
+keep your own derates on the wires outside it.
+
+The minimum and maximum clock tree path of each clock pin are the block's insertion delay without derates, for your
+clock tree to balance against.
+
+``make views-liberty`` compares each timing view with a fresh timer session on the view netlist, SPEF and function
+constraints, one corner at a time. For each input it takes the setup and hold requirement against its clock, and for
+each output the maximum and minimum delay from its clock pin, for each edge. Both sides are read at one point of every
+table, so that nothing is interpolated: a clock slew of 80 ps, an input slew of 20 ps and an output load of 46.08 fF,
+of which the output pin's own capacitance is part. A figure is the view's value less the timer's, so a positive
+setup, hold or maximum delay figure and a negative minimum delay figure lie on the safe side. The check fails when
+an arc differs by more than 2 ps or is found on one side only, and it writes every arc to ``logs/liberty_compare.tsv``.
+For the layout of run main-5 the largest differences are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Clock to output, maximum
+     - Clock to output, minimum
+   * - SS
+     - +8.5 ps (``hresetn``)
+     - +0.5 ps
+     - +6.8 ps (``hrdata[0]``)
+     - -15.2 ps (``hrdata[16]``)
+   * - TT
+     - +5.3 ps (``hresetn``)
+     - -0.1 ps
+     - -2.5 ps (``res_tag[10]``)
+     - -10.7 ps (``hrdata[16]``)
+   * - FF
+     - +4.7 ps (``hresetn``)
+     - +0.1 ps
+     - -2.5 ps (``res_tag[10]``)
+     - -9.0 ps (``hrdata[22]``)
+
+The check therefore fails for run main-5, on 48 of 4140 arcs. Of these, 42 lie on the safe side: the setup
+requirements of ``hresetn`` falling and ``hwdata[0]`` rising, some ``hrdata`` bits up to 6.8 ps late at the maximum
+and up to 15.2 ps early at the minimum, and the minimum of ``res_tag[10]``. The other six are the maximum of
+``res_tag[10]`` on both edges, which the views give 2.3 to 2.6 ps early at every corner. Add 3 ps to that arc when you
+time that port at the top. Before the clock-to-output arcs were scaled, every one of them missed, by up to
+52.9 ps early at the maximum and 31.7 ps late at the minimum (SS).
 
 Pins
 ----
@@ -526,9 +585,34 @@ reference to it in the release or in a netlist of the build. Run ``scripts/check
 too.
 
 ``make views VIEWS_RUN=NAME`` writes the views again. It reruns the layout first when any of its inputs has changed,
-then writes each corner in a session of its own. It fails on a missing or empty file, a pin of the abstract that the
-netlist lacks, or constraints that read with an error or leave an endpoint unconstrained. ``make views-bad`` plants
-each of these faults in a copy and shows that it fails. The logs are in ``build/views/logs``.
+then writes each corner in a session of its own and scales its clock-to-output arcs. It fails on a missing or empty
+file, a pin of the abstract that the netlist lacks, a clock pin that is not ``USE CLOCK``, or constraints that read
+with an error or leave an endpoint unconstrained. The logs are in ``build/views/logs``, together with each corner's
+timing model as the layout tool wrote it (``hazel_cls_SS_model.lib`` and so on). The other targets work on views that
+are already written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Rebuilds or checks
+   * - ``make views VIEWS_RUN=NAME``
+     - every view of ``build/views`` from the routed layout, then checks them
+   * - ``make views-check``
+     - the checks of ``make views`` again, without writing the views
+   * - ``make views-slack``
+     - the slacks of the view timing against the sign-off report, within 2 ps
+   * - ``make views-liberty``
+     - the timing views against a fresh timer, within 2 ps per arc
+   * - ``make views-bad``
+     - plants each fault of ``tests/cases/views_*.sh`` in a copy of the views and requires its check to fail
+   * - ``make views-1.1 VIEWS_RUN=NAME``
+     - the views of release 1.1 in ``build/eco/views``, with all of the above but the planted faults
+
+``make views-1.1`` writes the views from 1.1's own layout in ``build/eco/pnr`` and compares the slacks with 1.1's
+sign-off report. Its pin order must equal that of 1.0's views in ``build/views/pin_order.txt`` line by line, with the
+same pin, edge, layer and centre, so that 1.1 can take the place of 1.0 without a change at the top. Any difference
+fails the check and lists the first lines that differ. To write the 1.1 views, you must have written 1.0's first.
 
 What is not checked
 -------------------
