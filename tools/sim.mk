@@ -29,3 +29,10 @@ sim-list:
 $(SIM_DIR)/%.log: $(SIM_DIR)/files.f
 	poppy sim -f $< --top hazel_cls_tb --seed $(SIM_SEED) $$(echo '+$*' | sed 's/_/ +/g; s/-/=/g') +period_ns=$(SIM_PERIOD_NS) > $@ 2>&1 || (tail -20 $@; exit 1)
 	@grep -v '^- ' $@ | tail -1 | grep -qx 'BENCH PASS' || (tail -20 $@; exit 1)
+
+# Release 1.1 bench under the simulator Poppy
+# ECO_SIM_RUN: $(1) file list, $(2) seed, $(3) plusargs, $(4) more options, $(5) log
+ECO_SIM_RUN = $(SIM_RUN) sim -f $(1) --top hazel_cls_tb --seed $(2) $(3) +period_ns=$(SIM_PERIOD_NS) $(4) > $(5) 2>&1
+
+# Registers and memories of the block start from random values drawn from the seed $(1)
+ECO_SIM_RANDOM_START = --two-state=random:$(1) --two-state-module hazel_cls
