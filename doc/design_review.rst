@@ -51,13 +51,19 @@ The test names are runs of the testbench (``+test=NAME``) or flow runs recorded 
      - One rule write costs 45 to 55 ns with a four-phase handshake, so the idle tenth is mostly unused.
      - medium
      - Toggle handshake with acknowledge on capture, and staging separate from the payload. Rule writes then run at the
-       rate at which the bus delivers their nine transfers. Node writes issued back to back by polling BUSY are bound by
-       the request and acknowledge round trip (about 6 ``hclk`` cycles) and commit in every first or second idle slot
-       under nine keys in ten cycles, not in every consecutive one. This part of the fix is not met, and a payload queue
-       of two entries would be needed for it.
-     - ``workload`` run: 622 of 1,519 idle slots carried a command, every command committed in the first or second
-       idle slot after its acceptance (70 and 129 of 199), and 29 of 199 followed the previous command in the very
-       next idle slot (runs main-2 and main-5, with the same bench lines). Open for the consecutive-slot part.
+       rate at which the bus delivers their nine transfers. In release 1.0, node writes issued back to back by polling
+       BUSY are bound by the request and acknowledge round trip (about 6 ``hclk`` cycles) and commit in every first or
+       second idle slot under nine keys in ten cycles, not in every consecutive one. Release 1.1 adds a second payload
+       entry, and the core captures the next entry as soon as its command register is free. The round trip of a
+       second-level node write then takes about 16 to 21 ns against 25 ns of room, so two entries are enough for a
+       master that polls BUSY.
+     - Release 1.0, ``workload`` run: 622 of 1,519 idle slots carried a command, every command committed in the first
+       or second idle slot after its acceptance (70 and 129 of 199), and 29 of 199 followed the previous command in the
+       very next idle slot (runs main-2 and main-5, with the same bench lines). Release 1.1, ``workload`` run of the 1.1
+       bench, which polls BUSY with two idle cycles between the STATUS read and the CMD write: 330 of 330 node writes
+       and 118 of 118 root-cut writes committed in the idle slot right after the previous command's, and 180 of 180
+       rule writes at one every 18.0 ns, the rate at which the bus delivers their nine transfers (run main-7). The same
+       bench on 1.0's RTL gives 134 of 330 and 46 of 118. Met in release 1.1.
    * - R7
      - The sizing rule (synthesized cells nearest 50,000) can pick a RULE_SLOTS that the floorplan cannot hold.
      - high
@@ -105,6 +111,88 @@ The test names are runs of the testbench (``+test=NAME``) or flow runs recorded 
        nothing, so no held payload is replayed. A command that the core had not captured is dropped.
      - ``ecc`` run (clear-error as the last command, an error logged after it, then a fabric reset alone at both toggle
        parities); the sign-off fault ``replay_after_fabric_reset`` shows that it fails without the fix
+
+Review of the 1.1 change
+------------------------
+
+Release 1.1 puts two commands in flight across the crossing from the fabric to the core, as the RTL patch of the
+release and as a functional ECO of the 1.0 layout (Hazel-CLS interface, section Commands). The review of the 1.1
+change worked each finding below as a concrete case. E1 and E2 are faults of release 1.0 as well, and are listed in
+Hazel-CLS release 1.0, section Errata of release 1.0. Each finding stays open until the test or run named with it
+passes in run main-7, the sign-off of release 1.1 from a clean checkout (run record "Functional ECO of release 1.1").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A read held over a fabric reset answers the next read. The core captures a rule read R1 just before it sees a
+       fabric reset of the minimum length. R1 waits for its slot and completes about 20 ns after the reset took
+       effect, when the fabric has already left the reset and accepted a read R2. R1's read-done toggle then arrives
+       while R2 is pending, and the fabric copies R1's words as R2's. Reads polled back to back stay one behind until
+       the next reset. Release 1.0 has the same fault.
+     - high
+     - A read that the core completes after it has seen the fabric in reset does not toggle read-done. One flop is set
+       on that event and cleared at the next capture.
+     - ``resets`` run of the 1.1 bench (``+case=e1``): a rule read held over a fabric reset of the minimum length, a
+       read issued at the first edge after it, and its readback checked. ``make eco-sim-e1-1.0`` runs the same case on
+       release 1.0's RTL and passes only if it fails there with the bench's message ("read at the first edge after a
+       fabric reset returned the words of the read held over it"). ``make eco-sim-e1-1.1`` passes on 1.1.
+   * - E2
+     - A request change can beat the fabric's reset state and replay an older command. Two commands to node A have
+       completed, so both toggle pairs are equal and the read pointer is 0. At the fabric reset both requests clear and
+       the reset state rises at the same ``hclk`` edge. Entry 0's request reaches its synchronizer just before a core
+       edge and the reset state just after it, and the reset state's first stage resolves late. The request then
+       differs for two cycles before the reset is seen, the older command is captured again, and node A reverts. A
+       clear run again would erase every table. The 1.0 ns bound on each crossing allows this spread. Release 1.0 has
+       the same fault.
+     - high
+     - The fabric shows its reset state one ``hclk`` edge before its requests clear, taken from the first stage of its
+       reset synchronizer. The two-cycle capture filter stays.
+     - Random-latency synchronizer runs (``make eco-sim-random`` and ``make eco-sim-e2-1.1``), in which a model of each
+       synchronizer adds a random extra cycle and a random delay of up to 1.0 ns, the crossing's bound, on every
+       change, and the ``resets`` run (``+case=e2``) asserts the fabric reset in each cycle around completed commands,
+       a clear and a clear-error included, and checks that nothing runs twice. ``make eco-sim-e2-1.0`` passes only if
+       1.0's RTL fails with the bench's message ("a completed clear-error ran again"). A random extra cycle alone
+       never made 1.0 replay in 192 resets, because its capture filter absorbs a spread of one cycle; the replay needs
+       the delay as well, and it shows in 3 of 100 rounds at the seed that the target fixes.
+   * - E3
+     - A CMD read that selects its entry by the write pointer returns the wrong entry after a reset, because both
+       resets set the write pointer to 0 whichever entry holds the last command.
+     - medium
+     - The index of the entry that holds the last command is a flop with no reset, loaded at every acceptance.
+     - ``resets`` run: a CMD read after each reset, with the last command in either entry.
+   * - E4
+     - The frozen check of the ECO's sign-off fails on cells that the ECO neither adds nor removes. New flops are placed
+       on existing clock leaves, fill is removed, legalization moves cells of the 1.0 layout, and a new clock gate
+       driving 288 flops directly makes 32 ``hwdata`` port registers late against release 1.0's port-register skew of
+       10.5 ps on ``hclk``.
+     - high
+     - Every 1.0 instance is fixed before placement. Only the fill under new cells is removed, only new cells are
+       legalized, and the fill is then restored. The second entry gets a copy of release 1.0's payload gate and buffer
+       stage on the same parent net. The frozen exceptions list the cells that the ECO adds and the 1.0 cells that it
+       sweeps, with the reason. The check counts neither removed fill nor a clock cell that gains sinks against the
+       start, so those are named in the exceptions' reason and in the ECO's reports instead.
+     - Frozen check of the 1.1 sign-off, with its exception list (run main-7: 0 cells moved or resized). Clock slew
+       and port-register skew measured again on the ECO's layout by sign-off and by the project's clock report
+       (run record "Functional ECO of release 1.1").
+   * - E5
+     - The ECO's sign-off would lose the fault check of release 1.0. Three 1.0 faults delete exactly the lines that the
+       1.1 patch rewrites, so they cannot be planted in the patched RTL.
+     - high
+     - The three faults (``replay_after_fabric_reset``, ``request_kept_over_core_reset`` and ``busy_before_readback``)
+       are planted again in their two-entry form after the release patch. Two faults are added, for the entry select
+       and for BUSY with both entries occupied. Each is given the bench's own failure message.
+     - The five faults of the 1.1 sign-off, each caught by its named message.
+
+The review of the 1.1 change also checked the following cases and found them sound. Back-to-back node and rule writes,
+a read after a write, a clear, a clear-error, and keys against command slots all keep their order with two entries in
+flight. Two entries are enough for a master that polls BUSY (see R6).
 
 Surviving mutants
 -----------------

@@ -3,8 +3,8 @@ Hazel-CLS interface
 
 Hazel-CLS takes one 128-bit key with a 16-bit tag in any core cycle and returns, exactly 11 core cycles later, the OR of the
 64-bit tool bitmaps of every rule in the selected leaf that matches the key. Tables are loaded and read through an AHB-Lite
-slave on the fabric clock. This document gives everything that is visible at the ports and in the registers, and is the
-reference for the testbench and the reference model.
+slave on the fabric clock. This document describes release 1.1. It gives everything that is visible at the ports and in
+the registers, and is the reference for the testbench and the reference model.
 
 Ports
 -----
@@ -259,7 +259,7 @@ Every register is 32 bits wide and is accessed with word transfers (``hsize`` = 
 Offset    Name         Access  Content
 ========  ===========  ======  ====================================================================
 0x000     STAGE0       RW      staging word 0; ... up to 0x01C STAGE7
-0x020     CMD          RW      a write issues a command; a read returns the held command word
+0x020     CMD          RW      a write issues a command; a read returns the last accepted command word
 0x024     STATUS       R/W1C   bit 0 BUSY, bit 1 CORE_RESET, bit 2 CMD_LOST (write 1 to clear), bit 3 ERROR
 0x028     CTRL         RW      bit 0 IRQ_EN
 0x040     READBACK0    R       readback word 0; ... up to 0x05C READBACK7
@@ -269,7 +269,7 @@ Offset    Name         Access  Content
 
 Other offsets read as zero and ignore writes. Bits that the table does not name read as zero, except in STAGE0 to
 STAGE7, which hold all 32 bits. The fabric reset clears STAGE0 to STAGE7, CTRL, READBACK0 to READBACK7, RBSTAT and
-CMD_LOST. It does not clear the held command (payload).
+CMD_LOST. It does not clear the two payload entries.
 
 CMD fields:
 
@@ -332,17 +332,34 @@ cycle has no effect.
 Commands
 --------
 
-A write to CMD that is accepted copies STAGE0 to STAGE7 and the command word into the held payload and toggles the
-request. STAGE0 to STAGE7 can then be written at once for the next command, because the payload is separate.
+The fabric holds two payload entries, 0 and 1, each with its own request toggle. A write to CMD that is accepted copies
+STAGE0 to STAGE7 and the command word into the entry that the write pointer selects, toggles that entry's request and
+moves the write pointer to the other entry. STAGE0 to STAGE7 can then be written at once for the next command, because
+the entries are separate from them. An entry is occupied from its command's acceptance until the fabric sees the core's
+acknowledge for it, and its payload does not change in that time.
 
-BUSY is 1 from the data phase of an accepted command write (so a STATUS read in the next transfer returns 1) until the
-core has acknowledged the command, and for a read until the fabric has also copied the result into READBACK0 to
-READBACK7 and RBSTAT. Software polls BUSY before the next command and before reading the readback registers.
+The core takes the entries strictly in order of acceptance, with a one-bit read pointer. It captures the entry that the
+read pointer selects into its own command register when that register is free and the entry's synchronized request has
+differed from its acknowledge for two consecutive core cycles. It then toggles that entry's acknowledge and moves the
+read pointer. The core holds the command until its command slot has passed the last table it uses (and, for clear, until
+all 256 slots have passed), and captures the next entry as soon as the register is free again.
 
-The core captures the payload into its own command register when that register is free and the synchronized request has
-differed from the acknowledge for two consecutive core cycles, and toggles the acknowledge at once. It holds the command
-until its command slot has passed the last table it uses (and, for clear, until all 256 slots have passed). The next
-command can therefore be accepted by the fabric while the core waits for a slot.
+STATUS.BUSY is 1 in the following cases:
+
+- while both entries are occupied
+- from the acceptance of a read command until the fabric has copied its result into READBACK0 to READBACK7 and RBSTAT
+- in the data phase of an accepted command write that is a read or that leaves both entries occupied, so that a
+  STATUS read or a CMD write in the next transfer sees BUSY at 1.
+
+A write to CMD while BUSY is 1 gets ERROR. At most two commands therefore wait in the entries, and no command is
+accepted while a read is pending, so a second read cannot overwrite the first one's readback. Software polls BUSY before
+the next command and before reading the readback registers. BUSY 0 after a command write means only that an entry is
+free, not that the core has captured the command or that a table has changed.
+
+A read of CMD returns the last accepted command word, from whichever entry holds it. The fabric keeps the index of that
+entry in a flop without reset, loaded at every acceptance, because both resets set the write pointer to 0. A CMD read
+therefore returns the last accepted command after either reset too. Before the first command after power-on it returns
+an undefined word.
 
 Command slots
 -------------
@@ -356,39 +373,64 @@ Multi-word updates are ordered by software: leaves before the nodes that point a
 
 With keys in nine of every ten cycles, a command waits at most ten cycles for its slot. A command slot begins at the
 first idle cycle after the command's write data are ready, which is two core cycles after capture. The request and
-acknowledge round trip is about 6 ``hclk`` cycles, so single-word commands issued back to back by polling BUSY commit
-about once every 12 ns, which under nine keys in ten cycles is every first or second idle slot.
+acknowledge round trip of one entry is about 6 ``hclk`` cycles, and the fabric fills the other entry in that time. Node
+and root-cut writes issued back to back by polling BUSY therefore commit in consecutive idle slots under nine keys in
+ten cycles, and rule writes commit at the rate at which the bus delivers their nine transfers.
 
-A clear uses 256 consecutive command slots; keys between them see each macro word either old or zero, so each gets its
+A clear uses 256 consecutive command slots. Keys between them see each macro word either old or zero, so each gets its
 old result or a miss.
 
 Ordering cases
 --------------
 
-=====================================================  ============================================================
-Case                                                   Outcome
-=====================================================  ============================================================
-Command slot against keys in flight                    keys before the slot use the old tables, keys after the new
-Two commands back to back                              the second gets ERROR while BUSY; once accepted, slots run in
-                                                       order of acceptance
-Staging writes while a command is pending              allowed; the pending command uses the payload copied at its
-                                                       acceptance
-Read command against a write of the same word          they run in order of acceptance; a read after a write returns
-                                                       the new word
-Register read against a register write                 the read returns the write, even in the next transfer
-Clear against lookups                                  each key gets its old result or a miss
-Root cut or lookup enable change against keys          keys before the slot use the old root cut, keys after the new
-Read of a word against a lookup of the same word       independent; the lookup is unaffected
-Uncorrectable errors in the same cycle                 the oldest key's access is logged first
-Clear-error against errors of keys in flight           clear-error acts in its slot's rank-2 cycle; an error
-                                                       registered in that cycle is dropped, and every later one is
-                                                       counted, including those of keys taken before the slot whose
-                                                       second-level or leaf access comes after it
-=====================================================  ============================================================
+Commands run in order of acceptance, one command slot each (a clear takes 256), including a command that does nothing. A
+read of a target or rule slot that does nothing completes with zero readback words and verdicts.
 
-Every command takes exactly one slot (a clear takes 256), including one that does nothing. A read of a target or rule
-slot that does nothing completes with zero readback words and verdicts. BUSY falls when the core captures a command,
-before its slot has run, so BUSY 0 after a write means that the command was taken, not that the table has changed.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Command slot against keys in flight
+     - Keys before the slot use the old tables, keys after it the new ones.
+   * - Two command writes back to back
+     - The second is accepted into the other entry if that entry is free and the first is not a read. Otherwise it gets
+       ERROR, as does a third while both entries are occupied.
+   * - Staging writes while commands are waiting
+     - Allowed. Each waiting command uses the payload copied at its acceptance.
+   * - Two writes to one word, both in flight
+     - They commit in separate command slots in order of acceptance. Keys between the two slots see the first word, and
+       the second word stays.
+   * - A write and then a read of the same word, both in flight
+     - The read's slot comes after the write's, so the read returns the new word.
+   * - A read behind a write of another word
+     - The read waits for the write's slot and returns its own word. BUSY stays 1 until its result has been copied.
+   * - A command written while a read is pending
+     - It gets ERROR until the read's result has been copied.
+   * - A clear behind a write
+     - The write commits first, and the clear then zeroes its word with the rest of the tables.
+   * - A write behind a clear
+     - The write waits in its entry until all 256 slots of the clear have passed, so its word survives the clear.
+   * - A command behind a clear-error
+     - Its slot comes after the clear-error's. A read of the counters returns only the errors registered after the
+       clear-error's rank-2 cycle, and an error that a write raw behind it plants is counted and logged when a lookup
+       meets it.
+   * - Root cut write behind a node write
+     - Keys between the two slots see the new node under the old root cut.
+   * - Register read against a register write
+     - The read returns the write, even in the next transfer.
+   * - Clear against lookups
+     - Each key gets its old result or a miss.
+   * - Root cut or lookup enable change against keys
+     - Keys before the slot use the old root cut, keys after it the new one.
+   * - Read of a word against a lookup of the same word
+     - Independent. The lookup is unaffected.
+   * - Uncorrectable errors in the same cycle
+     - The oldest key's access is logged first.
+   * - Clear-error against errors of keys in flight
+     - Clear-error acts in its slot's rank-2 cycle. An error registered in that cycle is dropped, and every later one is
+       counted, including those of keys taken before the slot whose second-level or leaf access comes after it.
 
 Resets
 ------
@@ -396,8 +438,8 @@ Resets
 Both resets are asserted at any time and deasserted synchronously to their own clock. Each side forms its internal reset
 as the pin ORed with a two-flop synchronized copy of the pin, so assertion takes effect at the third rising edge at which
 the pin is low, and release takes effect at the first edge at which the pin is high. Every register with a reset is
-reset synchronously. The request, acknowledge, read-done and reset-state synchronizers have no reset and follow the
-other side at all times.
+reset synchronously. The synchronizers of both requests, both acknowledges, read-done and the two reset states have no
+reset and follow the other side at all times.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -406,13 +448,14 @@ If ``core_rst_n`` is low at edges *E1*, *E2*, *E3*, ..., the core runs normally 
 enter rank 1, and results due there are delivered) and is reset from *E3* on. ``res_valid`` is low after *E3* until the
 reset ends, and every key whose result was not delivered by *E2* is dropped. The reset clears the root cut (so lookups
 miss until software writes it), the pipeline, the command register and any clear in progress, both counts, the error log
-and the sticky error flag. Table macros keep their contents. The acknowledge and read-done toggles go to 0.
+and the sticky error flag. Table macros keep their contents. Both acknowledges, the read pointer and read-done go to 0.
 
-The fabric sees the core in reset (STATUS.CORE_RESET) within 3 ``hclk`` edges after *E3*. It then sets its request to 0,
-drops any read that was pending (BUSY falls), and sets CMD_LOST. A command accepted by the fabric between *E1* and that
-moment, or held by the core at *E3*, is lost. A read pending at *E3* may end with undefined readback words. While
-CORE_RESET or CMD_LOST is 1, command writes get ERROR. Software clears CMD_LOST once CORE_RESET is 0, reissues the
-commands that it cannot show were completed, and writes the root cut.
+The fabric sees the core in reset (STATUS.CORE_RESET) within 3 ``hclk`` edges after *E3*. It then sets both requests
+and its write pointer to 0, drops any read that was pending, and sets CMD_LOST. Every command that the fabric accepted
+before that moment and that the core had not completed by *E3* is lost, whether it waited in an entry or was held in the
+core's command register. A read pending at *E3* may end with undefined readback words. While CORE_RESET or CMD_LOST is
+1, command writes get ERROR. Software clears CMD_LOST once CORE_RESET is 0, reissues the commands that it cannot show
+were completed, and writes the root cut.
 
 If ``core_rst_n`` is high at edge *R*, a key taken at *R* is looked up (it misses until the root cut is written), and
 CORE_RESET falls within 1 ``core_clk`` edge and 3 ``hclk`` edges after *R*.
@@ -420,31 +463,135 @@ CORE_RESET falls within 1 ``core_clk`` edge and 3 ``hclk`` edges after *R*.
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
-If ``hresetn`` is low at edges *H1*, *H2*, *H3*, ..., the slave runs normally at *H1* and *H2* and is reset from *H3* on:
-``hreadyout`` is 1 and ``hresp`` 0 from then until the reset ends. The reset clears the registers listed under
-Registers, the request and the fabric's copy of the read-done toggle, and ``irq``. The held payload is kept. The core
-sees the fabric in reset within 3 ``core_clk`` edges and then sets its acknowledge and read-done toggles to 0 without
-executing anything, so a command that it had not captured by then is dropped, and a command that it had captured is
-completed. Lookups, tables, counts, the error log and the error flag are unaffected. If ``hresetn`` is high at edge *R*,
-a transfer taken at *R* is answered normally, a command included.
+If ``hresetn`` is low at edges *H1*, *H2*, *H3*, ..., the slave runs normally at *H1* and *H2* and is reset from *H3*
+on. ``hreadyout`` is 1 and ``hresp`` 0 from then until the reset ends. The reset clears the registers listed under
+Registers, both requests, the write pointer, the fabric's copy of the read-done toggle, and ``irq``. The two payload
+entries and the index of the last accepted command are kept.
+
+The fabric shows its reset state to the core from *H2*, one ``hclk`` edge before its requests clear at *H3*. The state
+is taken from the first stage of the fabric's reset synchronizer. Because each crossing is bounded to 1.0 ns, the core
+samples the reset state no later than any request change that the reset causes, and the two-cycle capture filter covers
+a first stage that resolves late. No request change caused by the reset is therefore captured. After the pin is released
+at *R*, the reset state falls at *R* + 1, one edge later than in release 1.0.
+
+The core sees the fabric in reset within 3 ``core_clk`` edges after *H2*. While it sees the reset, it captures nothing
+and holds both acknowledges, its read pointer and read-done at 0. A command that it had not captured by then is dropped,
+and the command that it holds is completed. A read that the core completes after it has seen the fabric in reset writes
+the core's readback register but does not toggle read-done, so it cannot answer a read that the fabric accepts after the
+reset. The next capture ends this. Lookups, tables, counts, the error log and the error flag are unaffected. If
+``hresetn`` is high at edge *R*, a transfer taken at *R* is answered normally, a command included, and the command goes
+into entry 0.
+
+Commands in flight at a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A command waits in its entry from its acceptance until the core captures it, and is then held by the core until it
+completes. The table gives what happens to the commands in flight for each number of waiting entries. A command held by
+the core is lost at a core reset and completed at a fabric reset, in every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Entries waiting
+     - Core reset
+     - Fabric reset
+   * - None
+     - CMD_LOST is set. The held command, if any, is lost.
+     - The held command, if any, is completed. If it is a read and completes after the core has seen the reset, it
+       does not toggle read-done.
+   * - One
+     - The waiting command is lost, and CMD_LOST is set.
+     - The waiting command is dropped, unless the core captured it before it saw the reset, in which case it is
+       completed.
+   * - Two
+     - Both waiting commands are lost, and CMD_LOST is set.
+     - Each waiting command is dropped, unless the core captured it before it saw the reset. The core takes them in
+       order, so the newer one can be completed only if the older one is.
+
+After either reset, software reissues every command that it cannot show was completed. A read of CMD still returns the
+last command accepted before the reset.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-``core_rst_n`` must be low for at least 16 consecutive ``core_clk`` edges, and ``hresetn`` for at least 8 consecutive
-``hclk`` edges. These cover the two edges before the internal reset takes effect, clearing the 11-rank pipeline, and
-the other side seeing the reset and realigning its toggles through both synchronizers (3 edges of the other clock for
-the reset state, one edge to realign, and 3 edges back). Both resets may overlap in any way.
+A reset must last until the other side has seen it through its two-flop synchronizer and realigned its toggles, and
+until the realigned toggles have passed back through the synchronizers of the side in reset. Each step is counted at its
+worst: up to 1.0 ns for the crossing, up to one period of the receiving clock to the first edge that samples the change,
+one edge for the second stage and one more if the first stage resolves late. The edge counts given above for seeing
+each reset leave out the crossing, and the count below includes it. *T*\ :sub:`core` and *T*\ :sub:`h` are the periods
+of ``core_clk`` and ``hclk``.
+
+- ``core_rst_n``. The core's reset state and acknowledges change at *E3*. The fabric sees the reset at most 1.0 ns + 3
+  *T*\ :sub:`h` later and clears both requests and its write pointer one ``hclk`` edge after that. The cleared requests
+  reach the outputs of the core's synchronizers at most 1.0 ns + 3 *T*\ :sub:`core` later. From *E3* this is 2.0 ns + 4
+  *T*\ :sub:`h` + 3 *T*\ :sub:`core`, 13 ns at the rated periods, so the pin must be low at *E1* to *E16*.
+- ``hresetn``. The fabric's reset state changes at *H2*. The core sees it at most 1.0 ns + 3 *T*\ :sub:`core` later and
+  sets both acknowledges, its read pointer and read-done to 0 one core edge after that. These reach the outputs of the
+  fabric's synchronizers at most 1.0 ns + 3 *T*\ :sub:`h` later. From *H2* this is 2.0 ns + 4 *T*\ :sub:`core` +
+  3 *T*\ :sub:`h`, 12 ns at the rated periods, so the pin must be low at *H1* to *H8*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - At 1.0 GHz and 500 MHz
+     - At any periods, in cycles of the reset's own clock
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - 6 + (4 *T*\ :sub:`h` + 2.0 ns) / *T*\ :sub:`core`, rounded up
+   * - ``hresetn``
+     - 8 ``hclk`` cycles
+     - 5 + (4 *T*\ :sub:`core` + 2.0 ns) / *T*\ :sub:`h`, rounded up
+
+Use the rule whenever a clock runs at another period, in particular when the other clock runs slower than rated. With
+``hclk`` at 250 MHz, for example, ``core_rst_n`` must be low for 24 ``core_clk`` cycles. Both resets may overlap in any
+way.
+
+Release 1.0 gave the same two figures. Nothing on the path of the core reset changed, and the count above gives 16 for
+it as well. The fabric's reset state now changes one ``hclk`` edge earlier, at *H2*, which makes up for the two
+crossings that the count of release 1.0 did not include. Counted in the way above, a fabric reset of release 1.0, whose
+reset state changed at *H3*, needs 9 ``hclk`` cycles.
+
+Note that a low pulse on ``hresetn`` of one or two edges, which release 1.0 ignored, is harmful in release 1.1. It does
+not reset the slave, but it raises the reset state for one or two ``hclk`` cycles. The core then sets its acknowledges
+to 0 against requests that were not cleared, and can run a waiting or completed command again.
 
 Reset windows
 ~~~~~~~~~~~~~
 
-==========================================================  ====================================================
-Window                                                      Length
-==========================================================  ====================================================
-Fabric accepts commands during a core reset it has not     from *E1* to 3 ``hclk`` edges after *E3*; those
-seen                                                        commands are lost and CMD_LOST is set
-Commands get ERROR after a core reset                       from CORE_RESET rising until software clears CMD_LOST
-Core captures commands during a fabric reset it has not    a command accepted at *H2* or earlier and not yet
-seen                                                        captured is either executed or dropped
-==========================================================  ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Window
+     - Length
+   * - Fabric accepts commands during a core reset that it has not seen
+     - From *E1* to 3 ``hclk`` edges after *E3*. Those commands are lost and CMD_LOST is set.
+   * - Commands get ERROR after a core reset
+     - From CORE_RESET rising until software clears CMD_LOST.
+   * - Fabric shows its reset state to the core
+     - From *H2* to *R* + 1, where *R* is the first edge at which ``hresetn`` is high.
+   * - Core captures commands during a fabric reset that it has not seen
+     - A command accepted at *H2* or earlier and not yet captured is either completed or dropped.
+   * - Core suppresses read-done after a fabric reset
+     - From the first cycle in which it sees the reset until its next capture.
+
+Changes from release 1.0
+------------------------
+
+Ports, pins, latency, lookups, tables, formats and every register other than those below are unchanged. The review
+findings named here are those of the Design review, section Review of the 1.1 change.
+
+- The fabric holds two payload entries, and the core takes them in order of acceptance (see Commands). Node and root-cut
+  writes issued back to back commit in consecutive idle slots.
+- STATUS.BUSY is 1 while both entries are occupied or a read is pending, instead of while one command is pending.
+- A read of CMD returns the last accepted command through an index without reset, also after either reset (E3).
+- Each reset loses or completes the commands in flight as given in Commands in flight at a reset, for zero, one or two
+  waiting entries.
+- The fabric shows its reset state one ``hclk`` edge before its requests clear, so a reset can no longer replay a
+  completed command (E2). The reset state also falls one edge later after the pin is released.
+- A read that the core completes after it has seen the fabric in reset does not toggle read-done, so it cannot answer a
+  read accepted after the reset (E1).
+- The minimum reset lengths are derived again for the new handshake and keep their figures of 16 ``core_clk`` and
+  8 ``hclk`` cycles (see Minimum reset lengths).

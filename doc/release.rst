@@ -129,3 +129,29 @@ Open and unchecked
   check bit and a key reading another data bit would not be caught. The same-cycle ordering step of the ``ecc`` run
   meets only correctable errors, so the ordering of uncorrectable accesses in one cycle is not exercised there.
 - The withdrawn-shape check looks for the shape's name, not for a memory of that size under another name.
+
+Errata of release 1.0
+---------------------
+
+The review of the 1.1 change found two faults of release 1.0 in the command handshake across the clock crossing (Design
+review, section Review of the 1.1 change). Both need a fabric reset while the core is running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72 20
+
+   * - Erratum
+     - Failing case
+     - Status
+   * - E1
+     - A read held over a fabric reset answers the next read. If the core captures a rule read just before it sees a
+       fabric reset of the minimum length, it completes that read about 20 ns after the reset took effect, when the
+       fabric may already have accepted a new read. The fabric then copies the old read's words as the new one's, and
+       reads polled back to back stay one behind until the next reset.
+     - fixed in 1.1
+   * - E2
+     - A fabric reset can run the last command again. With request and acknowledge at 1, the fabric clears its request
+       at the same ``hclk`` edge at which its reset state rises, and if the request is sampled one core edge before the
+       reset state and the reset state's first synchronizer stage resolves late, the core captures the held command
+       again before it sees the reset. A clear-error run again in this way erases every error logged since.
+     - fixed in 1.1
