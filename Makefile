@@ -55,7 +55,7 @@ $(ECO_RTL_DIR)/done: $(STAMPS)/eco_rtl.sha
 	mkdir -p $(ECO_BUILD)
 	cp -r rtl $(ECO_RTL_DIR)
 	patch -d $(ECO_BUILD) -p1 --no-backup-if-mismatch --batch < eco/rtl.patch
-	$(if $(ECO_FAULT),patch -d $(ECO_BUILD) -p1 --no-backup-if-mismatch --batch < $(ECO_FAULT))
+	$(if $(ECO_FAULT),patch -d $(ECO_BUILD) -p3 --no-backup-if-mismatch --batch < $(ECO_FAULT))
 	touch $@
 
 include tools/tools.mk

@@ -109,7 +109,7 @@ $(ECO_FAULT_DIR)/%/rtl/done: tests/faults/eco/%.patch eco/rtl.patch $(RTL_FILES)
 	mkdir -p $(ECO_FAULT_DIR)/$*
 	cp -r rtl $(ECO_FAULT_DIR)/$*/rtl
 	patch -d $(ECO_FAULT_DIR)/$* -p1 --no-backup-if-mismatch --batch --quiet < eco/rtl.patch
-	patch -d $(ECO_FAULT_DIR)/$* -p1 --no-backup-if-mismatch --batch --quiet < tests/faults/eco/$*.patch
+	patch -d $(ECO_FAULT_DIR)/$* -p3 --no-backup-if-mismatch --batch --quiet < tests/faults/eco/$*.patch
 	touch $@
 
 # Every fault must fail a run of eco/design.json with the message that its patch names

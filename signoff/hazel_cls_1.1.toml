@@ -115,6 +115,38 @@ modes = ["shift"]
 output_ns = [0.0, 5.0]
 
 # Faults special to this design, each of which a test must catch
+# The command-path faults are planted in the patched RTL that the build writes, after the release patch, and each
+# must fail the bench with its own message.
+[[fault]]
+name = "ack_kept_over_fabric_reset"
+patch = "tests/faults/eco/ack_kept_over_fabric_reset.patch"
+fails = "bench"
+says = "took the value of an older command again after a fabric reset"
+
+[[fault]]
+name = "request_kept_over_core_reset"
+patch = "tests/faults/eco/request_kept_over_core_reset.patch"
+fails = "bench"
+says = "command lost at a core reset ran after it"
+
+[[fault]]
+name = "busy_blind_to_read"
+patch = "tests/faults/eco/busy_blind_to_read.patch"
+fails = "bench"
+says = "BUSY low while a read is pending"
+
+[[fault]]
+name = "entry_select_swapped"
+patch = "tests/faults/eco/entry_select_swapped.patch"
+fails = "bench"
+says = "the last command waited for another"
+
+[[fault]]
+name = "busy_blind_to_full_queue"
+patch = "tests/faults/eco/busy_blind_to_full_queue.patch"
+fails = "bench"
+says = "BUSY low with both entries held"
+
 [[fault]]
 name = "withdrawn_in_release"
 patch = "tests/faults/withdrawn_in_release.patch"

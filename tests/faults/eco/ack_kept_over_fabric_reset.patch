@@ -1,8 +1,8 @@
 deliberate test bug: the core keeps both acknowledges and its read pointer when it sees the fabric in reset, so a completed entry runs again after a fabric reset
 message: took the value of an older command again after a fabric reset
 
---- a/rtl/cls_commit.sv
-+++ b/rtl/cls_commit.sv
+--- a/build/eco/rtl/cls_commit.sv
++++ b/build/eco/rtl/cls_commit.sv
 @@ -148,8 +148,6 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin

@@ -1,8 +1,8 @@
 deliberate test bug: BUSY no longer covers a pending read, so a command can overtake a read before its readback is copied
 message: BUSY low while a read is pending
 
---- a/rtl/cls_ahb_slave.sv
-+++ b/rtl/cls_ahb_slave.sv
+--- a/build/eco/rtl/cls_ahb_slave.sv
++++ b/build/eco/rtl/cls_ahb_slave.sv
 @@ -136,7 +136,7 @@
    assign entry0_held = cmd_req ^ ack_seen;
    assign entry1_held = cmd_req1 ^ ack1_seen;

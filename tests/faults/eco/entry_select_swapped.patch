@@ -1,8 +1,8 @@
 deliberate test bug: the core takes the other entry's payload into its command register
 message: the last command waited for another
 
---- a/rtl/cls_commit.sv
-+++ b/rtl/cls_commit.sv
+--- a/build/eco/rtl/cls_commit.sv
++++ b/build/eco/rtl/cls_commit.sv
 @@ -188,7 +188,7 @@
    );
  

@@ -1,8 +1,8 @@
 deliberate test bug: the fabric keeps both requests and its write pointer when it sees the core in reset, so commands lost at a core reset run after it
 message: command lost at a core reset ran after it
 
---- a/rtl/cls_ahb_slave.sv
-+++ b/rtl/cls_ahb_slave.sv
+--- a/build/eco/rtl/cls_ahb_slave.sv
++++ b/build/eco/rtl/cls_ahb_slave.sv
 @@ -249,8 +249,6 @@
    always_ff @(posedge hclk) begin
      if (!rst_n) begin
