@@ -296,7 +296,7 @@ foreach clock $clock_ports {
     }
     dict set sink_pins $clock $sinks
     dict set tree_pins_of $clock $tree_pins
-    say "$clock: $buffers clock buffers ($named_buffers named clkbuf_), $gates clock gates, [llength $sinks] clock pins, [llength $tree_pins] pins on the tree"
+    say "$clock: $buffers clock buffers ($named_buffers of the clock buffer class), $gates clock gates, [llength $sinks] clock pins, [llength $tree_pins] pins on the tree"
     puts $report "clock_buffers_$clock $buffers"
     puts $report "clock_gates_$clock $gates"
     if {$buffers == 0} {
