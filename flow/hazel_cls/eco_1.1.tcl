@@ -8,6 +8,8 @@ set cones [setting ECO_CONES $pnr_dir/eco_cones.tcl]
 set register_master SDFHx1_ASAP7_75t_L
 set select_master AO22x1_ASAP7_75t_L
 set inverter_master INVx2_ASAP7_75t_L
+set port_reader_master BUFx2_ASAP7_75t_L
+set port_readers 0
 
 # Open the routed start
 read_platform
@@ -270,13 +272,20 @@ proc resolve_reference {name} {
             return [pin_net [register $target] $pin]
         }
         input {
+            # Read the port through a buffer of its own beside the port buffer, so that the new loads and
+            # their wire stay off the 1.0 paths from that port
             set bterm [$block findBTerm $target]
             if {$bterm eq "NULL"} {
                 error "eco: no port $target"
             }
             foreach iterm [[$bterm getNet] getITerms] {
-                if {[string match input* [[$iterm getInst] getName]]} {
-                    return [pin_net [$iterm getInst] Y]
+                set port_buffer [$iterm getInst]
+                if {[string match input* [$port_buffer getName]]} {
+                    set buffer [new_cell $::port_reader_master eco_cone_port_[incr ::port_readers] $port_buffer]
+                    attach $buffer A [pin_net $port_buffer Y]
+                    set net [new_net eco_cone]
+                    attach $buffer Y $net
+                    return $net
                 }
             }
             error "eco: port $target has no input buffer"
