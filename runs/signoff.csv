@@ -14,3 +14,18 @@ hazel_cls,setup_slack_ns,0.075566
 hazel_cls,synth_cells,21219
 hazel_cls,timed_endpoints,31040
 hazel_cls,wire_length_um,731379
+hazel_cls_1.1,bench_latency_cycles,11
+hazel_cls_1.1,bench_lookup_mpps,900
+hazel_cls_1.1,cell_area_um2,5083.04
+hazel_cls_1.1,core_area_um2,52303.2
+hazel_cls_1.1,die_area_um2,55566.4
+hazel_cls_1.1,excepted_endpoints,2176
+hazel_cls_1.1,exceptions,10
+hazel_cls_1.1,hold_slack_ns,0.012067
+hazel_cls_1.1,max_delays_ns,1
+hazel_cls_1.1,period_ns,1
+hazel_cls_1.1,power_mw,73.5776
+hazel_cls_1.1,setup_slack_ns,0.076935
+hazel_cls_1.1,synth_cells,21539
+hazel_cls_1.1,timed_endpoints,32238
+hazel_cls_1.1,wire_length_um,742435
