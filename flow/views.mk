@@ -76,7 +76,7 @@ endef
 # Each timing model gets the derates of the function constraints on its clock-to-output arcs, which
 # the model writer leaves out, before it becomes the view.
 $(VIEWS_DIR)/done: $(VIEWS_LIB_DIR)/done $(VIEWS_LAYOUT) $(PNR_SCRIPTS)/views.tcl $(CONSTRAINTS) \
-        scripts/release_memories.tcl scripts/check_views.py scripts/check_view_timing.tcl scripts/views_manifest.py \
+        scripts/release_memories.tcl scripts/check_views.py scripts/check_view_timing.tcl scripts/view_design.tcl scripts/views_manifest.py \
         scripts/derate_view_liberty.py
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
 	@run() { \
