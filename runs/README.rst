@@ -129,7 +129,58 @@ figure rests on the macros' typical-only view with a 10% derate, so it is an est
      - 0
      - 54.1%
      - ``release.rst``
+   * - eco-3
+     - 6
+     - whole sign-off of the 1.1 ECO layout before the 1.1 faults and figures were in (failed only ``record``)
+     - +0.064
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 54.5%
+     - ``eco_1.1.rst``
+   * - eco-rec
+     - 6
+     - whole sign-off with ``--record`` of the 1.1 ECO layout of ``2c7a3ff``
+     - +0.077
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 54.5%
+     - ``eco_1.1.rst``
+   * - main-7
+     - 6
+     - ``make signoff-1.1`` from a clean checkout of ``dfbe916``, release 1.1
+     - +0.077
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 54.5%
+     - ``release_1.1.rst``
+   * - rel-1.1
+     - 6
+     - ``signoff run --release`` of 1.1 on the build of main-7, and the views of both releases
+     - +0.077
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 54.5%
+     - ``release_1.1.rst``
+   * - main-8
+     - 6
+     - ``make signoff`` of release 1.0 on the same checkout and build as main-7
+     - +0.076
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 54.1%
+     - ``release_1.1.rst``
 
-``signoff.csv`` holds the figures that the sign-off command records (renewed by main-5), ``workload.rst`` and
-``withdrawn.rst`` record the two results of the memory change, and ``layout.png`` is the routed layout with the supply
-nets hidden.
+``signoff.csv`` holds the figures that the sign-off command records (renewed by main-5 for 1.0 and by eco-rec for 1.1),
+``workload.rst`` and ``withdrawn.rst`` record the two results of the memory change, ``eco_1.1.rst`` records the
+functional ECO of release 1.1, and ``layout.png`` and ``layout_1.1.png`` are the routed layouts of the two releases with
+the supply nets hidden.
