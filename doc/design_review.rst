@@ -118,7 +118,7 @@ Review of the 1.1 change
 Release 1.1 puts two commands in flight across the crossing from the fabric to the core, as the RTL patch of the
 release and as a functional ECO of the 1.0 layout (Hazel-CLS interface, section Commands). The review of the 1.1
 change worked each finding below as a concrete case. E1 and E2 are faults of release 1.0 as well, and are listed in
-Hazel-CLS release 1.0, section Errata of release 1.0. Each finding stays open until the test or run named with it
+Hazel-CLS release notes, section Errata of release 1.0. Each finding stays open until the test or run named with it
 passes in run main-7, the sign-off of release 1.1 from a clean checkout (run record "Functional ECO of release 1.1").
 
 .. list-table::

@@ -143,6 +143,10 @@ and up to 15.2 ps early at the minimum, and the minimum of ``res_tag[10]``. The 
 time that port at the top. Before the clock-to-output arcs were scaled, every one of them missed, by up to
 52.9 ps early at the maximum and 31.7 ps late at the minimum (SS).
 
+The views of release 1.1 (run rel-1.1) fail the same check on 65 of 4140 arcs. The six on the unsafe side are again the
+maximum of ``res_tag[10]``, 2.3 to 2.6 ps early, so the same 3 ps applies. The others lie on the safe side, among them
+the hold requirements of ``hsel``, ``htrans[1]`` and ``hready``, which read up to 6.2 ps high at SS.
+
 Pins
 ----
 

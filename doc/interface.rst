@@ -192,24 +192,24 @@ Data bits that no field names are stored and read back, and have no effect on a 
 
 A rule is two halves of 120 data bits. Its fields match as follows.
 
-======  ========  ==================  ================================================================
-Half    Bits      Field               Match
-======  ========  ==================  ================================================================
-0       0         valid               must be 1
-0       32:1      source address      the top *len* bits equal those of ``src_ip``
-0       38:33     source length       *len*, 0 to 32; 33 to 63 act as 32
-0       70:39     destination address the top *len* bits equal those of ``dst_ip``
-0       76:71     destination length  as the source length
-0       92:77     source port low     ``src_port`` >= low
-0       108:93    source port high    ``src_port`` <= high
-0       116:109   protocol            equals ``proto``, unless the wildcard is set
+======  ========  ======================  ================================================================
+Half    Bits      Field                   Match
+======  ========  ======================  ================================================================
+0       0         valid                   must be 1
+0       32:1      source address          the top *len* bits equal those of ``src_ip``
+0       38:33     source length           *len*, 0 to 32; 33 to 63 act as 32
+0       70:39     destination address     the top *len* bits equal those of ``dst_ip``
+0       76:71     destination length      as the source length
+0       92:77     source port low         ``src_port`` >= low
+0       108:93    source port high        ``src_port`` <= high
+0       116:109   protocol                equals ``proto``, unless the wildcard is set
 0       117       protocol wildcard
-1       15:0      destination port low ``dst_port`` >= low
-1       31:16     destination port high ``dst_port`` <= high
-1       43:32     VLAN                equals ``vlan``, unless the wildcard is set
+1       15:0      destination port low    ``dst_port`` >= low
+1       31:16     destination port high   ``dst_port`` <= high
+1       43:32     VLAN                    equals ``vlan``, unless the wildcard is set
 1       44        VLAN wildcard
 1       108:45    tool bitmap
-======  ========  ==================  ================================================================
+======  ========  ======================  ================================================================
 
 Bits 119:118 of half 0 and 119:109 of half 1 are stored and have no effect.
 
@@ -226,17 +226,15 @@ are written as zero and not read) and a rule half is a 128-bit macro word.
 Decoding forms the syndrome *s* (bit *i* is check bit *i* XOR the recomputed one) and the parity *q* of the whole stored
 word.
 
-==========================  ======================================  =================
-Case                        Data returned                           Verdict
-==========================  ======================================  =================
-*s* = 0, *q* = 0            as stored                               clean (0)
-*q* = 1, *s* = 0 or a power  as stored                               corrected (1)
-of two
-*q* = 1, *s* names a data   that bit inverted                       corrected (1)
-bit
-*q* = 1, *s* names no bit   as stored                               uncorrectable (2)
-*q* = 0, *s* not 0          as stored                               uncorrectable (2)
-==========================  ======================================  =================
+====================================  ==================  =================
+Case                                  Data returned       Verdict
+====================================  ==================  =================
+*s* = 0, *q* = 0                      as stored           clean (0)
+*q* = 1, *s* = 0 or a power of two    as stored           corrected (1)
+*q* = 1, *s* names a data bit         that bit inverted   corrected (1)
+*q* = 1, *s* names no bit             as stored           uncorrectable (2)
+*q* = 0, *s* not 0                    as stored           uncorrectable (2)
+====================================  ==================  =================
 
 An all-zero word is a code word, and decodes as an empty node or an invalid rule, so a cleared table misses.
 

@@ -1,5 +1,164 @@
-Hazel-CLS release 1.0
-=====================
+Hazel-CLS release notes
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 puts two commands in flight across the crossing from the AHB fabric to the core, so that node and root-cut
+writes issued back to back by polling BUSY commit in consecutive idle slots. It is made the way a block owner changes a
+signed-off block: an RTL patch (``eco/rtl.patch``) applied by the build to a copy of release 1.0's RTL, and a scripted
+functional ECO (``make eco-layout``) on release 1.0's routed layout that keeps its placement, pins, outline and clock
+tree. It is commit ``dfbe916``. ``make signoff-1.1`` from a clean checkout of that commit (run main-7) and
+``signoff run signoff/hazel_cls_1.1.toml --release`` on the same build (run rel-1.1) both passed, with nothing pending.
+From the same checkout, ``make signoff`` still signs off release 1.0 (run main-8).
+
+What changed
+~~~~~~~~~~~~
+
+- The fabric holds two payload entries, each with its own request, acknowledge and synchronizers. The core takes them
+  in order and captures the next one as soon as its command register is free.
+- BUSY is 1 while both entries are occupied or a read is pending. A CMD read returns the last accepted command word
+  through an index that no reset moves.
+- The fabric shows its reset state one ``hclk`` edge before its requests clear, and a read that the core completes
+  after it has seen a fabric reset no longer toggles read-done. These fix errata E1 and E2 of release 1.0.
+- Ports, pins, pin order, outline, latency, lookups, tables, formats and every other register are unchanged. The
+  minimum reset lengths stay at 16 ``core_clk`` and 8 ``hclk`` edges.
+
+The interface specification (Hazel-CLS interface, section Changes from release 1.0) gives the behaviour, and the review
+table (Design review, section Review of the 1.1 change) the findings E1 to E5 with the runs that cover them. The ECO
+itself is recorded in the run record "Functional ECO of release 1.1".
+
+Errata of release 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The review of the 1.1 change found two faults of release 1.0 in the command handshake across the clock crossing. Both
+need a fabric reset while the core is running. Each is shown failing on 1.0's RTL by a target that passes only if it
+fails there with the bench's own message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 28 12
+
+   * - Erratum
+     - Failing case
+     - Shown by
+     - Status
+   * - E1
+     - A read held over a fabric reset answers the next read. If the core captures a rule read just before it sees a
+       fabric reset of the minimum length, it completes that read about 20 ns after the reset took effect, when the
+       fabric may already have accepted a new read. The fabric then copies the old read's words as the new one's, and
+       reads polled back to back stay one behind until the next reset.
+     - ``make eco-sim-e1-1.0``: "read at the first edge after a fabric reset returned the words of the read held over
+       it"
+     - fixed in 1.1
+   * - E2
+     - A fabric reset can run the last command again. The fabric clears its request at the same ``hclk`` edge at which
+       its reset state rises. If the request reaches the core two cycles before the reset state, the core captures the
+       held command again before it sees the reset. A clear-error run again erases every error logged since, and a
+       clear every table.
+     - ``make eco-sim-e2-1.0``: "a completed clear-error ran again" (random-latency synchronizers)
+     - fixed in 1.1
+
+Building each release
+~~~~~~~~~~~~~~~~~~~~~
+
+Both releases build from the same checkout. Release 1.0's RTL stays in ``rtl/``, and 1.1's is written to
+``build/eco/rtl``.
+
+.. code-block:: sh
+
+   make signoff                        # release 1.0: layout, sign-off and own checks
+   make views VIEWS_RUN=rel-1.0        # release 1.0 views in build/views
+
+   make signoff-1.1                    # release 1.1: 1.0's layout, the ECO, sign-off and own checks
+   signoff run signoff/hazel_cls_1.1.toml --release --out build/signoff/release_1.1
+   make views-1.1 VIEWS_RUN=rel-1.1    # release 1.1 views in build/eco/views, after 1.0's
+
+``make views-1.1`` writes the same set of views as 1.0's from the ECO layout, with ``core_clk`` and ``hclk`` as clock
+pins in the abstract, and compares its pin order with 1.0's, which must be identical. The layout and the ECO repeat
+exactly at 8 threads (``THREADS=8``, the default).
+
+Figures
+~~~~~~~
+
+All figures are from run main-7 on commit ``dfbe916``, which rebuilt the ECO layout of run eco-rec exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.1
+   * - Core clock at SS, 0.63 V, 100 C
+     - 1.0 GHz, setup slack at least 0
+     - +76.9 ps (TT +158.3 ps, FF +197.3 ps)
+   * - Hold at SS, TT and FF
+     - slack at least 0
+     - +31.0, +18.5 and +12.1 ps
+   * - Scan shift at 100 MHz
+     - slack at least 0
+     - +579.4 ps setup at SS; all 16 chains shift
+   * - Latency, key to result
+     - 11 cycles at most
+     - 11 cycles for every result
+   * - Sustained lookups, nine keys in ten cycles
+     - at least 892.9 Mpps
+     - 900 Mpps
+   * - Table writes in the idle tenth (review finding R6)
+     - back-to-back writes in consecutive idle slots
+     - 330 of 330 node writes and 118 of 118 root-cut writes in the idle slot right after the previous command's;
+       rule writes at one every 18.0 ns, the bus's rate
+   * - Outline and utilization
+     - about 1.5:1 at 52%, die at most 55,567 um2
+     - unchanged outline, 54.5% routed
+   * - Cells
+     - at most 42,000 synthesized
+     - 21,539 synthesized, 35,038 placed
+   * - Static IR drop
+     - 3% per rail
+     - 0.97% (6.8 mV), fed over the M9 pins
+   * - SLVT share
+     - at most 25% of cells
+     - 17.20%
+   * - Withdrawn 2048x39 shape
+     - in no release or netlist
+     - none in the release, the patched RTL, the netlists, the DEF files or the GDS
+   * - ECO against 1.0's layout
+     - ports, pins, outline, placement and clock tree kept
+     - 1,153 cells added, 46 removed, 0 resized, 0 moved, 2,208 nets rerouted
+   * - Power at the workload
+     - estimate only
+     - 73.6 mW at TT, of which 59.8 mW in the memories
+   * - Coverage and mutants
+     - 90% lines and branches, 85% and 70% of mutants
+     - 100% lines, 98.9% branches, 30 of 30 and 20 of 20 mutants caught
+
+Every timing and power figure rests on the memories' typical-only Liberty with a 10% derate, so it is an estimate.
+
+Open and unchecked in 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The two ``hclk`` scan chains hold 565 and 564 flops against 413 to 415 in the ``core_clk`` chains, because no chain
+  crosses clocks and the scan pins are unchanged. A full shift takes 565 cycles instead of 418.
+- The ``workload`` run models the master with two idle cycles between its STATUS read and its CMD write. With three,
+  the bus itself limits the rate and 265 of 330 node writes make the next idle slot.
+- E2 shows on 1.0's RTL only with the random-latency synchronizers, which add up to one cycle and up to 1.0 ns on every
+  change. The signed-off bench runs at fixed clock phases and cannot reach the worst-case crossing.
+- A pulse of one or two low edges on ``hresetn``, shorter than the minimum length, raises the fabric's reset state
+  without resetting the slave. The core then drops its acknowledges against requests that were not cleared and can run
+  a command again. Release 1.0 ignored such a pulse. No test covers it.
+- The Liberty views are compared with a fresh timer (``make views-liberty``). After the clock-to-output arcs are
+  derated, the comparison still fails at its 2 ps bound, on 65 of 4140 arcs of the 1.1 views (run rel-1.1). All but
+  six lie on the safe side. The maximum delay of ``res_tag[10]`` reads 2.3 to 2.6 ps early at every corner, for a
+  cause not found, and the integration guide tells you to add 3 ps to it.
+- The frozen check does not judge the fill that the ECO removes, nor the start clock buffers that gain sinks. Both are
+  listed in the ECO's reports.
+- The caveats of 1.0 below hold for 1.1 too: DRC on 116 of 580 windows, memories without layout, no antenna rules, IR
+  drop fed over all M9 pins.
+
+
+Release 1.0
+-----------
 
 Release 1.0 is the Hazel-CLS classifier slice at RULE_SLOTS = 6, laid out flat on ASAP7 and signed off at 1.0 GHz and
 11 cycles on the memory release without the 2048x39 macro. It is commit ``26d4711``. ``make signoff`` from a
@@ -7,7 +166,7 @@ clean checkout of that commit (run main-6) and ``signoff run signoff/hazel_cls.t
 (run rel-1.0) both passed, with nothing pending.
 
 Contents
---------
+~~~~~~~~
 
 The repository holds everything that builds the block: the RTL (``rtl/``), the reference model and testbenches
 (``model/``, ``tb/``), the constraints of both modes and of the layout (``constraints/``), the memory release script
@@ -40,7 +199,7 @@ The integration guide (Hazel-CLS integration guide) describes the pins, clocks, 
 views.
 
 Building
---------
+~~~~~~~~
 
 With the installed tools that ``tools/README.rst`` lists and the ASAP7 platform under ``$FLOW_HOME/platforms/asap7``:
 
@@ -54,7 +213,7 @@ With the installed tools that ``tools/README.rst`` lists and the ASAP7 platform 
 The layout repeats exactly at 8 threads (``THREADS=8``, the default). ``bash .ci/run`` runs the integration checks.
 
 Figures
--------
+~~~~~~~
 
 All figures are from run main-6 on commit ``26d4711``, which rebuilt the layout of run main-5 exactly.
 
@@ -110,7 +269,7 @@ All figures are from run main-6 on commit ``26d4711``, which rebuilt the layout 
 Every timing and power figure rests on the memories' typical-only Liberty with a 10% derate, so it is an estimate.
 
 Open and unchecked
-------------------
+~~~~~~~~~~~~~~~~~~
 
 - Review finding R6 is only partly met. Back-to-back node writes issued by polling BUSY commit in the first or second
   idle slot after their acceptance, not in every consecutive one (29 of 199 in the very next idle slot in the workload
@@ -129,29 +288,3 @@ Open and unchecked
   check bit and a key reading another data bit would not be caught. The same-cycle ordering step of the ``ecc`` run
   meets only correctable errors, so the ordering of uncorrectable accesses in one cycle is not exercised there.
 - The withdrawn-shape check looks for the shape's name, not for a memory of that size under another name.
-
-Errata of release 1.0
----------------------
-
-The review of the 1.1 change found two faults of release 1.0 in the command handshake across the clock crossing (Design
-review, section Review of the 1.1 change). Both need a fabric reset while the core is running.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 72 20
-
-   * - Erratum
-     - Failing case
-     - Status
-   * - E1
-     - A read held over a fabric reset answers the next read. If the core captures a rule read just before it sees a
-       fabric reset of the minimum length, it completes that read about 20 ns after the reset took effect, when the
-       fabric may already have accepted a new read. The fabric then copies the old read's words as the new one's, and
-       reads polled back to back stay one behind until the next reset.
-     - fixed in 1.1
-   * - E2
-     - A fabric reset can run the last command again. With request and acknowledge at 1, the fabric clears its request
-       at the same ``hclk`` edge at which its reset state rises, and if the request is sampled one core edge before the
-       reset state and the reset state's first synchronizer stage resolves late, the core captures the held command
-       again before it sees the reset. A clear-error run again in this way erases every error logged since.
-     - fixed in 1.1
