@@ -181,6 +181,7 @@ figure rests on the macros' typical-only view with a 10% derate, so it is an est
      - ``release_1.1.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command records (renewed by main-5 for 1.0 and by eco-rec for 1.1),
-``workload.rst`` and ``withdrawn.rst`` record the two results of the memory change, ``eco_1.1.rst`` records the
+``workload.rst`` and ``withdrawn.rst`` record the two results of the memory change, ``errata.rst`` shows E1 and E2 failing on 1.0 and
+passing on 1.1, ``eco_1.1.rst`` records the
 functional ECO of release 1.1, and ``layout.png`` and ``layout_1.1.png`` are the routed layouts of the two releases with
 the supply nets hidden.
