@@ -180,8 +180,12 @@ figure rests on the macros' typical-only view with a 10% derate, so it is an est
      - 54.1%
      - ``release_1.1.rst``
 
-``signoff.csv`` holds the figures that the sign-off command records (renewed by main-5 for 1.0 and by eco-rec for 1.1),
-``workload.rst`` and ``withdrawn.rst`` record the two results of the memory change, ``errata.rst`` shows E1 and E2 failing on 1.0 and
-passing on 1.1, ``eco_1.1.rst`` records the
-functional ECO of release 1.1, and ``layout.png`` and ``layout_1.1.png`` are the routed layouts of the two releases with
-the supply nets hidden.
+``signoff.csv`` holds the figures that the sign-off command records (renewed by main-5 for 1.0 and by eco-rec for 1.1).
+``workload.rst`` and ``withdrawn.rst`` record the two results of the memory change, and ``errata.rst`` shows E1 and E2
+failing on 1.0's RTL and passing on 1.1's. ``eco_1.1.rst`` records the functional ECO of release 1.1, and ``layout.png``
+and ``layout_1.1.png`` are the routed layouts of the two releases with the supply nets hidden. In run main-7 the
+workload run of the 1.1 bench printed::
+
+    node writes in the next idle slot: 330 of 330
+    root-cut writes in the next idle slot: 118 of 118
+    rule writes in the first idle slot after capture: 180 of 180, one every 18.0 ns offered and 18.0 ns committed
