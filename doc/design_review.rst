@@ -60,10 +60,11 @@ The test names are runs of the testbench (``+test=NAME``) or flow runs recorded 
      - Release 1.0, ``workload`` run: 622 of 1,519 idle slots carried a command, every command committed in the first
        or second idle slot after its acceptance (70 and 129 of 199), and 29 of 199 followed the previous command in the
        very next idle slot (runs main-2 and main-5, with the same bench lines). Release 1.1, ``workload`` run of the 1.1
-       bench, which polls BUSY with two idle cycles between the STATUS read and the CMD write: 330 of 330 node writes
-       and 118 of 118 root-cut writes committed in the idle slot right after the previous command's, and 180 of 180
-       rule writes at one every 18.0 ns, the rate at which the bus delivers their nine transfers (run main-7). The same
-       bench on 1.0's RTL gives 134 of 330 and 46 of 118. Met in release 1.1.
+       bench, which polls BUSY with two idle cycles between the STATUS read and the CMD write: 343 of 343 node writes
+       and 104 of 104 root-cut writes committed in the idle slot right after the previous command's, and 180 of 180
+       rule writes at one every 18.0 ns, the rate at which the bus delivers their nine transfers (sign-off's run in
+       main-7). The simulator's run of the same bench draws another sequence and gives 330 of 330 and 118 of 118, and on
+       1.0's RTL 134 of 330 and 46 of 118 (``make eco-sim-r6-1.0``, run errata-dfbe916). Met in release 1.1.
    * - R7
      - The sizing rule (synthesized cells nearest 50,000) can pick a RULE_SLOTS that the floorplan cannot hold.
      - high

@@ -106,8 +106,9 @@ All figures are from run main-7 on commit ``dfbe916``, which rebuilt the ECO lay
      - 900 Mpps
    * - Table writes in the idle tenth (review finding R6)
      - back-to-back writes in consecutive idle slots
-     - 330 of 330 node writes and 118 of 118 root-cut writes in the idle slot right after the previous command's;
-       rule writes at one every 18.0 ns, the bus's rate
+     - 343 of 343 node writes and 104 of 104 root-cut writes in the idle slot right after the previous command's;
+       rule writes at one every 18.0 ns, the bus's rate (1.0's RTL on the simulator's run of the same bench: 134 of
+       330 and 46 of 118, run errata-dfbe916)
    * - Outline and utilization
      - about 1.5:1 at 52%, die at most 55,567 um2
      - unchanged outline, 54.5% routed
@@ -141,7 +142,7 @@ Open and unchecked in 1.1
 - The two ``hclk`` scan chains hold 565 and 564 flops against 413 to 415 in the ``core_clk`` chains, because no chain
   crosses clocks and the scan pins are unchanged. A full shift takes 565 cycles instead of 418.
 - The ``workload`` run models the master with two idle cycles between its STATUS read and its CMD write. With three,
-  the bus itself limits the rate and 265 of 330 node writes make the next idle slot.
+  the bus itself limits the rate and 265 of 330 node writes make the next idle slot (simulator's run).
 - E2 shows on 1.0's RTL only with the random-latency synchronizers, which add up to one cycle and up to 1.0 ns on every
   change. The signed-off bench runs at fixed clock phases and cannot reach the worst-case crossing.
 - A pulse of one or two low edges on ``hresetn``, shorter than the minimum length, raises the fabric's reset state

@@ -12,7 +12,7 @@ ECO_SIM_DIR ?= $(ECO_BUILD)/sim
 ECO_RUNS := $(shell python3 -c 'import json; print(" ".join(a[1:].replace(" +", "_").replace("=", "-") for a in json.load(open("eco/design.json"))["bench"]["plusargs"]))')
 eco_plusargs = $$(echo '+$(1)' | sed 's/_/ +/g; s/-/=/g')
 
-.PHONY: eco-tb eco-sim eco-sim-random eco-sim-e1-1.0 eco-sim-e2-1.0 eco-sim-e1-1.1 eco-sim-e2-1.1 eco-faults
+.PHONY: eco-tb eco-sim eco-sim-random eco-sim-r6-1.0 eco-sim-e1-1.0 eco-sim-e2-1.0 eco-sim-e1-1.1 eco-sim-e2-1.1 eco-faults
 
 # Patch copies of the 1.0 bench and model
 $(STAMPS)/eco_tb.sha: FORCE
@@ -91,6 +91,13 @@ eco-sim-e1-1.0: $(ECO_BUILD)/sim_1.0/files.f
 eco-sim-e2-1.0: $(ECO_BUILD)/sim_1.0/random.f
 	@$(call ECO_SIM_RUN,$<,$(SIM_SEED),$(ECO_E2_ARGS) $(ECO_OLD_RESETS),,$(ECO_BUILD)/sim_1.0/e2.log); \
 	eco/check_run.sh $(ECO_BUILD)/sim_1.0/e2.log $$? e2-1.0 '$(ECO_E2_MESSAGE)'
+
+# R6 on the 1.0 RTL: the workload run of the 1.1 bench must miss the next idle slot there
+ECO_R6_MESSAGE := writes in the next idle slot
+
+eco-sim-r6-1.0: $(ECO_BUILD)/sim_1.0/files.f
+	@$(call ECO_SIM_RUN,$<,$(SIM_SEED),+test=workload,,$(ECO_BUILD)/sim_1.0/workload.log); \
+	eco/check_run.sh $(ECO_BUILD)/sim_1.0/workload.log $$? r6-1.0 '$(ECO_R6_MESSAGE)'
 
 eco-sim-e1-1.1: $(ECO_SIM_DIR)/files.f
 	@$(call ECO_SIM_RUN,$<,$(SIM_SEED),$(ECO_E1_ARGS),,$(ECO_SIM_DIR)/e1-1.1.log); \

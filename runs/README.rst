@@ -186,6 +186,6 @@ failing on 1.0's RTL and passing on 1.1's. ``eco_1.1.rst`` records the functiona
 and ``layout_1.1.png`` are the routed layouts of the two releases with the supply nets hidden. In run main-7 the
 workload run of the 1.1 bench printed::
 
-    node writes in the next idle slot: 330 of 330
-    root-cut writes in the next idle slot: 118 of 118
+    node writes in the next idle slot: 343 of 343
+    root-cut writes in the next idle slot: 104 of 104
     rule writes in the first idle slot after capture: 180 of 180, one every 18.0 ns offered and 18.0 ns committed

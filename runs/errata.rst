@@ -1,7 +1,7 @@
-Errata E1 and E2 on 1.0's RTL and on 1.1's
-==========================================
+Errata E1 and E2, and R6, on 1.0's RTL and on 1.1's
+===================================================
 
-Run errata-dfbe916 made the four targets below on the checkout and build of run main-7 (commit ``dfbe916``). Each
+Run errata-dfbe916 made the targets below on the checkout and build of run main-7 (commit ``dfbe916``). Each
 1.0 target passes only if 1.0's RTL fails with the bench's own message, and each 1.1 target only if 1.1's RTL passes.
 The E1 case holds a rule read over a fabric reset of the minimum length and reads at the first edge after it. The E2
 case asserts the fabric reset in each cycle around completed commands, a clear and a clear-error included, with a
@@ -32,6 +32,25 @@ model of each synchronizer that adds a random extra cycle and up to 1.0 ns on ev
     eco-sim: PASS e2-1.1
       minimum lengths: core reset 14 core_clk edges, fabric reset 7 hclk edges (rated 16 and 8)
       30928 checks, 0 mismatches, 24833 results
+
+R6, the write rate of the idle tenth, shows the same way. The workload run of the 1.1 bench requires every node and
+root-cut write to commit in the idle slot right after the previous command's. The simulator's run of it (``make
+eco-sim``) printed on 1.1's RTL::
+
+    node writes in the next idle slot: 330 of 330
+    root-cut writes in the next idle slot: 118 of 118
+    rule writes in the first idle slot after capture: 180 of 180, one every 18.0 ns offered and 18.0 ns committed
+
+and ``make eco-sim-r6-1.0``, which passes only if 1.0's RTL misses, printed the lines below. That target was added
+after ``dfbe916``, so it ran on a later checkout whose bench, 1.0 RTL and 1.1 patch are those of ``dfbe916``::
+
+    eco-sim: PASS r6-1.0 fails as it must:
+      node writes in the next idle slot: 134 of 330
+      root-cut writes in the next idle slot: 46 of 118
+      BENCH FAIL
+
+The sign-off command runs the same bench in another simulator, which draws another sequence of writes. In run main-7
+it printed 343 of 343 node writes and 104 of 104 root-cut writes.
 
 The 1.1 runs use resets one core and one fabric edge shorter than the rated 16 and 8 edges, and 1.0's runs the rated
 lengths of 1.0. A replayed node write is invisible on 1.0, which replays only its newest command, so the failing E2

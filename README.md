@@ -26,7 +26,7 @@ errata of 1.0 that 1.1 fixes, are in `doc/release.rst`.
 | Scan shift at 100 MHz | slack >= 0 | +0.579 ns setup at SS, all 16 chains shift |
 | Latency, key to result | 11 cycles at most | 11 cycles for every result |
 | Sustained lookups, nine keys in ten cycles | >= 892.9 Mpps | 900 Mpps |
-| Table writes in the idle tenth (review finding R6) | back-to-back writes in consecutive idle slots | 330 of 330 node and 118 of 118 root-cut writes in the idle slot right after the previous command's, rule writes at the bus's rate (1.0 on the same bench: 134 of 330 and 46 of 118) |
+| Table writes in the idle tenth (review finding R6) | back-to-back writes in consecutive idle slots | 343 of 343 node and 104 of 104 root-cut writes in the idle slot right after the previous command's, rule writes at the bus's rate (1.0's RTL on the simulator's run of the same bench: 134 of 330 and 46 of 118, run errata-dfbe916 in `runs/errata.rst`) |
 | ECO against release 1.0's layout | ports, pins, outline, placement and clock tree kept | 1,153 cells added, 46 removed, 0 resized, 0 moved, 2,208 nets rerouted |
 | Outline and starting utilization | about 1.5:1 at 52% | 1.498:1, 54.5% routed |
 | Die area, fixed at RTL freeze | at most 55,567 um2 | 55,566 um2 |
