@@ -14,7 +14,7 @@ pipeline leaves in every ten cycles. The block is flat, on ASAP7 at 1.0 GHz, and
 **Release 1.1** is commit `dfbe916`. It puts two commands in flight across the crossing from the fabric to the core,
 made as an RTL patch (`eco/rtl.patch`) that the build applies to a copy of release 1.0's RTL and a scripted functional
 ECO on release 1.0's routed layout (`runs/eco_1.1.rst`). `make signoff-1.1` from a clean checkout of it gave
-`SIGNOFF PASS hazel_cls_1.1: 30 passed` with every own check passing (run main-7), `signoff run
+`SIGNOFF PASS hazel_cls_1.1: 31 passed` with every own check passing (run main-7), `signoff run
 signoff/hazel_cls_1.1.toml --release` on the same build passed the release bars with nothing pending (run rel-1.1),
 and `make signoff` from the same checkout still signs off release 1.0 (run main-8). The release notes, with the two
 errata of 1.0 that 1.1 fixes, are in `doc/release.rst`.
