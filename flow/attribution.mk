@@ -1,0 +1,77 @@
+# Attribution of cells and power on a routed layout
+
+ATTR_START_DIR ?= $(PNR_DIR)
+ATTR_START_STAGES ?= 3_place 4_cts 5_global_route 5_route 5_recover 6_eco final
+ATTR_PNR_DIR ?= $(ECO_PNR_DIR)
+ATTR_PNR_STAGES ?= 6_eco final
+ATTR_PNR_LABEL ?= eco
+ATTR_SIGNOFF_DIR ?= $(BUILD)/signoff/$(DESIGN)_1.1
+ATTR_LEF ?= $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(RELEASE)/lef/fakeram_256x64.lef $(RELEASE)/lef/fakeram_256x128.lef
+ATTR_PYTHON ?= python3
+ATTR_GAP_SESSIONS := flow:slow:SS flow:fast:FF func:slow:SS func:fast:FF
+
+.PHONY: attribution-bad
+
+# Cells, power, timer gap and macro clocks of one layout, into ATTR_DIR
+# The four timer sessions run side by side at one thread each.
+attribution-%:
+	$(eval ATTR_DIR ?= $(BUILD)/attribution_$*)
+	@mkdir -p $(ATTR_DIR)/gap
+	@echo "attribution: cells of $(ATTR_PNR_DIR), log in $(ATTR_DIR)/cells.log"
+	@$(ATTR_PYTHON) scripts/attribute_cells.py --start-dir $(ATTR_START_DIR) --start-stages "$(ATTR_START_STAGES)" \
+	    --pnr-dir $(ATTR_PNR_DIR) --pnr-stages "$(ATTR_PNR_STAGES)" --pnr-label "$(ATTR_PNR_LABEL)" \
+	    --lef $(ATTR_LEF) --out $(ATTR_DIR) > $(ATTR_DIR)/cells.log 2>&1; status=$$?; \
+	    grep '^attribute_cells: ' $(ATTR_DIR)/cells.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^attribute_cells: PASS' $(ATTR_DIR)/cells.log; then \
+	        tail -n 5 $(ATTR_DIR)/cells.log; echo "attribution: FAIL: cells"; exit 1; fi
+	@echo "attribution: power of $(ATTR_SIGNOFF_DIR)"
+	@$(ATTR_PYTHON) scripts/attribute_power.py --cells $(ATTR_DIR)/cells.tsv --signoff $(ATTR_SIGNOFF_DIR) \
+	    --out $(ATTR_DIR) > $(ATTR_DIR)/power.log 2>&1; status=$$?; \
+	    grep '^attribute_power: ' $(ATTR_DIR)/power.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^attribute_power: PASS' $(ATTR_DIR)/power.log; then \
+	        tail -n 5 $(ATTR_DIR)/power.log; echo "attribution: FAIL: power"; exit 1; fi
+	@for session in $(ATTR_GAP_SESSIONS); do \
+	    set -- $$(echo $$session | tr : ' '); \
+	    echo "attribution: layout timer, $$1.sdc at $$3, log in $(ATTR_DIR)/gap/$$1_$$3.log"; \
+	    ( PNR_DIR=$(ATTR_PNR_DIR) FLOW_SDC=constraints/$$1.sdc GAP_CORNER=$$2 GAP_OUT=$(ATTR_DIR)/gap/$$1_$$3.tsv \
+	      THREADS=1 timeout 1800 $(PNR_RUN) scripts/timer_gap.tcl > $(ATTR_DIR)/gap/$$1_$$3.log 2>&1; \
+	      echo $$? > $(ATTR_DIR)/gap/$$1_$$3.status ) & \
+	done; wait; \
+	failed=0; \
+	for session in $(ATTR_GAP_SESSIONS); do \
+	    set -- $$(echo $$session | tr : ' '); log=$(ATTR_DIR)/gap/$$1_$$3.log; \
+	    grep '^timer_gap: ' $$log; \
+	    if [ "$$(cat $(ATTR_DIR)/gap/$$1_$$3.status)" != 0 ] || ! grep -q '^timer_gap: PASS' $$log; then \
+	        tail -n 5 $$log; echo "attribution: FAIL: layout timer, $$1.sdc at $$3"; failed=1; fi; \
+	done; \
+	exit $$failed
+	@$(ATTR_PYTHON) scripts/timer_gap.py --gap-dir $(ATTR_DIR)/gap --signoff $(ATTR_SIGNOFF_DIR) --out $(ATTR_DIR) \
+	    > $(ATTR_DIR)/timer_gap.log 2>&1; status=$$?; \
+	    grep '^timer_gap: ' $(ATTR_DIR)/timer_gap.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^timer_gap: PASS' $(ATTR_DIR)/timer_gap.log; then \
+	        tail -n 5 $(ATTR_DIR)/timer_gap.log; echo "attribution: FAIL: timer gap"; exit 1; fi
+	@{ \
+	    echo "Attribution of $(ATTR_PNR_DIR)/final, power and sign-off timing from $(ATTR_SIGNOFF_DIR)"; echo; \
+	    sed -n '/^By class$$/,/^By class in detail$$/p' $(ATTR_DIR)/hold_buffers.txt | sed '$$d' | sed '1s/^/Hold buffers, /'; \
+	    sed -n '/^By stage and name$$/,/^By the net they drive$$/p' $(ATTR_DIR)/repair_buffers.txt | sed '$$d' | \
+	        sed '1s/^/Timing-repair buffers, /'; \
+	    sed -n '/^By group$$/,/^By threshold$$/p' $(ATTR_DIR)/power.txt | sed '$$d' | sed '1s/^/Standard-cell power, /'; \
+	    echo "Timer gap"; echo; cat $(ATTR_DIR)/timer_gap_summary.txt; echo; \
+	    cat $(ATTR_DIR)/macro_clocks.txt; \
+	} > $(ATTR_DIR)/attribution.txt
+	@echo "attribution: PASS: reports in $(ATTR_DIR), summary $(ATTR_DIR)/attribution.txt"
+
+# A layout with a cell of no class must stop the cell attribution with its message
+ATTR_BAD_CASE := tests/cases/attr_unclassified_cell.sh
+attribution-bad:
+	@mkdir -p $(BUILD)/attribution_bad
+	@ATTR_PYTHON=$(ATTR_PYTHON) ATTR_LEF="$(ATTR_LEF)" bash $(ATTR_BAD_CASE) $(BUILD)/attribution_bad \
+	    > $(BUILD)/attribution_bad/case.log 2>&1; status=$$?; \
+	    grep '^attribute_cells: \|^attr_unclassified_cell: ' $(BUILD)/attribution_bad/case.log; \
+	    if [ $$status -ne 0 ] && grep -q '^attribute_cells: FAIL: 1 cells in no class, first mystery1 ' \
+	        $(BUILD)/attribution_bad/case.log; then \
+	        echo "attribution-bad: PASS: $(ATTR_BAD_CASE) fails as it must"; \
+	    else \
+	        echo "attribution-bad: FAIL: $(ATTR_BAD_CASE) was not caught"; exit 1; \
+	    fi
