@@ -126,3 +126,60 @@ $(ECO_PNR_DIR)/pictures/eco_region.png: $(ECO_PNR_DIR)/final.def flow/eco_pictur
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_CELLS="$(ECO_NEW_CELLS)" \
 	    openroad -gui -exit -no_init flow/eco_picture.tcl > $(@D)/eco_region.log 2>&1 || { tail -n 5 $(@D)/eco_region.log; exit 1; }
 	@grep '^picture: ' $(@D)/eco_region.log
+
+# Release 1.2: full implementation of the 1.1 RTL, with the settings layer of 1.2 over those of 1.0
+# R12_BUILD and R12_LAYER may name a trial folder and further layers.
+R12_BUILD ?= $(BUILD)/r12
+R12_PNR_DIR := $(R12_BUILD)/pnr
+R12_STAMPS := $(R12_BUILD)/stamps
+R12_LAYER ?= flow/hazel_cls/settings_1.2.tcl
+R12_PNR_ENV := NETLIST=$(ECO_SYNTH_NETLIST) PNR_DIR=$(R12_PNR_DIR) FLOW_SDC=$(PNR_SDC) FLOW_LAYER="$(R12_LAYER)"
+
+.PHONY: place-1.2 cts-1.2 route-1.2 layout-1.2
+place-1.2: $(R12_PNR_DIR)/3_place.odb
+cts-1.2: $(R12_PNR_DIR)/4_cts.odb
+route-1.2: $(R12_PNR_DIR)/5_route.odb
+layout-1.2: $(R12_PNR_DIR)/final.gds
+
+$(R12_STAMPS)/layer.sha: FORCE
+	@scripts/stamp.sh $@ $(R12_LAYER)
+$(R12_STAMPS)/clock.sha: FORCE
+	@scripts/stamp.sh $@ flow/hazel_cls/restitch.tcl flow/hazel_cls/macro_clock.tcl
+$(R12_STAMPS)/netlist.sha: $(ECO_SYNTH_NETLIST) FORCE
+	@scripts/stamp.sh $@ $(ECO_SYNTH_NETLIST)
+
+# Run one stage of release 1.2 with its log
+# Usage: $(call r12_stage,SCRIPT,LOG)
+define r12_stage
+	@mkdir -p $(R12_PNR_DIR)/logs
+	@echo "flow: $(1) -> $(R12_PNR_DIR)/logs/$(2).log"
+	@$(R12_PNR_ENV) $(PNR_RUN) $(PNR_SCRIPTS)/$(1).tcl > $(R12_PNR_DIR)/logs/$(2).log 2>&1 || \
+	    { tail -n 20 $(R12_PNR_DIR)/logs/$(2).log; echo "flow: $(1) failed"; exit 1; }
+	@grep '^flow: \|^restitch: \|^recover: ' $(R12_PNR_DIR)/logs/$(2).log | tail -n 12
+endef
+
+$(R12_PNR_DIR)/1_floorplan.odb $(R12_PNR_DIR)/1_floorplan.def &: $(R12_STAMPS)/netlist.sha $(STAMPS)/synth_rule_slots \
+        $(RELEASE)/done $(STAMPS)/pnr_common.sha $(R12_STAMPS)/layer.sha $(STAMPS)/pnr_floorplan.sha $(STAMPS)/pnr_scan.sha
+	$(call r12_stage,floorplan,1_floorplan)
+
+$(R12_PNR_DIR)/2_pdn.odb $(R12_PNR_DIR)/2_pdn.def &: $(R12_PNR_DIR)/1_floorplan.odb $(STAMPS)/pnr_pdn.sha
+	$(call r12_stage,pdn,2_pdn)
+
+$(R12_PNR_DIR)/3_place.odb $(R12_PNR_DIR)/3_place.def &: $(R12_PNR_DIR)/2_pdn.odb $(STAMPS)/pnr_place.sha $(STAMPS)/pnr_scan.sha
+	$(call r12_stage,place,3_place)
+
+$(R12_PNR_DIR)/4_cts.odb $(R12_PNR_DIR)/4_cts.def &: $(R12_PNR_DIR)/3_place.odb $(STAMPS)/pnr_clock.sha $(R12_STAMPS)/clock.sha
+	$(call r12_stage,clock,4_cts)
+
+$(R12_PNR_DIR)/5_route.odb $(R12_PNR_DIR)/5_route.def &: $(R12_PNR_DIR)/4_cts.odb $(STAMPS)/pnr_route.sha
+	$(call r12_stage,route,5_route)
+
+$(R12_PNR_DIR)/5_recover.odb $(R12_PNR_DIR)/5_recover.def &: $(R12_PNR_DIR)/5_route.odb $(STAMPS)/pnr_recover.sha
+	$(call r12_stage,recover,5_recover)
+
+$(R12_PNR_DIR)/6_eco.odb $(R12_PNR_DIR)/6_eco.def &: $(R12_PNR_DIR)/5_recover.odb $(STAMPS)/pnr_eco.sha
+	$(call r12_stage,eco,6_eco)
+
+$(R12_PNR_DIR)/final.odb $(R12_PNR_DIR)/final.def $(R12_PNR_DIR)/final.v $(R12_PNR_DIR)/final.gds &: \
+        $(R12_PNR_DIR)/6_eco.odb $(STAMPS)/pnr_finish.sha
+	$(call r12_stage,finish,final)

@@ -128,6 +128,21 @@ read_constraints
 estimate_parasitics -placement
 report_clock_skew
 
+# Stitch the chains again along the trees
+if {$scan_restitch} {
+    source flow/hazel_cls/scan.tcl
+    source flow/hazel_cls/restitch.tcl
+    scan_restitch_chains
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Set the macros' clock arrivals from their drivers and input ranks
+if {$macro_clock_balance} {
+    source flow/hazel_cls/macro_clock.tcl
+    balance_macro_clocks $macro_clock_reserve $macro_clock_levels
+}
+
 # Repair setup, then hold
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -3,7 +3,7 @@
 source flow/hazel_cls/setup.tcl
 source flow/lib.tcl
 set ::clock_tree_built 1
-load_stage 5_route
+load_stage $eco_start
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -27,7 +27,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 
 # Place again for timing with the chains in
-global_placement -timing_driven -density $place_density -skip_initial_place
+global_placement -timing_driven -density $place_density -skip_initial_place {*}$place_timing_options
 estimate_parasitics -placement
 
 # Buffer long and heavy nets, scan_en included

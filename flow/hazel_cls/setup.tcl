@@ -46,6 +46,7 @@ set side_pin_layer M4
 set scan_chains 16
 set scan_core_chains 14
 set scan_first_stage_pattern *sync_stage1*
+set scan_restitch 0
 
 # Power grid
 set rail_width 0.018
@@ -58,6 +59,7 @@ set cut_pitch_top 0.114
 
 # Placement
 set place_density 0.62
+set place_timing_options {}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
 # Clock tree
@@ -65,11 +67,18 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
+set macro_clock_balance 0
+set macro_clock_reserve 30
+set macro_clock_levels 3
 set hold_margin [setting HOLD_MARGIN 10]
 set setup_margin 30
 set slew_margin 10
 
-# Routing
+# Routing and repair of the routed design
+set eco_start 5_route
+set power_recovery 0
+set recovery_setup_reserve 50
+set recovery_headroom 20
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
@@ -79,4 +88,9 @@ foreach vt $vt_list {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$vt
     }
+}
+
+# Settings layers of a later release, by stage as above
+foreach layer [setting FLOW_LAYER ""] {
+    source $layer
 }

@@ -1,0 +1,231 @@
+# Hazel-CLS scan chains along the clock trees
+
+# Order leaf groups in strips, up one strip and down the next
+proc leaf_strip_order {groups strips axis} {
+    set keyed {}
+    foreach {leaf flops} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach flop $flops {
+            lassign [$flop getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $flops]
+        lappend keyed [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf $flops]
+    }
+    set first [expr {$axis eq "x" ? 0 : 1}]
+    set second [expr {1 - $first}]
+    set keyed [lsort -real -index $first $keyed]
+    set count [llength $keyed]
+    set result {}
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set from [expr {$strip * $count / $strips}]
+        set to [expr {($strip + 1) * $count / $strips - 1}]
+        set part [lsort -real -index $second [lrange $keyed $from $to]]
+        if {$strip % 2} {
+            set part [lreverse $part]
+        }
+        foreach entry $part {
+            lappend result [lindex $entry 2] [lindex $entry 3]
+        }
+    }
+    return $result
+}
+
+# Find the net behind a scan input's port buffers, which stay
+proc chain_input_net {index} {
+    set net [port_net "scan_in\[$index\]"]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            break
+        }
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $net
+}
+
+# Find the input of the first buffer behind a chain's last flop, on the way to its scan output
+proc chain_output_pin {index} {
+    set net [port_net "scan_out\[$index\]"]
+    set input NULL
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            error "restitch: scan_out\[$index\] has no driver"
+        }
+        if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            break
+        }
+        set input [$driver findITerm A]
+        set net [$input getNet]
+    }
+    if {$input eq "NULL"} {
+        error "restitch: scan_out\[$index\] has no buffer behind its chain"
+    }
+    return $input
+}
+
+# Remove buffers left driving nothing, back to the first cell with another load
+proc remove_dangling_buffers {nets} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            if {[llength [$net getBTerms]] > 0} {
+                continue
+            }
+            set driver NULL
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } else {
+                    incr loads
+                }
+            }
+            if {$loads > 0 || $driver eq "NULL"} {
+                continue
+            }
+            if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+                continue
+            }
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr removed
+            if {$input ne "NULL"} {
+                lappend next $input
+            }
+        }
+        set nets $next
+    }
+    return $removed
+}
+
+# Stitch the chains again once the clock trees are built
+# Each chain takes a run of leaves in strip order, as many flops as before. Within the chain the leaves
+# follow in falling clock arrival at the fast corner, and the flops of a leaf likewise, so that every
+# shift path either stays on one leaf or steps to an earlier clock, and needs no hold padding.
+proc scan_restitch_chains {} {
+    global scan_chains scan_core_chains scan_first_stage_pattern
+    set block [ord::get_db_block]
+    set domains [dict create core_clk {} hclk {}]
+    set old_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set source [clock_source [iterm_net $inst CLK]]
+        if {![dict exists $domains $source]} {
+            error "restitch: flop [$inst getName] is clocked from '$source'"
+        }
+        set leaf [[$inst findITerm CLK] getNet]
+        set arrival [get_property [sta::find_pin [$inst getName]/CLK] arrival_min_rise]
+        dict lappend domains $source [list $inst $leaf $arrival]
+    }
+
+    # Take the old chains off, once every arrival is read
+    foreach inst [$block getInsts] {
+        set si [$inst findITerm SI]
+        if {$si ne "NULL" && [$si getNet] ne "NULL"} {
+            lappend old_nets [$si getNet]
+            $si disconnect
+        }
+    }
+
+    set chain_counts [dict create core_clk $scan_core_chains hclk [expr {$scan_chains - $scan_core_chains}]]
+    set axes [dict create core_clk x hclk y]
+    set index 0
+    foreach domain {core_clk hclk} {
+        set entries [dict get $domains $domain]
+        set groups [dict create]
+        set arrival_of [dict create]
+        foreach entry $entries {
+            lassign $entry inst leaf arrival
+            dict lappend groups $leaf $inst
+            dict set arrival_of $inst $arrival
+        }
+        set ordered [leaf_strip_order $groups [dict get $chain_counts $domain] [dict get $axes $domain]]
+        set sequence {}
+        foreach {leaf flops} $ordered {
+            lappend sequence {*}$flops
+        }
+        set count [llength $sequence]
+        set chains [dict get $chain_counts $domain]
+        puts "restitch: $domain has $count flops on [dict size $groups] leaves"
+        for {set chain 0} {$chain < $chains} {incr chain} {
+            set from [expr {$chain * $count / $chains}]
+            set to [expr {($chain + 1) * $count / $chains - 1}]
+            set members [lrange $sequence $from $to]
+
+            # Order by leaf arrival, then by flop arrival, both falling
+            set leaf_sum [dict create]
+            set leaf_count [dict create]
+            foreach flop $members {
+                set leaf [[$flop findITerm CLK] getNet]
+                dict incr leaf_count $leaf
+                if {![dict exists $leaf_sum $leaf]} {
+                    dict set leaf_sum $leaf 0.0
+                }
+                dict set leaf_sum $leaf [expr {[dict get $leaf_sum $leaf] + [dict get $arrival_of $flop]}]
+            }
+            set keyed {}
+            foreach flop $members {
+                set leaf [[$flop findITerm CLK] getNet]
+                set leaf_arrival [expr {[dict get $leaf_sum $leaf] / [dict get $leaf_count $leaf]}]
+                lappend keyed [list $leaf_arrival [$leaf getName] [dict get $arrival_of $flop] $flop]
+            }
+            set keyed [lsort -real -decreasing -index 2 $keyed]
+            set keyed [lsort -ascii -index 1 $keyed]
+            set keyed [lsort -real -decreasing -index 0 $keyed]
+            set members [lmap entry $keyed {lindex $entry 3}]
+
+            # Move the last flop that is no synchronizer's first stage to the end of the chain
+            for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
+                if {![string match $scan_first_stage_pattern [[lindex $members $last] getName]]} {
+                    break
+                }
+            }
+            if {$last < 0} {
+                error "restitch: chain $index holds only synchronizer first stages"
+            }
+            set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+
+            set previous [chain_input_net $index]
+            foreach flop $members {
+                [$flop findITerm SI] connect $previous
+                set previous [[$flop findITerm QN] getNet]
+                if {$previous eq "NULL"} {
+                    set previous [odb::dbNet_create $block [$flop getName]_scan_qn]
+                    [$flop findITerm QN] connect $previous
+                }
+            }
+
+            # Drive the buffers at the scan output from the new last flop
+            set input [chain_output_pin $index]
+            lappend old_nets [$input getNet]
+            $input disconnect
+            $input connect $previous
+            lassign [[lindex $members end] getLocation] x y
+            [$input getInst] setLocation $x $y
+            puts [format "restitch: chain %d on %s has %d flops, arrivals %.1f to %.1f ps, ends at %s" $index $domain \
+                [llength $members] [dict get $arrival_of [lindex $members 0]] [dict get $arrival_of [lindex $members end]] \
+                [[lindex $members end] getName]]
+            incr index
+        }
+    }
+    set removed [remove_dangling_buffers [lsort -unique $old_nets]]
+    puts "restitch: removed $removed buffers that drove only the old scan inputs"
+}
