@@ -15,7 +15,7 @@ Hand-off views
 
 ``make views VIEWS_RUN=NAME`` writes every view from the routed layout ``build/pnr/final.odb`` into ``build/views``
 and checks it. Each Liberty view is written in a session of its own, with only that corner loaded, and from the
-function constraints without driving cells, so that no arc carries the clock port's driver.
+function constraints without driving cells, so that no arc carries the clock port's driver (see Timing views).
 
 .. list-table::
    :header-rows: 1
@@ -103,49 +103,90 @@ keep your own derates on the wires outside it.
 The minimum and maximum clock tree path of each clock pin are the block's insertion delay without derates, for your
 clock tree to balance against.
 
+Each model is written with a short script of the layout tool's own settings (``VIEWS_MODEL_SETTINGS``, by default
+``tools/views_model.tcl``), and ``make views`` stops if it is missing. The script makes the layout tool time every
+input of a gate on its own, as the open timer and sign-off do. By default the layout tool times the inputs that one
+signal drives as switching together, and with that the views put the minimum of the ``hrdata`` bits up to 15.2 ps
+early, the setup of ``hresetn`` up to 8.6 ps high and the hold of ``hsel``, ``htrans[1]`` and ``hready`` up to 6.2 ps
+high.
+
 ``make views-liberty`` compares each timing view with a fresh timer session on the view netlist, SPEF and function
 constraints, one corner at a time. For each input it takes the setup and hold requirement against its clock, and for
 each output the maximum and minimum delay from its clock pin, for each edge. Both sides are read at one point of every
 table, so that nothing is interpolated: a clock slew of 80 ps, an input slew of 20 ps and an output load of 46.08 fF,
 of which the output pin's own capacitance is part. A figure is the view's value less the timer's, so a positive
-setup, hold or maximum delay figure and a negative minimum delay figure lie on the safe side. The check fails when
-an arc differs by more than 2 ps or is found on one side only, and it writes every arc to ``logs/liberty_compare.tsv``.
-For the layout of run main-5 the largest differences are listed below.
+setup, hold or maximum delay figure and a negative minimum delay figure lie on the safe side. An arc may differ by at
+most 2 ps. The arcs in the table below may differ by more, but only on the safe side and only up to their limit
+(``VIEWS_LIBERTY_SAFE``). The check fails on any other arc past 2 ps and on an arc found on one side only, and it
+writes every arc with its verdict to ``logs/liberty_compare.tsv``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Setup
-     - Hold
-     - Clock to output, maximum
-     - Clock to output, minimum
-   * - SS
-     - +8.5 ps (``hresetn``)
-     - +0.5 ps
-     - +6.8 ps (``hrdata[0]``)
-     - -15.2 ps (``hrdata[16]``)
-   * - TT
-     - +5.3 ps (``hresetn``)
-     - -0.1 ps
-     - -2.5 ps (``res_tag[10]``)
-     - -10.7 ps (``hrdata[16]``)
-   * - FF
-     - +4.7 ps (``hresetn``)
-     - +0.1 ps
-     - -2.5 ps (``res_tag[10]``)
-     - -9.0 ps (``hrdata[22]``)
+   * - Arcs
+     - Limit
+     - Cause
+   * - ``res_tag[10]``, maximum
+     - 6 ps late
+     - The output net of ``res_tag[10]`` has 0.04 fF on its driver side and the whole load at its far end. There the
+       open timer drives the whole load, while the model writer drives the load that the net's resistance shields
+       (44.56 of 46.08 fF at SS), so the written arc was 2.3 to 2.6 ps early at 46.08 fF and 5.0 to 5.6 ps early at
+       92.16 fF. The views therefore scale the part of this arc that grows with the load by a further 1.05
+       (``VIEWS_LIBERTY_LUMPED``), which covers the 3.4% between the two loads. The arc then reads 4.0 ps late at SS.
+   * - ``res_tag[10]``, minimum
+     - 4 ps early
+     - The same net. The shielded load makes the early arc 2.3 to 2.6 ps early at every corner, which is safe.
+   * - ``hrdata``, maximum
+     - 3 ps late
+     - The model writer's late arcs of the ``hclk`` outputs lie above its own timer by the same amount at every clock
+       slew and load, 0.2 to 0.5 ps on ``hreadyout``, ``hresp``, ``irq`` and the ``hclk`` scan outputs and 1.0 to
+       1.6 ps on ``hrdata`` (SS, without derates). The cause inside the model writer is not known. With the late
+       derate, ``hrdata[11]`` and ``hrdata[14]`` read up to 2.1 ps late at SS.
 
-The check therefore fails for run main-5, on 48 of 4140 arcs. Of these, 42 lie on the safe side: the setup
-requirements of ``hresetn`` falling and ``hwdata[0]`` rising, some ``hrdata`` bits up to 6.8 ps late at the maximum
-and up to 15.2 ps early at the minimum, and the minimum of ``res_tag[10]``. The other six are the maximum of
-``res_tag[10]`` on both edges, which the views give 2.3 to 2.6 ps early at every corner. Add 3 ps to that arc when you
-time that port at the top. Before the clock-to-output arcs were scaled, every one of them missed, by up to
-52.9 ps early at the maximum and 31.7 ps late at the minimum (SS).
+For the layouts of release 1.0 (final layout of the 1.0 sign-off, run viewsfix-1.0) and release 1.1 (run
+viewsfix-1.1) the check passes with the largest differences below. Every other arc is within 2 ps.
 
-The views of release 1.1 (run rel-1.1) fail the same check on 65 of 4140 arcs. The six on the unsafe side are again the
-maximum of ``res_tag[10]``, 2.3 to 2.6 ps early, so the same 3 ps applies. The others lie on the safe side, among them
-the hold requirements of ``hsel``, ``htrans[1]`` and ``hready``, which read up to 6.2 ps high at SS.
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Corner
+     - Largest, safe side
+     - Largest, unsafe side
+     - Arcs past 2 ps, all allowed
+   * - 1.0
+     - SS
+     - +4.0 ps (``res_tag[10]`` maximum)
+     - +0.6 ps (``res_bitmap[60]`` minimum)
+     - 5 of 1380
+   * - 1.0
+     - TT
+     - -2.6 ps (``res_tag[10]`` minimum)
+     - +0.4 ps (``res_bitmap[6]`` minimum)
+     - 2 of 1380
+   * - 1.0
+     - FF
+     - -2.6 ps (``res_tag[10]`` minimum)
+     - +0.3 ps (``scan_out[12]`` minimum)
+     - 2 of 1380
+   * - 1.1
+     - SS
+     - +4.0 ps (``res_tag[10]`` maximum)
+     - +0.6 ps (``res_bitmap[60]`` minimum)
+     - 6 of 1380
+   * - 1.1
+     - TT
+     - -2.6 ps (``res_tag[10]`` minimum)
+     - +0.4 ps (``res_bitmap[6]`` minimum)
+     - 2 of 1380
+   * - 1.1
+     - FF
+     - -2.5 ps (``res_tag[10]`` minimum)
+     - +0.3 ps (``scan_out[12]`` minimum)
+     - 2 of 1380
+
+Before the model settings and the scaled ``res_tag[10]`` arc, the same check failed on 48 of 4140 arcs for release 1.0
+and 65 for release 1.1, with the maximum of ``res_tag[10]`` 2.3 to 2.6 ps early at every corner.
 
 Pins
 ----
@@ -590,10 +631,10 @@ too.
 
 ``make views VIEWS_RUN=NAME`` writes the views again. It reruns the layout first when any of its inputs has changed,
 then writes each corner in a session of its own and scales its clock-to-output arcs. It fails on a missing or empty
-file, a pin of the abstract that the netlist lacks, a clock pin that is not ``USE CLOCK``, or constraints that read
-with an error or leave an endpoint unconstrained. The logs are in ``build/views/logs``, together with each corner's
-timing model as the layout tool wrote it (``hazel_cls_SS_model.lib`` and so on). The other targets work on views that
-are already written.
+file, a missing script of model settings, a pin of the abstract that the netlist lacks, a clock pin that is not
+``USE CLOCK``, or constraints that read with an error or leave an endpoint unconstrained. The logs are in
+``build/views/logs``, together with each corner's timing model as the layout tool wrote it (``hazel_cls_SS_model.lib``
+and so on). The other targets work on views that are already written.
 
 .. list-table::
    :header-rows: 1
@@ -607,7 +648,7 @@ are already written.
    * - ``make views-slack``
      - the slacks of the view timing against the sign-off report, within 2 ps
    * - ``make views-liberty``
-     - the timing views against a fresh timer, within 2 ps per arc
+     - the timing views against a fresh timer, within 2 ps per arc or within the limit of an allowed arc
    * - ``make views-bad``
      - plants each fault of ``tests/cases/views_*.sh`` in a copy of the views and requires its check to fail
    * - ``make views-1.1 VIEWS_RUN=NAME``

@@ -27,10 +27,26 @@ VIEWS_LIBERTY_LOAD_FF ?= 46.08
 VIEWS_LIBERTY_TOLERANCE_PS ?= 2
 VIEWS_LIBERTY_DERATE ?= 1
 
+# Layout tool settings for the session that writes the timing model
+VIEWS_MODEL_SETTINGS ?= tools/views_model.tcl
+
+# Late arcs made pessimistic where the open timer drives a lumped load
+# The res_tag[10] output net holds only 0.04 fF on its driver side. The open timer then drives
+# the whole load, but the model writer drives the shielded one (44.56 of 46.08 fF at SS), so the
+# late arc came out 2.3 to 2.6 ps early. The part of these late arcs that grows with the load is
+# scaled by a further 1.05, which covers the 3.4% between the two loads at 46 and 92 fF.
+VIEWS_LIBERTY_LUMPED ?= res_tag[10]
+VIEWS_LIBERTY_LUMPED_FACTOR ?= 1.05
+
+# Arcs that may lie past the tolerance, on the safe side only, as PORT:KIND:LIMIT_PS
+# Each has its cause in the integration guide, section Timing views.
+VIEWS_LIBERTY_SAFE ?= res_tag[10]:output_max:6 res_tag[10]:output_min:4 hrdata[*]:output_max:3
+
 # Open tools for the steps that must match sign-off's extraction and timer
 VIEWS_OPENROAD := openroad -no_init -exit
 VIEWS_TIMER := sta -no_init -no_splash -threads 1 -exit
-VIEWS_ENV := $(PNR_ENV) VIEWS_PNR_DIR=$(VIEWS_PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LIB_DIR=$(VIEWS_LIB_DIR)
+VIEWS_ENV := $(PNR_ENV) VIEWS_PNR_DIR=$(VIEWS_PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LIB_DIR=$(VIEWS_LIB_DIR) \
+    VIEWS_MODEL_SETTINGS=$(VIEWS_MODEL_SETTINGS)
 VIEWS_CHECK_ENV := RELEASE=$(RELEASE) VIEWS_LIB_DIR=$(VIEWS_LIB_DIR) DESIGN=$(DESIGN)
 
 .PHONY: views views-check views-slack views-liberty views-bad views-1.1
@@ -77,7 +93,7 @@ endef
 # the model writer leaves out, before it becomes the view.
 $(VIEWS_DIR)/done: $(VIEWS_LIB_DIR)/done $(VIEWS_LAYOUT) $(PNR_SCRIPTS)/views.tcl $(CONSTRAINTS) \
         scripts/release_memories.tcl scripts/check_views.py scripts/check_view_timing.tcl scripts/view_design.tcl scripts/views_manifest.py \
-        scripts/derate_view_liberty.py
+        scripts/derate_view_liberty.py $(VIEWS_MODEL_SETTINGS)
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
 	@run() { \
 	    log=$(VIEWS_DIR)/logs/$$1.log; shift; echo "views: $$(basename $$log .log) -> $$log"; \
@@ -91,7 +107,8 @@ $(VIEWS_DIR)/done: $(VIEWS_LIB_DIR)/done $(VIEWS_LAYOUT) $(PNR_SCRIPTS)/views.tc
 	for corner in $(VIEWS_CORNERS); do \
 	    run liberty_$$corner VIEW_TASK=liberty VIEW_CORNER=$$corner $(PNR_RUN) $(PNR_SCRIPTS)/views.tcl || exit 1; \
 	    run derate_$$corner $(PYTHON) scripts/derate_view_liberty.py $(VIEWS_DIR)/logs/$(DESIGN)_$${corner}_model.lib \
-	        constraints/func.sdc $(VIEWS_DIR)/$(DESIGN)_$$corner.lib || exit 1; \
+	        constraints/func.sdc $(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
+	        $(if $(strip $(VIEWS_LIBERTY_LUMPED)),$(VIEWS_LIBERTY_LUMPED_FACTOR) $(foreach port,$(VIEWS_LIBERTY_LUMPED),'$(port)')) || exit 1; \
 	done
 	$(call views_check,$(VIEWS_DIR))
 	$(PYTHON) scripts/views_manifest.py $(VIEWS_DIR) $(VIEWS_PNR_DIR) "$(VIEWS_RUN)" $(VIEWS_PIN_ORDER_REFERENCE)
@@ -110,7 +127,7 @@ views-liberty: $(VIEWS_LIB_DIR)/done
 	$(PYTHON) scripts/compare_view_liberty.py $(VIEWS_DIR) $(DESIGN) "$(VIEWS_LIBERTY_CORNERS)" \
 	    "$(VIEWS_TIMER)" "$(VIEWS_CHECK_ENV) VIEW_DERATE=$(VIEWS_LIBERTY_DERATE)" \
 	    $(VIEWS_LIBERTY_CLOCK_SLEW_PS) $(VIEWS_LIBERTY_DATA_SLEW_PS) $(VIEWS_LIBERTY_LOAD_FF) \
-	    $(VIEWS_LIBERTY_TOLERANCE_PS) $(VIEWS_DIR)/logs/liberty_compare.tsv
+	    $(VIEWS_LIBERTY_TOLERANCE_PS) $(VIEWS_DIR)/logs/liberty_compare.tsv "$(VIEWS_LIBERTY_SAFE)"
 
 # Plant each fault of tests/cases/views_*.sh in a copy of the views and require the failure that
 # its expect line names, from views-check or from the target that its target line names

@@ -16,6 +16,7 @@ CHECK_KINDS = {
     "removal_rising": "hold",
 }
 SKIPPED_TYPES = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
+SAFE_SIGN = {"setup": 1, "hold": 1, "output_max": 1, "output_min": -1}
 
 
 class LibertyError(Exception):
@@ -188,6 +189,29 @@ def liberty_arcs(path, design, clock_slew, data_slew, load):
     return arcs, capacitance
 
 
+def read_allowances(text):
+    """Parse PORT:KIND:LIMIT_PS entries, where * in PORT stands for any text."""
+    allowances = []
+    for entry in text.split():
+        fields = entry.split(":")
+        if len(fields) != 3 or fields[1] not in SAFE_SIGN:
+            raise LibertyError("cannot read the allowance '%s', expected PORT:KIND:LIMIT_PS" % entry)
+        try:
+            limit = float(fields[2])
+        except ValueError:
+            raise LibertyError("cannot read the limit of the allowance '%s'" % entry)
+        pattern = re.compile("^%s$" % ".*".join(re.escape(part) for part in fields[0].split("*")))
+        allowances.append((entry, pattern, fields[1], limit))
+    return allowances
+
+
+def allowance_for(allowances, port, kind):
+    for allowance in allowances:
+        if allowance[2] == kind and allowance[1].match(port):
+            return allowance
+    return None
+
+
 def port_clocks(path):
     """Map each budgeted port of the view constraints to its clock."""
     clocks = {}
@@ -268,13 +292,19 @@ def run_corner(corner, views_dir, design, timer, environment, clock_slew, data_s
     return arcs, timed
 
 
-if len(sys.argv) != 11:
+if len(sys.argv) != 12:
     sys.exit("usage: compare_view_liberty.py VIEWS_DIR DESIGN CORNERS TIMER ENVIRONMENT "
-             "CLOCK_SLEW_PS DATA_SLEW_PS LOAD_FF TOLERANCE_PS RESULT_TSV")
+             "CLOCK_SLEW_PS DATA_SLEW_PS LOAD_FF TOLERANCE_PS RESULT_TSV ALLOWANCES")
 views_dir, design, corners, timer, environment = sys.argv[1:6]
 clock_slew, data_slew, load, tolerance = (float(value) for value in sys.argv[6:10])
 result = sys.argv[10]
 environment = dict(item.split("=", 1) for item in shlex.split(environment))
+try:
+    allowances = read_allowances(sys.argv[11])
+except LibertyError as error:
+    fail(str(error))
+for entry, _, kind, limit in allowances:
+    print("%s: %s may lie up to %g ps on the safe side" % (NAME, entry, limit))
 
 rows = []
 for corner in corners.split():
@@ -292,20 +322,43 @@ for corner in corners.split():
             difference = liberty - timer_value
         rows.append((corner, port, kind, edge, clock, liberty, timer_value, difference, endpoint))
 
-# Write every arc and its difference
+# Judge every arc past the tolerance against the allowances
+# An allowance covers only a difference on the safe side and within its limit.
+verdicts = []
+used = set()
+for row in rows:
+    corner, port, kind, edge, clock, liberty, timer_value, difference, endpoint = row
+    if difference is None:
+        verdicts.append("one side")
+        continue
+    if abs(difference) <= tolerance:
+        verdicts.append("within")
+        continue
+    allowance = allowance_for(allowances, port, kind)
+    if allowance is None:
+        verdicts.append("over")
+    elif difference * SAFE_SIGN[kind] < 0:
+        verdicts.append("unsafe")
+    elif abs(difference) > allowance[3]:
+        verdicts.append("past allowance")
+    else:
+        verdicts.append("safe")
+        used.add(allowance[0])
+
+# Write every arc, its difference and its verdict
 with open(result, "w") as handle:
-    handle.write("corner\tport\tkind\tedge\tclock\tliberty_ps\ttimer_ps\tdifference_ps\tendpoint\n")
-    for corner, port, kind, edge, clock, liberty, timer_value, difference, endpoint in rows:
-        handle.write("%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n" % (
+    handle.write("corner\tport\tkind\tedge\tclock\tliberty_ps\ttimer_ps\tdifference_ps\tendpoint\tverdict\n")
+    for (corner, port, kind, edge, clock, liberty, timer_value, difference, endpoint), verdict in zip(rows, verdicts):
+        handle.write("%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n" % (
             corner, port, kind, edge, clock,
             "missing" if liberty is None else "%.2f" % liberty,
             "missing" if timer_value is None else "%.3f" % timer_value,
-            "missing" if difference is None else "%.3f" % difference, endpoint))
+            "missing" if difference is None else "%.3f" % difference, endpoint, verdict))
 print("%s: wrote %d arcs to %s" % (NAME, len(rows), result))
 
 # Print the largest difference per corner and kind, then the worst arcs past the tolerance
-print("%-6s %-10s %-16s %-5s %11s %10s %13s %6s %6s" % (
-    "corner", "kind", "port", "edge", "liberty_ps", "timer_ps", "difference_ps", "arcs", "over"))
+print("%-6s %-10s %-16s %-5s %11s %10s %13s %6s %6s %6s" % (
+    "corner", "kind", "port", "edge", "liberty_ps", "timer_ps", "difference_ps", "arcs", "safe", "over"))
 over = []
 empty = 0
 for corner in corners.split():
@@ -318,29 +371,42 @@ for corner in corners.split():
             over.append("%s %s: no arc in the view or the timer" % (corner, kind))
             print("%-6s %-10s no arc in the view or the timer" % (corner, kind))
             continue
+        judged = [(row, verdict) for row, verdict in zip(rows, verdicts) if row[0] == corner and row[2] == kind]
         compared = [row for row in chosen if row[7] is not None]
         missing = [row for row in chosen if row[7] is None]
-        past = [row for row in compared if abs(row[7]) > tolerance]
+        past = [row for row, verdict in judged if verdict in ("over", "unsafe", "past allowance")]
+        safe = [row for row, verdict in judged if verdict == "safe"]
         if compared:
             worst = max(compared, key=lambda row: abs(row[7]))
-            print("%-6s %-10s %-16s %-5s %11.2f %10.3f %13.3f %6d %6d" % (
-                corner, kind, worst[1], worst[3], worst[5], worst[6], worst[7], len(compared), len(past)))
+            print("%-6s %-10s %-16s %-5s %11.2f %10.3f %13.3f %6d %6d %6d" % (
+                corner, kind, worst[1], worst[3], worst[5], worst[6], worst[7], len(compared), len(safe), len(past)))
         for row in missing[:5]:
             side = "the view" if row[5] is None else "the timer"
             over.append("%s %s %s %s: no arc in %s" % (corner, row[1], kind, row[3], side))
         if missing:
             print("%-6s %-10s %d arcs on one side only, first: %s %s" % (
                 corner, kind, len(missing), missing[0][1], missing[0][3]))
+        verdict_of = {id(row): verdict for row, verdict in judged}
         for row in sorted(past, key=lambda row: -abs(row[7]))[:5]:
-            over.append("%s %s %s %s: Liberty %.2f ps, timer %.3f ps, %+.3f ps" % (
-                corner, row[1], kind, row[3], row[5], row[6], row[7]))
+            verdict = verdict_of[id(row)]
+            over.append("%s %s %s %s%s: Liberty %.2f ps, timer %.3f ps, %+.3f ps" % (
+                corner, row[1], kind, row[3], "" if verdict == "over" else ", " + verdict,
+                row[5], row[6], row[7]))
         if len(past) > 5:
             over.append("%s %s: %d more arcs past %.1f ps in %s" % (corner, kind, len(past) - 5, tolerance, result))
+        for row in sorted(safe, key=lambda row: -abs(row[7])):
+            print("%s: safe: %s %s %s %s: Liberty %.2f ps, timer %.3f ps, %+.3f ps, allowed by %s" % (
+                NAME, corner, row[1], kind, row[3], row[5], row[6], row[7], allowance_for(allowances, row[1], kind)[0]))
 
+for entry, _, _, _ in allowances:
+    if entry not in used:
+        print("%s: allowance %s covers no arc in this run" % (NAME, entry))
 for line in over:
     print("%s: over: %s" % (NAME, line))
-failed = sum(1 for row in rows if row[7] is None or abs(row[7]) > tolerance)
+failed = sum(1 for verdict in verdicts if verdict in ("one side", "over", "unsafe", "past allowance"))
+accepted = verdicts.count("safe")
 if failed or empty:
-    fail("%d of %d arcs differ by more than %.1f ps or are on one side only, %d kinds without an arc" % (
-        failed, len(rows), tolerance, empty))
-print("%s: PASS: %d arcs within %.1f ps of the timer" % (NAME, len(rows), tolerance))
+    fail("%d of %d arcs differ by more than %.1f ps without an allowance or are on one side only, "
+         "%d kinds without an arc" % (failed, len(rows), tolerance, empty))
+print("%s: PASS: %d arcs within %.1f ps of the timer and %d on the safe side within their allowance" % (
+    NAME, len(rows) - accepted, tolerance, accepted))

@@ -153,27 +153,54 @@ def read_liberty(path):
     return text, library
 
 
-def scale_values(table, factor, where):
+def load_axis(table, templates, where):
+    """Return whether the load runs along the rows of a table, which must hold the output load."""
+    variables = templates.get(table[1][0])
+    if variables is None:
+        raise ParseError("%s: %s uses the unknown template %s" % (where, table[0], table[1][0]))
+    if variables == ["input_net_transition", "total_output_net_capacitance"]:
+        return True
+    if variables == ["total_output_net_capacitance"]:
+        return False
+    raise ParseError("%s: %s varies %s, not the clock slew and the output load" % (
+        where, table[0], " and ".join(variables)))
+
+
+def scale_values(table, factor, where, lumped=1.0, along_rows=True):
+    """Scale a delay table, and further scale the part of each delay that grows with the load."""
     values = table[2].get("values")
     if values is None or not values[1]:
         raise ParseError("%s: %s has no values" % (where, table[0]))
-    edits = []
-    for (start, end), row in zip(values[4], values[1]):
+    rows = []
+    for row in values[1]:
         try:
-            numbers = [float(entry) for entry in row.split(",")]
+            rows.append([float(entry) * factor for entry in row.split(",")])
         except ValueError:
             raise ParseError("%s: cannot read %s values '%s'" % (where, table[0], row))
-        scaled = ",".join(("%.2f" % (entry * factor)).rstrip("0").rstrip(".") for entry in numbers)
+    if lumped != 1.0:
+        if along_rows:
+            rows = [[row[0] + (entry - row[0]) * lumped for entry in row] for row in rows]
+        else:
+            rows = [[rows[0][0] + (entry - rows[0][0]) * lumped for entry in rows[0]]] + rows[1:]
+    edits = []
+    for (start, end), row in zip(values[4], rows):
+        scaled = ",".join(("%.2f" % entry).rstrip("0").rstrip(".") for entry in row)
         edits.append((start, end, '"%s"' % scaled))
     return edits
 
 
-def derate(library, factors):
+def derate(library, factors, lumped_factor, lumped_ports):
+    templates = {}
+    for group in library[3]:
+        if group[0] == "lu_table_template":
+            templates[group[1][0]] = [group[2][name] for name in ("variable_1", "variable_2", "variable_3")
+                                      if name in group[2]]
     cells = [group for group in library[3] if group[0] == "cell"]
     if not cells:
         raise ParseError("no cell in the library")
     edits = []
-    counts = {"early": 0, "late": 0, "outputs": 0}
+    counts = {"early": 0, "late": 0, "outputs": 0, "lumped": 0}
+    found = set()
     for cell in cells:
         pins = []
         for group in cell[3]:
@@ -208,12 +235,17 @@ def derate(library, factors):
                 tables = [group[0] for group in timing[3]]
                 if not DELAY_TABLES & set(tables):
                     raise ParseError("%s: no cell_rise or cell_fall table" % where)
+                lumped = lumped_factor if side == "late" and name in lumped_ports else 1.0
                 for table in timing[3]:
                     if table[0] in DELAY_TABLES:
-                        edits += scale_values(table, factors[side], where)
+                        along_rows = load_axis(table, templates, where)
+                        edits += scale_values(table, factors[side], where, lumped, along_rows)
                     elif table[0] not in SLEW_TABLES:
                         raise ParseError("%s: unknown table %s" % (where, table[0]))
                 counts[side] += 1
+                if lumped != 1.0:
+                    counts["lumped"] += 1
+                    found.add(name)
             # The early arc is the one with an sdf_cond, so each clock needs exactly one of each.
             for (timing_type, related), sides in sorted(arcs.items()):
                 if sorted(sides) != ["early", "late"]:
@@ -221,12 +253,24 @@ def derate(library, factors):
                         name, " and ".join(sorted(sides)), related))
     if counts["outputs"] == 0:
         raise ParseError("no output pin with a clock-to-output arc")
+    missing = sorted(set(lumped_ports) - found)
+    if missing:
+        raise ParseError("no late clock-to-output arc on %s" % ", ".join(missing))
     return edits, counts
 
 
-if len(sys.argv) != 4:
-    sys.exit("usage: derate_view_liberty.py MODEL_LIB CONSTRAINTS_SDC VIEW_LIB")
+if len(sys.argv) < 4 or len(sys.argv) == 5:
+    sys.exit("usage: derate_view_liberty.py MODEL_LIB CONSTRAINTS_SDC VIEW_LIB [LUMPED_FACTOR PORT...]")
 model, constraints, view = sys.argv[1:4]
+lumped_factor = 1.0
+lumped_ports = sys.argv[5:]
+if lumped_ports:
+    try:
+        lumped_factor = float(sys.argv[4])
+    except ValueError:
+        fail("cannot read the factor '%s'" % sys.argv[4])
+    if lumped_factor < 1.0:
+        fail("the factor %g on the load part of late arcs must not be below 1" % lumped_factor)
 
 # Read the factors
 try:
@@ -242,7 +286,7 @@ try:
     text, library = read_liberty(model)
     if MARK in text:
         raise ParseError("derated already")
-    edits, counts = derate(library, factors)
+    edits, counts = derate(library, factors, lumped_factor, lumped_ports)
 except (OSError, ParseError) as error:
     fail("%s: %s" % (model, error))
 for start, end, replacement in sorted(edits, reverse=True):
@@ -254,4 +298,7 @@ with open(view, "w") as handle:
     handle.write(text)
 print("%s: %d late and %d early arcs of %d outputs, %d delay rows scaled" % (
     NAME, counts["late"], counts["early"], counts["outputs"], len(edits)))
+if lumped_ports:
+    print("%s: load part of the late arcs of %s scaled by %g more, %d arcs" % (
+        NAME, " ".join(lumped_ports), lumped_factor, counts["lumped"]))
 print("%s: wrote %s" % (NAME, view))

@@ -145,6 +145,19 @@ puts "views: wrote $model_sdc without [expr {[llength $lines] - [llength $kept]}
 # Time the routed design and write the timing model of this corner
 # The model's clock-to-output arcs lack the derates, so the views flow scales them into the view.
 read_sdc $model_sdc
+
+# Apply the layout tool's own model settings
+# By default the layout tool times the inputs of a gate that one signal drives as switching
+# together, which the open timer never does, and the hrdata and hresetn arcs came out up to 15 ps
+# apart. The script of VIEWS_MODEL_SETTINGS turns that off in this session.
+set model_settings [setting VIEWS_MODEL_SETTINGS ""]
+if {$model_settings eq "" || ![file isfile $model_settings]} {
+    error "views: VIEWS_MODEL_SETTINGS names no script ('$model_settings')"
+}
+source $model_settings
+puts "views: model settings from $model_settings"
+
+# Report the slacks and write the model
 puts "views: setup_wns_ns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]]"
 puts "views: hold_wns_ns [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
 set model $views_dir/logs/${design}_${corner}_model.lib
