@@ -62,6 +62,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include eco/eco.mk
 -include flow/flow.mk
+-include flow/attribution.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -102,3 +103,54 @@ check-withdrawn-1.1: release
 	scripts/check_withdrawn.sh $(RELEASE) $(ECO_SYNTH_NETLIST) $(ECO_RTL_FILES) \
 	    $(wildcard $(ECO_PNR_DIR)/*.v $(ECO_PNR_DIR)/*.def $(ECO_PNR_DIR)/*.gds)
 -include flow/views.mk
+
+# Release 1.2: sign-off of the new layout, then the own checks with the targets of 1.2
+R12_OWN_CHECKS := PNR_DIR=$(R12_PNR_DIR) SCAN_DIR=$(R12_BUILD)/scan XPROP_DIR=$(R12_BUILD)/xprop \
+    XPROP_NETLISTS="$(ECO_SYNTH_NETLIST) $(R12_PNR_DIR)/final.v" TARGETS_DIR=$(R12_BUILD)/targets TARGETS_STAGES=final \
+    CLOCKS_DIR=$(R12_BUILD)/clocks CLOCKS_STAGES=final TARGETS_SLVT_LIMIT=17.2 CLOCKS_HOLD_LIMIT=2900
+CHAIN_TOLERANCE := 4
+.PHONY: signoff-1.2 own-checks-1.2 check-withdrawn-1.2 chain-lengths-1.2 chain-lengths-bad report-clocks-hold-bad
+signoff-1.2: layout-1.2 eco-tb
+	status=0; \
+	signoff run signoff/$(DESIGN)_1.2.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-1.2 || status=1; \
+	exit $$status
+
+own-checks-1.2: layout-1.2
+	$(MAKE) --no-print-directory check-withdrawn-1.2
+	$(MAKE) --no-print-directory $(R12_OWN_CHECKS) scan-sim xprop-sim report-targets report-clocks
+	$(MAKE) --no-print-directory chain-lengths-1.2 chain-lengths-bad report-clocks-hold-bad
+
+# The hold buffer bound of 1.2 on the 1.1 layout, which must fail
+report-clocks-hold-bad: eco-layout
+	@mkdir -p $(R12_BUILD)/clocks/bad
+	@$(MAKE) --no-print-directory report-clocks PNR_DIR=$(ECO_PNR_DIR) CLOCKS_DIR=$(R12_BUILD)/clocks/bad \
+	    CLOCKS_STAGES=final CLOCKS_HOLD_LIMIT=2900 > $(R12_BUILD)/clocks/bad/check.log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q 'report_clocks: FAIL: [0-9]* hold buffers, more than 2900' $(R12_BUILD)/clocks/bad/check.log; then \
+	        grep 'report_clocks: FAIL: [0-9]* hold buffers' $(R12_BUILD)/clocks/bad/check.log; \
+	        echo "report-clocks-hold-bad: PASS: the 1.1 layout fails the bound as it must"; \
+	    else \
+	        echo "report-clocks-hold-bad: FAIL: the 1.1 layout passed the hold buffer bound"; exit 1; \
+	    fi
+
+check-withdrawn-1.2: release
+	scripts/check_withdrawn.sh $(RELEASE) $(ECO_SYNTH_NETLIST) $(ECO_RTL_FILES) \
+	    $(wildcard $(R12_PNR_DIR)/*.v $(R12_PNR_DIR)/*.def $(R12_PNR_DIR)/*.gds)
+
+# Each chain of 1.2 on the clock of the same chain of 1.1, and as long within a few flops
+$(R12_BUILD)/scan/chains_1.1.txt: $(ECO_PNR_DIR)/final.v $(NETLIST_CELLS)/done scripts/scan_chains.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py $(ECO_PNR_DIR)/final.v --models '$(CELL_MODEL_DIR)/*.v' '$(RELEASE)/verilog/*.v' --out $@
+
+chain-lengths-1.2: $(R12_BUILD)/scan/chains_1.1.txt
+	@test -s $(R12_BUILD)/scan/chains.txt || { echo "chain-lengths: FAIL: no chain list of 1.2, run scan-sim first"; exit 1; }
+	python3 scripts/compare_chains.py $(R12_BUILD)/scan/chains.txt $< --tolerance $(CHAIN_TOLERANCE)
+
+# A chain list with one chain cut ten flops short must fail
+chain-lengths-bad: $(R12_BUILD)/scan/chains_1.1.txt
+	@awk '!/^#/ && $$1 == 3 { $$2 -= 10 } { print }' $< > $(R12_BUILD)/scan/chains_short.txt
+	@if python3 scripts/compare_chains.py $(R12_BUILD)/scan/chains_short.txt $< --tolerance $(CHAIN_TOLERANCE) \
+	        > $(R12_BUILD)/scan/chains_bad.log; then \
+	    echo "chain-lengths-bad: FAIL: a chain ten flops short passed"; exit 1; \
+	fi; \
+	grep 'FAIL' $(R12_BUILD)/scan/chains_bad.log; echo "chain-lengths-bad: PASS: the check fails as it must"

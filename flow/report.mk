@@ -2,7 +2,8 @@
 
 TARGETS_DIR := $(BUILD)/targets
 TARGETS_STAGES := 1_floorplan final
-TARGETS_ENV := $(PNR_ENV) FLOW_SDC=constraints/func.sdc TARGETS_DIR=$(TARGETS_DIR)
+TARGETS_SLVT_LIMIT ?= 25.0
+TARGETS_ENV := $(PNR_ENV) FLOW_SDC=constraints/func.sdc TARGETS_DIR=$(TARGETS_DIR) TARGETS_SLVT_LIMIT=$(TARGETS_SLVT_LIMIT)
 
 .PHONY: report-targets report-targets-bad
 
@@ -37,7 +38,8 @@ report-targets-bad:
 
 CLOCKS_DIR := $(BUILD)/clocks
 CLOCKS_STAGES := 1_floorplan final
-CLOCKS_ENV := $(PNR_ENV) FLOW_SDC=constraints/func.sdc CLOCKS_DIR=$(CLOCKS_DIR)
+CLOCKS_HOLD_LIMIT ?=
+CLOCKS_ENV := $(PNR_ENV) FLOW_SDC=constraints/func.sdc CLOCKS_DIR=$(CLOCKS_DIR) CLOCKS_HOLD_LIMIT=$(CLOCKS_HOLD_LIMIT)
 
 .PHONY: report-clocks report-clocks-bad
 

@@ -163,3 +163,13 @@ VIEWS_ECO := VIEWS_PNR_DIR=$(ECO_BUILD)/pnr VIEWS_DIR=$(ECO_BUILD)/views \
 views-1.1:
 	$(MAKE) --no-print-directory views views-slack $(VIEWS_ECO)
 	$(MAKE) --no-print-directory views-liberty $(VIEWS_ECO)
+
+# Make the views of release 1.2 from its own layout, held to the pin order of 1.0's views
+# Usage: make views-1.2 VIEWS_RUN=NAME
+VIEWS_R12 := VIEWS_PNR_DIR=$(R12_PNR_DIR) VIEWS_DIR=$(R12_BUILD)/views \
+    VIEWS_SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_1.2/report.json VIEWS_PIN_ORDER_REFERENCE=$(BUILD)/views/pin_order.txt
+
+.PHONY: views-1.2
+views-1.2: $(BUILD)/views/done
+	$(MAKE) --no-print-directory views views-slack $(VIEWS_R12)
+	$(MAKE) --no-print-directory views-liberty $(VIEWS_R12)

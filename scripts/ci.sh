@@ -35,7 +35,9 @@ step eco_bench make -j 4 eco-sim eco-sim-random
 step eco_errata_on_1.0 make eco-sim-e1-1.0 eco-sim-e2-1.0 eco-sim-r6-1.0
 step eco_faults make -j 4 eco-faults
 step eco_signoff_function signoff run signoff/hazel_cls_1.1.toml --only "${CI_ECO_SIGNOFF_CHECKS:-lock,design,bench}" --out build/signoff/ci_eco_function
+step r12_signoff_lock signoff run signoff/hazel_cls_1.2.toml --only lock,design --out build/signoff/ci_r12_lock
 step place make place
+step place_1.2 make place-1.2
 step withdrawn make check-withdrawn
 step early make early
 step floorplan make check-floorplan

@@ -5,6 +5,7 @@ source flow/lib.tcl
 
 set stage [setting CLOCKS_STAGE final]
 set clocks_dir [setting CLOCKS_DIR $build_dir/clocks]
+set hold_limit [setting CLOCKS_HOLD_LIMIT ""]
 set corners {slow SS fast FF}
 set clock_ports {core_clk hclk}
 set interfaces {
@@ -82,15 +83,19 @@ set dbu [$block getDbUnitsPerMicron]
 # Sort the instances into classes by flow name and master
 # Synthesis names its cells _N_, its registers after the RTL with a $_ suffix, and the cells that
 # the RTL instantiates by their hierarchical path. The functional ECO of release 1.1 names its own
-# cells eco_*. Any other name, or a master that does not fit the name, puts a cell in no class,
-# because a step outside this list then made it.
+# cells eco_*. Release 1.2 keeps the buffers at the chain ends (scan_out_buffer_N), and its repairs
+# add max_cap buffers and copies of tie cells (_N__M_). Any other name, or a master that does not fit
+# the name, puts a cell in no class, because a step outside this list then made it.
 set named_classes {
     {^clkbuf_}             clock_buffer {^(BUF|CKINV|INV)}
     {^hold[0-9]+$}         hold         {^(BUF|HB)}
     {^rebuffer[0-9]+$}     repair       {^(BUF|HB|INV|CKINV)}
     {^load_slew[0-9]+$}    repair       {^(BUF|HB|INV)}
     {^split[0-9]+$}        repair       {^(BUF|HB|INV)}
+    {^max_cap[0-9]+$}      repair       {^(BUF|HB|INV)}
     {^(input|output)[0-9]+$} port_buffer {^(BUF|HB)}
+    {^scan_out_buffer_[0-9]+$} port_buffer {^(BUF|HB)}
+    {^_[0-9]+__[0-9]+$}    logic        {^TIE}
     {^(PHY_EDGE_ROW|TAP_TAPCELL_ROW)_} tap {^TAPCELL}
     {^FILLER_}             fill         {^(FILLER|DECAP)}
     {^eco_clock_[0-9]+$}   clock_buffer {^(BUF|CKINV|INV)}
@@ -604,6 +609,15 @@ if {[llength $parts] > 0} {
     say "hold buffers counted as other because they feed pins of several kinds: [join $parts {, }]"
 }
 say "hold buffers driven from scan_en through buffers alone: $from_scan_enable"
+if {$hold_limit ne ""} {
+    if {![string is integer -strict $hold_limit]} {
+        fail "hold buffer limit '$hold_limit' is no count"
+    } elseif {$hold_total > $hold_limit} {
+        fail "$hold_total hold buffers, more than $hold_limit"
+    } else {
+        say "hold buffers $hold_total of at most $hold_limit"
+    }
+}
 puts $report "hold_from_scan_en $from_scan_enable"
 
 close $report

@@ -5,7 +5,7 @@ source flow/lib.tcl
 
 set stage [setting TARGETS_STAGE final]
 set targets_dir [setting TARGETS_DIR $build_dir/targets]
-set slvt_limit_pct 25.0
+set slvt_limit_pct [setting TARGETS_SLVT_LIMIT 25.0]
 set corners {slow SS fast FF}
 set port_groups {
     core_clk {key_* res_*}
@@ -105,10 +105,10 @@ if {$cells == 0} {
     fail "no standard cells in $database"
 } else {
     set slvt_pct [expr {100.0 * $slvt_cells / $cells}]
-    say [format "SLVT cells %d of %d, %.2f%% (limit %.0f%%)" $slvt_cells $cells $slvt_pct $slvt_limit_pct]
+    say [format "SLVT cells %d of %d, %.2f%% (limit %.1f%%)" $slvt_cells $cells $slvt_pct $slvt_limit_pct]
     puts $report [format "slvt_pct %.2f" $slvt_pct]
     if {$slvt_pct > $slvt_limit_pct} {
-        fail [format "SLVT share %.2f%% is above %.0f%%" $slvt_pct $slvt_limit_pct]
+        fail [format "SLVT share %.2f%% is above %.1f%%" $slvt_pct $slvt_limit_pct]
     }
 }
 
