@@ -133,7 +133,10 @@ R12_BUILD ?= $(BUILD)/r12
 R12_PNR_DIR := $(R12_BUILD)/pnr
 R12_STAMPS := $(R12_BUILD)/stamps
 R12_LAYER ?= flow/hazel_cls/settings_1.2.tcl
-R12_PNR_ENV := NETLIST=$(ECO_SYNTH_NETLIST) PNR_DIR=$(R12_PNR_DIR) FLOW_SDC=$(PNR_SDC) FLOW_LAYER="$(R12_LAYER)"
+# The 1.2 layout was judged at four threads, and a run repeats exactly only at the same count.
+R12_THREADS := 4
+R12_PNR_ENV := NETLIST=$(ECO_SYNTH_NETLIST) PNR_DIR=$(R12_PNR_DIR) FLOW_SDC=$(PNR_SDC) FLOW_LAYER="$(R12_LAYER)" \
+    THREADS=$(R12_THREADS)
 
 .PHONY: place-1.2 cts-1.2 route-1.2 layout-1.2
 place-1.2: $(R12_PNR_DIR)/3_place.odb

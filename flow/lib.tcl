@@ -49,11 +49,14 @@ proc read_constraints {} {
 
 # Open a saved stage with its constraints
 proc load_stage {name} {
-    global pnr_dir
+    global pnr_dir repair_dont_use
     read_platform
     read_db $pnr_dir/$name.odb
     read_constraints
     set_wire_values
+    if {[llength $repair_dont_use] > 0} {
+        set_dont_use $repair_dont_use
+    }
     puts "flow: loaded $name"
 }
 

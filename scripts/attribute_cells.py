@@ -18,6 +18,7 @@ NAMED_CLASSES = [
     (r'^load_slew[0-9]+$', 'repair', r'^(BUF|HB|INV)'),
     (r'^split[0-9]+$', 'repair', r'^(BUF|HB|INV)'),
     (r'^max_cap[0-9]+$', 'repair', r'^(BUF|HB|INV)'),
+    (r'^wire[0-9]+$', 'repair', r'^(BUF|HB|INV)'),
     (r'^(input|output)[0-9]+$', 'port_buffer', r'^(BUF|HB)'),
     (r'^scan_out_buffer_[0-9]+$', 'port_buffer', r'^(BUF|HB)'),
     (r'^_[0-9]+__[0-9]+$', 'logic', r'^TIE'),

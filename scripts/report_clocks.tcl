@@ -84,7 +84,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Synthesis names its cells _N_, its registers after the RTL with a $_ suffix, and the cells that
 # the RTL instantiates by their hierarchical path. The functional ECO of release 1.1 names its own
 # cells eco_*. Release 1.2 keeps the buffers at the chain ends (scan_out_buffer_N), and its repairs
-# add max_cap buffers and copies of tie cells (_N__M_). Any other name, or a master that does not fit
+# add max_cap and wire buffers and copies of tie cells (_N__M_). Any other name, or a master that does not fit
 # the name, puts a cell in no class, because a step outside this list then made it.
 set named_classes {
     {^clkbuf_}             clock_buffer {^(BUF|CKINV|INV)}
@@ -93,6 +93,7 @@ set named_classes {
     {^load_slew[0-9]+$}    repair       {^(BUF|HB|INV)}
     {^split[0-9]+$}        repair       {^(BUF|HB|INV)}
     {^max_cap[0-9]+$}      repair       {^(BUF|HB|INV)}
+    {^wire[0-9]+$}         repair       {^(BUF|HB|INV)}
     {^(input|output)[0-9]+$} port_buffer {^(BUF|HB)}
     {^scan_out_buffer_[0-9]+$} port_buffer {^(BUF|HB)}
     {^_[0-9]+__[0-9]+$}    logic        {^TIE}

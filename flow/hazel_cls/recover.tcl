@@ -28,13 +28,13 @@ proc cell_slack {inst} {
 
 # Raise the threshold of cells with setup slack above the reserve, then lower it again where paths fell below
 # Cells of one footprint swap in place, so that no wire moves.
-proc raise_threshold {from to reserve headroom} {
+proc raise_threshold {from to reserve headroom {cells *}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set swapped {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {![regexp "^(.*_ASAP7_75t_)$from\$" [$master getName] -> base]
+        if {![regexp "^(.*_ASAP7_75t_)$from\$" [$master getName] -> base] || ![string match $cells [$master getName]]
                 || [string match clkbuf* [$inst getName]] || [regexp {^(ICG|TAPCELL|FILLER|DECAP)} [$master getName]]} {
             continue
         }
@@ -52,7 +52,11 @@ proc raise_threshold {from to reserve headroom} {
         $inst swapMaster [$db findMaster $base$to]
     }
     set raised [llength $swapped]
+
+    # Read the constraints again, because the port budgets count from the registers' mean clock arrival, which
+    # the flops' new clock pins move
     for {set round 0} {$round < 8} {incr round} {
+        read_constraints
         set kept {}
         set lowered {}
         foreach entry $swapped {
@@ -72,7 +76,8 @@ proc raise_threshold {from to reserve headroom} {
         }
         set swapped $kept
     }
-    puts "recover: $from to $to on [llength $swapped] cells, $raised tried, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+    read_constraints
+    puts "recover: $from to $to on [llength $swapped] cells of $cells, $raised tried, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
 }
 
 # Count the cells by master, to name what the recovery changed
@@ -99,8 +104,11 @@ if {!$power_recovery} {
     # Give setup slack above the reserve back as smaller cells and higher thresholds
     # The reserve is counted in this timer, which reads setup at SS worse than sign-off does.
     global_route -start_incremental
-    raise_threshold SL L $recovery_setup_reserve $recovery_headroom
-    raise_threshold L R $recovery_setup_reserve $recovery_headroom
+    # Flops first, because each one saves the most, on every clock edge
+    foreach cells {SDFH* *} {
+        raise_threshold SL L $recovery_setup_reserve $recovery_headroom $cells
+        raise_threshold L R $recovery_setup_reserve $recovery_headroom $cells
+    }
     repair_design -slew_margin $slew_margin
 
     # Check hold at the fast corner and pad what the smaller cells broke

@@ -64,7 +64,14 @@ proc chain_output_pin {index} {
         if {$driver eq "NULL"} {
             error "restitch: scan_out\[$index\] has no driver"
         }
-        if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        # Stop at a cell that is no buffer, or at a buffer that also drives the logic
+        set sinks [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr sinks
+            }
+        }
+        if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]] || $sinks != 1} {
             break
         }
         set input [$driver findITerm A]
@@ -116,10 +123,11 @@ proc remove_dangling_buffers {nets} {
 
 # Stitch the chains again once the clock trees are built
 # Each chain takes a run of leaves in strip order, as many flops as before. Within the chain the leaves
-# follow in falling clock arrival at the fast corner, and the flops of a leaf likewise, so that every
-# shift path either stays on one leaf or steps to an earlier clock, and needs no hold padding.
+# fall into bins of clock arrival at the fast corner, latest first, and the leaves of each bin are stitched
+# in one pass along the strip, each leaf's flops in a row. A shift path then stays on its leaf, steps to an
+# earlier clock, or steps at most a bin later, and the wires stay short.
 proc scan_restitch_chains {} {
-    global scan_chains scan_core_chains scan_first_stage_pattern
+    global scan_chains scan_core_chains scan_first_stage_pattern scan_restitch_bin
     set block [ord::get_db_block]
     set domains [dict create core_clk {} hclk {}]
     set old_nets {}
@@ -170,7 +178,7 @@ proc scan_restitch_chains {} {
             set to [expr {($chain + 1) * $count / $chains - 1}]
             set members [lrange $sequence $from $to]
 
-            # Order by leaf arrival, then by flop arrival, both falling
+            # Order the leaves in bins of falling clock arrival, each bin in one pass along the strip
             set leaf_sum [dict create]
             set leaf_count [dict create]
             foreach flop $members {
@@ -181,16 +189,33 @@ proc scan_restitch_chains {} {
                 }
                 dict set leaf_sum $leaf [expr {[dict get $leaf_sum $leaf] + [dict get $arrival_of $flop]}]
             }
+            set latest -1e9
+            dict for {leaf sum} $leaf_sum {
+                set latest [expr {max($latest, $sum / [dict get $leaf_count $leaf])}]
+            }
+            set along [expr {[dict get $axes $domain] eq "x" ? 1 : 0}]
+            set leaf_position [dict create]
+            foreach flop $members {
+                set leaf [[$flop findITerm CLK] getNet]
+                dict incr leaf_position $leaf 0
+                dict set leaf_position $leaf [expr {[dict get $leaf_position $leaf] + [lindex [$flop getLocation] $along]}]
+            }
             set keyed {}
             foreach flop $members {
                 set leaf [[$flop findITerm CLK] getNet]
-                set leaf_arrival [expr {[dict get $leaf_sum $leaf] / [dict get $leaf_count $leaf]}]
-                lappend keyed [list $leaf_arrival [$leaf getName] [dict get $arrival_of $flop] $flop]
+                set leaf_flops [dict get $leaf_count $leaf]
+                set leaf_arrival [expr {[dict get $leaf_sum $leaf] / $leaf_flops}]
+                set bin [expr {int(($latest - $leaf_arrival) / $scan_restitch_bin)}]
+                set direction [expr {$bin % 2 ? -1 : 1}]
+                set centre [expr {$direction * double([dict get $leaf_position $leaf]) / $leaf_flops}]
+                set position [expr {$direction * [lindex [$flop getLocation] $along]}]
+                lappend keyed [list $bin $centre [$leaf getName] $position $flop]
             }
-            set keyed [lsort -real -decreasing -index 2 $keyed]
-            set keyed [lsort -ascii -index 1 $keyed]
-            set keyed [lsort -real -decreasing -index 0 $keyed]
-            set members [lmap entry $keyed {lindex $entry 3}]
+            set keyed [lsort -integer -index 3 $keyed]
+            set keyed [lsort -ascii -index 2 $keyed]
+            set keyed [lsort -real -index 1 $keyed]
+            set keyed [lsort -integer -index 0 $keyed]
+            set members [lmap entry $keyed {lindex $entry 4}]
 
             # Move the last flop that is no synchronizer's first stage to the end of the chain
             for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {

@@ -32,10 +32,19 @@ foreach vt $vt_list {
     close $handle
 }
 
+# Keep each flop at the drive that synthesis gave it, in every stage
+# Without the kept timing-driven buffers, repair drove heavy flop outputs by sizing the flops up (1,012 at
+# SDFHx2 after placement, against 449 with them). A larger flop takes more clock and internal power on
+# every edge, where a buffer behind it switches only with its data.
+lappend dont_use_cells SDFHx2_* SDFHx3_* SDFHx4_*
+set repair_dont_use $dont_use_cells
+
 # Routing and repair of the routed design
-# Recovery raises thresholds (SLVT to LVT, then LVT to RVT) on cells with 20 ps of setup slack over the reserve,
-# and lowers them again where a path falls under it. It leaves 30 ps of setup slack in this timer: the 20 ps reserve at sign-off, and 10 ps for the largest
-# amount by which this timer read release 1.1 better than sign-off at endpoints within 150 ps of the worst.
+# Recovery raises thresholds (SLVT to LVT, then LVT to RVT), flops first, on every cell with setup slack over
+# the reserve, and lowers them again where a path falls under it. It leaves 30 ps of setup slack in this timer:
+# the 20 ps reserve at sign-off, and 10 ps for the largest amount by which this timer read release 1.1 better
+# than sign-off at endpoints within 150 ps of the worst.
 set eco_start 5_recover
 set power_recovery 1
 set recovery_setup_reserve 30
+set recovery_headroom 0

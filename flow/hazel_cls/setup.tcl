@@ -47,6 +47,7 @@ set scan_chains 16
 set scan_core_chains 14
 set scan_first_stage_pattern *sync_stage1*
 set scan_restitch 0
+set scan_restitch_bin 5
 
 # Power grid
 set rail_width 0.018
@@ -61,6 +62,7 @@ set cut_pitch_top 0.114
 set place_density 0.62
 set place_timing_options {}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set repair_dont_use {}
 
 # Clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
