@@ -20,7 +20,7 @@ NAMED_CLASSES = [
     (r'^max_cap[0-9]+$', 'repair', r'^(BUF|HB|INV)'),
     (r'^wire[0-9]+$', 'repair', r'^(BUF|HB|INV)'),
     (r'^(input|output)[0-9]+$', 'port_buffer', r'^(BUF|HB)'),
-    (r'^scan_out_buffer_[0-9]+$', 'port_buffer', r'^(BUF|HB)'),
+    (r'^scan_(out|end)_buffer_[0-9]+$', 'port_buffer', r'^(BUF|HB)'),
     (r'^_[0-9]+__[0-9]+$', 'logic', r'^TIE'),
     (r'^(PHY_EDGE_ROW|TAP_TAPCELL_ROW)_', 'tap', r'^TAPCELL'),
     (r'^FILLER_', 'fill', r'^(FILLER|DECAP)'),

@@ -83,7 +83,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Sort the instances into classes by flow name and master
 # Synthesis names its cells _N_, its registers after the RTL with a $_ suffix, and the cells that
 # the RTL instantiates by their hierarchical path. The functional ECO of release 1.1 names its own
-# cells eco_*. Release 1.2 keeps the buffers at the chain ends (scan_out_buffer_N), and its repairs
+# cells eco_*. Release 1.2 keeps the buffers at the chain ends (scan_out_buffer_N, and
+# scan_end_buffer_N where it puts in a new one), and its repairs
 # add max_cap and wire buffers and copies of tie cells (_N__M_). Any other name, or a master that does not fit
 # the name, puts a cell in no class, because a step outside this list then made it.
 set named_classes {
@@ -95,7 +96,7 @@ set named_classes {
     {^max_cap[0-9]+$}      repair       {^(BUF|HB|INV)}
     {^wire[0-9]+$}         repair       {^(BUF|HB|INV)}
     {^(input|output)[0-9]+$} port_buffer {^(BUF|HB)}
-    {^scan_out_buffer_[0-9]+$} port_buffer {^(BUF|HB)}
+    {^scan_(out|end)_buffer_[0-9]+$} port_buffer {^(BUF|HB)}
     {^_[0-9]+__[0-9]+$}    logic        {^TIE}
     {^(PHY_EDGE_ROW|TAP_TAPCELL_ROW)_} tap {^TAPCELL}
     {^FILLER_}             fill         {^(FILLER|DECAP)}

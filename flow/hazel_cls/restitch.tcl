@@ -50,11 +50,10 @@ proc chain_input_net {index} {
     return $net
 }
 
-# Find the input of the first buffer behind a chain's last flop, on the way to its scan output
-proc chain_output_pin {index} {
+# Find the flop that drives a chain's scan output, back through buffers and inverters
+proc chain_last_flop {index} {
     set net [port_net "scan_out\[$index\]"]
-    set input NULL
-    for {set depth 0} {$depth < 16} {incr depth} {
+    for {set depth 0} {$depth < 32} {incr depth} {
         set driver NULL
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -62,35 +61,30 @@ proc chain_output_pin {index} {
             }
         }
         if {$driver eq "NULL"} {
-            error "restitch: scan_out\[$index\] has no driver"
-        }
-        # Stop at a cell that is no buffer, or at a buffer that also drives the logic
-        set sinks [llength [$net getBTerms]]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                incr sinks
-            }
-        }
-        if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]] || $sinks != 1} {
             break
         }
-        set input [$driver findITerm A]
-        set net [$input getNet]
+        if {[string match SDFH* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
     }
-    if {$input eq "NULL"} {
-        error "restitch: scan_out\[$index\] has no buffer behind its chain"
-    }
-    return $input
+    error "restitch: no flop drives scan_out\[$index\] through buffers"
 }
 
-# Remove buffers left driving nothing, back to the first cell with another load
+# Remove buffers and ties left driving nothing, back to the first cell with another load
+# Nets go by name, so that one already removed is passed over.
 proc remove_dangling_buffers {nets} {
     set block [ord::get_db_block]
     set removed 0
-    while {[llength $nets] > 0} {
+    set names [lsort -unique [lmap net $nets {$net getName}]]
+    while {[llength $names] > 0} {
         set next {}
-        foreach net $nets {
-            if {[llength [$net getBTerms]] > 0} {
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
                 continue
             }
             set driver NULL
@@ -102,21 +96,18 @@ proc remove_dangling_buffers {nets} {
                     incr loads
                 }
             }
-            if {$loads > 0 || $driver eq "NULL"} {
+            if {$loads > 0 || $driver eq "NULL" || ![regexp {^(BUF|INV|HB|TIE)} [[$driver getMaster] getName]]} {
                 continue
             }
-            if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
-                continue
+            set input [$driver findITerm A]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                lappend next [[$input getNet] getName]
             }
-            set input [[$driver findITerm A] getNet]
             odb::dbInst_destroy $driver
             odb::dbNet_destroy $net
             incr removed
-            if {$input ne "NULL"} {
-                lappend next $input
-            }
         }
-        set nets $next
+        set names [lsort -unique $next]
     }
     return $removed
 }
@@ -125,9 +116,10 @@ proc remove_dangling_buffers {nets} {
 # Each chain takes a run of leaves in strip order, as many flops as before. Within the chain the leaves
 # fall into bins of clock arrival at the fast corner, latest first, and the leaves of each bin are stitched
 # in one pass along the strip, each leaf's flops in a row. A shift path then stays on its leaf, steps to an
-# earlier clock, or steps at most a bin later, and the wires stay short.
+# earlier clock, or steps at most a bin later, and the wires stay short. Each chain ends on its old last
+# flop, which is no synchronizer's first stage, so that the wires and buffers to its scan output stay.
 proc scan_restitch_chains {} {
-    global scan_chains scan_core_chains scan_first_stage_pattern scan_restitch_bin
+    global scan_chains scan_core_chains scan_restitch_bin
     set block [ord::get_db_block]
     set domains [dict create core_clk {} hclk {}]
     set old_nets {}
@@ -142,6 +134,12 @@ proc scan_restitch_chains {} {
         set leaf [[$inst findITerm CLK] getNet]
         set arrival [get_property [sta::find_pin [$inst getName]/CLK] arrival_min_rise]
         dict lappend domains $source [list $inst $leaf $arrival]
+    }
+
+    # Keep each chain's last flop, and with it the wires and buffers to the scan output
+    set last_flops {}
+    for {set index 0} {$index < $scan_chains} {incr index} {
+        lappend last_flops [chain_last_flop $index]
     }
 
     # Take the old chains off, once every arrival is read
@@ -162,8 +160,10 @@ proc scan_restitch_chains {} {
         set arrival_of [dict create]
         foreach entry $entries {
             lassign $entry inst leaf arrival
-            dict lappend groups $leaf $inst
             dict set arrival_of $inst $arrival
+            if {$inst ni $last_flops} {
+                dict lappend groups $leaf $inst
+            }
         }
         set ordered [leaf_strip_order $groups [dict get $chain_counts $domain] [dict get $axes $domain]]
         set sequence {}
@@ -217,16 +217,11 @@ proc scan_restitch_chains {} {
             set keyed [lsort -integer -index 0 $keyed]
             set members [lmap entry $keyed {lindex $entry 4}]
 
-            # Move the last flop that is no synchronizer's first stage to the end of the chain
-            for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
-                if {![string match $scan_first_stage_pattern [[lindex $members $last] getName]]} {
-                    break
-                }
+            set last [lindex $last_flops $index]
+            if {[clock_source [iterm_net $last CLK]] ne $domain} {
+                error "restitch: chain $index ends on [$last getName], which is not on $domain"
             }
-            if {$last < 0} {
-                error "restitch: chain $index holds only synchronizer first stages"
-            }
-            set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+            lappend members $last
 
             set previous [chain_input_net $index]
             foreach flop $members {
@@ -238,19 +233,18 @@ proc scan_restitch_chains {} {
                 }
             }
 
-            # Drive the buffers at the scan output from the new last flop
-            set input [chain_output_pin $index]
-            lappend old_nets [$input getNet]
-            $input disconnect
-            $input connect $previous
-            lassign [[lindex $members end] getLocation] x y
-            [$input getInst] setLocation $x $y
             puts [format "restitch: chain %d on %s has %d flops, arrivals %.1f to %.1f ps, ends at %s" $index $domain \
                 [llength $members] [dict get $arrival_of [lindex $members 0]] [dict get $arrival_of [lindex $members end]] \
                 [[lindex $members end] getName]]
             incr index
         }
     }
-    set removed [remove_dangling_buffers [lsort -unique $old_nets]]
-    puts "restitch: removed $removed buffers that drove only the old scan inputs"
+    # Take out the tied drivers of the scan outputs that synthesis left, which the chains replaced
+    foreach net [$block getNets] {
+        if {[string match scan_out* [$net getName]] && [llength [$net getBTerms]] == 0} {
+            lappend old_nets $net
+        }
+    }
+    set removed [remove_dangling_buffers $old_nets]
+    puts "restitch: removed $removed buffers and ties that drove only the old scan inputs and outputs"
 }
