@@ -13,6 +13,13 @@ ATTR_GAP_SESSIONS := flow:slow:SS flow:fast:FF func:slow:SS func:fast:FF
 
 .PHONY: attribution-bad
 
+# Release 1.2 is laid out in one folder, from placement to the final stage
+attribution-1.2: ATTR_START_DIR = $(R12_PNR_DIR)
+attribution-1.2: ATTR_PNR_DIR = $(R12_PNR_DIR)
+attribution-1.2: ATTR_PNR_STAGES = final
+attribution-1.2: ATTR_PNR_LABEL = r12
+attribution-1.2: ATTR_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_1.2
+
 # Cells, power, timer gap and macro clocks of one layout, into ATTR_DIR
 # The four timer sessions run side by side at one thread each.
 attribution-%:

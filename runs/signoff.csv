@@ -29,3 +29,21 @@ hazel_cls_1.1,setup_slack_ns,0.076935
 hazel_cls_1.1,synth_cells,21539
 hazel_cls_1.1,timed_endpoints,32238
 hazel_cls_1.1,wire_length_um,742435
+hazel_cls_1.2,bench_latency_cycles,11
+hazel_cls_1.2,bench_lookup_mpps,900
+hazel_cls_1.2,cell_area_um2,4732.32
+hazel_cls_1.2,cell_power_mw,13.0655
+hazel_cls_1.2,clock_network_mw,2.85193
+hazel_cls_1.2,core_area_um2,52303.2
+hazel_cls_1.2,die_area_um2,55566.4
+hazel_cls_1.2,excepted_endpoints,2176
+hazel_cls_1.2,exceptions,10
+hazel_cls_1.2,hold_slack_ns,0.018081
+hazel_cls_1.2,leakage_mw,2.75321
+hazel_cls_1.2,max_delays_ns,1
+hazel_cls_1.2,period_ns,1
+hazel_cls_1.2,power_mw,73.0431
+hazel_cls_1.2,setup_slack_ns,0.038019
+hazel_cls_1.2,synth_cells,21539
+hazel_cls_1.2,timed_endpoints,32238
+hazel_cls_1.2,wire_length_um,702646
