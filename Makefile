@@ -105,12 +105,13 @@ check-withdrawn-1.1: release
 -include flow/views.mk
 
 # Release 1.2: sign-off of the new layout, then the own checks with the targets of 1.2
+# The frozen check compares the new layout with release 1.0's, so that is built first.
 R12_OWN_CHECKS := PNR_DIR=$(R12_PNR_DIR) SCAN_DIR=$(R12_BUILD)/scan XPROP_DIR=$(R12_BUILD)/xprop \
     XPROP_NETLISTS="$(ECO_SYNTH_NETLIST) $(R12_PNR_DIR)/final.v" TARGETS_DIR=$(R12_BUILD)/targets TARGETS_STAGES=final \
     CLOCKS_DIR=$(R12_BUILD)/clocks CLOCKS_STAGES=final TARGETS_SLVT_LIMIT=17.2 CLOCKS_HOLD_LIMIT=2900
 CHAIN_TOLERANCE := 4
 .PHONY: signoff-1.2 own-checks-1.2 check-withdrawn-1.2 chain-lengths-1.2 chain-lengths-bad report-clocks-hold-bad
-signoff-1.2: layout-1.2 eco-tb
+signoff-1.2: layout-1.2 layout eco-tb
 	status=0; \
 	signoff run signoff/$(DESIGN)_1.2.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-1.2 || status=1; \
