@@ -91,7 +91,13 @@ endef
 # abstract, pin order and copies in the slow session.
 # Each timing model gets the derates of the function constraints on its clock-to-output arcs, which
 # the model writer leaves out, before it becomes the view.
-$(VIEWS_DIR)/done: $(VIEWS_LIB_DIR)/done $(VIEWS_LAYOUT) $(PNR_SCRIPTS)/views.tcl $(CONSTRAINTS) \
+# Record the settings of the arc scaling, so that a change writes the views again
+$(VIEWS_DIR)_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(VIEWS_LIBERTY_LUMPED) $(VIEWS_LIBERTY_LUMPED_FACTOR)" | cmp -s - $@ || \
+	    echo "$(VIEWS_LIBERTY_LUMPED) $(VIEWS_LIBERTY_LUMPED_FACTOR)" > $@
+
+$(VIEWS_DIR)/done: $(VIEWS_DIR)_settings.txt $(VIEWS_LIB_DIR)/done $(VIEWS_LAYOUT) $(PNR_SCRIPTS)/views.tcl $(CONSTRAINTS) \
         scripts/release_memories.tcl scripts/check_views.py scripts/check_view_timing.tcl scripts/view_design.tcl scripts/views_manifest.py \
         scripts/derate_view_liberty.py $(VIEWS_MODEL_SETTINGS)
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
@@ -166,8 +172,12 @@ views-1.1:
 
 # Make the views of release 1.2 from its own layout, held to the pin order of 1.0's views
 # Usage: make views-1.2 VIEWS_RUN=NAME
+# In the 1.2 layout the output net with the shielded load is res_bitmap[34], whose arcs read 2.0 to 2.4 ps
+# early at every corner, and res_tag[10] no longer has one.
 VIEWS_R12 := VIEWS_PNR_DIR=$(R12_PNR_DIR) VIEWS_DIR=$(R12_BUILD)/views \
-    VIEWS_SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_1.2/report.json VIEWS_PIN_ORDER_REFERENCE=$(BUILD)/views/pin_order.txt
+    VIEWS_SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_1.2/report.json VIEWS_PIN_ORDER_REFERENCE=$(BUILD)/views/pin_order.txt \
+    VIEWS_LIBERTY_LUMPED='res_bitmap[34]' \
+    VIEWS_LIBERTY_SAFE='res_bitmap[34]:output_max:7 res_bitmap[34]:output_min:4 hrdata[*]:output_max:3'
 
 .PHONY: views-1.2
 views-1.2: $(BUILD)/views/done

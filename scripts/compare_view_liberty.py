@@ -124,8 +124,25 @@ def table_value(table, templates, point, where):
     return values[offset]
 
 
+def load_points(table, templates):
+    """Return the output load index points of one table."""
+    kind, arguments, attributes, _ = table
+    if arguments[0] == "scalar" or arguments[0] not in templates:
+        return None
+    variables, indexes = templates[arguments[0]]
+    for number, variable in variables.items():
+        if variable == "total_output_net_capacitance":
+            if "index_%d" % number in attributes:
+                return numbers(attributes["index_%d" % number])
+            return indexes.get(number, [])
+    return None
+
+
 def liberty_arcs(path, design, clock_slew, data_slew, load):
-    """Collect each port's arc values at the sample point, and the output pins' own capacitance."""
+    """Collect each port's arc values at the sample point, and the output pins' own capacitance.
+
+    An output whose tables do not all reach the load is compared at the largest load that is an index
+    point of every one of its tables, so that nothing is interpolated."""
     library = read_liberty(path)
     templates = {}
     cell = None
@@ -153,10 +170,27 @@ def liberty_arcs(path, design, clock_slew, data_slew, load):
 
     arcs = {}
     capacitance = {}
+    port_load = {}
     for port, attributes, groups in pins:
         direction = attributes.get("direction", "")
         if direction == "output":
             capacitance[port] = float(attributes.get("capacitance", "0"))
+            common = None
+            for timing in (group for group in groups if group[0] == "timing"):
+                if timing[2].get("timing_type", "combinational") != "rising_edge":
+                    continue
+                for table in timing[3]:
+                    if table[0] in ("cell_rise", "cell_fall"):
+                        points = load_points(table, templates)
+                        if points is not None:
+                            common = set(points) if common is None else common & set(points)
+            if common:
+                below = [entry for entry in common if entry <= load * (1 + 1e-9) and entry >= capacitance[port]]
+                if not below:
+                    raise LibertyError("%s: output %s has no load index point from %g to %g fF in all its tables" % (
+                        path, port, capacitance[port], load))
+                port_load[port] = max(below)
+        point_load = port_load.get(port, load)
         for timing in (group for group in groups if group[0] == "timing"):
             timing_type = timing[2].get("timing_type", "combinational")
             clock = timing[2].get("related_pin", "")
@@ -176,7 +210,7 @@ def liberty_arcs(path, design, clock_slew, data_slew, load):
             elif timing_type == "rising_edge":
                 # The early clock-to-output stands in a second arc of its own, so the smaller of the
                 # two arcs is the minimum, as a timer at the top takes it.
-                point = {"input_net_transition": clock_slew, "total_output_net_capacitance": load}
+                point = {"input_net_transition": clock_slew, "total_output_net_capacitance": point_load}
                 for edge in ("rise", "fall"):
                     if "cell_" + edge not in tables:
                         continue
@@ -186,7 +220,7 @@ def liberty_arcs(path, design, clock_slew, data_slew, load):
                         arcs[key] = pick(arcs.get(key, value), value)
             else:
                 raise LibertyError("%s: cannot compare a %s arc" % (where, timing_type))
-    return arcs, capacitance
+    return arcs, capacitance, port_load
 
 
 def read_allowances(text):
@@ -242,8 +276,11 @@ def run_corner(corner, views_dir, design, timer, environment, clock_slew, data_s
     logs = os.path.join(views_dir, "logs")
     print("%s: %s at %g ps on the clocks, %g ps on the inputs and %g fF on the outputs" % (
         NAME, liberty, clock_slew, data_slew, load))
-    arcs, capacitance = liberty_arcs(liberty, design, clock_slew, data_slew, load)
+    arcs, capacitance, port_load = liberty_arcs(liberty, design, clock_slew, data_slew, load)
     clocks = port_clocks(os.path.join(views_dir, "func.sdc"))
+    for port in sorted(port for port in port_load if abs(port_load[port] - load) > 1e-9):
+        print("%s: %s at %s compared at %g fF, the largest load that every one of its tables holds" % (
+            NAME, port, corner, port_load[port]))
 
     # Write each port's sample point for the timer
     # The top's timer adds the output pin's own capacitance to the load, so the timer gets the
@@ -259,10 +296,11 @@ def run_corner(corner, views_dir, design, timer, environment, clock_slew, data_s
             else:
                 if port not in capacitance:
                     raise LibertyError("%s: output %s is no output pin of the view" % (liberty, port))
-                if capacitance[port] > load:
+                port_point = port_load.get(port, load)
+                if capacitance[port] > port_point:
                     raise LibertyError("%s: output %s has %g fF of its own, more than the %g fF load" % (
-                        liberty, port, capacitance[port], load))
-                handle.write("output\t%s\t%s\t%.6f\n" % (port, clock, load - capacitance[port]))
+                        liberty, port, capacitance[port], port_point))
+                handle.write("output\t%s\t%s\t%.6f\n" % (port, clock, port_point - capacitance[port]))
 
     # Time the ports in a fresh session
     record = os.path.join(logs, "liberty_timer_%s.tsv" % corner)
