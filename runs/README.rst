@@ -180,10 +180,83 @@ figure rests on the macros' typical-only view with a 10% derate, so it is an est
      - 54.1%
      - ``release_1.1.rst``
 
-``signoff.csv`` holds the figures that the sign-off command records (renewed by main-5 for 1.0 and by eco-rec for 1.1).
+   * - attr-1.1
+     - 6
+     - ``make attribution-1.1`` on the 1.1 layout of ``dfbe916`` with main-7's power and timing
+     - +0.083 (flow), +0.077
+     - 0
+     - +0.013 (FF, flow)
+     - 
+     - 
+     - 35,038 cells
+     - ``power_1.2.rst``
+   * - viewsfix-1.0, viewsfix-1.1
+     - 6
+     - the views of 1.0 and 1.1 with each gate input timed on its own, compared with the open timer
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``integration.rst``
+   * - r12-t0 to r12-t19
+     - 6
+     - trial layouts of the 1.1 RTL at 4 threads, each judged by its cell classes and sign-off's power check
+     - +0.014 to +0.081 (flow)
+     - 0
+     - 
+     - 0 where routed
+     - not run
+     - 28,140 to 34,273 cells
+     - ``power_1.2.rst``
+   * - rec-1.2
+     - 6
+     - whole sign-off with ``--record`` of ``make layout-1.2`` at ``6f1c6a4``, release 1.2
+     - +0.038
+     - 0
+     - +0.018 (FF)
+     - 0
+     - 0
+     - 53.8%
+     - ``power_1.2.rst``
+   * - main-9
+     - 6
+     - ``make signoff-1.2`` from a clean checkout of ``f9d994a``, release 1.2
+     - +0.038
+     - 0
+     - +0.018 (FF)
+     - 0
+     - 0
+     - 53.8%
+     - ``release_1.2.rst``
+   * - rel-1.2
+     - 6
+     - ``signoff run --release`` of 1.2 on the build of main-9, and the 1.2 views from a clean checkout of ``2ec30d4``
+     - +0.038
+     - 0
+     - +0.018 (FF)
+     - 0
+     - 0
+     - 53.8%
+     - ``release_1.2.rst``
+   * - main-10, main-11
+     - 6
+     - ``make signoff`` and ``make signoff-1.1`` on the same checkout and build as main-9
+     - +0.076, +0.077
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 54.1%, 54.5%
+     - ``release_1.2.rst``
+
+``signoff.csv`` holds the figures that the sign-off command records (renewed by main-5 for 1.0, by eco-rec for 1.1 and
+by rec-1.2 for 1.2). ``power_1.2.rst`` records the attribution, the levers and the final figures of release 1.2, and
+``release_1.2.rst`` its clean-checkout runs.
 ``workload.rst`` and ``withdrawn.rst`` record the two results of the memory change, and ``errata.rst`` shows E1 and E2
 failing on 1.0's RTL and passing on 1.1's. ``eco_1.1.rst`` records the functional ECO of release 1.1, and ``layout.png``
-and ``layout_1.1.png`` are the routed layouts of the two releases with the supply nets hidden. In run main-7 the
+``layout_1.1.png`` and ``layout_1.2.png`` are the routed layouts of the three releases with the supply nets hidden. In run main-7 the
 workload run of the 1.1 bench printed::
 
     node writes in the next idle slot: 343 of 343
