@@ -195,6 +195,58 @@ The review of the 1.1 change also checked the following cases and found them sou
 a read after a write, a clear, a clear-error, and keys against command slots all keep their order with two entries in
 flight. Two entries are enough for a master that polls BUSY (see R6).
 
+Review of the 1.2 plan
+----------------------
+
+Release 1.2 lays out release 1.1's RTL again to give back cells and power, with the function, bench, sign-off
+constraints, pins, pin order and outline of 1.1 (Hazel-CLS architecture, section Release 1.2). The review of the plan
+worked each finding below as a concrete case. Each finding stays open until the run named with it passes; main-9 is
+the sign-off of release 1.2 from a clean checkout (run record "Power and area recovery of release 1.2").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A hold target of 0 gives away the reserve that the chip relies on. The integration guide tells the chip team
+       that hold inside the block reads 4 to 6 ps worse in flat timing. A 1.2 layout at +1 ps at FF, reached by
+       lowering the hold repair margin along with the setup margin, would meet every other target and read -3 to
+       -5 ps at the chip.
+     - high
+     - Worst hold slack of at least +6 ps over every mode and corner is a locked goal of 1.2, and the 10 ps hold
+       repair margin stays out of the margin lever.
+     - The goals check of the 1.2 sign-off (runs rec-1.2 and main-9, ``hold_slack_ns`` at least 0.006). The 1.2
+       settings leave ``hold_margin`` at 10 ps.
+   * - P2
+     - An earlier macro clock spends the tightest internal rank and buys little hold. Pulling the leaf macros' clocks
+       to their drivers' mean takes about 59 ps from rank 7, close to the setup reserve.
+     - medium
+     - Each macro's clock is bounded from both sides: no later than its drivers' mean, and no earlier than the setup
+       slack at its inputs allows at the reserve plus the gap between the layout timer and sign-off.
+     - The rank table of the 1.2 layout beside 1.1's, and each macro's clock arrival against its drivers' mean (run
+       record, sections Macro clocks and Final figures, runs rec-1.2 and attr-1.2).
+   * - P3
+     - No lever could meet the Liberty-view target, because the views of two different layouts missed sign-off's
+       timing on the same arcs.
+     - medium
+     - The view writer times each gate input on its own, as the open timer does, and the late arc of
+       ``res_tag[10]``, which the writer cannot express exactly, is scaled to the safe side. The comparison accepts a
+       listed arc only on the safe side and within its allowance (Hazel-CLS integration guide, section Timing views).
+     - The Liberty comparison of the 1.2 views at SS, TT and FF (run rel-1.2), with its largest difference on each
+       side, and the same comparison of the 1.0 and 1.1 views (runs viewsfix-1.0 and viewsfix-1.1).
+   * - P4
+     - An unlocked bench patch can move the locked power goal, because the power check simulates the 1.0 bench with
+       the 1.1 bench patch applied.
+     - medium
+     - The bench and its patch, the model, the RTL patch, both design files and the sign-off constraints of both
+       modes are locked.
+     - The lock check of every sign-off configuration (runs main-9, main-10 and main-11: none of the 32 locked files missing or changed).
+
 Surviving mutants
 -----------------
 

@@ -143,8 +143,17 @@ writes every arc with its verdict to ``logs/liberty_compare.tsv``.
        1.6 ps on ``hrdata`` (SS, without derates). The cause inside the model writer is not known. With the late
        derate, ``hrdata[11]`` and ``hrdata[14]`` read up to 2.1 ps late at SS.
 
-For the layouts of release 1.0 (final layout of the 1.0 sign-off, run viewsfix-1.0) and release 1.1 (run
-viewsfix-1.1) the check passes with the largest differences below. Every other arc is within 2 ps.
+For the layouts of release 1.0 (final layout of the 1.0 sign-off, run viewsfix-1.0), release 1.1 (run
+viewsfix-1.1) and release 1.2 (run rel-1.2) the check passes with the largest differences below. Every other arc is
+within 2 ps.
+
+The scaled arc belongs to one output net of one layout. In the 1.2 layout it is ``res_bitmap[34]``, whose arcs read
+2.0 to 2.4 ps early at every corner before scaling, the same sign and size as ``res_tag[10]`` in 1.0 and 1.1, while
+``res_tag[10]`` reads within 2 ps there. The views of 1.2 therefore scale and allow ``res_bitmap[34]`` instead
+(``VIEWS_R12`` in ``flow/views.mk``), with its maximum allowed up to 7 ps late. Its cause was read from that
+signature, not traced in the delay calculation as it was for ``res_tag[10]``. In the 1.2 views 35 outputs have
+tables that stop short of 46.08 fF, because their port buffers are smaller, and each is compared at the largest load
+that all its tables hold (23.04 fF for most of them).
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +192,21 @@ viewsfix-1.1) the check passes with the largest differences below. Every other a
      - FF
      - -2.5 ps (``res_tag[10]`` minimum)
      - +0.3 ps (``scan_out[12]`` minimum)
+     - 2 of 1380
+   * - 1.2
+     - SS
+     - +6.3 ps (``res_bitmap[34]`` maximum)
+     - +0.7 ps (``res_bitmap[51]`` minimum)
+     - 4 of 1380
+   * - 1.2
+     - TT
+     - +3.1 ps (``res_bitmap[34]`` maximum)
+     - +0.5 ps (``res_bitmap[3]`` minimum)
+     - 4 of 1380
+   * - 1.2
+     - FF
+     - -2.4 ps (``res_bitmap[34]`` minimum)
+     - +0.4 ps (``res_bitmap[60]`` minimum)
      - 2 of 1380
 
 Before the model settings and the scaled ``res_tag[10]`` arc, the same check failed on 48 of 4140 arcs for release 1.0
@@ -547,6 +571,36 @@ runs before it shifts every chain. An inverted chain gives out the complement of
 
 The 16 chains hold all 6621 flops of the block (run main-5, the same as main-4). The longest chain sets the shift length at 418 cycles.
 
+Release 1.2 has the 6920 flops of release 1.1, and its chains are stitched again after the clock trees are built, so
+that consecutive flops share a clock leaf or step to an earlier clock. Each chain keeps its scan pins, its clock and its
+last flop, and is within one flop of 1.1's length. The lengths below were traced on the routed netlist of run rec-1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains of release 1.2
+     - Clock
+     - Length (flops)
+     - Inverted
+   * - 0, 2, 5, 8, 11
+     - ``core_clk``
+     - 413
+     - yes
+   * - 1, 3, 4, 6, 7, 9, 10, 12, 13
+     - ``core_clk``
+     - 414
+     - no
+   * - 14
+     - ``hclk``
+     - 564
+     - no
+   * - 15
+     - ``hclk``
+     - 565
+     - yes
+
+The longest chain of release 1.2 sets the shift length at 565 cycles, as in release 1.1.
+
 Scan enable budget
 ~~~~~~~~~~~~~~~~~~
 
@@ -609,6 +663,10 @@ worst hold slack is +12.1 ps at FF (run main-5), so at least 6 ps remain after t
 neighbouring scan flops inside the block, and every port path keeps more: +18.9 ps on the AHB inputs and +23.8 ps on
 the key inputs at FF.
 
+Release 1.2 keeps the same hold repair margin of 10 ps, and its sign-off holds the worst hold slack at +6 ps or more
+as a goal. Its worst hold slack is +18.1 ps at FF (run rec-1.2), again between neighbouring scan flops, so at least
+12 ps remain in flat timing. Its port paths keep +21.9 ps on the AHB inputs and +26.2 ps on the key inputs at FF.
+
 What the timing views leave out
 -------------------------------
 
@@ -653,11 +711,15 @@ and so on). The other targets work on views that are already written.
      - plants each fault of ``tests/cases/views_*.sh`` in a copy of the views and requires its check to fail
    * - ``make views-1.1 VIEWS_RUN=NAME``
      - the views of release 1.1 in ``build/eco/views``, with all of the above but the planted faults
+   * - ``make views-1.2 VIEWS_RUN=NAME``
+     - the views of release 1.2 in ``build/r12/views``, with all of the above but the planted faults
 
 ``make views-1.1`` writes the views from 1.1's own layout in ``build/eco/pnr`` and compares the slacks with 1.1's
 sign-off report. Its pin order must equal that of 1.0's views in ``build/views/pin_order.txt`` line by line, with the
 same pin, edge, layer and centre, so that 1.1 can take the place of 1.0 without a change at the top. Any difference
 fails the check and lists the first lines that differ. To write the 1.1 views, you must have written 1.0's first.
+``make views-1.2`` does the same from 1.2's layout in ``build/r12/pnr`` and its sign-off report, and writes 1.0's views
+first if they are missing.
 
 What is not checked
 -------------------

@@ -1,6 +1,135 @@
 Hazel-CLS release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function laid out again to give back cells and power. The RTL is 1.0's with the 1.1
+patch, and the bench, sign-off constraints, pins, pin order, outline and macro places are those of release 1.1, so
+the chip floorplan takes 1.2 in place of 1.1 without change. ``make layout-1.2`` lays it out from synthesis to GDS
+in ``build/r12`` with the settings of ``flow/hazel_cls/settings_1.2.tcl`` over 1.0's. It is commit ``2ec30d4``.
+``make signoff-1.2`` from a clean checkout of commit ``f9d994a`` (run main-9) and ``signoff run
+signoff/hazel_cls_1.2.toml --release`` on the same build (run rel-1.2) both passed, with nothing pending. From the same
+checkout, ``make signoff`` and ``make signoff-1.1`` still sign off releases 1.0 and 1.1 (runs main-10 and main-11),
+and their routed DEFs are byte for byte those of runs main-6 and main-7. Commit ``2ec30d4`` changes only the
+comparison of the timing views and the list of scaled view arcs, and its 1.2 views were written and checked from a
+clean checkout of it.
+
+What changed
+~~~~~~~~~~~~
+
+- The scan chains are stitched again after the clock trees are built, so that consecutive flops share a leaf or step
+  to an earlier clock arrival. Each chain keeps its scan pins, its clock and its last flop, and its length is within
+  one flop of 1.1's.
+- Each memory's clock is set at the clock tree no later than the mean of the registers that drive its inputs, where
+  the setup slack at its inputs allows, instead of up to 35 ps after them at FF. Memory-input hold buffers fell from
+  1,021 to 45.
+- Placement keeps no buffers of its own repair passes, frees the small masters that 1.1's routed layout already
+  holds, and holds every flop at the drive that synthesis gave it.
+- A recovery stage raises the threshold of every cell with setup slack over 30 ps in the layout timer, flops first.
+- The timing views are written with each gate input timed on its own, and agree with the open timer within 2 ps on
+  every arc but those of ``res_bitmap[34]``, which lie on the safe side within their allowance (Hazel-CLS integration
+  guide, section Timing views).
+- Function, ports, latency, lookups, tables, formats, registers and the minimum reset lengths are those of 1.1.
+
+The levers, their causes and measured gains are recorded in the run record "Power and area recovery of release 1.2",
+and the review findings P1 to P4 with the runs that cover them in the design review (section Review of the 1.2 plan).
+
+Building each release
+~~~~~~~~~~~~~~~~~~~~~
+
+All three releases build from the same checkout. Release 1.2 is a layer of settings that its targets select, so the
+targets of 1.0 and 1.1 build exactly as before.
+
+.. code-block:: sh
+
+   make signoff-1.2                    # release 1.2: layout, sign-off and own checks
+   signoff run signoff/hazel_cls_1.2.toml --release --out build/signoff/release_1.2
+   make views-1.2 VIEWS_RUN=rel-1.2    # release 1.2 views in build/r12/views, after 1.0's
+
+The 1.2 layout repeats exactly at 4 threads, which ``R12_THREADS`` fixes whatever ``THREADS`` is. Releases 1.0 and
+1.1 repeat exactly at 8 threads (``THREADS=8``, the default).
+
+Figures
+~~~~~~~
+
+All figures are from run main-9 on commit ``f9d994a``, which rebuilt the layout of run rec-1.2 exactly, beside
+release 1.1's from run main-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification or goal
+     - Release 1.1
+     - Release 1.2
+   * - Core clock at SS, 0.63 V, 100 C
+     - setup slack at least +20 ps (goal of 1.2)
+     - +76.9 ps
+     - +38.0 ps (TT +156.8 ps, FF +194.9 ps)
+   * - Hold at FF, TT and SS
+     - slack at least +6 ps (goal of 1.2)
+     - +12.1, +18.5 and +31.0 ps
+     - +18.1, +32.9 and +54.3 ps
+   * - Scan shift at 100 MHz
+     - slack at least 0
+     - +579.4 ps setup at SS
+     - +552.2 ps setup at SS; all 16 chains shift
+   * - Placed cells
+     - at most 31,500 (goal of 1.2)
+     - 35,038
+     - 28,703
+   * - Cell area
+     - at most 4,830 um2 (goal of 1.2)
+     - 5,083.0 um2
+     - 4,732.3 um2
+   * - Standard-cell power at the workload
+     - at most 13.1 mW (goal of 1.2)
+     - 13.757 mW
+     - 13.065 mW
+   * - Clock network power, leakage with the memories
+     - recorded
+     - 2.820 mW, 2.799 mW
+     - 2.852 mW, 2.753 mW
+   * - Hold buffers
+     - at most 2,900 (own target)
+     - 5,831
+     - 1,568
+   * - SLVT share
+     - at most 17.2% (own target), 25% by the specification
+     - 17.20%
+     - 13.06%
+   * - Latency and sustained lookups
+     - 11 cycles, at least 892.9 Mpps
+     - 11 cycles, 900 Mpps
+     - 11 cycles, 900 Mpps
+   * - Static IR drop
+     - 3% per rail
+     - 0.97% (6.8 mV)
+     - 1.26% (8.8 mV), fed over the M9 pins
+   * - Coverage and mutants
+     - 90% lines and branches, 85% and 70% of mutants
+     - 100%, 98.9%, 30 of 30, 20 of 20
+     - 100%, 98.9%, 30 of 30, 20 of 20
+   * - Power at the workload
+     - estimate only
+     - 73.6 mW, of which 59.8 mW in the memories
+     - 73.0 mW, of which 60.0 mW in the memories
+
+Every timing and power figure rests on the memories' typical-only Liberty with a 10% derate, so it is an estimate.
+
+Open and unchecked in 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Standard-cell power is 13.065 mW against the goal of 13.1 mW. Trials that changed only the chain order moved it by
+  up to 0.1 mW, so a later change to the flow can cross the goal.
+- The bound on each memory's clock is applied at the clock tree. In the routed layout the memories of lanes 4 and 5
+  read 13 to 14 ps after their drivers' mean at SS, and the level-1 memory 6 ps.
+- The recovery stage only raises thresholds. The layout tool's own recovery, which also downsizes, took back every
+  change it made on this block, so no cell is downsized.
+- DRC ran on 116 of the die's 580 windows, the memories have no layout and the kit has no antenna rules, as for 1.0
+  and 1.1.
+
 Release 1.1
 -----------
 

@@ -7,9 +7,43 @@ Tables are loaded through an AHB-Lite slave on a 500 MHz fabric clock and commit
 pipeline leaves in every ten cycles. The block is flat, on ASAP7 at 1.0 GHz, and uses a memory release that has no
 2048x39 macro: 21 macros of 256x64 and 256x128.
 
-![Routed layout of release 1.1, supply nets hidden](runs/layout_1.1.png)
+![Routed layout of release 1.2, supply nets hidden](runs/layout_1.2.png)
 
 ## Status
+
+**Release 1.2** is commit `2ec30d4`. It lays out release 1.1's RTL again, with 1.1's function, bench, sign-off
+constraints, pins, pin order and outline, and gives back cells and power: chains stitched again along the built clock
+trees, memory clocks set between their drivers' mean and their input ranks, placement without its own kept buffers and
+with flops held at synthesis drive, and a threshold recovery stage (`runs/power_1.2.rst`). `make signoff-1.2` from a
+clean checkout of commit `f9d994a` gave `SIGNOFF PASS hazel_cls_1.2: 31 passed` with every own check passing (run
+main-9), `signoff run signoff/hazel_cls_1.2.toml --release` on the same build passed the release bars with nothing
+pending (run rel-1.2), and `make signoff` and `make signoff-1.1` from the same checkout still sign off releases 1.0
+and 1.1 with their routed DEFs unchanged byte for byte (runs main-10 and main-11). Commit `2ec30d4` changes only the
+comparison of the timing views, whose 1.2 views it wrote and checked from a clean checkout of its own
+(`runs/release_1.2.rst`). The release notes are in `doc/release.rst`.
+
+| Target | Specification or goal | Release 1.1 (main-7, commit `dfbe916`) | Release 1.2 (main-9) |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz; setup slack >= +20 ps in 1.2 | +0.077 ns | +0.038 ns (TT +0.157, FF +0.195) |
+| Hold at FF, TT and SS | slack >= 0; >= +6 ps in 1.2 | +0.012, +0.019, +0.031 ns | +0.018, +0.033, +0.054 ns |
+| Scan shift at 100 MHz | slack >= 0 | +0.579 ns setup at SS | +0.552 ns setup at SS, all 16 chains shift |
+| Latency and sustained lookups | 11 cycles, >= 892.9 Mpps | 11 cycles, 900 Mpps | 11 cycles, 900 Mpps |
+| Placed cells | <= 31,500 in 1.2 | 35,038 | 28,703 |
+| Cell area | <= 4,830 um2 in 1.2 | 5,083.0 um2 | 4,732.3 um2 |
+| Standard-cell power at the workload | <= 13.1 mW in 1.2 | 13.757 mW | 13.065 mW |
+| Clock network power, leakage | recorded | 2.820 mW, 2.799 mW | 2.852 mW, 2.753 mW |
+| Hold buffers | <= 2,900 in 1.2 (own target) | 5,831 | 1,568 |
+| SLVT share | <= 25%; <= 17.2% in 1.2 (own target) | 17.20% | 13.06% |
+| Static IR drop | 3% per rail | 0.97% | 1.26% |
+| Die area, fixed at RTL freeze | <= 55,567 um2 | 55,566 um2 | 55,566 um2 |
+| Withdrawn 2048x39 shape | in no release or netlist | none | none |
+| DRC and LVS | no class beyond a stock block's | 0 markers beyond stock, LVS clean | 0 markers beyond stock, LVS clean |
+| Power at the workload | estimate only | 73.6 mW, 59.8 mW in the macros | 73.0 mW, 60.0 mW in the macros |
+
+Every timing and power figure rests on the macros' typical-only Liberty with a 10% derate, so it is an estimate. DRC
+ran on 116 of the die's 580 windows, and the macros have no layout in the kit. Standard-cell power lies 0.27% under
+its goal, and the memories of lanes 4 and 5 are clocked 13 to 14 ps after their drivers' mean at SS in the routed
+layout (`doc/release.rst`, open items of 1.2).
 
 **Release 1.1** is commit `dfbe916`. It puts two commands in flight across the crossing from the fabric to the core,
 made as an RTL patch (`eco/rtl.patch`) that the build applies to a copy of release 1.0's RTL and a scripted functional
@@ -19,28 +53,7 @@ signoff/hazel_cls_1.1.toml --release` on the same build passed the release bars 
 and `make signoff` from the same checkout still signs off release 1.0 (run main-8). The release notes, with the two
 errata of 1.0 that 1.1 fixes, are in `doc/release.rst`.
 
-| Target | Specification | Measured, release 1.1 (main-7, commit `dfbe916`) |
-|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +0.077 ns (TT +0.158, FF +0.197) |
-| Hold at FF, SS and TT | slack >= 0 | +0.012 ns at FF, +0.018 ns at TT, +0.031 ns at SS |
-| Scan shift at 100 MHz | slack >= 0 | +0.579 ns setup at SS, all 16 chains shift |
-| Latency, key to result | 11 cycles at most | 11 cycles for every result |
-| Sustained lookups, nine keys in ten cycles | >= 892.9 Mpps | 900 Mpps |
-| Table writes in the idle tenth (review finding R6) | back-to-back writes in consecutive idle slots | 343 of 343 node and 104 of 104 root-cut writes in the idle slot right after the previous command's, rule writes at the bus's rate (1.0's RTL on the simulator's run of the same bench: 134 of 330 and 46 of 118, run errata-dfbe916 in `runs/errata.rst`) |
-| ECO against release 1.0's layout | ports, pins, outline, placement and clock tree kept | 1,153 cells added, 46 removed, 0 resized, 0 moved, 2,208 nets rerouted |
-| Outline and starting utilization | about 1.5:1 at 52% | 1.498:1, 54.5% routed |
-| Die area, fixed at RTL freeze | at most 55,567 um2 | 55,566 um2 |
-| Cells | at most 42,000 synthesized | 21,539 synthesized, 35,038 placed |
-| Signal and supply layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply pins on M9 |
-| Static IR drop | 3% per rail | 0.97% (6.8 mV), fed over the M9 pins |
-| SLVT share | at most 25% of cells | 17.20% |
-| Withdrawn 2048x39 shape | in no release or netlist | none in the release, the patched RTL, the netlists, the DEF files or the GDS |
-| DRC and LVS | no class beyond a stock block's | 0 markers beyond stock, LVS clean |
-| Power at the workload | estimate only | 73.6 mW, of which 59.8 mW in the macros |
-
-Every timing and power figure rests on the macros' typical-only Liberty with a 10% derate, so it is an estimate. DRC
-ran on 116 of the die's 580 windows, and the macros have no layout in the kit. The Liberty views of the release still
-fail their comparison with a fresh timer at 2 ps (`doc/release.rst`, open items of 1.1).
+The figures of release 1.1 are in `doc/release.rst`, and its layout is `runs/layout_1.1.png`.
 
 **Release 1.0** is commit `26d4711` (runs main-6 and rel-1.0, `runs/release.rst`). Its RTL stays in `rtl/`, and
 `make signoff` and `make views VIEWS_RUN=rel-1.0` still build and sign it off from this checkout. Its routed layout is
@@ -55,7 +68,7 @@ you want results to survive a new clone.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command: memory release, withdrawn-shape check, bench, coverage and mutants, flow through placement, early sign-off, floorplan check and equivalence |
+| `bash .ci/run` | the test command: memory release, withdrawn-shape check, bench, coverage and mutants, the 1.1 bench, errata and faults, the lock of the 1.2 configuration, flow through placement for 1.0 and 1.2, early sign-off, floorplan check and equivalence |
 | `make release` | `build/release`: the memory release derived from the kit |
 | `make synth`, `make place`, `make layout` | synthesis, placement, and the routed layout with its GDS in `build/pnr` |
 | `make views VIEWS_RUN=NAME` | hand-off views in `build/views`: GDS, LEF with the pin order, Liberty at SS, TT and FF, netlist, SPEF, constraints, the release script and a manifest, each checked |
@@ -66,11 +79,16 @@ you want results to survive a new clone.
 | `make eco-sim`, `make eco-sim-random`, `make eco-faults` | the 1.1 bench runs, the runs with random-latency synchronizers, and the five command-path faults |
 | `make eco-sim-e1-1.0`, `make eco-sim-e2-1.0` | the errata E1 and E2 shown failing on 1.0's RTL |
 | `make views-1.1 VIEWS_RUN=NAME` | release 1.1's views in `build/eco/views`, after 1.0's |
+| `make layout-1.2` | release 1.2's layout in `build/r12/pnr`, from the synthesis of 1.1's RTL with the settings of `flow/hazel_cls/settings_1.2.tcl` |
+| `make signoff-1.2` | release 1.2: 1.0's layout (the frozen start), the 1.2 layout, the sign-off command on `signoff/hazel_cls_1.2.toml` and the own checks with the 1.2 targets (hold buffers, SLVT share, chain lengths) |
+| `make views-1.2 VIEWS_RUN=NAME` | release 1.2's views in `build/r12/views`, after 1.0's |
+| `make attribution-1.1`, `make attribution-1.2` | cells and power of a layout by class, the layout timer against sign-off and the macro clocks, in `build/attribution_*` |
 
 ## Hand-off
 
-`make views-1.1 VIEWS_RUN=rel-1.1` writes what the chip team receives for release 1.1 into `build/eco/views`, and
-`make views VIEWS_RUN=rel-1.0` the same for release 1.0 into `build/views`: the routed GDS
+`make views-1.2 VIEWS_RUN=rel-1.2` writes what the chip team receives for release 1.2 into `build/r12/views`,
+`make views-1.1 VIEWS_RUN=rel-1.1` the same for release 1.1 into `build/eco/views`, and `make views VIEWS_RUN=rel-1.0`
+for release 1.0 into `build/views`: the routed GDS
 (`hazel_cls.gds`), the abstract with the pins as placed (`hazel_cls.lef`) and the pin order (`pin_order.txt`), Liberty
 views at SS, TT and FF, the routed netlist and its SPEF, the constraints of both modes (`func.sdc`, `shift.sdc`), the
 memory release script and a manifest with the commit, the run and the SHA-256 of every file. `doc/integration.rst`
@@ -82,6 +100,6 @@ tells you how to use them.
 - `doc/interface.rst`: ports, registers, formats and behaviour, enough to verify from
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: the integration guide for the chip team
-- `doc/release.rst`: release notes of 1.1 and 1.0
-- `runs/`: run records and the sign-off figures, with the closure record of 1.0's layout (`runs/closure.rst`) and the record of the 1.1 ECO (`runs/eco_1.1.rst`)
+- `doc/release.rst`: release notes of 1.2, 1.1 and 1.0
+- `runs/`: run records and the sign-off figures, with the closure record of 1.0's layout (`runs/closure.rst`), the record of the 1.1 ECO (`runs/eco_1.1.rst`) and the record of 1.2's power and area recovery (`runs/power_1.2.rst`)
 - `tools/`: every tool-specific script, option and note, with the tool versions and which tool runs each step
