@@ -157,7 +157,8 @@ Flop drives
 
 Threshold recovery
     The layout tool's own power recovery, run on the routed design with a 30 ps margin, resized 6,461 cells and then
-    took every change back when two endpoints fell under the margin, and did the same at half the share. Recovery
+    took every change back when 20 endpoints fell under the margin. Run again at half the share after a threshold
+    raise, it resized 3,261 cells and took them back over two endpoints. Recovery
     is therefore a scripted stage (``flow/hazel_cls/recover.tcl``) between routing and the ECO stage. It raises the
     threshold of every cell with setup slack over the 30 ps reserve, flops first because each one saves the most on
     every clock edge, then reads the constraints again and lowers cells where a path fell under the reserve, until
