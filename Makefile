@@ -58,6 +58,30 @@ $(ECO_RTL_DIR)/done: $(STAMPS)/eco_rtl.sha
 	$(if $(ECO_FAULT),patch -d $(ECO_BUILD) -p3 --no-backup-if-mismatch --batch < $(ECO_FAULT))
 	touch $@
 
+# Derivative S4: the 1.1 RTL with the top's RULE_SLOTS default set to 4, built into a folder of its own.
+# RULE_SLOTS above stays that of releases 1.0 to 1.2 in the same make call.
+S4_SLOTS := 4
+S4_BUILD := $(BUILD)/s4
+S4_STAMPS := $(S4_BUILD)/stamps
+S4_RTL_DIR := $(S4_BUILD)/rtl
+S4_RTL_FILES := $(patsubst $(ECO_RTL_DIR)/%,$(S4_RTL_DIR)/%,$(ECO_RTL_FILES))
+S4_CONSTRAINTS := $(sort $(wildcard constraints/s4/*.sdc))
+
+.PHONY: s4-rtl
+$(S4_STAMPS)/rtl.sha: FORCE
+	@scripts/stamp.sh $@ $(RTL_FILES) eco/rtl.patch s4/rtl.patch
+$(S4_STAMPS)/constraints.sha: FORCE
+	@scripts/stamp.sh $@ $(S4_CONSTRAINTS)
+
+s4-rtl: $(S4_RTL_DIR)/done
+$(S4_RTL_DIR)/done: $(S4_STAMPS)/rtl.sha
+	rm -rf $(S4_RTL_DIR)
+	mkdir -p $(S4_BUILD)
+	cp -r rtl $(S4_RTL_DIR)
+	patch -d $(S4_BUILD) -p1 --no-backup-if-mismatch --batch < eco/rtl.patch
+	patch -d $(S4_BUILD) -p1 --no-backup-if-mismatch --batch < s4/rtl.patch
+	touch $@
+
 include tools/tools.mk
 -include tools/sim.mk
 -include eco/eco.mk
@@ -155,3 +179,6 @@ chain-lengths-bad: $(R12_BUILD)/scan/chains_1.1.txt
 	    echo "chain-lengths-bad: FAIL: a chain ten flops short passed"; exit 1; \
 	fi; \
 	grep 'FAIL' $(R12_BUILD)/scan/chains_bad.log; echo "chain-lengths-bad: PASS: the check fails as it must"
+
+# Derivative S4: its layout, sign-off, checks and views
+-include s4/s4.mk

@@ -144,45 +144,56 @@ cts-1.2: $(R12_PNR_DIR)/4_cts.odb
 route-1.2: $(R12_PNR_DIR)/5_route.odb
 layout-1.2: $(R12_PNR_DIR)/final.gds
 
-$(R12_STAMPS)/layer.sha: FORCE
-	@scripts/stamp.sh $@ $(R12_LAYER)
-$(R12_STAMPS)/clock.sha: FORCE
-	@scripts/stamp.sh $@ flow/hazel_cls/restitch.tcl flow/hazel_cls/macro_clock.tcl
-$(R12_STAMPS)/netlist.sha: $(ECO_SYNTH_NETLIST) FORCE
-	@scripts/stamp.sh $@ $(ECO_SYNTH_NETLIST)
+# Stages of a full layout into a folder of its own, for the release whose make variables begin with $(1):
+# $(1)_PNR_DIR, $(1)_STAMPS, $(1)_LAYER, $(1)_NETLIST, $(1)_PNR_ENV and $(1)_FLOORPLAN_INPUTS
+define full_layout
+$$($(1)_STAMPS)/layer.sha: FORCE
+	@scripts/stamp.sh $$@ $$($(1)_LAYER)
+$$($(1)_STAMPS)/clock.sha: FORCE
+	@scripts/stamp.sh $$@ flow/hazel_cls/restitch.tcl flow/hazel_cls/macro_clock.tcl
+$$($(1)_STAMPS)/netlist.sha: $$($(1)_NETLIST) FORCE
+	@scripts/stamp.sh $$@ $$($(1)_NETLIST)
 
-# Run one stage of release 1.2 with its log
-# Usage: $(call r12_stage,SCRIPT,LOG)
-define r12_stage
-	@mkdir -p $(R12_PNR_DIR)/logs
-	@echo "flow: $(1) -> $(R12_PNR_DIR)/logs/$(2).log"
-	@$(R12_PNR_ENV) $(PNR_RUN) $(PNR_SCRIPTS)/$(1).tcl > $(R12_PNR_DIR)/logs/$(2).log 2>&1 || \
-	    { tail -n 20 $(R12_PNR_DIR)/logs/$(2).log; echo "flow: $(1) failed"; exit 1; }
-	@grep '^flow: \|^restitch: \|^recover: ' $(R12_PNR_DIR)/logs/$(2).log | tail -n 12
+$$($(1)_PNR_DIR)/1_floorplan.odb $$($(1)_PNR_DIR)/1_floorplan.def &: $$($(1)_STAMPS)/netlist.sha \
+        $$($(1)_FLOORPLAN_INPUTS) $$(RELEASE)/done $$(STAMPS)/pnr_common.sha $$($(1)_STAMPS)/layer.sha \
+        $$(STAMPS)/pnr_floorplan.sha $$(STAMPS)/pnr_scan.sha
+	$$(call layout_stage,$(1),floorplan,1_floorplan)
+
+$$($(1)_PNR_DIR)/2_pdn.odb $$($(1)_PNR_DIR)/2_pdn.def &: $$($(1)_PNR_DIR)/1_floorplan.odb $$(STAMPS)/pnr_pdn.sha
+	$$(call layout_stage,$(1),pdn,2_pdn)
+
+$$($(1)_PNR_DIR)/3_place.odb $$($(1)_PNR_DIR)/3_place.def &: $$($(1)_PNR_DIR)/2_pdn.odb $$(STAMPS)/pnr_place.sha \
+        $$(STAMPS)/pnr_scan.sha
+	$$(call layout_stage,$(1),place,3_place)
+
+$$($(1)_PNR_DIR)/4_cts.odb $$($(1)_PNR_DIR)/4_cts.def &: $$($(1)_PNR_DIR)/3_place.odb $$(STAMPS)/pnr_clock.sha \
+        $$($(1)_STAMPS)/clock.sha
+	$$(call layout_stage,$(1),clock,4_cts)
+
+$$($(1)_PNR_DIR)/5_route.odb $$($(1)_PNR_DIR)/5_route.def &: $$($(1)_PNR_DIR)/4_cts.odb $$(STAMPS)/pnr_route.sha
+	$$(call layout_stage,$(1),route,5_route)
+
+$$($(1)_PNR_DIR)/5_recover.odb $$($(1)_PNR_DIR)/5_recover.def &: $$($(1)_PNR_DIR)/5_route.odb $$(STAMPS)/pnr_recover.sha
+	$$(call layout_stage,$(1),recover,5_recover)
+
+$$($(1)_PNR_DIR)/6_eco.odb $$($(1)_PNR_DIR)/6_eco.def &: $$($(1)_PNR_DIR)/5_recover.odb $$(STAMPS)/pnr_eco.sha
+	$$(call layout_stage,$(1),eco,6_eco)
+
+$$($(1)_PNR_DIR)/final.odb $$($(1)_PNR_DIR)/final.def $$($(1)_PNR_DIR)/final.v $$($(1)_PNR_DIR)/final.gds &: \
+        $$($(1)_PNR_DIR)/6_eco.odb $$(STAMPS)/pnr_finish.sha
+	$$(call layout_stage,$(1),finish,final)
 endef
 
-$(R12_PNR_DIR)/1_floorplan.odb $(R12_PNR_DIR)/1_floorplan.def &: $(R12_STAMPS)/netlist.sha $(STAMPS)/synth_rule_slots \
-        $(RELEASE)/done $(STAMPS)/pnr_common.sha $(R12_STAMPS)/layer.sha $(STAMPS)/pnr_floorplan.sha $(STAMPS)/pnr_scan.sha
-	$(call r12_stage,floorplan,1_floorplan)
+# Run one stage of a full layout with its log
+# Usage: $(call layout_stage,PREFIX,SCRIPT,LOG)
+define layout_stage
+	@mkdir -p $($(1)_PNR_DIR)/logs
+	@echo "flow: $(2) -> $($(1)_PNR_DIR)/logs/$(3).log"
+	@$($(1)_PNR_ENV) $(PNR_RUN) $(PNR_SCRIPTS)/$(2).tcl > $($(1)_PNR_DIR)/logs/$(3).log 2>&1 || \
+	    { tail -n 20 $($(1)_PNR_DIR)/logs/$(3).log; echo "flow: $(2) failed"; exit 1; }
+	@grep '^flow: \|^restitch: \|^recover: ' $($(1)_PNR_DIR)/logs/$(3).log | tail -n 12
+endef
 
-$(R12_PNR_DIR)/2_pdn.odb $(R12_PNR_DIR)/2_pdn.def &: $(R12_PNR_DIR)/1_floorplan.odb $(STAMPS)/pnr_pdn.sha
-	$(call r12_stage,pdn,2_pdn)
-
-$(R12_PNR_DIR)/3_place.odb $(R12_PNR_DIR)/3_place.def &: $(R12_PNR_DIR)/2_pdn.odb $(STAMPS)/pnr_place.sha $(STAMPS)/pnr_scan.sha
-	$(call r12_stage,place,3_place)
-
-$(R12_PNR_DIR)/4_cts.odb $(R12_PNR_DIR)/4_cts.def &: $(R12_PNR_DIR)/3_place.odb $(STAMPS)/pnr_clock.sha $(R12_STAMPS)/clock.sha
-	$(call r12_stage,clock,4_cts)
-
-$(R12_PNR_DIR)/5_route.odb $(R12_PNR_DIR)/5_route.def &: $(R12_PNR_DIR)/4_cts.odb $(STAMPS)/pnr_route.sha
-	$(call r12_stage,route,5_route)
-
-$(R12_PNR_DIR)/5_recover.odb $(R12_PNR_DIR)/5_recover.def &: $(R12_PNR_DIR)/5_route.odb $(STAMPS)/pnr_recover.sha
-	$(call r12_stage,recover,5_recover)
-
-$(R12_PNR_DIR)/6_eco.odb $(R12_PNR_DIR)/6_eco.def &: $(R12_PNR_DIR)/5_recover.odb $(STAMPS)/pnr_eco.sha
-	$(call r12_stage,eco,6_eco)
-
-$(R12_PNR_DIR)/final.odb $(R12_PNR_DIR)/final.def $(R12_PNR_DIR)/final.v $(R12_PNR_DIR)/final.gds &: \
-        $(R12_PNR_DIR)/6_eco.odb $(STAMPS)/pnr_finish.sha
-	$(call r12_stage,finish,final)
+R12_NETLIST := $(ECO_SYNTH_NETLIST)
+R12_FLOORPLAN_INPUTS := $(STAMPS)/synth_rule_slots
+$(eval $(call full_layout,R12))

@@ -61,6 +61,7 @@ set cut_pitch_top 0.114
 # Placement
 set place_density 0.62
 set place_timing_options {}
+set port_register_rows 0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set repair_dont_use {}
 
