@@ -5,6 +5,7 @@ CELL_MODELS_RVT := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) $
 NETLIST_CELLS := $(BUILD)/scan/cells
 SCAN_DIR ?= $(BUILD)/scan
 SCAN_NETLIST ?= $(PNR_DIR)/final.v
+SCAN_SETTINGS ?= flow/hazel_cls/setup.tcl
 XPROP_DIR ?= $(BUILD)/xprop
 XPROP_NETLISTS ?= $(SYNTH_NETLIST)
 XPROP_SEED ?= 1
@@ -25,7 +26,7 @@ $(NETLIST_CELLS)/done: $(CELL_MODELS_RVT)
 	@touch $@
 
 # Shift every chain of the final netlist
-# Usage: make scan-sim [SCAN_NETLIST=FILE] [SCAN_PLUSARGS=...]
+# Usage: make scan-sim [SCAN_NETLIST=FILE] [SCAN_SETTINGS="FILE ..."] [SCAN_PLUSARGS=...]
 SCAN_PLUSARGS ?=
 scan-sim: $(NETLIST_CELLS)/done
 	@mkdir -p $(SCAN_DIR)
@@ -33,7 +34,7 @@ scan-sim: $(NETLIST_CELLS)/done
 	@test -n "$(wildcard $(RELEASE)/verilog/*.v)" || { echo "scan-sim: FAIL: no memory models"; exit 1; }
 	@echo "scan-sim: tracing the chains of $(SCAN_NETLIST)"
 	@python3 scripts/scan_chains.py $(SCAN_NETLIST) --models '$(CELL_MODEL_DIR)/*.v' '$(RELEASE)/verilog/*.v' \
-	    --out $(SCAN_DIR)/chains.txt || { echo "scan-sim: FAIL: chain trace"; exit 1; }
+	    --settings $(SCAN_SETTINGS) --out $(SCAN_DIR)/chains.txt || { echo "scan-sim: FAIL: chain trace"; exit 1; }
 	@awk '!/^#/ { printf "+chain%d_length=%d +chain%d_inverted=%d\n", $$1, $$2, $$1, $$3 }' \
 	    $(SCAN_DIR)/chains.txt > $(SCAN_DIR)/plusargs.txt
 	@printf '%s\n' tb/scan_shift_tb.sv $(SCAN_NETLIST) $(wildcard $(RELEASE)/verilog/*.v) > $(SCAN_DIR)/files.f

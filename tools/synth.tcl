@@ -51,7 +51,13 @@ set_design_rules -same_polarity
 set_reset_inputs {core_rst_n hresetn}
 set_reset_gates -where_needed
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# The function-mode constraints, or those that SYNTH_SDC names
+set sdc_file constraints/func.sdc
+if {[info exists env(SYNTH_SDC)] && $env(SYNTH_SDC) ne ""} {
+    set sdc_file $env(SYNTH_SDC)
+}
+puts "synth: constraints $sdc_file"
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Count port budgets from the registers' clock edge, as sign-off does after the tree. A zero
 # latency ends the estimate of the tree, which would else shorten every port path by its depth.

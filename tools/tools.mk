@@ -32,6 +32,21 @@ $(ECO_SYNTH_NETLIST): $(ECO_RTL_DIR)/done $(STAMPS)/constraints.sha $(RELEASE)/d
 	$(SYNTH_RUN) tools/synth.tcl $(ECO_SYNTH_DIR) $(RULE_SLOTS) $(SYNTH_THREADS) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR).log 2>&1 || \
 	    { tail -n 20 $(ECO_SYNTH_DIR).log; exit 1; }
 
+# Synthesize the RTL of derivative S4 at its own slot count, with its own constraints and stamp
+S4_SYNTH_DIR := $(S4_BUILD)/synth
+S4_SYNTH_NETLIST := $(S4_SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: s4-synth
+$(S4_STAMPS)/synth_rule_slots: FORCE
+	@mkdir -p $(@D)
+	@echo $(S4_SLOTS) | cmp -s - $@ || echo $(S4_SLOTS) > $@
+
+s4-synth: $(S4_SYNTH_NETLIST)
+$(S4_SYNTH_NETLIST): $(S4_RTL_DIR)/done $(S4_STAMPS)/constraints.sha $(RELEASE)/done tools/synth.tcl $(S4_STAMPS)/synth_rule_slots
+	@mkdir -p $(S4_SYNTH_DIR)
+	SYNTH_SDC=constraints/s4/func.sdc $(SYNTH_RUN) tools/synth.tcl $(S4_SYNTH_DIR) $(S4_SLOTS) $(SYNTH_THREADS) \
+	    $(S4_RTL_FILES) > $(S4_SYNTH_DIR).log 2>&1 || { tail -n 20 $(S4_SYNTH_DIR).log; exit 1; }
+
 # Synthesize the candidate rule slot counts side by side
 COUNT_SLOTS := 3 4 5 6
 COUNT_NETLISTS := $(foreach slots,$(COUNT_SLOTS),$(BUILD)/synth_rs$(slots)/$(DESIGN).v)
