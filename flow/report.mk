@@ -3,7 +3,8 @@
 TARGETS_DIR := $(BUILD)/targets
 TARGETS_STAGES := 1_floorplan final
 TARGETS_SLVT_LIMIT ?= 25.0
-TARGETS_ENV := $(PNR_ENV) FLOW_SDC=constraints/func.sdc TARGETS_DIR=$(TARGETS_DIR) TARGETS_SLVT_LIMIT=$(TARGETS_SLVT_LIMIT)
+MODE_SDC_DIR ?= constraints
+TARGETS_ENV := $(PNR_ENV) FLOW_SDC=$(MODE_SDC_DIR)/func.sdc TARGETS_DIR=$(TARGETS_DIR) TARGETS_SLVT_LIMIT=$(TARGETS_SLVT_LIMIT)
 
 .PHONY: report-targets report-targets-bad
 
@@ -39,7 +40,7 @@ report-targets-bad:
 CLOCKS_DIR := $(BUILD)/clocks
 CLOCKS_STAGES := 1_floorplan final
 CLOCKS_HOLD_LIMIT ?=
-CLOCKS_ENV := $(PNR_ENV) FLOW_SDC=constraints/func.sdc CLOCKS_DIR=$(CLOCKS_DIR) CLOCKS_HOLD_LIMIT=$(CLOCKS_HOLD_LIMIT)
+CLOCKS_ENV := $(PNR_ENV) FLOW_SDC=$(MODE_SDC_DIR)/func.sdc CLOCKS_DIR=$(CLOCKS_DIR) CLOCKS_HOLD_LIMIT=$(CLOCKS_HOLD_LIMIT)
 
 .PHONY: report-clocks report-clocks-bad
 

@@ -236,8 +236,8 @@ proc next_scan_point {net output} {
 
 set chained 0
 set chains 0
-for {set index 0} {$index < 16} {incr index} {
-    set expected [expr {$index < 14 ? "core_clk" : "hclk"}]
+for {set index 0} {$index < $scan_chains} {incr index} {
+    set expected [expr {$index < $scan_core_chains ? "core_clk" : "hclk"}]
     set output "scan_out\[$index\]"
     set bterm [$block findBTerm "scan_in\[$index\]"]
     set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
@@ -267,7 +267,7 @@ for {set index 0} {$index < 16} {incr index} {
     }
     incr chained $length
 }
-verdict [expr {$chains == 16}] "$chains of 16 chains stitched by the clock rule"
+verdict [expr {$chains == $scan_chains}] "$chains of $scan_chains chains stitched by the clock rule"
 verdict [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains"
 
 # Check routing layers against the M7 ceiling

@@ -146,6 +146,42 @@ if {$stage eq "1_floorplan"} {
         }
         set count [dict size $clock_pins]
         say "$clock: $count port registers behind [llength $inputs] inputs and [llength $outputs] outputs"
+
+        # Measure how far each key and result port register sits from its pin
+        foreach port [expr {$clock eq "core_clk" ? [concat $inputs $outputs] : {}}] {
+            set pin_box [[[ord::get_db_block] findBTerm [get_full_name $port]] getBBox]
+            set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            if {[get_property $port direction] eq "input"} {
+                set ends [get_fanout -from $port -endpoints_only]
+            } else {
+                set ends [get_fanin -to $port -startpoints_only]
+            }
+            foreach pin $ends {
+                set inst [get_cells -of_objects $pin]
+                if {![regexp {^(SDFH|DFF)} [get_property $inst ref_name]]} {
+                    continue
+                }
+                set box [[[ord::get_db_block] findInst [get_full_name $inst]] getBBox]
+                set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) \
+                    + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+                set group [lindex [split [get_full_name $port] _] 0]
+                lappend distances($group) $distance
+                if {![info exists farthest($group)] || $distance > [lindex $farthest($group) 0]} {
+                    set farthest($group) [list $distance [get_full_name $port] [get_full_name $inst]]
+                }
+            }
+        }
+        foreach group [lsort [array names farthest]] {
+            lassign $farthest($group) distance port inst
+            set near [llength [lmap value $distances($group) {expr {$value <= 15.0 ? 1 : [continue]}}]]
+            set sorted [lsort -real $distances($group)]
+            say [format "%s: %s port registers %d of %d within 15 um of their pins, median %.1f um, farthest %.1f um (%s, %s)" \
+                $clock $group $near [llength $sorted] [lindex $sorted [expr {[llength $sorted] / 2}]] $distance $port $inst]
+            puts $report [format "port_register_%s_distance_um %.1f" $group $distance]
+        }
+        array unset farthest
+        array unset distances
         if {$count == 0} {
             fail "$clock: no port registers found"
             continue

@@ -7,8 +7,7 @@ import os
 import re
 import sys
 
-CHAINS = 16
-CORE_CHAINS = 14
+SETTINGS = ["flow/hazel_cls/setup.tcl"]
 FIRST_STAGE = "sync_stage1"
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV", "CKINV")
@@ -25,6 +24,29 @@ def fail(text):
 
 def base_name(cell):
     return re.sub(r"_ASAP7_75t_(L|R|SL)$", "", cell)
+
+
+# Read the chain split from the settings files, the last setting winning as when they are sourced
+def read_split(paths):
+    values = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise ValueError(f"no settings file {path}")
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                match = re.match(r"\s*set\s+(scan_chains|scan_core_chains)\s(.*)", line)
+                if not match:
+                    continue
+                if not re.fullmatch(r"\s*\d+\s*", match.group(2)):
+                    raise ValueError(f"{path}:{number}: {match.group(1)} is not a plain number")
+                values[match.group(1)] = int(match.group(2))
+    for name in ("scan_chains", "scan_core_chains"):
+        if name not in values:
+            raise ValueError(f"no {name} in {' '.join(paths)}")
+    chains, core_chains = values["scan_chains"], values["scan_core_chains"]
+    if not 0 < core_chains < chains:
+        raise ValueError(f"{core_chains} core_clk chains of {chains} in {' '.join(paths)}")
+    return chains, core_chains
 
 
 # Read the output pins of every cell model
@@ -107,7 +129,15 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--settings", nargs="+", default=SETTINGS)
     args = parser.parse_args()
+
+    try:
+        chains, core_chains = read_split(args.settings)
+    except ValueError as error:
+        fail(error)
+    say(f"{chains} chains from {' '.join(args.settings)}: 0 to {core_chains - 1} on core_clk, "
+        f"{core_chains} to {chains - 1} on hclk")
 
     model_files = []
     for pattern in args.models:
@@ -174,7 +204,7 @@ def main():
     problems = []
     chained = {}
     rows = []
-    for index in range(CHAINS):
+    for index in range(chains):
         start = f"scan_out[{index}]"
         net = start
         chain = []
@@ -215,7 +245,7 @@ def main():
             if clock_inversions % 2:
                 port += " inverted"
             clocks[port] = clocks.get(port, 0) + 1
-        expected = "core_clk" if index < CORE_CHAINS else "hclk"
+        expected = "core_clk" if index < core_chains else "hclk"
         for port, count in clocks.items():
             if port != expected:
                 problems.append(f"chain {index} has {count} flops clocked from {port}, not {expected}")
@@ -240,8 +270,8 @@ def main():
             handle.write(" ".join(str(item) for item in row) + "\n")
     say(f"wrote {args.out}")
 
-    if len(rows) != CHAINS:
-        problems.append(f"only {len(rows)} of {CHAINS} chains traced")
+    if len(rows) != chains:
+        problems.append(f"only {len(rows)} of {chains} chains traced")
     lengths = [row[1] for row in rows]
     if lengths:
         say(f"lengths {min(lengths)} to {max(lengths)}, {sum(lengths)} flops in all")
@@ -249,7 +279,7 @@ def main():
         say(f"error: {problem}")
     if problems:
         fail(f"{len(problems)} problems in {args.netlist}")
-    say(f"PASS: {CHAINS} chains in {args.netlist}")
+    say(f"PASS: {chains} chains in {args.netlist}")
 
 
 if __name__ == "__main__":
