@@ -145,6 +145,13 @@ if {$macro_clock_balance} {
 
 # Repair setup, then hold
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+# Bound the macros' clocks again with the repaired input ranks
+# A macro whose inputs were under the reserve before repair keeps its late clock in the first pass.
+if {$macro_clock_rebalance} {
+    estimate_parasitics -placement
+    balance_macro_clocks $macro_clock_reserve $macro_clock_levels
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -16,3 +16,8 @@ set scan_core_chains 13
 # Placement
 # Set the key and result port registers under their pins, in the bottom four rows.
 set port_register_rows 4
+
+# Clock tree
+# The first-level macro's inputs hold 25 ps of setup slack before repair, under the 30 ps reserve, so the first
+# pass leaves its clock about 50 ps after its drivers' mean. A second pass after setup repair moves it up.
+set macro_clock_rebalance 1

@@ -73,6 +73,7 @@ set clock_max_skew 30
 set macro_clock_balance 0
 set macro_clock_reserve 30
 set macro_clock_levels 3
+set macro_clock_rebalance 0
 set hold_margin [setting HOLD_MARGIN 10]
 set setup_margin 30
 set slew_margin 10
