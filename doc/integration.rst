@@ -126,34 +126,32 @@ writes every arc with its verdict to ``logs/liberty_compare.tsv``.
    * - Arcs
      - Limit
      - Cause
-   * - ``res_tag[10]``, maximum
-     - 6 ps late
-     - The output net of ``res_tag[10]`` has 0.04 fF on its driver side and the whole load at its far end. There the
-       open timer drives the whole load, while the model writer drives the load that the net's resistance shields
-       (44.56 of 46.08 fF at SS), so the written arc was 2.3 to 2.6 ps early at 46.08 fF and 5.0 to 5.6 ps early at
-       92.16 fF. The views therefore scale the part of this arc that grows with the load by a further 1.05
-       (``VIEWS_LIBERTY_LUMPED``), which covers the 3.4% between the two loads. The arc then reads 4.0 ps late at SS.
-   * - ``res_tag[10]``, minimum
-     - 4 ps early
-     - The same net. The shielded load makes the early arc 2.3 to 2.6 ps early at every corner, which is safe.
    * - ``hrdata``, maximum
      - 3 ps late
-     - The model writer's late arcs of the ``hclk`` outputs lie above its own timer by the same amount at every clock
-       slew and load, 0.2 to 0.5 ps on ``hreadyout``, ``hresp``, ``irq`` and the ``hclk`` scan outputs and 1.0 to
-       1.6 ps on ``hrdata`` (SS, without derates). The cause inside the model writer is not known. With the late
-       derate, ``hrdata[11]`` and ``hrdata[14]`` read up to 2.1 ps late at SS.
+     - The model writer's late clock-to-output arcs lie above its own timer, by the same amount at every clock slew
+       and load, while its early arcs equal the timer within 0.01 ps. In the 1.2 layout at SS, without derates, the
+       late arcs are 0.2 to 1.8 ps above the timer, 1.0 ps on average on the ``hclk`` outputs and 0.5 ps on the
+       ``core_clk`` outputs, and the most on ``hrdata``. The model's clock tree insertion delays equal the timer's,
+       and with ideal clocks 0.1 ps remain on average (0.7 ps on ``hrdata``). The cause inside the model writer is
+       not known. With the late derate, ``hrdata[11]`` and ``hrdata[14]`` read up to 2.1 ps late at SS.
 
-For the layouts of release 1.0 (final layout of the 1.0 sign-off, run viewsfix-1.0), release 1.1 (run
-viewsfix-1.1) and release 1.2 (run rel-1.2) the check passes with the largest differences below. Every other arc is
-within 2 ps.
+An output net whose driver side holds almost no capacitance is timed differently by the two timers. Once the driver
+side of the reduced net holds under a thousandth of the capacitance beyond the net's resistance, the open timer drives
+that capacitance nearly whole, while the model writer drives only the part that the resistance lets through. Such nets
+are the short ones from a port buffer beside its pin. At 46.08 fF this held for ``res_tag[10]`` in 1.0 and 1.1 and for
+``res_bitmap[34]`` in 1.2 (0.04 fF on the driver side), whose written arcs read 2.0 to 2.6 ps early at every corner.
+The open timer's delay lies 60 to 64% of the way from the shielded to the lumped one (four nets at SS and FF, 46 to
+184 fF). The Liberty session of ``make views`` therefore finds every output and table load where the open timer lumps
+the load, times each again with the load lumped at the driver, and lists it in ``logs/hazel_cls_CORNER_lumped.tsv``.
+The derate step then moves the late arc 70% and the early arc 55% of that way, so that both lie on the safe side, and
+derates the tables. The rule names no port, so a new layout needs no setting. Compared at 92.16 fF instead, the three
+moved outputs of 1.2 whose tables reach that load read 0.9 to 1.3 ps late and 0.5 to 0.7 ps early. In the 1.2 views 35
+outputs have tables that stop short of 46.08 fF, because their port buffers are smaller, and each is compared at the
+largest load that all its tables hold (23.04 fF for most of them).
 
-The scaled arc belongs to one output net of one layout. In the 1.2 layout it is ``res_bitmap[34]``, whose arcs read
-2.0 to 2.4 ps early at every corner before scaling, the same sign and size as ``res_tag[10]`` in 1.0 and 1.1, while
-``res_tag[10]`` reads within 2 ps there. The views of 1.2 therefore scale and allow ``res_bitmap[34]`` instead
-(``VIEWS_R12`` in ``flow/views.mk``), with its maximum allowed up to 7 ps late. Its cause was read from that
-signature, not traced in the delay calculation as it was for ``res_tag[10]``. In the 1.2 views 35 outputs have
-tables that stop short of 46.08 fF, because their port buffers are smaller, and each is compared at the largest load
-that all its tables hold (23.04 fF for most of them).
+For the layouts of releases 1.0, 1.1 and 1.2 and of derivative S4 the check passes with the largest differences
+below, and every other arc is within 2 ps. The moved arcs read 0.4 to 1.0 ps late (maximum) and 0.2 to 0.4 ps early
+(minimum).
 
 .. list-table::
    :header-rows: 1
@@ -165,52 +163,67 @@ that all its tables hold (23.04 fF for most of them).
      - Arcs past 2 ps, all allowed
    * - 1.0
      - SS
-     - +4.0 ps (``res_tag[10]`` maximum)
+     - +2.0 ps (``hrdata[11]`` maximum)
      - +0.6 ps (``res_bitmap[60]`` minimum)
-     - 5 of 1380
+     - 1 of 1380
    * - 1.0
      - TT
-     - -2.6 ps (``res_tag[10]`` minimum)
+     - +1.6 ps (``hrdata[5]`` maximum)
      - +0.4 ps (``res_bitmap[6]`` minimum)
-     - 2 of 1380
+     - none
    * - 1.0
      - FF
-     - -2.6 ps (``res_tag[10]`` minimum)
+     - +1.3 ps (``hrdata[21]`` maximum)
      - +0.3 ps (``scan_out[12]`` minimum)
-     - 2 of 1380
+     - none
    * - 1.1
      - SS
-     - +4.0 ps (``res_tag[10]`` maximum)
+     - +2.1 ps (``hrdata[14]`` maximum)
      - +0.6 ps (``res_bitmap[60]`` minimum)
-     - 6 of 1380
+     - 2 of 1380
    * - 1.1
      - TT
-     - -2.6 ps (``res_tag[10]`` minimum)
+     - +1.5 ps (``hrdata[17]`` maximum)
      - +0.4 ps (``res_bitmap[6]`` minimum)
-     - 2 of 1380
+     - none
    * - 1.1
      - FF
-     - -2.5 ps (``res_tag[10]`` minimum)
+     - +1.3 ps (``hrdata[30]`` maximum)
      - +0.3 ps (``scan_out[12]`` minimum)
-     - 2 of 1380
+     - none
    * - 1.2
      - SS
-     - +6.3 ps (``res_bitmap[34]`` maximum)
+     - +2.0 ps (``hrdata[29]`` maximum)
      - +0.7 ps (``res_bitmap[51]`` minimum)
-     - 4 of 1380
+     - none
    * - 1.2
      - TT
-     - +3.1 ps (``res_bitmap[34]`` maximum)
+     - +1.2 ps (``hrdata[1]`` maximum)
      - +0.5 ps (``res_bitmap[3]`` minimum)
-     - 4 of 1380
+     - none
    * - 1.2
      - FF
-     - -2.4 ps (``res_bitmap[34]`` minimum)
+     - +1.0 ps (``hrdata[0]`` maximum)
      - +0.4 ps (``res_bitmap[60]`` minimum)
-     - 2 of 1380
+     - none
+   * - S4
+     - SS
+     - +1.4 ps (``hrdata[16]`` maximum)
+     - +0.5 ps (``hrdata[2]`` minimum)
+     - none
+   * - S4
+     - TT
+     - +1.6 ps (``hrdata[20]`` maximum)
+     - +0.5 ps (``scan_out[6]`` minimum)
+     - none
+   * - S4
+     - FF
+     - +1.1 ps (``hrdata[29]`` maximum)
+     - +0.4 ps (``scan_out[13]`` minimum)
+     - none
 
-Before the model settings and the scaled ``res_tag[10]`` arc, the same check failed on 48 of 4140 arcs for release 1.0
-and 65 for release 1.1, with the maximum of ``res_tag[10]`` 2.3 to 2.6 ps early at every corner.
+Before the model settings the same check failed on 48 of 4140 arcs for release 1.0 and 65 for release 1.1. Without
+the moved arcs it fails on 10 arcs of release 1.2, all of ``res_bitmap[34]``, 2.0 to 2.4 ps early at every corner.
 
 Pins
 ----

@@ -7,11 +7,14 @@ VIEWS_MODES := func shift
 VIEWS_RUN ?=
 VIEWS_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
 VIEWS_PIN_ORDER_REFERENCE ?=
+VIEWS_PIN_ORDER_KEEP ?= places
 VIEWS_TOLERANCE_PS ?= 2
 VIEWS_BAD_DIR ?= $(VIEWS_DIR)_bad
 VIEWS_LIB_DIR ?= $(BUILD)/views_lib
 VIEWS_BAD_CASES := $(sort $(wildcard tests/cases/views_*.sh))
 VIEWS_LAYOUT := $(addprefix $(VIEWS_PNR_DIR)/,final.odb final.def final.v final.gds)
+VIEWS_SDC_DIR ?= constraints
+VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_SDC_DIR)/$(mode).sdc)
 PYTHON ?= python3
 
 # Liberty comparison
@@ -30,26 +33,18 @@ VIEWS_LIBERTY_DERATE ?= 1
 # Layout tool settings for the session that writes the timing model
 VIEWS_MODEL_SETTINGS ?= tools/views_model.tcl
 
-# Late arcs made pessimistic where the open timer drives a lumped load
-# The res_tag[10] output net holds only 0.04 fF on its driver side. The open timer then drives
-# the whole load, but the model writer drives the shielded one (44.56 of 46.08 fF at SS), so the
-# late arc came out 2.3 to 2.6 ps early. The part of these late arcs that grows with the load is
-# scaled by a further 1.05, which covers the 3.4% between the two loads at 46 and 92 fF.
-VIEWS_LIBERTY_LUMPED ?= res_tag[10]
-VIEWS_LIBERTY_LUMPED_FACTOR ?= 1.05
-
 # Arcs that may lie past the tolerance, on the safe side only, as PORT:KIND:LIMIT_PS
 # Each has its cause in the integration guide, section Timing views.
-VIEWS_LIBERTY_SAFE ?= res_tag[10]:output_max:6 res_tag[10]:output_min:4 hrdata[*]:output_max:3
+VIEWS_LIBERTY_SAFE ?= hrdata[*]:output_max:3
 
 # Open tools for the steps that must match sign-off's extraction and timer
 VIEWS_OPENROAD := openroad -no_init -exit
 VIEWS_TIMER := sta -no_init -no_splash -threads 1 -exit
 VIEWS_ENV := $(PNR_ENV) VIEWS_PNR_DIR=$(VIEWS_PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LIB_DIR=$(VIEWS_LIB_DIR) \
-    VIEWS_MODEL_SETTINGS=$(VIEWS_MODEL_SETTINGS)
+    VIEWS_MODEL_SETTINGS=$(VIEWS_MODEL_SETTINGS) VIEWS_SDC_DIR=$(VIEWS_SDC_DIR)
 VIEWS_CHECK_ENV := RELEASE=$(RELEASE) VIEWS_LIB_DIR=$(VIEWS_LIB_DIR) DESIGN=$(DESIGN)
 
-.PHONY: views views-check views-slack views-liberty views-bad views-1.1
+.PHONY: views views-check views-slack views-liberty views-bad views-1.1 views-1.2 views-s4
 
 views: $(VIEWS_DIR)/done
 
@@ -71,9 +66,12 @@ $(VIEWS_LIB_DIR)/done:
 	@touch $@
 
 # Check a views folder: files, abstract, layout, then each mode's constraints in a fresh timer
+# The pin order must equal the reference with the pin places (VIEWS_PIN_ORDER_KEEP=places), or in order,
+# edge and layer alone (order), for a layout on an outline of its own.
 # Usage: $(call views_check,FOLDER)
 define views_check
-	$(PYTHON) scripts/check_views.py $(1) $(DESIGN) $(RELEASE) $(VIEWS_PIN_ORDER_REFERENCE)
+	$(PYTHON) scripts/check_views.py $(1) $(DESIGN) $(RELEASE) \
+	    $(if $(VIEWS_PIN_ORDER_REFERENCE),$(VIEWS_PIN_ORDER_REFERENCE) $(VIEWS_PIN_ORDER_KEEP))
 	@rm -f $(1)/logs/timing.tsv
 	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	    log=$(1)/logs/timing_$${mode}_$${corner}.log; \
@@ -90,14 +88,14 @@ endef
 # its own (with several corners loaded, every view gets the slow corner's clock-to-output), and the
 # abstract, pin order and copies in the slow session.
 # Each timing model gets the derates of the function constraints on its clock-to-output arcs, which
-# the model writer leaves out, before it becomes the view.
-# Record the settings of the arc scaling, so that a change writes the views again
+# the model writer leaves out, and the outputs that the open timer lumps are moved toward the lumped
+# load, as the Liberty session lists them, before it becomes the view.
+# Record the folder of the mode constraints, so that a change writes the views again
 $(VIEWS_DIR)_settings.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "$(VIEWS_LIBERTY_LUMPED) $(VIEWS_LIBERTY_LUMPED_FACTOR)" | cmp -s - $@ || \
-	    echo "$(VIEWS_LIBERTY_LUMPED) $(VIEWS_LIBERTY_LUMPED_FACTOR)" > $@
+	@echo "$(VIEWS_SDC_DIR)" | cmp -s - $@ || echo "$(VIEWS_SDC_DIR)" > $@
 
-$(VIEWS_DIR)/done: $(VIEWS_DIR)_settings.txt $(VIEWS_LIB_DIR)/done $(VIEWS_LAYOUT) $(PNR_SCRIPTS)/views.tcl $(CONSTRAINTS) \
+$(VIEWS_DIR)/done: $(VIEWS_DIR)_settings.txt $(VIEWS_LIB_DIR)/done $(VIEWS_LAYOUT) $(PNR_SCRIPTS)/views.tcl $(VIEWS_SDC) \
         scripts/release_memories.tcl scripts/check_views.py scripts/check_view_timing.tcl scripts/view_design.tcl scripts/views_manifest.py \
         scripts/derate_view_liberty.py $(VIEWS_MODEL_SETTINGS)
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
@@ -113,8 +111,7 @@ $(VIEWS_DIR)/done: $(VIEWS_DIR)_settings.txt $(VIEWS_LIB_DIR)/done $(VIEWS_LAYOU
 	for corner in $(VIEWS_CORNERS); do \
 	    run liberty_$$corner VIEW_TASK=liberty VIEW_CORNER=$$corner $(PNR_RUN) $(PNR_SCRIPTS)/views.tcl || exit 1; \
 	    run derate_$$corner $(PYTHON) scripts/derate_view_liberty.py $(VIEWS_DIR)/logs/$(DESIGN)_$${corner}_model.lib \
-	        constraints/func.sdc $(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
-	        $(if $(strip $(VIEWS_LIBERTY_LUMPED)),$(VIEWS_LIBERTY_LUMPED_FACTOR) $(foreach port,$(VIEWS_LIBERTY_LUMPED),'$(port)')) || exit 1; \
+	        $(VIEWS_SDC_DIR)/func.sdc $(VIEWS_DIR)/$(DESIGN)_$$corner.lib $(VIEWS_DIR)/logs/$(DESIGN)_$${corner}_lumped.tsv || exit 1; \
 	done
 	$(call views_check,$(VIEWS_DIR))
 	$(PYTHON) scripts/views_manifest.py $(VIEWS_DIR) $(VIEWS_PNR_DIR) "$(VIEWS_RUN)" $(VIEWS_PIN_ORDER_REFERENCE)
@@ -172,14 +169,21 @@ views-1.1:
 
 # Make the views of release 1.2 from its own layout, held to the pin order of 1.0's views
 # Usage: make views-1.2 VIEWS_RUN=NAME
-# In the 1.2 layout the output net with the shielded load is res_bitmap[34], whose arcs read 2.0 to 2.4 ps
-# early at every corner, and res_tag[10] no longer has one.
 VIEWS_R12 := VIEWS_PNR_DIR=$(R12_PNR_DIR) VIEWS_DIR=$(R12_BUILD)/views \
-    VIEWS_SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_1.2/report.json VIEWS_PIN_ORDER_REFERENCE=$(BUILD)/views/pin_order.txt \
-    VIEWS_LIBERTY_LUMPED='res_bitmap[34]' \
-    VIEWS_LIBERTY_SAFE='res_bitmap[34]:output_max:7 res_bitmap[34]:output_min:4 hrdata[*]:output_max:3'
+    VIEWS_SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_1.2/report.json VIEWS_PIN_ORDER_REFERENCE=$(BUILD)/views/pin_order.txt
 
-.PHONY: views-1.2
 views-1.2: $(BUILD)/views/done
 	$(MAKE) --no-print-directory views views-slack $(VIEWS_R12)
 	$(MAKE) --no-print-directory views-liberty $(VIEWS_R12)
+
+# Make the views of derivative S4 from its own layout and mode constraints, held to the pin order of 1.0's views
+# Usage: make views-s4 VIEWS_RUN=NAME
+# S4's outline is its own, so its pins keep 1.0's order, edges and layers but not their places. S4's make
+# variables come in after this file, so the list is expanded where it is used.
+VIEWS_S4 = VIEWS_PNR_DIR=$(S4_PNR_DIR) VIEWS_DIR=$(S4_BUILD)/views VIEWS_SDC_DIR=constraints/s4 \
+    VIEWS_SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_s4/report.json VIEWS_PIN_ORDER_REFERENCE=$(BUILD)/views/pin_order.txt \
+    VIEWS_PIN_ORDER_KEEP=order
+
+views-s4: $(BUILD)/views/done
+	$(MAKE) --no-print-directory views views-slack $(VIEWS_S4)
+	$(MAKE) --no-print-directory views-liberty $(VIEWS_S4)

@@ -25,10 +25,11 @@ def finish():
     sys.exit(0)
 
 
-if len(sys.argv) not in (4, 5):
-    sys.exit("usage: check_views.py VIEWS_DIR DESIGN RELEASE_DIR [REFERENCE_PIN_ORDER]")
+if len(sys.argv) not in (4, 5, 6) or (len(sys.argv) == 6 and sys.argv[5] not in ("places", "order")):
+    sys.exit("usage: check_views.py VIEWS_DIR DESIGN RELEASE_DIR [REFERENCE_PIN_ORDER [places|order]]")
 views_dir, design, release = sys.argv[1:4]
-reference = sys.argv[4] if len(sys.argv) == 5 else ""
+reference = sys.argv[4] if len(sys.argv) >= 5 else ""
+keep = sys.argv[5] if len(sys.argv) == 6 else "places"
 corners = ["SS", "TT", "FF"]
 modes = ["func", "shift"]
 expected = ["%s.%s" % (design, kind) for kind in ("lef", "gds", "v", "spef")]
@@ -136,10 +137,17 @@ report(sorted(order) == signals and len(order) == len(set(order)),
        "pin_order.txt lists each of the %d signal pins once" % len(order))
 
 # Compare the pin order with that of an earlier release
+# A layout on an outline of its own keeps the order, edges and layers, and its pins move along the edges.
 if reference:
     with open(reference) as handle:
         earlier = handle.read().splitlines()
-    changed = [(number, old, new) for number, (old, new) in enumerate(zip(earlier, lines), 1) if old != new]
+    if keep == "order":
+        print("%s: pin order held to %s without the pin places" % (NAME, reference))
+
+    def kept(line):
+        return line if keep == "places" or line.startswith("#") else " ".join(line.split()[:4])
+
+    changed = [(number, old, new) for number, (old, new) in enumerate(zip(earlier, lines), 1) if kept(old) != kept(new)]
     for number, old, new in changed[:10]:
         report(False, "pin_order.txt line %d differs from %s: '%s' there, '%s' here" % (number, reference, old, new))
     report(len(earlier) == len(lines),

@@ -14,6 +14,7 @@ INPUT_TYPES = {
     "recovery_rising", "recovery_falling", "removal_rising", "removal_falling",
     "min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path",
 }
+CORRECTION_COLUMNS = ["port", "load_ff", "near_ff", "far_ff", "side", "edge", "lumped_ps", "correction_ps"]
 TOKEN = re.compile(r'/\*.*?\*/|\\\n|"[^"]*"|[{}();:,]|[^\s{}();:,"\\/]+|\s+', re.S)
 
 
@@ -154,34 +155,42 @@ def read_liberty(path):
 
 
 def load_axis(table, templates, where):
-    """Return whether the load runs along the rows of a table, which must hold the output load."""
-    variables = templates.get(table[1][0])
-    if variables is None:
+    """Return whether the load runs along the rows of a table, and the load of each column."""
+    template = templates.get(table[1][0])
+    if template is None:
         raise ParseError("%s: %s uses the unknown template %s" % (where, table[0], table[1][0]))
+    variables, indexes = template
     if variables == ["input_net_transition", "total_output_net_capacitance"]:
-        return True
-    if variables == ["total_output_net_capacitance"]:
-        return False
-    raise ParseError("%s: %s varies %s, not the clock slew and the output load" % (
-        where, table[0], " and ".join(variables)))
+        along_rows, number = True, 2
+    elif variables == ["total_output_net_capacitance"]:
+        along_rows, number = False, 1
+    else:
+        raise ParseError("%s: %s varies %s, not the clock slew and the output load" % (
+            where, table[0], " and ".join(variables)))
+    index = table[2].get("index_%d" % number, indexes.get(number))
+    if index is None:
+        raise ParseError("%s: %s has no index of its output loads" % (where, table[0]))
+    try:
+        loads = [float(entry) for entry in ",".join(index[1]).split(",")]
+    except ValueError:
+        raise ParseError("%s: cannot read the output loads of %s" % (where, table[0]))
+    return along_rows, loads
 
 
-def scale_values(table, factor, where, lumped=1.0, along_rows=True):
-    """Scale a delay table, and further scale the part of each delay that grows with the load."""
+def scale_values(table, factor, where, offsets, along_rows):
+    """Add the offset of each load column to a delay table, then scale it."""
     values = table[2].get("values")
     if values is None or not values[1]:
         raise ParseError("%s: %s has no values" % (where, table[0]))
     rows = []
     for row in values[1]:
         try:
-            rows.append([float(entry) * factor for entry in row.split(",")])
+            rows.append([float(entry) for entry in row.split(",")])
         except ValueError:
             raise ParseError("%s: cannot read %s values '%s'" % (where, table[0], row))
-    if lumped != 1.0:
-        if along_rows:
-            rows = [[row[0] + (entry - row[0]) * lumped for entry in row] for row in rows]
-        else:
-            rows = [[rows[0][0] + (entry - rows[0][0]) * lumped for entry in rows[0]]] + rows[1:]
+    if any(len(row) != len(offsets) for row in (rows if along_rows else rows[:1])):
+        raise ParseError("%s: %s has rows of other length than its %d loads" % (where, table[0], len(offsets)))
+    rows = [[(entry + offset) * factor for entry, offset in zip(row, offsets)] for row in rows]
     edits = []
     for (start, end), row in zip(values[4], rows):
         scaled = ",".join(("%.2f" % entry).rstrip("0").rstrip(".") for entry in row)
@@ -189,18 +198,43 @@ def scale_values(table, factor, where, lumped=1.0, along_rows=True):
     return edits
 
 
-def derate(library, factors, lumped_factor, lumped_ports):
+def read_corrections(path):
+    """Return the correction of each lumped output, keyed by port, side and edge, as load to ps."""
+    corrections = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t") != CORRECTION_COLUMNS:
+        raise ParseError("%s: expected the columns %s" % (path, " ".join(CORRECTION_COLUMNS)))
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(CORRECTION_COLUMNS) or fields[4] not in ("late", "early") \
+                or fields[5] not in ("rise", "fall"):
+            raise ParseError("%s line %d: cannot read '%s'" % (path, number, line))
+        try:
+            load, correction = float(fields[1]), float(fields[7])
+        except ValueError:
+            raise ParseError("%s line %d: cannot read '%s'" % (path, number, line))
+        if correction < 0:
+            raise ParseError("%s line %d: the lumped load lowers the arc of %s" % (path, number, fields[0]))
+        corrections.setdefault((fields[0], fields[4], fields[5]), {})[load] = correction
+    return corrections
+
+
+def derate(library, factors, corrections):
     templates = {}
     for group in library[3]:
         if group[0] == "lu_table_template":
-            templates[group[1][0]] = [group[2][name] for name in ("variable_1", "variable_2", "variable_3")
-                                      if name in group[2]]
+            variables = [group[2][name] for name in ("variable_1", "variable_2", "variable_3") if name in group[2]]
+            indexes = {number: group[2]["index_%d" % number] for number in (1, 2, 3)
+                       if "index_%d" % number in group[2]}
+            templates[group[1][0]] = (variables, indexes)
     cells = [group for group in library[3] if group[0] == "cell"]
     if not cells:
         raise ParseError("no cell in the library")
     edits = []
     counts = {"early": 0, "late": 0, "outputs": 0, "lumped": 0}
-    found = set()
+    applied = set()
+    outputs = set()
     for cell in cells:
         pins = []
         for group in cell[3]:
@@ -223,6 +257,7 @@ def derate(library, factors, lumped_factor, lumped_ports):
                 raise ParseError("pin %s has direction '%s'" % (name, direction))
             if timings:
                 counts["outputs"] += 1
+                outputs.add(name)
             arcs = {}
             for timing in timings:
                 timing_type = timing[2].get("timing_type", "combinational")
@@ -235,17 +270,25 @@ def derate(library, factors, lumped_factor, lumped_ports):
                 tables = [group[0] for group in timing[3]]
                 if not DELAY_TABLES & set(tables):
                     raise ParseError("%s: no cell_rise or cell_fall table" % where)
-                lumped = lumped_factor if side == "late" and name in lumped_ports else 1.0
+                moved = False
                 for table in timing[3]:
                     if table[0] in DELAY_TABLES:
-                        along_rows = load_axis(table, templates, where)
-                        edits += scale_values(table, factors[side], where, lumped, along_rows)
+                        along_rows, loads = load_axis(table, templates, where)
+                        edge = table[0][len("cell_"):]
+                        by_load = corrections.get((name, side, edge), {})
+                        offsets = []
+                        for load in loads:
+                            found = [key for key in by_load if abs(key - load) <= 1e-6 * max(1.0, load)]
+                            offsets.append(by_load[found[0]] if found else 0.0)
+                            if found:
+                                applied.add((name, side, edge, found[0]))
+                                moved = True
+                        edits += scale_values(table, factors[side], where, offsets, along_rows)
                     elif table[0] not in SLEW_TABLES:
                         raise ParseError("%s: unknown table %s" % (where, table[0]))
                 counts[side] += 1
-                if lumped != 1.0:
+                if moved:
                     counts["lumped"] += 1
-                    found.add(name)
             # The early arc is the one with an sdf_cond, so each clock needs exactly one of each.
             for (timing_type, related), sides in sorted(arcs.items()):
                 if sorted(sides) != ["early", "late"]:
@@ -253,24 +296,16 @@ def derate(library, factors, lumped_factor, lumped_ports):
                         name, " and ".join(sorted(sides)), related))
     if counts["outputs"] == 0:
         raise ParseError("no output pin with a clock-to-output arc")
-    missing = sorted(set(lumped_ports) - found)
+    listed = {(port, side, edge, load) for (port, side, edge), by_load in corrections.items() for load in by_load}
+    missing = sorted({entry[0] for entry in listed} - outputs)
     if missing:
-        raise ParseError("no late clock-to-output arc on %s" % ", ".join(missing))
-    return edits, counts
+        raise ParseError("%s listed as lumped but no output with clock-to-output arcs" % ", ".join(missing))
+    return edits, counts, len(applied), len(listed) - len(applied)
 
 
-if len(sys.argv) < 4 or len(sys.argv) == 5:
-    sys.exit("usage: derate_view_liberty.py MODEL_LIB CONSTRAINTS_SDC VIEW_LIB [LUMPED_FACTOR PORT...]")
-model, constraints, view = sys.argv[1:4]
-lumped_factor = 1.0
-lumped_ports = sys.argv[5:]
-if lumped_ports:
-    try:
-        lumped_factor = float(sys.argv[4])
-    except ValueError:
-        fail("cannot read the factor '%s'" % sys.argv[4])
-    if lumped_factor < 1.0:
-        fail("the factor %g on the load part of late arcs must not be below 1" % lumped_factor)
+if len(sys.argv) != 5:
+    sys.exit("usage: derate_view_liberty.py MODEL_LIB CONSTRAINTS_SDC VIEW_LIB LUMPED_TSV")
+model, constraints, view, lumped = sys.argv[1:5]
 
 # Read the factors
 try:
@@ -281,12 +316,21 @@ print("%s: %s derates cells and nets by %g early and %g late" % (NAME, constrain
 for line in named:
     print("%s: left out %s, which views-liberty shows if it lies on a clock-to-output path" % (NAME, line))
 
+# Read the arcs to move toward the lumped load
+try:
+    corrections = read_corrections(lumped)
+except (OSError, ParseError) as error:
+    fail(str(error))
+ports = sorted({port for port, _, _ in corrections})
+print("%s: %s lists %d outputs that the open timer lumps%s" % (
+    NAME, lumped, len(ports), (": " + " ".join(ports)) if ports else ""))
+
 # Scale the delay tables
 try:
     text, library = read_liberty(model)
     if MARK in text:
         raise ParseError("derated already")
-    edits, counts = derate(library, factors, lumped_factor, lumped_ports)
+    edits, counts, applied, unheld = derate(library, factors, corrections)
 except (OSError, ParseError) as error:
     fail("%s: %s" % (model, error))
 for start, end, replacement in sorted(edits, reverse=True):
@@ -298,7 +342,6 @@ with open(view, "w") as handle:
     handle.write(text)
 print("%s: %d late and %d early arcs of %d outputs, %d delay rows scaled" % (
     NAME, counts["late"], counts["early"], counts["outputs"], len(edits)))
-if lumped_ports:
-    print("%s: load part of the late arcs of %s scaled by %g more, %d arcs" % (
-        NAME, " ".join(lumped_ports), lumped_factor, counts["lumped"]))
+print("%s: %d arcs moved toward the lumped load at %d table columns, %d listed loads beyond their tables" % (
+    NAME, counts["lumped"], applied, unheld))
 print("%s: wrote %s" % (NAME, view))

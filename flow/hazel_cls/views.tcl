@@ -6,6 +6,7 @@ set layout_dir [setting VIEWS_PNR_DIR $pnr_dir]
 set task [setting VIEW_TASK ""]
 set corner [setting VIEW_CORNER SS]
 set mode [setting VIEW_MODE func]
+set sdc_dir [setting VIEWS_SDC_DIR constraints]
 set corners {SS TT FF}
 set parasitics $views_dir/$design.spef
 set lib_dir [setting VIEWS_LIB_DIR $platform/lib/NLDM]
@@ -89,8 +90,8 @@ if {$task eq "constraints"} {
     read_def $layout_dir/final.def
     read_spef $parasitics
     set ::clock_tree_built 1
-    read_sdc constraints/$mode.sdc
-    puts "views: timed $mode at [join $corners {, }]"
+    read_sdc $sdc_dir/$mode.sdc
+    puts "views: timed $mode from $sdc_dir/$mode.sdc at [join $corners {, }]"
 
     set constraints $views_dir/$mode.sdc
     set scratch $constraints.tmp
@@ -163,6 +164,90 @@ puts "views: hold_wns_ns [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]]
 set model $views_dir/logs/${design}_${corner}_model.lib
 write_timing_model -library_name ${design}_${corner} -cell_name $design $model
 puts "views: wrote $model"
+
+# Find the output loads that the model tables hold
+set handle [open $model]
+set text [read $handle]
+close $handle
+set model_loads {}
+foreach {match body} [regexp -all -inline {lu_table_template\(\w+\) \{([^\}]*)\}} $text] {
+    foreach {match number} [regexp -all -inline {variable_(\d) : total_output_net_capacitance;} $body] {
+        if {![regexp "index_$number\\(\"(\[^\"\]*)\"\\)" $body -> values]} {
+            error "views: a template of $model has no index of its output loads"
+        }
+        lappend model_loads {*}[split $values ,]
+    }
+}
+set model_loads [lsort -real -unique $model_loads]
+if {[llength $model_loads] == 0} {
+    error "views: $model has no table over the output load"
+}
+
+# Find the outputs whose net the open timer lumps
+# Where the driver side of an output net holds under a thousandth of the capacitance beyond the net's
+# resistance, the open timer drives that far capacitance whole, while the model writer drives the part
+# that the resistance lets through. Every such output and load of the model is listed here, with the
+# driver's arrivals as the model writer has them, without derates as in the model.
+unset_timing_derate
+set near_share 1e-3
+set lumped {}
+set single 0
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        continue
+    }
+    incr single
+    set driver [lindex $drivers 0]
+    set_load -pin_load 0 $port
+    get_property $driver arrival_max_rise
+    lassign [sta::find_pi_elmore $driver rise max] near resistance far
+    if {$near eq "" || $far eq ""} {
+        error "views: output $name has no parasitics at its driver [get_full_name $driver]"
+    }
+    set own [expr {($near + $far) * 1e15}]
+    foreach load $model_loads {
+        if {$load <= $own || $load * $near_share < 0.9 * $near * 1e15} {
+            continue
+        }
+        set_load -pin_load [expr {$load - $own}] $port
+        set arrivals {}
+        foreach arrival {max_rise max_fall min_rise min_fall} {
+            lappend arrivals [get_property $driver arrival_$arrival]
+        }
+        lassign [sta::find_pi_elmore $driver rise max] near resistance far
+        if {$near < $near_share * $far} {
+            lappend lumped [list $port $driver $load $own [expr {$near * 1e15}] [expr {$far * 1e15}] $arrivals]
+        }
+    }
+}
+set lumped_ports [lsort -unique [lmap entry $lumped {get_full_name [lindex $entry 0]}]]
+puts "views: $single outputs with one driving cell, [llength $lumped_ports] of them lumped by the open timer at\
+    [llength $lumped] loads"
+
+# Time each of them again with the far capacitance lumped at the driver
+# The open timer's delay lies 60 to 64% of the way from the shielded to the lumped one (four nets, two
+# corners, loads of 46 to 184 fF). The late arc is moved 70% and the early arc 55% of that way, which
+# keeps both on the safe side. The lumped net has no wire delay, so only the driver's arrival counts.
+set corrections $views_dir/logs/${design}_${corner}_lumped.tsv
+set target [open $corrections w]
+puts $target "port\tload_ff\tnear_ff\tfar_ff\tside\tedge\tlumped_ps\tcorrection_ps"
+foreach entry $lumped {
+    lassign $entry port driver load own near far shielded
+    set_load -pin_load [expr {$load - $own}] $port
+    sta::set_pi_model $driver $far 0 0
+    foreach arrival {max_rise max_fall min_rise min_fall} before $shielded {
+        set after [get_property $driver arrival_$arrival]
+        lassign [split $arrival _] bound edge
+        set side [expr {$bound eq "max" ? "late" : "early"}]
+        set share [expr {$bound eq "max" ? 0.7 : 0.55}]
+        puts $target [format "%s\t%s\t%.4f\t%.4f\t%s\t%s\t%.3f\t%.3f" [get_full_name $port] $load $near $far $side $edge \
+            [expr {$after - $before}] [expr {$share * ($after - $before)}]]
+    }
+}
+close $target
+puts "views: wrote $corrections"
 
 if {$corner ne "SS"} {
     exit

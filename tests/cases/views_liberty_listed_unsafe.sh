@@ -1,7 +1,7 @@
 #!/bin/sh
-# Typical timing view with the late rising arc of res_tag[10] lowered by 10 ps
+# Typical timing view with the late rising arc of hrdata[0] lowered by 10 ps
 # target: views-liberty VIEWS_LIBERTY_CORNERS=TT
-# expect: compare_view_liberty: over: TT res_tag[10] output_max rise, unsafe
+# expect: compare_view_liberty: over: TT hrdata[0] output_max rise, unsafe
 python3 - "$1/hazel_cls_TT.lib" <<'SCRIPT'
 import re
 import sys
@@ -9,7 +9,7 @@ import sys
 path = sys.argv[1]
 with open(path) as handle:
     text = handle.read()
-pin = text.index('pin("res_tag[10]")')
+pin = text.index('pin("hrdata[0]")')
 end_of_pin = text.index("pin(", pin + 1)
 late = None
 for found in re.finditer(r"timing\(\) \{", text[pin:end_of_pin]):
@@ -19,7 +19,7 @@ for found in re.finditer(r"timing\(\) \{", text[pin:end_of_pin]):
         late = start
         break
 if late is None:
-    sys.exit("no late arc on res_tag[10]")
+    sys.exit("no late arc on hrdata[0]")
 table = text.index("cell_rise(", late)
 start = text.index("values(", table)
 end = text.index(");", start)
