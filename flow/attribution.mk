@@ -10,6 +10,7 @@ ATTR_LEF ?= $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.
     $(RELEASE)/lef/fakeram_256x64.lef $(RELEASE)/lef/fakeram_256x128.lef
 ATTR_PYTHON ?= python3
 ATTR_GAP_SESSIONS := flow:slow:SS flow:fast:FF func:slow:SS func:fast:FF
+ATTR_SDC_DIR ?= constraints
 
 .PHONY: attribution-bad
 
@@ -19,6 +20,15 @@ attribution-1.2: ATTR_PNR_DIR = $(R12_PNR_DIR)
 attribution-1.2: ATTR_PNR_STAGES = final
 attribution-1.2: ATTR_PNR_LABEL = r12
 attribution-1.2: ATTR_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_1.2
+
+# Derivative S4 likewise, with its own constraints and slot count
+attribution-s4: ATTR_START_DIR = $(S4_PNR_DIR)
+attribution-s4: ATTR_PNR_DIR = $(S4_PNR_DIR)
+attribution-s4: ATTR_PNR_STAGES = final
+attribution-s4: ATTR_PNR_LABEL = s4
+attribution-s4: ATTR_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_s4
+attribution-s4: ATTR_SDC_DIR = constraints/s4
+attribution-s4: export RULE_SLOTS = $(S4_SLOTS)
 
 # Cells, power, timer gap and macro clocks of one layout, into ATTR_DIR
 # The four timer sessions run side by side at one thread each.
@@ -41,7 +51,7 @@ attribution-%:
 	@for session in $(ATTR_GAP_SESSIONS); do \
 	    set -- $$(echo $$session | tr : ' '); \
 	    echo "attribution: layout timer, $$1.sdc at $$3, log in $(ATTR_DIR)/gap/$$1_$$3.log"; \
-	    ( PNR_DIR=$(ATTR_PNR_DIR) FLOW_SDC=constraints/$$1.sdc GAP_CORNER=$$2 GAP_OUT=$(ATTR_DIR)/gap/$$1_$$3.tsv \
+	    ( PNR_DIR=$(ATTR_PNR_DIR) FLOW_SDC=$(ATTR_SDC_DIR)/$$1.sdc GAP_CORNER=$$2 GAP_OUT=$(ATTR_DIR)/gap/$$1_$$3.tsv \
 	      THREADS=1 timeout 1800 $(PNR_RUN) scripts/timer_gap.tcl > $(ATTR_DIR)/gap/$$1_$$3.log 2>&1; \
 	      echo $$? > $(ATTR_DIR)/gap/$$1_$$3.status ) & \
 	done; wait; \

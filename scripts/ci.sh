@@ -43,6 +43,11 @@ step early make early
 step floorplan make check-floorplan
 step floorplan_bad_input make check-floorplan-bad
 step equivalence make equiv EQUIV_NETLIST=build/pnr/3_place.v
+step s4_build make s4-rtl s4-tb s4-fault-patches
+step s4_signoff_function signoff run signoff/hazel_cls_s4.toml --only "${CI_S4_SIGNOFF_CHECKS:-lock,design,bench}" --out build/signoff/ci_s4_function
+step s4_constraints make check-sdc-s4 check-sdc-s4-bad
+step place_s4 make place-s4
+step floorplan_s4 make check-floorplan-s4 check-floorplan-s4-bad
 
 echo "ci: missed: ${missed[*]:-none}"
 echo "$passed passed, $failed failed"
