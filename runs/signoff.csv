@@ -47,3 +47,21 @@ hazel_cls_1.2,setup_slack_ns,0.038019
 hazel_cls_1.2,synth_cells,21539
 hazel_cls_1.2,timed_endpoints,32238
 hazel_cls_1.2,wire_length_um,702646
+hazel_cls_s4,bench_latency_cycles,11
+hazel_cls_s4,bench_lookup_mpps,900
+hazel_cls_s4,cell_area_um2,3732.07
+hazel_cls_s4,cell_power_mw,9.98039
+hazel_cls_s4,clock_network_mw,2.34101
+hazel_cls_s4,core_area_um2,40285.5
+hazel_cls_s4,die_area_um2,43154.6
+hazel_cls_s4,excepted_endpoints,2176
+hazel_cls_s4,exceptions,10
+hazel_cls_s4,hold_slack_ns,0.013883
+hazel_cls_s4,leakage_mw,2.20489
+hazel_cls_s4,max_delays_ns,1
+hazel_cls_s4,period_ns,1
+hazel_cls_s4,power_mw,58.5037
+hazel_cls_s4,setup_slack_ns,0.048377
+hazel_cls_s4,synth_cells,17879
+hazel_cls_s4,timed_endpoints,26720
+hazel_cls_s4,wire_length_um,439830
