@@ -131,17 +131,17 @@ chain-balance-s4-bad:
 	fi; \
 	grep 'FAIL' $(S4_CHECKS_DIR)/chains_long.log; echo "chain-balance-s4-bad: PASS: the check fails as it must"
 
-# Pictures of S4's placement, whole and around the first-level macro, whose pin edge leaves little room,
-# after placement and after the clock tree with its hold buffers
+# Pictures of S4's floorplan and placement, whole and around the first-level macro, whose pin edge leaves
+# little room, after placement and after the clock tree with its hold buffers
 .PHONY: pictures-s4
-pictures-s4: $(S4_PNR_DIR)/pictures/place_all.png $(S4_PNR_DIR)/pictures/first_level_3_place.png \
-    $(S4_PNR_DIR)/pictures/first_level_4_cts.png
-$(S4_PNR_DIR)/pictures/place_all.png: $(S4_PNR_DIR)/3_place.def flow/picture.tcl
+pictures-s4: $(addprefix $(S4_PNR_DIR)/pictures/,stage_1_floorplan_all.png stage_3_place_all.png \
+    first_level_3_place.png first_level_4_cts.png)
+$(S4_PNR_DIR)/pictures/stage_%_all.png: $(S4_PNR_DIR)/%.def flow/picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PREFIX=$$(realpath $(@D))/place \
-	    openroad -exit -no_init flow/picture.tcl > $(@D)/place.log 2>&1 || { tail -n 5 $(@D)/place.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PREFIX=$$(realpath $(@D))/stage_$* \
+	    openroad -exit -no_init flow/picture.tcl > $(@D)/stage_$*.log 2>&1 || { tail -n 5 $(@D)/stage_$*.log; exit 1; }
 	@test -s $@ || { echo "pictures: FAIL: no $@"; exit 1; }
-	@grep '^picture: ' $(@D)/place.log
+	@grep '^picture: ' $(@D)/stage_$*.log
 $(S4_PNR_DIR)/pictures/first_level_%.png: $(S4_PNR_DIR)/%.def flow/eco_picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$$(realpath $(@D))/$(@F) PICTURE_CELLS="u_level1.u_l1_sram.u_macro" \
@@ -149,3 +149,12 @@ $(S4_PNR_DIR)/pictures/first_level_%.png: $(S4_PNR_DIR)/%.def flow/eco_picture.t
 	    { tail -n 5 $(@D)/first_level_$*.log; exit 1; }
 	@test -s $@ || { echo "pictures: FAIL: no $@"; exit 1; }
 	@grep '^picture: ' $(@D)/first_level_$*.log
+
+# Copies of S4's pictures for the run record, 640 pixels wide with 256 colours
+S4_RUN_PICTURES := runs/layout_s4.png runs/s4_floorplan.png runs/s4_placement.png runs/s4_first_level.png
+.PHONY: runs-pictures-s4
+runs-pictures-s4: pictures-s4 $(S4_PNR_DIR)/final.gds
+	convert $(S4_PNR_DIR)/pictures/final_all.png -resize 640x -colors 256 PNG8:runs/layout_s4.png
+	convert $(S4_PNR_DIR)/pictures/stage_1_floorplan_all.png -resize 640x -colors 256 PNG8:runs/s4_floorplan.png
+	convert $(S4_PNR_DIR)/pictures/stage_3_place_signals.png -resize 640x -colors 256 PNG8:runs/s4_placement.png
+	convert $(S4_PNR_DIR)/pictures/first_level_4_cts.png -resize 320x -colors 256 PNG8:runs/s4_first_level.png

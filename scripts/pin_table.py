@@ -5,8 +5,6 @@ import argparse
 import re
 import sys
 
-START = ".. pin table start"
-END = ".. pin table end"
 EDGE_AXIS = {"south": "x", "north": "x", "west": "y", "east": "y"}
 
 
@@ -124,7 +122,10 @@ def main():
     parser.add_argument("lef", help="abstract of the views")
     parser.add_argument("order", help="pin order of the views")
     parser.add_argument("--doc", required=True, help="document whose marked table is replaced")
+    parser.add_argument("--marker", default="pin table", help="name of the table's start and end markers")
     args = parser.parse_args()
+    start = f".. {args.marker} start"
+    end = f".. {args.marker} end"
 
     say(f"reading {args.lef}")
     directions = read_directions(args.lef)
@@ -153,10 +154,10 @@ def main():
     # Replace the marked table
     with open(args.doc) as handle:
         text = handle.read()
-    pattern = re.compile(rf"^{re.escape(START)}\n.*?^{re.escape(END)}$", re.S | re.M)
+    pattern = re.compile(rf"^{re.escape(start)}\n.*?^{re.escape(end)}$", re.S | re.M)
     if len(pattern.findall(text)) != 1:
-        fail(f"{args.doc} needs exactly one block from '{START}' to '{END}'")
-    table = "\n".join([START, ""] + [line.rstrip() for line in format_rows(rows)] + ["", END])
+        fail(f"{args.doc} needs exactly one block from '{start}' to '{end}'")
+    table = "\n".join([start, ""] + [line.rstrip() for line in format_rows(rows)] + ["", end])
     text = pattern.sub(lambda match: table, text)
     with open(args.doc, "w") as handle:
         handle.write(text)
