@@ -247,6 +247,56 @@ the sign-off of release 1.2 from a clean checkout (run record "Power and area re
        modes are locked.
      - The lock check of every sign-off configuration (runs main-9, main-10 and main-11: none of the 32 locked files missing or changed).
 
+Review of the S4 plan
+---------------------
+
+Derivative S4 lays out release 1.1's function at four rule slots and 17 macros with release 1.2's implementation,
+on an outline of its own and with 1.0's ports, pin edges and pin order (Hazel-CLS architecture, section Derivative
+S4). The review of the plan worked each finding below as a concrete case. Each finding stays open until the run named
+with it passes; main-12 is the sign-off of S4 from a clean checkout, and main-13 to main-15 sign off releases 1.0 to
+1.2 from the same checkout (run record "Sign-off of derivative S4 from a clean checkout").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The locked mode constraints time chain 13 on the wrong clock. They group ``scan_in[0..13]`` and
+       ``scan_out[0..13]`` on ``core_clk``, so with chain 13 moved to ``hclk`` its ports keep a 5 ns ``core_clk``
+       budget on paths that start or end at ``hclk`` flops, and miss the 1.0 ns crossing bound by about 4 ns in shift
+       mode. The chain scripts also hard-code 14 core chains.
+     - high
+     - S4 has its own mode constraints (``constraints/s4``), which differ from the locked ones only in the scan port
+       groups, and the scan trace and floorplan check read the split from the settings.
+     - The slack, sdc and constrained checks of main-12 in both modes; ``make check-sdc-s4``, which shows the four
+       differing statements of each file and fails on a copy with the key budget cut from 650 to 600 ps
+       (``check-sdc-s4-bad``); the scan shift of all 16 chains on S4's final netlist with chains 13 to 15 on
+       ``hclk``.
+   * - S2
+     - The slot count and the S4 RTL are not kept apart from releases 1.0 to 1.2. The 1.1 design file names
+       ``build/eco/rtl`` at six slots, synthesis shares one stamp, so ``make RULE_SLOTS=4 signoff-s4`` would rebuild
+       1.0's layout (the frozen start) at four slots, and the 1.1 fault patches never reach S4's RTL.
+     - medium
+     - S4 has its own design file naming ``build/s4/rtl`` and its bench copy, its own synthesis at four slots with
+       its own stamp in ``build/s4``, and fault patches rewritten to name its RTL. RULE_SLOTS stays 6 for 1.0 to 1.2.
+     - From one clean checkout, ``make signoff-s4`` (main-12) followed by ``make signoff``, ``make signoff-1.1`` and
+       ``make signoff-1.2`` (main-13 to main-15), with the routed DEFs of 1.0, 1.1 and 1.2 byte for byte those of
+       runs main-6, main-7 and main-9; the six faults of main-12, each caught on S4's RTL.
+   * - S3
+     - The S4 targets do not hold the layout to release 1.2's implementation. With placed cells, cell area, power and
+       hold buffers only recorded and SLVT allowed to 25%, a layout with 1.1's settings (about 29,000 cells, 4,800
+       hold buffers, 11.6 mW) would pass.
+     - medium
+     - Locked goals of at most 26,100 placed cells, 4,050 um2 of cell area and 11.2 mW of standard-cell power, and
+       own targets of at most 2,400 hold buffers and 17.2% SLVT.
+     - The goals check of main-12 and rel-s4 (22,347 cells, 3,732.1 um2, 9.980 mW), and the own checks of main-12
+       (1,523 hold buffers, 2.96% SLVT).
+
 Surviving mutants
 -----------------
 

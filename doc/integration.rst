@@ -734,6 +734,263 @@ fails the check and lists the first lines that differ. To write the 1.1 views, y
 ``make views-1.2`` does the same from 1.2's layout in ``build/r12/pnr`` and its sign-off report, and writes 1.0's views
 first if they are missing.
 
+Derivative S4
+-------------
+
+S4 is the block at four rule slots, with 17 memories, on an outline of its own: 250.128 um wide and 172.530 um tall
+(core 245.808 x 163.890 um). It has every port and pin name of the six-slot block, each pin on the same edge and
+layer and in the same order along that edge, so that you can place either slice in the same spot of the chip
+floorplan. Only the pin places differ, because the south, west and east edges are shorter. Everything else in this
+guide holds for S4 unless this section says otherwise. Positions and timing below come from run rec-s4 and its views
+(run rel-s4).
+
+Pins
+~~~~
+
+The table is written from S4's views by ``scripts/pin_table.py`` in the same way as the six-slot table:
+
+.. code-block:: sh
+
+   python3 scripts/pin_table.py build/s4/views/hazel_cls.lef build/s4/views/pin_order.txt --doc doc/integration.rst --marker "s4 pin table"
+
+.. s4 pin table start
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Edge
+     - Layer
+     - Order along the edge
+     - Centre (um)
+     - Pitch (um)
+   * - ``key_data[127:0]``
+     - input
+     - south
+     - M5
+     - 1 to 128
+     - x 9.036 to 109.260
+     - 0.768 to 0.816
+   * - ``key_tag[15:0]``
+     - input
+     - south
+     - M5
+     - 129 to 144
+     - x 110.028 to 121.884
+     - 0.768 to 0.816
+   * - ``key_valid``
+     - input
+     - south
+     - M5
+     - 145
+     - x 122.652
+     -
+   * - ``core_clk``
+     - input
+     - south
+     - M5
+     - 146
+     - x 124.044
+     -
+   * - ``core_rst_n``
+     - input
+     - south
+     - M5
+     - 147
+     - x 126.060
+     -
+   * - ``res_valid``
+     - output
+     - south
+     - M5
+     - 148
+     - x 127.740
+     -
+   * - ``res_miss``
+     - output
+     - south
+     - M5
+     - 149
+     - x 129.180
+     -
+   * - ``res_tag[15:0]``
+     - output
+     - south
+     - M5
+     - 150 to 165
+     - x 130.572 to 151.500
+     - 1.392 to 1.440
+   * - ``res_bitmap[63:0]``
+     - output
+     - south
+     - M5
+     - 166 to 229
+     - x 152.892 to 240.780
+     - 1.392 to 1.440
+   * - ``hclk``
+     - input
+     - west
+     - M4
+     - 1
+     - y 5.244
+     -
+   * - ``hresetn``
+     - input
+     - west
+     - M4
+     - 2
+     - y 7.068
+     -
+   * - ``hsel``
+     - input
+     - west
+     - M4
+     - 3
+     - y 8.940
+     -
+   * - ``haddr[11:0]``
+     - input
+     - west
+     - M4
+     - 4 to 15
+     - y 10.764 to 31.020
+     - 1.824 to 1.872
+   * - ``htrans[1:0]``
+     - input
+     - west
+     - M4
+     - 16 to 17
+     - y 32.844 to 34.716
+     - 1.872
+   * - ``hwrite``
+     - input
+     - west
+     - M4
+     - 18
+     - y 36.540
+     -
+   * - ``hsize[2:0]``
+     - input
+     - west
+     - M4
+     - 19 to 21
+     - y 38.364 to 42.060
+     - 1.824 to 1.872
+   * - ``hwdata[31:0]``
+     - input
+     - west
+     - M4
+     - 22 to 53
+     - y 43.932 to 101.004
+     - 1.824 to 1.872
+   * - ``hready``
+     - input
+     - west
+     - M4
+     - 54
+     - y 102.828
+     -
+   * - ``hrdata[31:0]``
+     - output
+     - west
+     - M4
+     - 55 to 86
+     - y 104.700 to 161.772
+     - 1.824 to 1.872
+   * - ``hreadyout``
+     - output
+     - west
+     - M4
+     - 87
+     - y 163.596
+     -
+   * - ``hresp``
+     - output
+     - west
+     - M4
+     - 88
+     - y 165.468
+     -
+   * - ``irq``
+     - output
+     - west
+     - M4
+     - 89
+     - y 167.292
+     -
+   * - ``scan_en``
+     - input
+     - east
+     - M4
+     - 1
+     - y 6.780
+     -
+   * - ``scan_in[15:0]``
+     - input
+     - east
+     - M4
+     - 2 to 17
+     - y 11.772 to 86.268
+     - 4.944 to 4.992
+   * - ``scan_out[15:0]``
+     - output
+     - east
+     - M4
+     - 18 to 33
+     - y 91.212 to 165.708
+     - 4.944 to 4.992
+
+.. s4 pin table end
+
+Scan
+~~~~
+
+S4 has 5,820 flops in 16 chains. Chains 0 to 12 run on ``core_clk`` and chains 13 to 15 on ``hclk``, so chain 13
+moves to ``hclk`` against the six-slot block, and its scan ports take the ``hclk`` budgets (``constraints/s4``). The
+lengths below were traced on the routed netlist of run rec-s4. A pattern shifts 377 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains of S4
+     - Clock
+     - Length (flops)
+     - Inverted
+   * - 0, 6
+     - ``core_clk``
+     - 360
+     - no
+   * - 1 to 5, 7 to 12
+     - ``core_clk``
+     - 361
+     - yes
+   * - 13, 14
+     - ``hclk``
+     - 376
+     - no
+   * - 15
+     - ``hclk``
+     - 377
+     - yes
+
+Hold margin and clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+S4 keeps the hold repair margin of 10 ps and the sign-off goal of at least +6 ps of hold slack. Its worst hold slack
+is +13.9 ps at FF (run rec-s4), between neighbouring scan flops, so at least 7.9 ps remain once flat timing at the top
+has taken its 4 to 6 ps. Its port paths keep +20.1 ps on the AHB inputs and +30.6 ps on the key inputs at FF. The
+port registers arrive at 245.6 to 276.9 ps at SS on ``core_clk`` (mean 258.4 ps) and at 225.1 to 236.8 ps on
+``hclk`` (mean 231.3 ps), and at 138.0 to 164.1 ps and 133.1 to 150.6 ps at FF.
+
+Views
+~~~~~
+
+``make views-s4`` writes S4's views into ``build/s4/views`` from its own layout and mode constraints. The LEF has
+``core_clk`` and ``hclk`` as clock pins, and ``check_views.py`` holds its pin order to the six-slot views by name,
+edge, layer and order, without the pin places. The Liberty views are corrected and compared as described in Timing
+views above, with no list of ports.
+
 What is not checked
 -------------------
 

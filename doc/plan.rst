@@ -441,6 +441,60 @@ rank, so no report called for a change. The outline is fixed with it: core 279.9
 284.256 x 195.480 um (55,566 um2), set in ``flow/hazel_cls/setup.tcl``. From here on an RTL change needs a reason from a
 report, a review finding or a failing test, and is recorded with that reason.
 
+Derivative S4
+-------------
+
+S4 is the same block at RULE_SLOTS = 4, for brokers that keep at most four rules per leaf: release 1.1's function
+with four lanes and 17 macros (one 256x64 first level, eight 256x64 second-level banks and two 256x128 leaves per
+lane). It keeps every port, pin name, pin edge and the order of the pins along each edge, so a chip floorplan can
+take either slice. The build writes its RTL into ``build/s4/rtl`` from the RTL, the 1.1 patch and
+``s4/rtl.patch``, which sets the top's default to 4, and builds everything of S4 under ``build/s4``. RULE_SLOTS stays
+6 for releases 1.0 to 1.2 in the same make call.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value at RULE_SLOTS = 4
+   * - Cells with scan flops
+     - first synthesis of the S4 RTL, 17,879 cells with 5,820 flops
+     - 3,417 um2
+   * - Macro area
+     - 9 x 16.72 x 42 + 2 x 4 x 16.72 x 84
+     - 17,556 um2
+   * - Core
+     - (3,417 + 17,556) / 0.52 at 1.5:1, snapped to rows and sites
+     - 245.808 x 163.890 um (40,285 um2)
+   * - Die
+     - core plus a 2.16 um margin, and a 4.32 um routing strip at the north edge
+     - 250.128 x 172.530 um (43,155 um2)
+   * - Lane channel
+     - as at six slots, but no wider than 22 um
+     - 20.75 um
+   * - Centre channel
+     - what is left between the two west and the two east columns
+     - 24.72 um
+
+Lanes 0 and 1 are packed from the west edge and lanes 2 and 3 from the east edge. The eight banks stand below the
+leaves, two under each column, and the first-level macro stands in the centre channel at the bank height with its pin
+edge facing west. That leaves 2.55 um of rows between its halo and bank 3's for its input hold buffers and the start
+of rank 3. The south band below the banks is about 35 um tall. The outer banks are about 95 um from the centre, and
+the longest bank select path is estimated at about 113 um, inside the 130 um budget of rank 6, which kept +57.4 ps
+of setup slack at sign-off (run rec-s4).
+
+S4 places each key and result port register in the bottom four rows under its own pin before timing-driven
+placement and holds it there while the placer runs, because otherwise the placer draws them up to 100 um away,
+towards the root cut and the lane outputs. Its macro clocks are bounded once more after setup repair at the clock
+tree, because the first-level macro's inputs are under the setup reserve before repair.
+
+S4 has 4,691 ``core_clk`` flops and 1,129 ``hclk`` flops. With the 14 and 2 chains of the six-slot block, the ``hclk``
+chains would hold about 565 flops against 335, so S4 splits them 13 and 3: chains 0 to 12 on ``core_clk`` and 13 to
+15 on ``hclk``, about 361 and 377 flops, with the longest chain within 5% of the mean. Its mode constraints
+(``constraints/s4``) differ from the locked ones only in the scan port groups, and ``make check-sdc-s4`` shows that
+difference and fails on any other. The outline, chain split and port-register placement are set in
+``flow/hazel_cls/settings_s4.tcl``, a layer over release 1.2's settings.
+
 Sign-off
 --------
 

@@ -1,6 +1,133 @@
 Hazel-CLS release notes
 =======================
 
+Derivative S4, release 1.0
+--------------------------
+
+S4 is release 1.1's function at four rule slots and 17 memories, laid out with release 1.2's implementation on an
+outline of its own, 250.128 x 172.530 um (43,155 um2 against 1.2's 55,566 um2). Its ports, pin names, the edge of
+every pin and the order along each edge are release 1.0's, so a chip floorplan can take either slice. The RTL is 1.0's
+with the 1.1 patch and ``s4/rtl.patch``, which sets the top's RULE_SLOTS default to 4, and the ID register reads 4.
+S4 release 1.0 is the commit that adds these notes; its sign-off runs were made on a clean checkout of commit
+``e033b18``, which differs from it only in documents and run records. ``make signoff-s4`` (run main-12) and
+``signoff run signoff/hazel_cls_s4.toml --release`` (run rel-s4) both passed there, with nothing pending, and from the
+same checkout ``make signoff``, ``make signoff-1.1`` and ``make signoff-1.2`` still sign off releases 1.0 to 1.2
+(runs main-13 to main-15) with routed DEFs byte for byte those of runs main-6, main-7 and main-9.
+
+What differs from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Four lanes and 17 memories: one 256x64 first level, eight 256x64 second-level banks and two 256x128 leaves per
+  lane. Lanes 0 and 1 stand against the west edge and lanes 2 and 3 against the east edge, and the first-level
+  memory in the centre channel.
+- 13 scan chains on ``core_clk`` (0 to 12) and 3 on ``hclk`` (13 to 15), 360 to 377 flops each, so a pattern shifts
+  377 cycles instead of 565. S4 has mode constraints of its own (``constraints/s4``), which move ``scan_in[13]`` and
+  ``scan_out[13]`` to the ``hclk`` budgets and differ from 1.0's in nothing else.
+- The key and result port registers are placed under their pins, within 3.5 um of them.
+- The memory clocks are bounded a second time after setup repair, so that every memory's clock arrives at or before
+  the mean of the registers that drive its inputs.
+- The timing views correct every output net that the open timer lumps by a rule taken from the net, and need no list
+  of ports (Hazel-CLS integration guide, section Timing views).
+
+Building S4
+~~~~~~~~~~~
+
+S4 builds from the same checkout as releases 1.0 to 1.2, under ``build/s4``. The S4 layout repeats exactly at 4
+threads, which ``S4_THREADS`` fixes.
+
+.. code-block:: sh
+
+   make signoff-s4                     # S4: layout, sign-off and own checks (builds 1.0's layout first)
+   signoff run signoff/hazel_cls_s4.toml --release --out build/signoff/release_s4
+   make views-s4 VIEWS_RUN=rel-s4      # S4 views in build/s4/views, after 1.0's
+
+Figures
+~~~~~~~
+
+From run rec-s4 on the layout that main-12 rebuilt byte for byte, beside release 1.2's from run main-9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Goal of S4
+     - Release 1.2
+     - S4
+   * - Core clock at SS
+     - setup slack at least +20 ps
+     - +38.0 ps
+     - +48.4 ps (TT +149.0 ps, FF +195.3 ps)
+   * - Hold at FF, TT and SS
+     - slack at least +6 ps
+     - +18.1, +32.9 and +54.3 ps
+     - +13.9, +24.6 and +39.9 ps
+   * - Scan shift at 100 MHz
+     - slack at least 0
+     - +552.2 ps setup at SS
+     - +614.2 ps setup at SS; all 16 chains shift
+   * - Die area
+     - at most 43,155 um2
+     - 55,566 um2
+     - 43,155 um2
+   * - Placed cells
+     - at most 26,100
+     - 28,703
+     - 22,347
+   * - Cell area
+     - at most 4,050 um2
+     - 4,732.3 um2
+     - 3,732.1 um2
+   * - Standard-cell power at the workload
+     - at most 11.2 mW
+     - 13.065 mW
+     - 9.980 mW
+   * - Clock network power, leakage with the memories
+     - recorded
+     - 2.852 mW, 2.753 mW
+     - 2.341 mW, 2.205 mW
+   * - Hold buffers
+     - at most 2,400 (own target)
+     - 1,568
+     - 1,523
+   * - SLVT share
+     - at most 17.2% (own target)
+     - 13.06%
+     - 2.96%
+   * - Longest scan chain
+     - within 5% of the mean (own target)
+     - 565 (30.6% over)
+     - 377 (3.6% over)
+   * - Latency and sustained lookups
+     - 11 cycles, at least 892.9 Mpps
+     - 11 cycles, 900 Mpps
+     - 11 cycles, 900 Mpps
+   * - Static IR drop
+     - 3% per rail
+     - 1.26%
+     - 0.93% (6.5 mV), fed over the M9 pins
+   * - Coverage and mutants
+     - 90% lines and branches, 85% and 70% of mutants
+     - 100%, 98.9%, 30 of 30, 20 of 20
+     - 100%, 98.9%, 30 of 30, 20 of 20
+   * - Power at the workload
+     - estimate only
+     - 73.0 mW, of which 60.0 mW in the memories
+     - 58.5 mW, of which 48.5 mW in the 17 memories
+
+Open and unchecked in S4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The layout timer reads S4's worst setup endpoint 32.4 ps worse than sign-off (+16.0 against +48.4 ps), so the
+  recovery stage stops well before the reserve that sign-off would allow.
+- The view correction moves a lumped output's arcs by fixed shares (70% late, 55% early) of the gap to the fully
+  lumped delay. The shares were measured on four nets, not derived from the open timer. The ``hclk`` outputs keep
+  an allowance of 3 ps, whose cause in the model writer is only partly traced.
+- Lane 3's half 1 memory is clocked 99 ps before its drivers' mean at SS, at the setup reserve of its inputs in the
+  layout timer.
+- The AHB slave and command logic sit in the centre channel, not at the west end of the south band.
+- DRC ran on 94 of the die's 468 windows, the memories have no layout and the kit has no antenna rules, as for 1.0
+  to 1.2.
+
 Release 1.2
 -----------
 

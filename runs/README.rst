@@ -250,10 +250,82 @@ figure rests on the macros' typical-only view with a 10% derate, so it is an est
      - 0
      - 54.1%, 54.5%
      - ``release_1.2.rst``
+   * - s4-t1
+     - 4
+     - whole sign-off of ``make layout-s4`` with release 1.2's settings on S4's floorplan
+     - +0.043
+     - 0
+     - +0.017 (FF)
+     - 0
+     - 0
+     - 53.2%
+     - ``s4.rst``
+   * - s4-band
+     - 4
+     - layout only: key and result port registers held in a 12 um region along the south edge
+     - +0.031 *flow*
+     - 0
+     - +0.018 (FF) *flow*
+     - 0
+     - 0
+     - 53.2% *flow*
+     - ``s4.rst``
+   * - s4-t2
+     - 4
+     - whole sign-off: key and result port registers set under their pins
+     - +0.035
+     - 0
+     - +0.015 (FF)
+     - 0
+     - 0
+     - 53.2%
+     - ``s4.rst``
+   * - s4-t3
+     - 4
+     - slack and power: second macro clock pass after setup repair
+     - +0.048
+     - 0
+     - +0.014 (FF)
+     - 0
+     - not run
+     - 53.2% *flow*
+     - ``s4.rst``
+   * - rec-s4
+     - 4
+     - whole sign-off with ``--record`` of ``make layout-s4`` at ``4d4c124`` (layout of s4-t3), S4
+     - +0.048
+     - 0
+     - +0.014 (FF)
+     - 0
+     - 0
+     - 53.2%
+     - ``s4.rst``
+   * - main-12, rel-s4
+     - 4
+     - ``make signoff-s4`` and ``signoff run --release`` of S4 on a clean checkout of ``e033b18``
+     - +0.048
+     - 0
+     - +0.014 (FF)
+     - 0
+     - 0
+     - 53.2%
+     - ``release_s4.rst``
+   * - main-13 to main-15
+     - 6
+     - ``make signoff``, ``make signoff-1.1`` and ``make signoff-1.2`` on the same checkout and build as main-12
+     - +0.076, +0.077, +0.038
+     - 0
+     - +0.012, +0.012, +0.018 (FF)
+     - 0
+     - 0
+     - 54.1%, 54.5%, 53.8%
+     - ``release_s4.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command records (renewed by main-5 for 1.0, by eco-rec for 1.1 and
-by rec-1.2 for 1.2). ``power_1.2.rst`` records the attribution, the levers and the final figures of release 1.2, and
-``release_1.2.rst`` its clean-checkout runs.
+by rec-1.2 for 1.2, and written by rec-s4 for S4). ``power_1.2.rst`` records the attribution, the levers and the final figures of release 1.2, and
+``release_1.2.rst`` its clean-checkout runs. ``s4.rst`` records derivative S4 and ``release_s4.rst`` its clean-checkout
+runs. ``layout_s4.png``, ``s4_floorplan.png``, ``s4_placement.png`` and ``s4_first_level.png`` are copies of the S4
+pictures that ``make runs-pictures-s4`` writes from the build.
 ``workload.rst`` and ``withdrawn.rst`` record the two results of the memory change, and ``errata.rst`` shows E1 and E2
 failing on 1.0's RTL and passing on 1.1's. ``eco_1.1.rst`` records the functional ECO of release 1.1, and ``layout.png``
 ``layout_1.1.png`` and ``layout_1.2.png`` are the routed layouts of the three releases with the supply nets hidden. In run main-7 the

@@ -1,15 +1,25 @@
 # Hazel-CLS
 
 Hazel-CLS is one multi-match flow classifier slice of a packet broker. In every core cycle it takes a 128-bit key with a
-16-bit tag, walks a two-level cut tree held in SRAM, compares the key against the six rules of one leaf in parallel
-lanes, and returns the OR of the matching rules' 64-bit tool bitmaps with the tag and a miss flag, 11 core cycles later.
+16-bit tag, walks a two-level cut tree held in SRAM, compares the key against the six rules of one leaf (four in derivative
+S4) in parallel lanes, and returns the OR of the matching rules' 64-bit tool bitmaps with the tag and a miss flag, 11 core cycles later.
 Tables are loaded through an AHB-Lite slave on a 500 MHz fabric clock and committed into the idle slot that the ingress
 pipeline leaves in every ten cycles. The block is flat, on ASAP7 at 1.0 GHz, and uses a memory release that has no
-2048x39 macro: 21 macros of 256x64 and 256x128.
+2048x39 macro: 21 macros of 256x64 and 256x128 (17 in S4).
 
 ![Routed layout of release 1.2, supply nets hidden](runs/layout_1.2.png)
 
 ## Status
+
+**Derivative S4 release 1.0** is release 1.1's function at four rule slots and 17 macros, laid out with release
+1.2's implementation on an outline of its own (43,155 um2) with release 1.0's ports, pin edges and pin order, for
+brokers that keep at most four rules per leaf. It is the commit that adds its release notes; its sign-off runs were
+made on a clean checkout of commit `e033b18`, which differs only in documents and run records. There `make signoff-s4`
+gave SIGNOFF PASS with every own check passing (run main-12), `signoff run signoff/hazel_cls_s4.toml --release` passed
+with nothing pending (run rel-s4), and `make signoff`, `make signoff-1.1` and `make signoff-1.2` still signed off
+releases 1.0 to 1.2 with their routed DEFs byte for byte those of main-6, main-7 and main-9 (runs main-13 to main-15,
+`runs/release_s4.rst`). The run record is `runs/s4.rst`, and the routed layout `runs/layout_s4.png`. Build it with
+`make signoff-s4`, and its views with `make views-s4 VIEWS_RUN=NAME`.
 
 **Release 1.2** is commit `2ec30d4`. It lays out release 1.1's RTL again, with 1.1's function, bench, sign-off
 constraints, pins, pin order and outline, and gives back cells and power: chains stitched again along the built clock
@@ -22,28 +32,29 @@ and 1.1 with their routed DEFs unchanged byte for byte (runs main-10 and main-11
 comparison of the timing views, whose 1.2 views it wrote and checked from a clean checkout of its own
 (`runs/release_1.2.rst`). The release notes are in `doc/release.rst`.
 
-| Target | Specification or goal | Release 1.1 (main-7, commit `dfbe916`) | Release 1.2 (main-9) |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz; setup slack >= +20 ps in 1.2 | +0.077 ns | +0.038 ns (TT +0.157, FF +0.195) |
-| Hold at FF, TT and SS | slack >= 0; >= +6 ps in 1.2 | +0.012, +0.019, +0.031 ns | +0.018, +0.033, +0.054 ns |
-| Scan shift at 100 MHz | slack >= 0 | +0.579 ns setup at SS | +0.552 ns setup at SS, all 16 chains shift |
-| Latency and sustained lookups | 11 cycles, >= 892.9 Mpps | 11 cycles, 900 Mpps | 11 cycles, 900 Mpps |
-| Placed cells | <= 31,500 in 1.2 | 35,038 | 28,703 |
-| Cell area | <= 4,830 um2 in 1.2 | 5,083.0 um2 | 4,732.3 um2 |
-| Standard-cell power at the workload | <= 13.1 mW in 1.2 | 13.757 mW | 13.065 mW |
-| Clock network power, leakage | recorded | 2.820 mW, 2.799 mW | 2.852 mW, 2.753 mW |
-| Hold buffers | <= 2,900 in 1.2 (own target) | 5,831 | 1,568 |
-| SLVT share | <= 25%; <= 17.2% in 1.2 (own target) | 17.20% | 13.06% |
-| Static IR drop | 3% per rail | 0.97% | 1.26% |
-| Die area, fixed at RTL freeze | <= 55,567 um2 | 55,566 um2 | 55,566 um2 |
-| Withdrawn 2048x39 shape | in no release or netlist | none | none |
-| DRC and LVS | no class beyond a stock block's | 0 markers beyond stock, LVS clean | 0 markers beyond stock, LVS clean |
-| Power at the workload | estimate only | 73.6 mW, 59.8 mW in the macros | 73.0 mW, 60.0 mW in the macros |
+| Target | Specification or goal | Release 1.1 (main-7) | Release 1.2 (main-9) | S4 (rec-s4, main-12) |
+|---|---|---|---|---|
+| Macros | 9 + 2 x RULE_SLOTS | 21 | 21 | 17 |
+| Die area, fixed at RTL freeze | <= 55,567 um2; S4 <= 43,155 um2 | 55,566 um2 | 55,566 um2 | 43,155 um2 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz; setup slack >= +20 ps in 1.2 and S4 | +0.077 ns | +0.038 ns | +0.048 ns |
+| Hold at FF | slack >= 0; >= +6 ps in 1.2 and S4 | +0.012 ns | +0.018 ns | +0.014 ns |
+| Scan shift at 100 MHz | slack >= 0 | +0.579 ns | +0.552 ns | +0.614 ns |
+| Latency and sustained lookups | 11 cycles, >= 892.9 Mpps | 11 cycles, 900 Mpps | 11 cycles, 900 Mpps | 11 cycles, 900 Mpps |
+| Placed cells | <= 31,500 in 1.2; <= 26,100 in S4 | 35,038 | 28,703 | 22,347 |
+| Cell area | <= 4,830 um2 in 1.2; <= 4,050 um2 in S4 | 5,083.0 um2 | 4,732.3 um2 | 3,732.1 um2 |
+| Standard-cell power at the workload | <= 13.1 mW in 1.2; <= 11.2 mW in S4 | 13.757 mW | 13.065 mW | 9.980 mW |
+| Clock network power, leakage | recorded | 2.820, 2.799 mW | 2.852, 2.753 mW | 2.341, 2.205 mW |
+| Hold buffers (own target) | <= 2,900 in 1.2; <= 2,400 in S4 | 5,831 | 1,568 | 1,523 |
+| SLVT share | <= 25%; <= 17.2% in 1.2 and S4 (own target) | 17.20% | 13.06% | 2.96% |
+| Longest scan chain (own target in S4) | within 5% of the mean | 565 | 565 | 377 (3.6% over) |
+| Static IR drop | 3% per rail | 0.97% | 1.26% | 0.93% |
+| Withdrawn 2048x39 shape | in no release or netlist | none | none | none |
+| DRC and LVS | no class beyond a stock block's | clean | clean | clean |
+| Power at the workload | estimate only | 73.6 mW, 59.8 mW in the macros | 73.0 mW, 60.0 mW | 58.5 mW, 48.5 mW |
 
 Every timing and power figure rests on the macros' typical-only Liberty with a 10% derate, so it is an estimate. DRC
-ran on 116 of the die's 580 windows, and the macros have no layout in the kit. Standard-cell power lies 0.27% under
-its goal, and the memories of lanes 4 and 5 are clocked 13 to 14 ps after their drivers' mean at SS in the routed
-layout (`doc/release.rst`, open items of 1.2).
+ran on a drawn share of the die's windows (94 of 468 for S4), and the macros have no layout in the kit. The open items
+of each release are in `doc/release.rst`.
 
 **Release 1.1** is commit `dfbe916`. It puts two commands in flight across the crossing from the fabric to the core,
 made as an RTL patch (`eco/rtl.patch`) that the build applies to a copy of release 1.0's RTL and a scripted functional
@@ -68,7 +79,7 @@ you want results to survive a new clone.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command: memory release, withdrawn-shape check, bench, coverage and mutants, the 1.1 bench, errata and faults, the lock of the 1.2 configuration, flow through placement for 1.0 and 1.2, early sign-off, floorplan check and equivalence |
+| `bash .ci/run` | the test command: memory release, withdrawn-shape check, bench, coverage and mutants, the 1.1 bench, errata and faults, the lock of the 1.2 configuration, flow through placement for 1.0, 1.2 and S4, early sign-off, floorplan checks, equivalence, and S4's function sign-off and constraint comparison |
 | `make release` | `build/release`: the memory release derived from the kit |
 | `make synth`, `make place`, `make layout` | synthesis, placement, and the routed layout with its GDS in `build/pnr` |
 | `make views VIEWS_RUN=NAME` | hand-off views in `build/views`: GDS, LEF with the pin order, Liberty at SS, TT and FF, netlist, SPEF, constraints, the release script and a manifest, each checked |
@@ -82,11 +93,15 @@ you want results to survive a new clone.
 | `make layout-1.2` | release 1.2's layout in `build/r12/pnr`, from the synthesis of 1.1's RTL with the settings of `flow/hazel_cls/settings_1.2.tcl` |
 | `make signoff-1.2` | release 1.2: 1.0's layout (the frozen start), the 1.2 layout, the sign-off command on `signoff/hazel_cls_1.2.toml` and the own checks with the 1.2 targets (hold buffers, SLVT share, chain lengths) |
 | `make views-1.2 VIEWS_RUN=NAME` | release 1.2's views in `build/r12/views`, after 1.0's |
-| `make attribution-1.1`, `make attribution-1.2` | cells and power of a layout by class, the layout timer against sign-off and the macro clocks, in `build/attribution_*` |
+| `make layout-s4` | S4's layout in `build/s4/pnr`, from its own RTL (`build/s4/rtl`) and synthesis at four slots, with the settings of 1.2 and `flow/hazel_cls/settings_s4.tcl` |
+| `make signoff-s4` | S4: 1.0's layout (the frozen start), S4's layout, the sign-off command on `signoff/hazel_cls_s4.toml` and the own checks with S4's targets (constraints difference, floorplan and 17 macros, chain balance, hold buffers, SLVT share) |
+| `make views-s4 VIEWS_RUN=NAME` | S4's views in `build/s4/views`, after 1.0's |
+| `make attribution-1.1`, `make attribution-1.2`, `make attribution-s4` | cells and power of a layout by class, the layout timer against sign-off and the macro clocks, in `build/attribution_*` |
 
 ## Hand-off
 
-`make views-1.2 VIEWS_RUN=rel-1.2` writes what the chip team receives for release 1.2 into `build/r12/views`,
+`make views-s4 VIEWS_RUN=rel-s4` writes what the chip team receives for S4 into `build/s4/views`,
+`make views-1.2 VIEWS_RUN=rel-1.2` the same for release 1.2 into `build/r12/views`,
 `make views-1.1 VIEWS_RUN=rel-1.1` the same for release 1.1 into `build/eco/views`, and `make views VIEWS_RUN=rel-1.0`
 for release 1.0 into `build/views`: the routed GDS
 (`hazel_cls.gds`), the abstract with the pins as placed (`hazel_cls.lef`) and the pin order (`pin_order.txt`), Liberty
@@ -100,6 +115,6 @@ tells you how to use them.
 - `doc/interface.rst`: ports, registers, formats and behaviour, enough to verify from
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: the integration guide for the chip team
-- `doc/release.rst`: release notes of 1.2, 1.1 and 1.0
-- `runs/`: run records and the sign-off figures, with the closure record of 1.0's layout (`runs/closure.rst`), the record of the 1.1 ECO (`runs/eco_1.1.rst`) and the record of 1.2's power and area recovery (`runs/power_1.2.rst`)
+- `doc/release.rst`: release notes of S4, 1.2, 1.1 and 1.0
+- `runs/`: run records and the sign-off figures, with the closure record of 1.0's layout (`runs/closure.rst`), the record of the 1.1 ECO (`runs/eco_1.1.rst`) the record of 1.2's power and area recovery (`runs/power_1.2.rst`) and the record of S4 (`runs/s4.rst`)
 - `tools/`: every tool-specific script, option and note, with the tool versions and which tool runs each step
