@@ -94,7 +94,15 @@ Chains    Clock        Length (flops)   Inverted
 ========= ============ ================ =========
 
 The mean is 363.75 flops, and the longest chain (15, 377 flops) is 3.6% over it, inside the 5% target. All 16 chains
-shift their patterns on the final netlist.
+shift their patterns on the final netlist. ``make chain-balance-s4-bad`` fails on a list with chain 0 made 10% longer, and
+``make scan-split-s4-bad`` traces S4's final netlist with the six-slot split of 14 ``core_clk`` chains and fails as it
+must::
+
+    scan_chains: error: chain 13 has 376 flops clocked from hclk, not core_clk
+    scan-split-s4-bad: PASS: the six-slot split fails as it must
+
+That last case joined the own checks after the clean-checkout runs of ``release_s4.rst``, and was run on the build
+of rec-s4, whose layout is the same byte for byte.
 
 Cells, hold buffers and power
 -----------------------------

@@ -61,7 +61,7 @@ S4_OWN_CHECKS := PNR_DIR=$(S4_PNR_DIR) SCAN_DIR=$(S4_BUILD)/scan SCAN_SETTINGS="
 S4_CHECK_ENV := NETLIST=$(S4_SYNTH_NETLIST) PNR_DIR=$(S4_PNR_DIR) FLOW_SDC=constraints/s4/flow.sdc FLOW_LAYER="$(S4_SETTINGS)" \
     RULE_SLOTS=$(S4_SLOTS)
 
-.PHONY: signoff-s4 own-checks-s4 check-withdrawn-s4 check-floorplan-s4 check-floorplan-s4-bad check-sdc-s4 check-sdc-s4-bad \
+.PHONY: scan-split-s4-bad signoff-s4 own-checks-s4 check-withdrawn-s4 check-floorplan-s4 check-floorplan-s4-bad check-sdc-s4 check-sdc-s4-bad \
     chain-balance-s4 chain-balance-s4-bad
 signoff-s4: layout-s4 layout s4-tb s4-fault-patches
 	status=0; \
@@ -72,7 +72,7 @@ signoff-s4: layout-s4 layout s4-tb s4-fault-patches
 own-checks-s4: layout-s4
 	$(MAKE) --no-print-directory check-withdrawn-s4 check-sdc-s4 check-sdc-s4-bad check-floorplan-s4 check-floorplan-s4-bad
 	RULE_SLOTS=$(S4_SLOTS) $(MAKE) --no-print-directory $(S4_OWN_CHECKS) scan-sim xprop-sim report-targets report-clocks
-	$(MAKE) --no-print-directory chain-balance-s4 chain-balance-s4-bad
+	$(MAKE) --no-print-directory chain-balance-s4 chain-balance-s4-bad scan-split-s4-bad
 
 check-withdrawn-s4: release
 	scripts/check_withdrawn.sh $(RELEASE) $(S4_SYNTH_NETLIST) $(S4_RTL_FILES) \
@@ -120,6 +120,17 @@ S4_CHAIN_TOLERANCE_PCT := 5
 chain-balance-s4:
 	@test -s $(S4_BUILD)/scan/chains.txt || { echo "chain-balance: FAIL: no chain list of S4, run scan-sim first"; exit 1; }
 	python3 scripts/check_chain_balance.py $(S4_BUILD)/scan/chains.txt --tolerance-pct $(S4_CHAIN_TOLERANCE_PCT)
+
+# The chain trace of S4's final netlist with the six-slot split (14 core_clk chains) must fail on chain 13
+scan-split-s4-bad: $(S4_PNR_DIR)/final.v $(NETLIST_CELLS)/done
+	@mkdir -p $(S4_CHECKS_DIR)
+	@if python3 scripts/scan_chains.py $< --models '$(CELL_MODEL_DIR)/*.v' '$(RELEASE)/verilog/*.v' \
+	        --settings flow/hazel_cls/setup.tcl --out $(S4_CHECKS_DIR)/chains_six_slot.txt > $(S4_CHECKS_DIR)/chains_six_slot.log 2>&1; then \
+	    echo "scan-split-s4-bad: FAIL: S4's chains passed the six-slot split"; exit 1; \
+	fi; \
+	grep -q 'error: chain 13 has [0-9]* flops clocked from hclk, not core_clk' $(S4_CHECKS_DIR)/chains_six_slot.log || \
+	    { echo "scan-split-s4-bad: FAIL: the trace failed for another reason"; tail -n 3 $(S4_CHECKS_DIR)/chains_six_slot.log; exit 1; }; \
+	grep 'error: chain 13' $(S4_CHECKS_DIR)/chains_six_slot.log; echo "scan-split-s4-bad: PASS: the six-slot split fails as it must"
 
 # A chain list with one chain 10% over the mean must fail
 chain-balance-s4-bad:
