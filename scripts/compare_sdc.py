@@ -56,12 +56,41 @@ def group_of(text):
     return match.group(1), match.group(4).split()
 
 
+# Read the accepted replacements: each "- old" line followed by its "+ new" line
+def read_accepted(path):
+    pairs = set()
+    old = None
+    try:
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        if line.startswith("- ") and old is None:
+            old = line[2:].strip()
+        elif line.startswith("+ ") and old is not None:
+            pairs.add((old, line[2:].strip()))
+            old = None
+        else:
+            fail(f"line {number} of {path} is not a '- ' line followed by a '+ ' line")
+    if old is not None or not pairs:
+        fail(f"{path} holds no complete replacement")
+    return pairs
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("locked_sdc")
     parser.add_argument("derived_sdc")
     parser.add_argument("--settings", nargs="+", default=SETTINGS)
+    parser.add_argument("--accept", help="file of replaced statements that may differ")
+    parser.add_argument("--differences", type=int, help="number of statements that must differ")
     args = parser.parse_args()
+    accepted = read_accepted(args.accept) if args.accept else set()
+    if accepted:
+        say(f"{len(accepted)} accepted replacements from {args.accept}")
 
     try:
         chains, core_chains = read_split(args.settings)
@@ -95,10 +124,14 @@ def main():
                 say(f"line {old_line} of {args.locked_sdc} and line {new_line} of {args.derived_sdc} differ")
                 say(f"  - {old}")
                 say(f"  + {new}")
+                if (old, new) in accepted:
+                    say("  accepted")
+                    continue
                 old_group, _ = group_of(old)
                 new_group, _ = group_of(new)
                 if old_group is None or new_group != old_group:
-                    problems.append(f"line {new_line} of {args.derived_sdc} is a change outside the scan port groups")
+                    problems.append(f"line {new_line} of {args.derived_sdc} is a change outside the scan port groups"
+                                    + (" and the accepted replacements" if accepted else ""))
             continue
         for line, text in locked[start:end]:
             differences += 1
@@ -111,6 +144,8 @@ def main():
             say(f"  + {text}")
             problems.append(f"line {line} of {args.derived_sdc} was added")
     say(f"{differences} statements differ")
+    if args.differences is not None and differences != args.differences:
+        problems.append(f"{differences} statements differ, not {args.differences}")
 
     # Check the four scan port groups against the split
     assignments = {name: [] for name in GROUPS}
@@ -133,7 +168,8 @@ def main():
         say(f"error: {problem}")
     if problems:
         fail(f"{len(problems)} problems in {args.derived_sdc} against {args.locked_sdc}")
-    say(f"PASS: {args.derived_sdc} differs from {args.locked_sdc} only in the scan port groups "
+    what = "the accepted replacements and " if accepted else ""
+    say(f"PASS: {args.derived_sdc} differs from {args.locked_sdc} only in {what}the scan port groups "
         f"of {core_chains} core_clk and {chains - core_chains} hclk chains")
 
 
