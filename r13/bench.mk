@@ -1,0 +1,118 @@
+# Release 1.3 testbench and runs
+
+R13_TB_DIR := $(R13_BUILD)/tb
+R13_BENCH_FILES := $(R13_TB_DIR)/cls_model_pkg.sv $(R13_TB_DIR)/hazel_cls_tb.sv
+R13_SIM_DIR := $(R13_BUILD)/sim
+R13_FAULT_DIR := $(R13_BUILD)/faults
+R13_PERIOD_NS := 0.909
+
+# Lengths that the 1.3 bench must print at 0.909 ns
+R13_RESET_LENGTHS := minimum lengths: core reset 15 core_clk edges, fabric reset 7 hclk edges (rated 17 and 8)
+R13_RESET_RUNS := $(filter test-resets_%,$(ECO_RUNS))
+
+.PHONY: r13-tb check-bench-1.3 check-bench-1.3-bad r13-fault-patches r13-sim r13-fault-reset
+
+# Patch copies of the 1.0 bench and model with the release patch, then the 1.3 patch
+$(R13_STAMPS)/tb.sha: FORCE
+	@scripts/stamp.sh $@ tb/hazel_cls_tb.sv model/cls_model_pkg.sv eco/tb.patch r13/tb.patch
+
+r13-tb: $(R13_TB_DIR)/done
+$(R13_TB_DIR)/done: $(R13_STAMPS)/tb.sha
+	rm -rf $(R13_TB_DIR)
+	mkdir -p $(R13_TB_DIR)
+	cp tb/hazel_cls_tb.sv model/cls_model_pkg.sv $(R13_TB_DIR)
+	patch -d $(R13_TB_DIR) -p2 --no-backup-if-mismatch --batch < eco/tb.patch
+	patch -d $(R13_TB_DIR) -p2 --no-backup-if-mismatch --batch < r13/tb.patch
+	touch $@
+
+# The 1.3 bench against 1.1's: the model alike, the bench apart from the reset lengths
+check-bench-1.3: $(R13_TB_DIR)/done $(ECO_TB_DIR)/done
+	@cmp -s $(ECO_TB_DIR)/cls_model_pkg.sv $(R13_TB_DIR)/cls_model_pkg.sv || \
+	    { echo "check-bench-1.3: FAIL: the model differs from 1.1's"; exit 1; }
+	@echo "check-bench-1.3: the model is 1.1's"
+	@python3 scripts/compare_bench.py $(ECO_TB_DIR)/hazel_cls_tb.sv $(R13_TB_DIR)/hazel_cls_tb.sv
+
+# The same comparison on a copy of the 1.3 bench with one workload line changed, which must fail
+check-bench-1.3-bad: $(R13_TB_DIR)/done $(ECO_TB_DIR)/done
+	@sh tests/cases/bench_workload_line.sh $(R13_TB_DIR)/hazel_cls_tb.sv $(R13_TB_DIR)/bad
+	@if python3 scripts/compare_bench.py $(ECO_TB_DIR)/hazel_cls_tb.sv $(R13_TB_DIR)/bad/hazel_cls_tb.sv \
+	        > $(R13_TB_DIR)/bad/check.log 2>&1; then \
+	    echo "check-bench-1.3-bad: FAIL: a changed workload line passed"; exit 1; \
+	fi; \
+	grep -q '^compare_bench: FAIL: line [0-9]* of .* differs outside the reset-length lines: + stream_nodes(120);$$' \
+	    $(R13_TB_DIR)/bad/check.log || \
+	    { echo "check-bench-1.3-bad: FAIL: the check failed for another reason"; tail -n 3 $(R13_TB_DIR)/bad/check.log; exit 1; }; \
+	grep '^compare_bench: FAIL' $(R13_TB_DIR)/bad/check.log; \
+	echo "check-bench-1.3-bad: PASS: the changed workload line fails as it must"
+
+# Each fault of release 1.1, rewritten for the files that the 1.3 build writes
+R13_FAULT_PATCHES := $(patsubst tests/faults/eco/%,$(R13_FAULT_DIR)/%,$(wildcard tests/faults/eco/*.patch))
+r13-fault-patches: $(R13_FAULT_PATCHES)
+	@test -n "$(R13_FAULT_PATCHES)" || { echo "r13 faults: FAIL: no patch in tests/faults/eco"; exit 1; }
+	@echo "r13 faults: $(words $(R13_FAULT_PATCHES)) patches in $(R13_FAULT_DIR)"
+
+$(R13_FAULT_DIR)/%.patch: tests/faults/eco/%.patch
+	@mkdir -p $(@D)
+	@grep -q '^--- a/build/eco/rtl/' $< || { echo "r13 faults: $< names no file of build/eco/rtl"; exit 1; }
+	sed -E 's#^(---|\+\+\+) ([ab])/build/eco/rtl/#\1 \2/build/r13/rtl/#' $< > $@.tmp
+	@! grep -q '^\(---\|+++\) [ab]/build/eco/' $@.tmp || { echo "r13 faults: $@ still names build/eco"; exit 1; }
+	@mv $@.tmp $@
+
+# Every run of the design file on the 1.3 RTL with the 1.3 bench at 0.909 ns
+# The bench and its stamp are passed in place of 1.1's, so that a change of the bench runs everything again.
+r13_sim_args = ECO_SIM_RTL=$(1) ECO_SIM_DIR=$(2) ECO_BENCH_FILES="$(R13_BENCH_FILES)" \
+    ECO_SIM_INPUTS="$(R13_TB_DIR)/done $(RELEASE)/done $(SIM_DIR)/icg_lvt.v" SIM_PERIOD_NS=$(R13_PERIOD_NS)
+
+# A failed run keeps its log as NAME.log.failed, and the checks below read whichever log is there.
+r13-sim: $(R13_RTL_DIR)/done $(R13_TB_DIR)/done
+	@status=0; \
+	$(MAKE) --no-print-directory -k eco-sim $(call r13_sim_args,$(R13_RTL_DIR),$(R13_SIM_DIR)) || status=1; \
+	for run in $(ECO_RUNS); do \
+	    log=$(R13_SIM_DIR)/$$run.log; \
+	    [ -f $$log ] || log=$$log.failed; \
+	    grep -q -F 'core period $(R13_PERIOD_NS) ns' $$log 2>/dev/null || \
+	        { echo "r13-sim: FAIL $$run: no run at $(R13_PERIOD_NS) ns in $$log"; status=1; }; \
+	done; \
+	for run in $(R13_RESET_RUNS); do \
+	    if grep -q -x -F '$(R13_RESET_LENGTHS)' $(R13_SIM_DIR)/$$run.log 2>/dev/null; then \
+	        echo "r13-sim: $$run passed with the 1.3 lengths"; \
+	    else \
+	        echo "r13-sim: FAIL $$run: no passing log with the 1.3 lengths"; status=1; \
+	    fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "r13-sim: FAIL"; exit 1; fi; \
+	echo "r13-sim: PASS: $(words $(ECO_RUNS)) runs at $(R13_PERIOD_NS) ns, $(words $(R13_RESET_RUNS)) of them resets runs"
+
+# A command kept over a core reset, planted in a copy of the 1.3 RTL
+R13_RESET_FAULT := request_kept_over_core_reset
+R13_RESET_FAULT_DIR := $(R13_FAULT_DIR)/$(R13_RESET_FAULT)
+
+$(R13_RESET_FAULT_DIR)/rtl/done: $(R13_FAULT_DIR)/$(R13_RESET_FAULT).patch $(R13_RTL_DIR)/done
+	rm -rf $(R13_RESET_FAULT_DIR)
+	mkdir -p $(R13_RESET_FAULT_DIR)
+	cp -r $(R13_RTL_DIR) $(R13_RESET_FAULT_DIR)/rtl
+	rm -f $@
+	patch -d $(R13_RESET_FAULT_DIR) -p3 --no-backup-if-mismatch --batch < $<
+	touch $@
+
+# The resets runs of the 1.3 bench must fail on it with the message that its patch names
+r13-fault-reset: $(R13_RESET_FAULT_DIR)/rtl/done $(R13_TB_DIR)/done
+	@message=$$(sed -n 's/^message: //p' $(R13_FAULT_DIR)/$(R13_RESET_FAULT).patch); \
+	test -n "$$message" || { echo "r13-fault-reset: FAIL: its patch names no message"; exit 1; }; \
+	folder=$(R13_RESET_FAULT_DIR); \
+	rm -rf $$folder/sim; \
+	if $(MAKE) --no-print-directory -k $(call r13_sim_args,$$folder/rtl,$$folder/sim) \
+	        $(addprefix $$folder/sim/,$(addsuffix .log,$(R13_RESET_RUNS))) > $$folder.log 2>&1; then \
+	    echo "r13-fault-reset: FAIL: every resets run passed"; exit 1; \
+	fi; \
+	grep '^eco-sim: ' $$folder.log; \
+	runs=$$(grep -l -F -- "$$message" $$folder/sim/*.failed 2>/dev/null | xargs -r -n 1 basename | sed 's/\.log\.failed$$//'); \
+	if [ -z "$$runs" ]; then \
+	    echo "r13-fault-reset: FAIL: runs failed without the message: $$message"; exit 1; \
+	fi; \
+	for run in $$runs; do \
+	    grep -q -x -F '$(R13_RESET_LENGTHS)' $$folder/sim/$$run.log.failed || \
+	        { echo "r13-fault-reset: FAIL $$run: the log does not show the 1.3 lengths"; exit 1; }; \
+	done; \
+	grep -h -F -- "$$message" $$folder/sim/*.failed | head -n 2 | sed 's/^/  /'; \
+	echo "r13-fault-reset: PASS: $(R13_RESET_FAULT) caught by $$(echo $$runs | tr ' ' ',') with the 1.3 lengths"
