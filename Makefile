@@ -82,6 +82,30 @@ $(S4_RTL_DIR)/done: $(S4_STAMPS)/rtl.sha
 	patch -d $(S4_BUILD) -p1 --no-backup-if-mismatch --batch < s4/rtl.patch
 	touch $@
 
+# Release 1.3: the 1.1 RTL at 1.1 GHz, built into a folder of its own from 1.0's RTL, the release patch and
+# its own patch where there is one. RULE_SLOTS stays 6.
+R13_BUILD := $(BUILD)/r13
+R13_STAMPS := $(R13_BUILD)/stamps
+R13_RTL_DIR := $(R13_BUILD)/rtl
+R13_RTL_FILES := $(patsubst $(ECO_RTL_DIR)/%,$(R13_RTL_DIR)/%,$(ECO_RTL_FILES))
+R13_RTL_PATCH := $(wildcard r13/rtl.patch)
+R13_CONSTRAINTS := $(sort $(wildcard constraints/r13/*.sdc))
+
+.PHONY: r13-rtl
+$(R13_STAMPS)/rtl.sha: FORCE
+	@scripts/stamp.sh $@ $(RTL_FILES) eco/rtl.patch $(R13_RTL_PATCH)
+$(R13_STAMPS)/constraints.sha: FORCE
+	@scripts/stamp.sh $@ $(R13_CONSTRAINTS)
+
+r13-rtl: $(R13_RTL_DIR)/done
+$(R13_RTL_DIR)/done: $(R13_STAMPS)/rtl.sha
+	rm -rf $(R13_RTL_DIR)
+	mkdir -p $(R13_BUILD)
+	cp -r rtl $(R13_RTL_DIR)
+	patch -d $(R13_BUILD) -p1 --no-backup-if-mismatch --batch < eco/rtl.patch
+	$(if $(R13_RTL_PATCH),patch -d $(R13_BUILD) -p1 --no-backup-if-mismatch --batch < $(R13_RTL_PATCH))
+	touch $@
+
 include tools/tools.mk
 -include tools/sim.mk
 -include eco/eco.mk
@@ -182,3 +206,9 @@ chain-lengths-bad: $(R12_BUILD)/scan/chains_1.1.txt
 
 # Derivative S4: its layout, sign-off, checks and views
 -include s4/s4.mk
+
+# Release 1.3: its bench, layout, sign-off, checks and views
+-include r13/r13.mk
+
+# Timer gap between the layout tool and sign-off, path by path
+-include flow/gap.mk

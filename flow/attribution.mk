@@ -30,6 +30,14 @@ attribution-s4: ATTR_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_s4
 attribution-s4: ATTR_SDC_DIR = constraints/s4
 attribution-s4: export RULE_SLOTS = $(S4_SLOTS)
 
+# Release 1.3 likewise, with its own constraints
+attribution-1.3: ATTR_START_DIR = $(R13_PNR_DIR)
+attribution-1.3: ATTR_PNR_DIR = $(R13_PNR_DIR)
+attribution-1.3: ATTR_PNR_STAGES = final
+attribution-1.3: ATTR_PNR_LABEL = r13
+attribution-1.3: ATTR_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_1.3
+attribution-1.3: ATTR_SDC_DIR = constraints/r13
+
 # Cells, power, timer gap and macro clocks of one layout, into ATTR_DIR
 # The four timer sessions run side by side at one thread each.
 attribution-%:

@@ -3,10 +3,12 @@
 TARGETS_DIR := $(BUILD)/targets
 TARGETS_STAGES := 1_floorplan final
 TARGETS_SLVT_LIMIT ?= 25.0
+TARGETS_PORT_DISTANCE_LIMIT ?=
 MODE_SDC_DIR ?= constraints
-TARGETS_ENV := $(PNR_ENV) FLOW_SDC=$(MODE_SDC_DIR)/func.sdc TARGETS_DIR=$(TARGETS_DIR) TARGETS_SLVT_LIMIT=$(TARGETS_SLVT_LIMIT)
+TARGETS_ENV := $(PNR_ENV) FLOW_SDC=$(MODE_SDC_DIR)/func.sdc TARGETS_DIR=$(TARGETS_DIR) TARGETS_SLVT_LIMIT=$(TARGETS_SLVT_LIMIT) \
+    TARGETS_PORT_DISTANCE_LIMIT=$(TARGETS_PORT_DISTANCE_LIMIT)
 
-.PHONY: report-targets report-targets-bad
+.PHONY: report-targets report-targets-bad report-targets-case
 
 # Report utilization, SLVT share and port register arrivals of each stage
 report-targets:
@@ -21,6 +23,12 @@ report-targets:
 	    fi; \
 	done
 	@echo "report-targets: PASS: $(TARGETS_STAGES)"
+
+# Report of the final stage with a test case planted in the loaded copy, for the checks that must fail
+report-targets-case:
+	@mkdir -p $(TARGETS_DIR)
+	@test -n "$(TARGETS_CASE)" || { echo "report-targets-case: FAIL: no TARGETS_CASE"; exit 1; }
+	$(TARGETS_ENV) TARGETS_STAGE=final TARGETS_CASE=$(TARGETS_CASE) $(PNR_RUN) scripts/report_targets.tcl
 
 # Same report with every RVT cell of the final stage swapped to SLVT, which must fail
 TARGETS_BAD_CASE := tests/cases/targets_slvt_swap.tcl
@@ -40,7 +48,9 @@ report-targets-bad:
 CLOCKS_DIR := $(BUILD)/clocks
 CLOCKS_STAGES := 1_floorplan final
 CLOCKS_HOLD_LIMIT ?=
-CLOCKS_ENV := $(PNR_ENV) FLOW_SDC=$(MODE_SDC_DIR)/func.sdc CLOCKS_DIR=$(CLOCKS_DIR) CLOCKS_HOLD_LIMIT=$(CLOCKS_HOLD_LIMIT)
+CLOCKS_SLEW_LIMIT ?=
+CLOCKS_ENV := $(PNR_ENV) FLOW_SDC=$(MODE_SDC_DIR)/func.sdc CLOCKS_DIR=$(CLOCKS_DIR) CLOCKS_HOLD_LIMIT=$(CLOCKS_HOLD_LIMIT) \
+    CLOCKS_SLEW_LIMIT=$(CLOCKS_SLEW_LIMIT)
 
 .PHONY: report-clocks report-clocks-bad
 

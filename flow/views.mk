@@ -44,7 +44,7 @@ VIEWS_ENV := $(PNR_ENV) VIEWS_PNR_DIR=$(VIEWS_PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) VI
     VIEWS_MODEL_SETTINGS=$(VIEWS_MODEL_SETTINGS) VIEWS_SDC_DIR=$(VIEWS_SDC_DIR)
 VIEWS_CHECK_ENV := RELEASE=$(RELEASE) VIEWS_LIB_DIR=$(VIEWS_LIB_DIR) DESIGN=$(DESIGN)
 
-.PHONY: views views-check views-slack views-liberty views-bad views-1.1 views-1.2 views-s4
+.PHONY: views views-check views-slack views-liberty views-bad views-1.1 views-1.2 views-s4 views-1.3
 
 views: $(VIEWS_DIR)/done
 
@@ -187,3 +187,12 @@ VIEWS_S4 = VIEWS_PNR_DIR=$(S4_PNR_DIR) VIEWS_DIR=$(S4_BUILD)/views VIEWS_SDC_DIR
 views-s4: $(BUILD)/views/done
 	$(MAKE) --no-print-directory views views-slack $(VIEWS_S4)
 	$(MAKE) --no-print-directory views-liberty $(VIEWS_S4)
+
+# Make the views of release 1.3 from its own layout and mode constraints, held to the pin order of 1.0's views
+# Usage: make views-1.3 VIEWS_RUN=NAME
+VIEWS_R13 = VIEWS_PNR_DIR=$(R13_PNR_DIR) VIEWS_DIR=$(R13_BUILD)/views VIEWS_SDC_DIR=constraints/r13 \
+    VIEWS_SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_1.3/report.json VIEWS_PIN_ORDER_REFERENCE=$(BUILD)/views/pin_order.txt
+
+views-1.3: $(BUILD)/views/done
+	$(MAKE) --no-print-directory views views-slack $(VIEWS_R13)
+	$(MAKE) --no-print-directory views-liberty $(VIEWS_R13)

@@ -6,6 +6,7 @@ source flow/lib.tcl
 set stage [setting CLOCKS_STAGE final]
 set clocks_dir [setting CLOCKS_DIR $build_dir/clocks]
 set hold_limit [setting CLOCKS_HOLD_LIMIT ""]
+set clock_slew_limit [setting CLOCKS_SLEW_LIMIT ""]
 set corners {slow SS fast FF}
 set clock_ports {core_clk hclk}
 set interfaces {
@@ -492,6 +493,12 @@ foreach {corner tag} $corners {
             lassign [lindex [lsort -real -decreasing -index 0 $slews] 0] slew pin
             lappend worst [format "%.1f ps at %s pin %s" $slew $what [string map {\\ {}} $pin]]
             puts $report [format "slew_%s_%s_%s_pin_ps %.1f" $clock $tag $what $slew]
+
+            # Bound the clock-pin slew at SS where a limit is set
+            if {$what eq "clock" && $tag eq "SS" && $clock_slew_limit ne "" && $slew > $clock_slew_limit} {
+                fail [format "%s SS: clock-pin slew %.1f ps at %s, more than %s ps" $clock $slew [string map {\\ {}} $pin] \
+                    $clock_slew_limit]
+            }
         }
         say "$clock $tag worst slew [join $worst {, }]"
     }

@@ -6,6 +6,7 @@ source flow/lib.tcl
 set stage [setting TARGETS_STAGE final]
 set targets_dir [setting TARGETS_DIR $build_dir/targets]
 set slvt_limit_pct [setting TARGETS_SLVT_LIMIT 25.0]
+set port_distance_limit [setting TARGETS_PORT_DISTANCE_LIMIT ""]
 set corners {slow SS fast FF}
 set port_groups {
     core_clk {key_* res_*}
@@ -179,6 +180,10 @@ if {$stage eq "1_floorplan"} {
             say [format "%s: %s port registers %d of %d within 15 um of their pins, median %.1f um, farthest %.1f um (%s, %s)" \
                 $clock $group $near [llength $sorted] [lindex $sorted [expr {[llength $sorted] / 2}]] $distance $port $inst]
             puts $report [format "port_register_%s_distance_um %.1f" $group $distance]
+            if {$port_distance_limit ne "" && $distance > $port_distance_limit} {
+                fail [format "%s: %s port register %s is %.1f um from %s, more than %s um" \
+                    $clock $group $inst $distance $port $port_distance_limit]
+            }
         }
         array unset farthest
         array unset distances

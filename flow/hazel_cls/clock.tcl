@@ -142,6 +142,10 @@ if {$macro_clock_balance} {
     source flow/hazel_cls/macro_clock.tcl
     balance_macro_clocks $macro_clock_reserve $macro_clock_levels
 }
+if {$macro_clock_setup} {
+    source flow/hazel_cls/macro_clock.tcl
+    place_macro_clocks_for_setup $macro_clock_levels $macro_clock_slew_limit $macro_clock_step
+}
 
 # Repair setup, then hold
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin

@@ -112,3 +112,93 @@ proc balance_macro_clocks {reserve levels} {
             [$macro getName] $drivers $mean $start_arrival $arrival $level $start_slack $slack]
     }
 }
+
+# Least setup slack at a macro's data outputs
+proc macro_output_slack {inst} {
+    set slack 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set value [pin_value [$inst getName]/[[$iterm getMTerm] getName] slack_max]
+        if {$value ne "" && $value < $slack} {
+            set slack $value
+        }
+    }
+    return $slack
+}
+
+# Latest slew at the slow corner on the clock pins of a macro's buffer and of the macro
+proc macro_clock_slew {buffer macro} {
+    set slew 0.0
+    foreach name [list [$buffer getName]/A [$macro getName]/clk] {
+        set slew [expr {max($slew, [pin_value $name slew_max])}]
+    }
+    return $slew
+}
+
+# Set each macro's clock where the ranks into and out of it keep the most setup slack
+# Each macro's buffer is tried on its own leaf net and on up to the given number of nets above it. The level kept
+# is the one with the highest least slack over the macro's inputs and outputs, among those whose clock slew stays
+# under the limit. An earlier level must gain more than the step to be taken, because it costs hold buffers at the
+# inputs.
+proc place_macro_clocks_for_setup {levels slew_limit step} {
+    set block [ord::get_db_block]
+    foreach buffer [$block getInsts] {
+        if {![string match clkbuf_macro_* [$buffer getName]]} {
+            continue
+        }
+        set output [[$buffer findITerm Y] getNet]
+        set macro NULL
+        foreach iterm [$output getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set macro [$iterm getInst]
+            }
+        }
+        if {$macro eq "NULL"} {
+            error "macro_clock: [$buffer getName] drives no macro"
+        }
+        set clock_pin [$macro getName]/clk
+        set input [$buffer findITerm A]
+        set leaf [$input getNet]
+        set rows {}
+        set level 0
+        foreach net [concat [list $leaf] [clock_nets_above $leaf $levels]] {
+            if {$net ne [$input getNet]} {
+                $input disconnect
+                $input connect $net
+                estimate_parasitics -placement
+            }
+            lappend rows [list $level $net [pin_value $clock_pin arrival_max_rise] [lindex [macro_input_figures $macro] 2] \
+                [macro_output_slack $macro] [macro_clock_slew $buffer $macro]]
+            incr level
+        }
+
+        # Keep the best level within the slew limit, or the one of least slew where none is within it
+        set best ""
+        foreach row $rows {
+            if {[lindex $row 5] > $slew_limit} {
+                continue
+            }
+            if {$best eq "" || min([lindex $row 3], [lindex $row 4]) > min([lindex $best 3], [lindex $best 4]) + $step} {
+                set best $row
+            }
+        }
+        if {$best eq ""} {
+            set best [lindex [lsort -real -index 5 $rows] 0]
+        }
+        lassign $best level net arrival slack_in slack_out slew
+        if {$net ne [$input getNet]} {
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+        }
+        set tried {}
+        foreach row $rows {
+            lappend tried [format "%d: %.1f ps, in %.1f, out %.1f, slew %.1f" {*}[lreplace $row 1 1]]
+        }
+        lassign [macro_input_figures $macro] mean drivers
+        puts [format "macro_clock: %s drivers' mean %.1f ps, level %d kept, clock %.1f ps, in %.1f ps, out %.1f ps, slew %.1f ps (tried %s)" \
+            [$macro getName] $mean $level $arrival $slack_in $slack_out $slew [join $tried "; "]]
+    }
+}

@@ -74,6 +74,9 @@ set macro_clock_balance 0
 set macro_clock_reserve 30
 set macro_clock_levels 3
 set macro_clock_rebalance 0
+set macro_clock_setup 0
+set macro_clock_slew_limit 80
+set macro_clock_step 5
 set hold_margin [setting HOLD_MARGIN 10]
 set setup_margin 30
 set slew_margin 10
