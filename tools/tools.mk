@@ -47,6 +47,17 @@ $(S4_SYNTH_NETLIST): $(S4_RTL_DIR)/done $(S4_STAMPS)/constraints.sha $(RELEASE)/
 	SYNTH_SDC=constraints/s4/func.sdc $(SYNTH_RUN) tools/synth.tcl $(S4_SYNTH_DIR) $(S4_SLOTS) $(SYNTH_THREADS) \
 	    $(S4_RTL_FILES) > $(S4_SYNTH_DIR).log 2>&1 || { tail -n 20 $(S4_SYNTH_DIR).log; exit 1; }
 
+# Synthesize the RTL of release 1.3 against its own constraints at 1.1 GHz
+R13_SYNTH_DIR := $(R13_BUILD)/synth
+R13_SYNTH_NETLIST := $(R13_SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: r13-synth
+r13-synth: $(R13_SYNTH_NETLIST)
+$(R13_SYNTH_NETLIST): $(R13_RTL_DIR)/done $(R13_STAMPS)/constraints.sha $(RELEASE)/done tools/synth.tcl $(STAMPS)/synth_rule_slots
+	@mkdir -p $(R13_SYNTH_DIR)
+	SYNTH_SDC=constraints/r13/func.sdc $(SYNTH_RUN) tools/synth.tcl $(R13_SYNTH_DIR) $(RULE_SLOTS) $(SYNTH_THREADS) \
+	    $(R13_RTL_FILES) > $(R13_SYNTH_DIR).log 2>&1 || { tail -n 20 $(R13_SYNTH_DIR).log; exit 1; }
+
 # Synthesize the candidate rule slot counts side by side
 COUNT_SLOTS := 3 4 5 6
 COUNT_NETLISTS := $(foreach slots,$(COUNT_SLOTS),$(BUILD)/synth_rs$(slots)/$(DESIGN).v)
