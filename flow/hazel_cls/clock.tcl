@@ -156,6 +156,15 @@ if {$macro_clock_rebalance} {
     estimate_parasitics -placement
     balance_macro_clocks $macro_clock_reserve $macro_clock_levels
 }
+
+# Clock the late port registers earlier, near the mean arrival
+if {$port_register_window > 0} {
+    estimate_parasitics -placement
+    source flow/hazel_cls/scan.tcl
+    source flow/hazel_cls/macro_clock.tcl
+    source flow/hazel_cls/port_clock.tcl
+    pull_port_registers $port_register_window $port_register_levels
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

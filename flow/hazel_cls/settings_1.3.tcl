@@ -11,3 +11,7 @@ set port_register_rows 4
 # later macro inputs need count against the hold buffer target.
 set macro_clock_balance 0
 set macro_clock_setup 1
+
+# Lift the leaf buffers of the port registers that arrive more than 35 ps after the mean in the layout timer, which
+# reads those registers about 7 ps later than sign-off, so that all stay within sign-off's 45.45 ps (5% of 909 ps).
+set port_register_window 35

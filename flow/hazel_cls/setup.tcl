@@ -77,6 +77,8 @@ set macro_clock_rebalance 0
 set macro_clock_setup 0
 set macro_clock_slew_limit 80
 set macro_clock_step 5
+set port_register_window 0
+set port_register_levels 2
 set hold_margin [setting HOLD_MARGIN 10]
 set setup_margin 30
 set slew_margin 10
