@@ -33,6 +33,7 @@ step withdrawn_bad_input expect_failure scripts/check_withdrawn.sh tests/cases/w
 step signoff_function signoff run signoff/hazel_cls.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_function
 step eco_bench make -j 4 eco-sim eco-sim-random
 step eco_errata_on_1.0 make eco-sim-e1-1.0 eco-sim-e2-1.0 eco-sim-r6-1.0
+step eco_erratum_e3_on_1.1 make eco-sim-e3-1.1
 step eco_faults make -j 4 eco-faults
 step eco_signoff_function signoff run signoff/hazel_cls_1.1.toml --only "${CI_ECO_SIGNOFF_CHECKS:-lock,design,bench}" --out build/signoff/ci_eco_function
 step r12_signoff_lock signoff run signoff/hazel_cls_1.2.toml --only lock,design --out build/signoff/ci_r12_lock
@@ -48,6 +49,15 @@ step s4_signoff_function signoff run signoff/hazel_cls_s4.toml --only "${CI_S4_S
 step s4_constraints make check-sdc-s4 check-sdc-s4-bad
 step place_s4 make place-s4
 step floorplan_s4 make check-floorplan-s4 check-floorplan-s4-bad
+
+step r13_build make r13-rtl r13-tb r13-fault-patches
+step r13_bench_comparison make check-bench-1.3 check-bench-1.3-bad
+step r13_constraints make check-sdc-1.3 check-sdc-1.3-bad
+step r13_bench make -j 4 r13-sim
+step r13_reset_fault make r13-fault-reset
+step r13_signoff_function signoff run signoff/hazel_cls_1.3.toml --only "${CI_R13_SIGNOFF_CHECKS:-lock,design,bench}" --out build/signoff/ci_r13_function
+step place_1.3 make place-1.3
+step floorplan_1.3 make check-floorplan-1.3 check-floorplan-1.3-bad
 
 echo "ci: missed: ${missed[*]:-none}"
 echo "$passed passed, $failed failed"
