@@ -38,8 +38,9 @@ attribution-1.3: ATTR_PNR_LABEL = r13
 attribution-1.3: ATTR_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_1.3
 attribution-1.3: ATTR_SDC_DIR = constraints/r13
 
-# Cells, power, timer gap and macro clocks of one layout, into ATTR_DIR
-# The four timer sessions run side by side at one thread each.
+# Cells, timer gap, macro clocks and power of one layout, into ATTR_DIR
+# The four timer sessions run side by side at one thread each. Power comes last, so that a sign-off run without
+# a power figure still leaves the other reports, and fails the target.
 attribution-%:
 	$(eval ATTR_DIR ?= $(BUILD)/attribution_$*)
 	@mkdir -p $(ATTR_DIR)/gap
@@ -50,12 +51,6 @@ attribution-%:
 	    grep '^attribute_cells: ' $(ATTR_DIR)/cells.log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^attribute_cells: PASS' $(ATTR_DIR)/cells.log; then \
 	        tail -n 5 $(ATTR_DIR)/cells.log; echo "attribution: FAIL: cells"; exit 1; fi
-	@echo "attribution: power of $(ATTR_SIGNOFF_DIR)"
-	@$(ATTR_PYTHON) scripts/attribute_power.py --cells $(ATTR_DIR)/cells.tsv --signoff $(ATTR_SIGNOFF_DIR) \
-	    --out $(ATTR_DIR) > $(ATTR_DIR)/power.log 2>&1; status=$$?; \
-	    grep '^attribute_power: ' $(ATTR_DIR)/power.log; \
-	    if [ $$status -ne 0 ] || ! grep -q '^attribute_power: PASS' $(ATTR_DIR)/power.log; then \
-	        tail -n 5 $(ATTR_DIR)/power.log; echo "attribution: FAIL: power"; exit 1; fi
 	@for session in $(ATTR_GAP_SESSIONS); do \
 	    set -- $$(echo $$session | tr : ' '); \
 	    echo "attribution: layout timer, $$1.sdc at $$3, log in $(ATTR_DIR)/gap/$$1_$$3.log"; \
@@ -76,15 +71,27 @@ attribution-%:
 	    grep '^timer_gap: ' $(ATTR_DIR)/timer_gap.log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^timer_gap: PASS' $(ATTR_DIR)/timer_gap.log; then \
 	        tail -n 5 $(ATTR_DIR)/timer_gap.log; echo "attribution: FAIL: timer gap"; exit 1; fi
+	@echo "attribution: power of $(ATTR_SIGNOFF_DIR)"
+	@rm -f $(ATTR_DIR)/power.txt
+	@$(ATTR_PYTHON) scripts/attribute_power.py --cells $(ATTR_DIR)/cells.tsv --signoff $(ATTR_SIGNOFF_DIR) \
+	    --out $(ATTR_DIR) > $(ATTR_DIR)/power.log 2>&1; status=$$?; \
+	    grep '^attribute_power: ' $(ATTR_DIR)/power.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^attribute_power: PASS' $(ATTR_DIR)/power.log; then \
+	        tail -n 5 $(ATTR_DIR)/power.log; rm -f $(ATTR_DIR)/power.txt; fi
 	@{ \
 	    echo "Attribution of $(ATTR_PNR_DIR)/final, power and sign-off timing from $(ATTR_SIGNOFF_DIR)"; echo; \
 	    sed -n '/^By class$$/,/^By class in detail$$/p' $(ATTR_DIR)/hold_buffers.txt | sed '$$d' | sed '1s/^/Hold buffers, /'; \
 	    sed -n '/^By stage and name$$/,/^By the net they drive$$/p' $(ATTR_DIR)/repair_buffers.txt | sed '$$d' | \
 	        sed '1s/^/Timing-repair buffers, /'; \
-	    sed -n '/^By group$$/,/^By threshold$$/p' $(ATTR_DIR)/power.txt | sed '$$d' | sed '1s/^/Standard-cell power, /'; \
+	    if [ -f $(ATTR_DIR)/power.txt ]; then \
+	        sed -n '/^By group$$/,/^By threshold$$/p' $(ATTR_DIR)/power.txt | sed '$$d' | sed '1s/^/Standard-cell power, /'; \
+	    else \
+	        echo "Standard-cell power: not attributed, see $(ATTR_DIR)/power.log"; echo; \
+	    fi; \
 	    echo "Timer gap"; echo; cat $(ATTR_DIR)/timer_gap_summary.txt; echo; \
 	    cat $(ATTR_DIR)/macro_clocks.txt; \
 	} > $(ATTR_DIR)/attribution.txt
+	@test -f $(ATTR_DIR)/power.txt || { echo "attribution: FAIL: power, the other reports are in $(ATTR_DIR)"; exit 1; }
 	@echo "attribution: PASS: reports in $(ATTR_DIR), summary $(ATTR_DIR)/attribution.txt"
 
 # A layout with a cell of no class must stop the cell attribution with its message

@@ -131,3 +131,9 @@ report-targets-distance-bad: layout-1.3
 	        tail -n 5 $(R13_CHECKS_DIR)/distance_bad/check.log; \
 	        echo "report-targets-distance-bad: FAIL: a moved port register was not caught"; exit 1; \
 	    fi
+
+# Copy of 1.3's routed layout for the run record, 640 pixels wide with 256 colours
+.PHONY: runs-pictures-1.3
+runs-pictures-1.3: $(R13_PNR_DIR)/final.gds
+	@test -s $(R13_PNR_DIR)/pictures/final_all.png || { echo "pictures: FAIL: no $(R13_PNR_DIR)/pictures/final_all.png"; exit 1; }
+	convert $(R13_PNR_DIR)/pictures/final_all.png -resize 640x -colors 256 PNG8:runs/layout_1.3.png

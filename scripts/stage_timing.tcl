@@ -121,9 +121,13 @@ foreach macro $macros {
             set slack_in $value
         }
     }
+    # Read the least slack at the macro's data outputs, where paths from its clock start
     set slack_out 1e9
-    foreach path [find_timing_paths -from [get_pins $name/clk] -path_delay $side -group_path_count 1] {
-        set slack_out [get_property $path slack]
+    foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
+        set value [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+        if {$value ne "" && ![string match *INF* $value] && $value < $slack_out} {
+            set slack_out $value
+        }
     }
     puts $handle [format "%s\t%.1f\t%d\t%.1f\t%.1f\t%.1f\t%.1f" $name $clock [llength $arrivals] $mean $spread \
         $slack_in $slack_out]
