@@ -68,7 +68,8 @@ done; \
 [ $$failed = 0 ]
 endef
 
-# Trace sign-off's worst endpoints in the layout timer first, then its own worst ones too in the others
+# Trace sign-off's worst endpoints in the layout timer first, then those and the layout timer's worst in every
+# session, the layout timer's own again
 trace-gap-%:
 	@mkdir -p $(GAP_DIR)
 	@echo "trace-gap: $(GAP_LABEL), layout $(GAP_PNR_DIR), sign-off $(GAP_SIGNOFF_DIR), into $(GAP_DIR)"
@@ -76,7 +77,7 @@ trace-gap-%:
 	@$(GAP_COMPARE) --endpoints $(GAP_DIR)/endpoints.txt
 	@$(call gap_wave,layout)
 	@$(GAP_COMPARE) --endpoints $(GAP_DIR)/endpoints.txt --layout-slacks $(GAP_DIR)/layout/slacks.tsv
-	@$(call gap_wave,layout_parasitics layout_signoff_spef signoff layout_remedy)
+	@$(call gap_wave,layout layout_parasitics layout_signoff_spef signoff layout_remedy)
 	@$(call gap_wave,signoff_joint)
 	@$(GAP_COMPARE)
 	@echo "trace-gap: PASS: report in $(GAP_DIR)/report.txt"

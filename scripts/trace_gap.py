@@ -458,7 +458,10 @@ def main():
         ends = sorted(signoff["slacks"], key=signoff["slacks"].get)[: arguments.top]
         if arguments.layout_slacks:
             _, slacks = read_slacks(arguments.layout_slacks)
-            ends += [end for end in sorted(slacks, key=slacks.get)[: arguments.top] if end not in ends]
+            # Rank both timers over the endpoints that both time, as the comparison does
+            common = [end for end in slacks if end in signoff["slacks"]]
+            for key in (signoff["slacks"].get, slacks.get):
+                ends += [end for end in sorted(common, key=key)[: arguments.top] if end not in ends]
         Path(arguments.endpoints).write_text("".join(f"{end}\n" for end in ends))
         say(f"wrote {len(ends)} endpoints to {arguments.endpoints}")
         say("PASS")
