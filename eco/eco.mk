@@ -12,7 +12,7 @@ ECO_SIM_DIR ?= $(ECO_BUILD)/sim
 ECO_RUNS := $(shell python3 -c 'import json; print(" ".join(a[1:].replace(" +", "_").replace("=", "-") for a in json.load(open("eco/design.json"))["bench"]["plusargs"]))')
 eco_plusargs = $$(echo '+$(1)' | sed 's/_/ +/g; s/-/=/g')
 
-.PHONY: eco-tb eco-sim eco-sim-random eco-sim-r6-1.0 eco-sim-e1-1.0 eco-sim-e2-1.0 eco-sim-e1-1.1 eco-sim-e2-1.1 eco-sim-e3-1.0 eco-sim-e3-1.1 eco-faults
+.PHONY: eco-tb eco-sim eco-sim-random eco-sim-r6-1.0 eco-sim-e1-1.0 eco-sim-e2-1.0 eco-sim-e1-1.1 eco-sim-e2-1.1 eco-sim-e6-1.0 eco-sim-e6-1.1 eco-faults
 
 # Patch copies of the 1.0 bench and model
 $(STAMPS)/eco_tb.sha: FORCE
@@ -107,18 +107,18 @@ eco-sim-e2-1.1: $(ECO_BUILD)/sim_random/files.f
 	@$(call ECO_SIM_RUN,$<,$(SIM_SEED),$(ECO_E2_ARGS),,$(ECO_BUILD)/sim_random/e2-1.1.log); \
 	eco/check_run.sh $(ECO_BUILD)/sim_random/e2-1.1.log $$? e2-1.1
 
-# E3 on the 1.0 and 1.1 RTL at 1.0 GHz: the error log takes a first-level error one cycle ahead of a second-level or
+# E6 on the 1.0 and 1.1 RTL at 1.0 GHz: the error log takes a first-level error one cycle ahead of a second-level or
 # leaf error of an older key read in the same cycle, so the ecc run of the 1.1 bench fails at this seed
-ECO_E3_SEED := 23
-ECO_E3_MESSAGE := read 048 gave 00000303, expected 00019005
+ECO_E6_SEED := 23
+ECO_E6_MESSAGE := read 048 gave 00000303, expected 00019005
 
-eco-sim-e3-1.0: $(ECO_BUILD)/sim_1.0/files.f
-	@$(call ECO_SIM_RUN,$<,$(SIM_SEED),+test=ecc +seed=$(ECO_E3_SEED),,$(ECO_BUILD)/sim_1.0/e3.log); \
-	eco/check_run.sh $(ECO_BUILD)/sim_1.0/e3.log $$? e3-1.0 '$(ECO_E3_MESSAGE)'
+eco-sim-e6-1.0: $(ECO_BUILD)/sim_1.0/files.f
+	@$(call ECO_SIM_RUN,$<,$(SIM_SEED),+test=ecc +seed=$(ECO_E6_SEED),,$(ECO_BUILD)/sim_1.0/e6.log); \
+	eco/check_run.sh $(ECO_BUILD)/sim_1.0/e6.log $$? e6-1.0 '$(ECO_E6_MESSAGE)'
 
-eco-sim-e3-1.1: $(ECO_SIM_DIR)/files.f
-	@$(call ECO_SIM_RUN,$<,$(SIM_SEED),+test=ecc +seed=$(ECO_E3_SEED),,$(ECO_SIM_DIR)/e3-1.1.log); \
-	eco/check_run.sh $(ECO_SIM_DIR)/e3-1.1.log $$? e3-1.1 '$(ECO_E3_MESSAGE)'
+eco-sim-e6-1.1: $(ECO_SIM_DIR)/files.f
+	@$(call ECO_SIM_RUN,$<,$(SIM_SEED),+test=ecc +seed=$(ECO_E6_SEED),,$(ECO_SIM_DIR)/e6-1.1.log); \
+	eco/check_run.sh $(ECO_SIM_DIR)/e6-1.1.log $$? e6-1.1 '$(ECO_E6_MESSAGE)'
 
 # Faults planted after the release patch, each in a copy of its own
 ECO_FAULT_DIR := $(ECO_BUILD)/faults

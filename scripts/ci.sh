@@ -33,7 +33,7 @@ step withdrawn_bad_input expect_failure scripts/check_withdrawn.sh tests/cases/w
 step signoff_function signoff run signoff/hazel_cls.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_function
 step eco_bench make -j 4 eco-sim eco-sim-random
 step eco_errata_on_1.0 make eco-sim-e1-1.0 eco-sim-e2-1.0 eco-sim-r6-1.0
-step eco_erratum_e3 make eco-sim-e3-1.0 eco-sim-e3-1.1
+step eco_erratum_e6 make eco-sim-e6-1.0 eco-sim-e6-1.1
 step eco_faults make -j 4 eco-faults
 step eco_signoff_function signoff run signoff/hazel_cls_1.1.toml --only "${CI_ECO_SIGNOFF_CHECKS:-lock,design,bench}" --out build/signoff/ci_eco_function
 step r12_signoff_lock signoff run signoff/hazel_cls_1.2.toml --only lock,design --out build/signoff/ci_r12_lock
