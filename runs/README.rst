@@ -321,10 +321,44 @@ figure rests on the macros' typical-only view with a 10% derate, so it is an est
      - 54.1%, 54.5%, 53.8%
      - ``release_s4.rst``
 
+   * - r13-t1 to r13-t10
+     - 6
+     - trials of release 1.3 at 909 ps, each in a build folder of its own, judged at the clock tree and, once
+       routed, by sign-off's slack, electrical and clock checks
+     - +0.023 to +0.026 where routed
+     - 0
+     - +0.012 to +0.013 (FF)
+     - 0
+     - not run
+     - 
+     - ``speed_1.3.rst``
+   * - rec-1.3
+     - 6
+     - whole sign-off of 1.3 with ``--record`` on the layout of r13-t10 (SIGNOFF OPEN)
+     - +0.026
+     - 0
+     - +0.013 (FF)
+     - 0
+     - 0
+     - 53.9%
+     - ``speed_1.3.rst``
+   * - main-16 to main-20
+     - 6
+     - ``make signoff-1.3``, ``make signoff``, ``make signoff-1.1``, ``make signoff-1.2`` and ``make signoff-s4`` in one
+       make call on a clean checkout of ``d2c8715``
+     - see the record
+     - 0
+     - see the record
+     - 0
+     - 0
+     - 
+     - ``release_1.3.rst``
+
 ``signoff.csv`` holds the figures that the sign-off command records (renewed by main-5 for 1.0, by eco-rec for 1.1 and
-by rec-1.2 for 1.2, and written by rec-s4 for S4). ``power_1.2.rst`` records the attribution, the levers and the final figures of release 1.2, and
+by rec-1.2 for 1.2, written by rec-s4 for S4 and by rec-1.3 for release 1.3). ``power_1.2.rst`` records the attribution, the levers and the final figures of release 1.2, and
 ``release_1.2.rst`` its clean-checkout runs. ``s4.rst`` records derivative S4 and ``release_s4.rst`` its clean-checkout
-runs. ``layout_s4.png``, ``s4_floorplan.png``, ``s4_placement.png`` and ``s4_first_level.png`` are copies of the S4
+runs. ``speed_1.3.rst`` records release 1.3 and ``release_1.3.rst`` its clean-checkout runs, and ``layout_1.3.png``
+is its routed layout (``make runs-pictures-1.3``). ``layout_s4.png``, ``s4_floorplan.png``, ``s4_placement.png`` and ``s4_first_level.png`` are copies of the S4
 pictures that ``make runs-pictures-s4`` writes from the build.
 ``workload.rst`` and ``withdrawn.rst`` record the two results of the memory change, and ``errata.rst`` shows E1 and E2
 failing on 1.0's RTL and passing on 1.1's. ``eco_1.1.rst`` records the functional ECO of release 1.1, and ``layout.png``
