@@ -297,6 +297,79 @@ with it passes; main-12 is the sign-off of S4 from a clean checkout, and main-13
      - The goals check of main-12 and rel-s4 (22,347 cells, 3,732.1 um2, 9.980 mW), and the own checks of main-12
        (1,523 hold buffers, 2.96% SLVT).
 
+Review of the 1.3 plan
+----------------------
+
+Release 1.3 lays out release 1.1's function at a ``core_clk`` of 1.1 GHz with release 1.2's implementation, on
+release 1.0's outline and pins (Hazel-CLS architecture, section Release 1.3). The review of the plan worked each
+finding below as a concrete case by reading, without running anything. Each finding stays open until the run named
+with it passes. Run main-16 is the sign-off of 1.3 from a clean checkout, and main-17 to main-20 sign off releases
+1.0, 1.1, 1.2 and S4 from the same checkout (run record "Sign-off of release 1.3 from a clean checkout"). The trials
+r13-t1 to r13-t10 are in the run record of 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Rank 1 has no logic and a fixed 650 ps budget, so it starts at -14 to -35 ps at 909 ps. Port registers under
+       their pins remove wire, but release 1.0's worst key path spent 159.4 ps in the port buffer and three hold
+       buffers and 2.2 ps in wire, and the key inputs kept +23.8 to +30.6 ps of hold at FF against a 10 ps margin.
+     - high
+     - Rank 1 is estimated from the path breakdown of a first trial. Its levers are the port registers under their
+       pins, hold padding that stops near the margin with cells of a small SS to FF ratio, and a narrower spread of
+       the port registers' clocks. A shortfall after three attempts is stated with its figure.
+     - Trial r13-t1 (rank 1 at +0.1 ps after the tree: port buffer 33.0 ps, two hold buffers 79.6 and 83.4 ps,
+       wire 0.1 ps), the padding trial r13-t2 and the clock branch r13-t5, both dropped, and main-16, where rank 1
+       closes at +25.6 ps with one hold buffer. The key inputs keep +20.8 ps of hold at FF, above the aim of about
+       15 ps, which is stated in the run record.
+   * - G2
+     - Release 1.2's bound on the memory clocks (no later than the drivers' mean) took about 59 ps from rank 7, so
+       ranks 2 and 7 would be about -22 and -32 ps at 909 ps.
+     - high
+     - Each memory's clock is placed for setup between the ranks that end at its pins and those that start there,
+       with its input hold buffers counted against the target.
+     - The memory table of r13-t1 beside its rank slacks, trial r13-t3, and the routed table of main-16's layout
+       (``make attribution-1.3``): ranks 2, 5 and 7 at +45.4, +49.2 and +36.9 ps, 2,036 hold buffers of at most
+       2,900, 1,028 of them at memory inputs.
+   * - G3
+     - The specification's rule gives a minimum ``core_rst_n`` of 17 ``core_clk`` cycles at 1.1 GHz with 0.9 ns
+       crossings, and the locked bench's shortest and rated core resets (14 and 16 cycles) test below it and never
+       at it.
+     - medium
+     - The interface specification and the integration guide state 17 cycles for 1.3 and 8 ``hclk`` cycles for
+       ``hresetn``. ``r13/tb.patch`` derives the four lengths from the periods and changes nothing else.
+     - The ``resets`` runs at 0.909 ns, which print ``core reset 15 core_clk edges, fabric reset 7 hclk edges (rated
+       17 and 8)`` and pass; ``make r13-fault-reset``, which catches ``request_kept_over_core_reset``; and
+       ``make check-bench-1.3``, which fails on a copy with one workload line changed (``check-bench-1.3-bad``).
+   * - G4
+     - Synthesis and layout would still aim at 1.0 GHz through the shared constraints, and editing those would change
+       every layout's stamp. A configuration copied from 1.2 would keep 0.5 ns scan port budgets against 450 ps in
+       the SDC.
+     - medium
+     - 1.3 has its own function, shift and layout constraints, its own synthesis in ``build/r13``, scan port budgets
+       of 0.45 ns in its configuration, and a constraint comparison that accepts exactly its changed statements.
+     - One make call from a clean checkout building and signing off 1.3 and releases 1.0 to S4, the four older
+       routed DEFs byte for byte those of their release runs (main-16 to main-20); the sdc and constrained checks of
+       main-16; ``make check-sdc-1.3``, which fails on a copy with the key budget cut to 600 ps.
+   * - G5
+     - With a design file naming 1.1's RTL, a patch of 1.3's RTL would not reach the bench, coverage or mutants, and
+       the fault patches would edit 1.1's RTL.
+     - medium
+     - The build writes ``build/r13/rtl`` and ``build/r13/tb`` from committed files, ``r13/design.json`` names
+       them, and the fault patches are rewritten for 1.3's RTL. 1.3 needed no RTL patch.
+     - The faults check of main-16, which caught all six faults on 1.3's RTL.
+
+Two findings of the 1.3 runs were not foreseen by the review. The workload run of the 1.1 bench cannot pass at
+1.1 GHz, because its polling master issues one node write every 10.0 ns while an idle slot comes every 9.09 ns,
+and the ``ecc`` run at the design file's seed meets erratum E6 of the 1.1 RTL. Both are open items of 1.3 (Hazel-CLS
+release notes, section Release 1.3).
+
 Surviving mutants
 -----------------
 

@@ -734,6 +734,52 @@ fails the check and lists the first lines that differ. To write the 1.1 views, y
 ``make views-1.2`` does the same from 1.2's layout in ``build/r12/pnr`` and its sign-off report, and writes 1.0's views
 first if they are missing.
 
+Release 1.3
+-----------
+
+Release 1.3 is the block at a ``core_clk`` of 1.1 GHz (909 ps). It has release 1.0's outline, ports, pins, pin places
+and pin order, so you can place it in the same spot of the chip floorplan as releases 1.0 to 1.2. Everything else in
+this guide holds for 1.3 unless this section says otherwise. Release 1.3 is not released yet (Hazel-CLS release notes,
+section Release 1.3), and the figures below come from its layout as signed off in run main-16.
+
+Clock and port timing
+~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` runs at 909 ps with the same 30 ps of setup and 8 ps of hold uncertainty, and ``hclk`` stays at 2.0 ns.
+The port budgets of the table under Port budgets hold unchanged, so the key and result ports keep 650 ps with a
+minimum of 0 and leave 229 ps inside the block at SS. The ``core_clk`` scan ports get 450 ps on each side in function
+mode. Each crossing between the clocks is bounded to 900 ps instead of 1000 ps. Use the constraints in
+``constraints/r13`` or the ``func.sdc`` and ``shift.sdc`` of the 1.3 views, not those of 1.0.
+
+The worst setup path of the block is rank 1, from ``key_valid`` to its port register, so a key budget below 650 ps
+leaves the block with less than its sign-off margin. With the 650 ps budget the key inputs keep +25.6 ps of setup at SS
+and +20.8 ps of hold at FF, and the result outputs +58.2 ps of setup and +54.3 ps of hold (run main-16).
+
+Resets
+~~~~~~
+
+The minimum ``core_rst_n`` is 17 ``core_clk`` cycles (15.5 ns) at 1.1 GHz, because each crossing is bounded to
+0.9 ns (interface specification, section Minimum reset lengths). ``hresetn`` stays at 8 ``hclk`` cycles. The bench of
+1.3 drives its shortest resets at 15 ``core_clk`` and 7 ``hclk`` edges and its rated ones at 17 and 8.
+
+Hold margin and clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+1.3 keeps the hold repair margin of 10 ps and the sign-off goal of at least +6 ps of hold slack. Its worst hold
+slack is +13.2 ps at FF (run main-16), between neighbouring scan flops, so at least 7.2 ps remain once flat timing at
+the top has taken its 4 to 6 ps. The AHB inputs keep +19.5 ps of hold at FF. On ``core_clk`` the key port
+registers arrive at 277.1 to 307.6 ps and the result port registers at 287.5 to 308.4 ps at SS, and at 157.3 to
+172.9 ps and 164.2 to 175.3 ps at FF. Sign-off holds every register on a port path within 45.45 ps (5% of the
+period) of the mean arrival, and 1.3's are within 23.0 ps.
+
+Views
+~~~~~
+
+``make views-1.3`` writes 1.3's views into ``build/r13/views`` from its own layout and mode constraints, with each
+corner's Liberty written in a session of its own. The LEF has the pin order and pin places of 1.0's views, which
+``check_views.py`` holds it to. The Liberty views are corrected and compared as described in Timing views above, at
+909 ps.
+
 Derivative S4
 -------------
 

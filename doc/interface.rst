@@ -515,9 +515,9 @@ Minimum reset lengths
 
 A reset must last until the other side has seen it through its two-flop synchronizer and realigned its toggles, and
 until the realigned toggles have passed back through the synchronizers of the side in reset. Each step is counted at its
-worst: up to 1.0 ns for the crossing, up to one period of the receiving clock to the first edge that samples the change,
-one edge for the second stage and one more if the first stage resolves late. The edge counts given above for seeing
-each reset leave out the crossing, and the count below includes it. *T*\ :sub:`core` and *T*\ :sub:`h` are the periods
+worst: up to the crossing bound (1.0 ns at 1.0 GHz) for the crossing, up to one period of the receiving clock to the
+first edge that samples the change, one edge for the second stage and one more if the first stage resolves late. The
+edge counts given above for seeing each reset leave out the crossing, and the count below includes it. *T*\ :sub:`core` and *T*\ :sub:`h` are the periods
 of ``core_clk`` and ``hclk``.
 
 - ``core_rst_n``. The core's reset state and acknowledges change at *E3*. The fabric sees the reset at most 1.0 ns + 3
@@ -534,13 +534,20 @@ of ``core_clk`` and ``hclk``.
 
    * - Reset
      - At 1.0 GHz and 500 MHz
+     - Release 1.3, at 1.1 GHz and 500 MHz
      - At any periods, in cycles of the reset's own clock
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - 6 + (4 *T*\ :sub:`h` + 2.0 ns) / *T*\ :sub:`core`, rounded up
+     - 17 ``core_clk`` cycles
+     - 6 + (4 *T*\ :sub:`h` + 2 *B*) / *T*\ :sub:`core`, rounded up
    * - ``hresetn``
      - 8 ``hclk`` cycles
-     - 5 + (4 *T*\ :sub:`core` + 2.0 ns) / *T*\ :sub:`h`, rounded up
+     - 8 ``hclk`` cycles
+     - 5 + (4 *T*\ :sub:`core` + 2 *B*) / *T*\ :sub:`h`, rounded up
+
+*B* is the bound on each crossing: 1.0 ns in releases 1.0 to 1.2 and S4, and 0.9 ns in release 1.3, whose
+``core_clk`` period is 0.909 ns. At 1.1 GHz the core reset needs 6 + (8.0 + 1.8) / 0.909 = 16.8, so 17 cycles
+(15.5 ns), and the fabric reset 5 + (3.636 + 1.8) / 2.0 = 7.7, so 8 cycles.
 
 Use the rule whenever a clock runs at another period, in particular when the other clock runs slower than rated. With
 ``hclk`` at 250 MHz, for example, ``core_rst_n`` must be low for 24 ``core_clk`` cycles. Both resets may overlap in any

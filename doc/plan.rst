@@ -495,6 +495,57 @@ chains would hold about 565 flops against 335, so S4 splits them 13 and 3: chain
 difference and fails on any other. The outline, chain split and port-register placement are set in
 ``flow/hazel_cls/settings_s4.tcl``, a layer over release 1.2's settings.
 
+Release 1.3, the 1.1 GHz grade
+------------------------------
+
+Release 1.3 is release 1.1's function laid out with release 1.2's implementation at a ``core_clk`` period of 909 ps,
+on release 1.0's outline with its ports, pins and pin order, so that the chip floorplan can take it in place of 1.2.
+Latency stays 11 cycles (10.0 ns), and one lookup per cycle gives 990 Mpps on the nine-in-ten workload. The build
+writes its RTL into ``build/r13/rtl`` from the RTL and the 1.1 patch, and everything else of 1.3 under ``build/r13``.
+Its mode constraints (``constraints/r13``) differ from the locked ones in three statements only, which
+``make check-sdc-1.3`` holds them to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - At 1.0 GHz
+     - At 909 ps
+   * - ``core_clk`` period
+     - 1000 ps
+     - 909 ps
+   * - Key and result ports, after the 650 ps budget and 30 ps of uncertainty
+     - 320 ps
+     - 229 ps
+   * - Core reset input delay
+     - 500 ps
+     - 500 ps, 379 ps left for its fan-out
+   * - Bound of each crossing between the clocks
+     - 1000 ps
+     - 900 ps, at most one core period
+   * - ``core_clk`` scan ports in function mode, each side
+     - 500 ps
+     - 450 ps, half the period
+   * - Registers on port paths, from the mean clock arrival
+     - 50 ps
+     - 45.45 ps (5% of the period)
+
+Rank 1 has no logic, so only the layout can close it. The key and result port registers stand under their pins in the
+bottom four rows, as in S4, which leaves the port buffer and the hold padding on the key paths. Each macro's
+clock is placed for setup at the clock tree: its buffer is tried on its own leaf and up to three nets higher, and the
+level kept is the one with the most setup slack over the ranks into and out of the macro (2, 5 and 7 end at macro
+pins, 3, 6 and 8 start there), among those whose clock slew stays under 80 ps. An earlier level must gain more than
+5 ps, because it costs hold buffers at the macro's inputs, which count against the 2,900 of the hold-buffer target.
+After setup repair, every port register that the layout timer clocks more than 35 ps after the mean has its leaf
+buffer driven from a net higher in the tree, so that sign-off's 45.45 ps holds with margin. The chains are stitched
+again after the trees with 1.2's split. The settings are in ``flow/hazel_cls/settings_1.3.tcl``, a layer over
+release 1.2's, and the layout runs at four threads.
+
+At 909 ps the specification's reset rule with 0.9 ns crossings gives a minimum ``core_rst_n`` of 17 ``core_clk``
+cycles (``hresetn`` stays at 8 ``hclk`` cycles). The 1.3 bench is the 1.1 bench with one more patch
+(``r13/tb.patch``) that derives the shortest and rated reset lengths from the clock periods by that rule, and
+``make check-bench-1.3`` shows that it changes nothing else.
+
 Sign-off
 --------
 

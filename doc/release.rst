@@ -1,6 +1,63 @@
 Hazel-CLS release notes
 =======================
 
+Release 1.3, the 1.1 GHz grade (not released)
+---------------------------------------------
+
+Release 1.3 is release 1.1's function laid out with release 1.2's implementation at a ``core_clk`` of 1.1 GHz
+(909 ps), on release 1.0's outline with its ports, pins and pin order, so that the chip floorplan can take it in
+place of 1.2. Latency stays 11 cycles (10.0 ns), and one lookup per cycle gives 990 Mpps on the nine-in-ten workload.
+Release 1.3 is not released: its sign-off ends SIGNOFF OPEN, not PASS, on the two open items below, and it stays
+unreleased until both are decided. The layout itself meets every timing, clock, electrical, routing and layout check
+of sign-off at 909 ps. Its runs were made on a clean checkout of commit ``d2c8715``: ``make signoff-1.3`` (run
+main-16) ended SIGNOFF OPEN with every own check passing, ``signoff run signoff/hazel_cls_1.3.toml --release`` (run
+rel-1.3) failed on the open items, and the same make call signed off releases 1.0, 1.1, 1.2 and S4 again with routed
+DEFs byte for byte those of their release runs (runs main-17 to main-20).
+
+What differs from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``core_clk`` at 909 ps. Each crossing between the clocks is bounded to 900 ps and the ``core_clk`` scan ports get
+  450 ps on each side in function mode. The mode constraints are in ``constraints/r13`` and differ from the locked
+  ones in nothing else.
+- The minimum ``core_rst_n`` is 17 ``core_clk`` cycles (15.5 ns) by the specification's rule with 0.9 ns crossings.
+  ``hresetn`` stays at 8 ``hclk`` cycles.
+- The key and result port registers stand under their pins, as in S4.
+- Each memory's clock is placed for setup at the clock tree, not bounded at its drivers' mean, and the leaf buffers
+  of port registers that arrive late are driven from higher in the tree.
+
+Building 1.3
+~~~~~~~~~~~~
+
+1.3 builds from the same checkout as releases 1.0 to 1.2 and S4, under ``build/r13``. The layout repeats exactly at
+4 threads, which ``R13_THREADS`` fixes.
+
+.. code-block:: sh
+
+   make signoff-1.3                    # 1.3: layout, sign-off and own checks (builds 1.0's and 1.2's layouts first)
+   make views-1.3 VIEWS_RUN=NAME       # 1.3 views in build/r13/views, after 1.0's
+
+Open items
+~~~~~~~~~~
+
+Both are rows of ``tb/pending`` and are printed by every sign-off run.
+
+- The workload run of the 1.1 bench counts how many polled node and root-cut writes commit in the idle slot right
+  after the previous one's, and fails below all of them. Its master issues one such write every 5 ``hclk`` cycles
+  (10.0 ns with its poll gap of 2). At 1.1 GHz an idle slot comes every 9.09 ns, so at most 10 of 11 writes can
+  follow one another, and the run counts 283 of 317 node writes and 119 of 130 root-cut writes. Lookups run at
+  990.1 Mpps with 11 cycles of latency in the same run. Because power, IR drop, coverage, the mutant runs and the
+  gate-level workload runs all need this run to pass, none of them is measured, and neither are the goals of
+  lookups, latency and power. Neither the function, which must stay 1.1's, nor the bench, which may change only in
+  its reset lengths, can close it. A pass criterion for the workload at 1.1 GHz has to be decided first.
+- Erratum E6, a defect of the RTL that releases 1.0, 1.1, 1.2 and S4 share (Errata of release 1.0 below). When a key's
+  first-level node and an older key's second-level node or leaf are read uncorrectable in the same cycle, the error
+  log takes the first-level error, because the first level is decoded one cycle nearer to its read than the others.
+  The interface specification logs the oldest key's access first. The ``ecc`` run meets it at the design file's seed
+  at 1.1 GHz, and at 4 of 60 seeds at 1.0 GHz on release 1.1 (``make eco-sim-e6-1.1``, and ``make eco-sim-e6-1.0`` on
+  1.0's RTL). In every failing run only the error log's word differs from the model, and lookups and counts agree. The
+  fix delays the first-level error by one cycle, which changes 1.1's function and waits for a decision.
+
 Derivative S4, release 1.0
 --------------------------
 
@@ -288,7 +345,8 @@ Errata of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~
 
 The review of the 1.1 change found two faults of release 1.0 in the command handshake across the clock crossing. Both
-need a fabric reset while the core is running. Each is shown failing on 1.0's RTL by a target that passes only if it
+need a fabric reset while the core is running. The runs of release 1.3 found a third, E6, in the error log, which no
+release has fixed yet. Each is shown failing on 1.0's RTL by a target that passes only if it
 fails there with the bench's own message.
 
 .. list-table::
@@ -314,6 +372,15 @@ fails there with the bench's own message.
        clear every table.
      - ``make eco-sim-e2-1.0``: "a completed clear-error ran again" (random-latency synchronizers)
      - fixed in 1.1
+   * - E6
+     - The error log takes a first-level error ahead of an older key's. When a key's first-level node and an older
+       key's second-level node or leaf are read uncorrectable in the same cycle, the log holds the first-level access,
+       because the first level is decoded one cycle nearer to its read than the others. The interface specification
+       logs the oldest key's access first. Lookups and counts are not affected. Found in the 1.3 runs, and numbered
+       after the review findings E3 to E5 of the 1.1 change.
+     - ``make eco-sim-e6-1.0`` and ``make eco-sim-e6-1.1``: the ``ecc`` run at seed 23, "read 048 gave 00000303,
+       expected 00019005"
+     - open in 1.0 to 1.3
 
 Building each release
 ~~~~~~~~~~~~~~~~~~~~~
