@@ -6,7 +6,8 @@ Release 1.3, the 1.1 GHz grade (not released)
 
 Release 1.3 is release 1.1's function laid out with release 1.2's implementation at a ``core_clk`` of 1.1 GHz
 (909 ps), on release 1.0's outline with its ports, pins and pin order, so that the chip floorplan can take it in
-place of 1.2. Latency stays 11 cycles (10.0 ns), and one lookup per cycle gives 990 Mpps on the nine-in-ten workload.
+place of 1.2. Latency stays 11 cycles (10.0 ns), and one lookup per cycle gives 990 Mpps on the nine-in-ten
+workload.
 Release 1.3 is not released: its sign-off ends SIGNOFF OPEN, not PASS, on the two open items below, and it stays
 unreleased until both are decided. The layout itself meets every timing, clock, electrical, routing and layout check
 of sign-off at 909 ps. Its runs were made on a clean checkout of commit ``d2c8715``: ``make signoff-1.3`` (run

@@ -18,8 +18,8 @@ and +13.2 ps of hold (run main-16), but `make signoff-1.3` ends SIGNOFF OPEN on 
 workload run of the 1.1 bench cannot pass at 1.1 GHz, because its master issues one polled node write every 10.0 ns
 and an idle slot comes every 9.09 ns, so power, IR drop, coverage, mutants and the goals of lookups, latency and power
 are not measured. The `ecc` run meets erratum E6, in the order in which the error log takes errors of one cycle,
-which releases 1.0, 1.1, 1.2 and S4 share (`make eco-sim-e6-1.0`, `make eco-sim-e6-1.1`). The run record is `runs/speed_1.3.rst`
-and the routed layout `runs/layout_1.3.png`. Build it with `make signoff-1.3`, and its views with
+which releases 1.0, 1.1, 1.2 and S4 share (`make eco-sim-e6-1.0`, `make eco-sim-e6-1.1`). The run record is
+`runs/speed_1.3.rst` and the routed layout `runs/layout_1.3.png`. Build it with `make signoff-1.3`, and its views with
 `make views-1.3 VIEWS_RUN=NAME`. Its runs were made on a clean checkout of commit `d2c8715`, where one make call
 gave main-16 for 1.3 and signed off releases 1.0, 1.1, 1.2 and S4 again with byte-identical DEFs (main-17 to main-20,
 `runs/release_1.3.rst`). The release notes say what must be decided before 1.3 can be released.
