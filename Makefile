@@ -108,6 +108,7 @@ $(R13_RTL_DIR)/done: $(R13_STAMPS)/rtl.sha
 
 include tools/tools.mk
 -include tools/sim.mk
+-include tools/equiv_r13.mk
 -include eco/eco.mk
 -include flow/flow.mk
 -include flow/attribution.mk
