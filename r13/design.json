@@ -58,6 +58,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=workload +poll_gap=1",
       "+test=resets +case=basic +seed=1",
       "+test=resets +case=entries +seed=2",
       "+test=resets +case=e1 +seed=3",

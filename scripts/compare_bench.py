@@ -3,6 +3,7 @@
 
 import argparse
 import difflib
+import hashlib
 import re
 import sys
 
@@ -20,6 +21,19 @@ TARGET = re.compile(r"^(?:(?:int|real)\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(?:=(?!=)|
 BLOCKS = (
     ("run settings", re.compile(r"^\s*// Run settings\s*$"), re.compile(r"^\s*// Ports\s*$")),
     ("plusargs", re.compile(r'\$value\$plusargs\("test=%s"'), re.compile(r"\$urandom\(seed\)")),
+)
+
+# Blocks of the node and root-cut stream check, which may change only from their pinned 1.1 text to their pinned new
+# text. Each digest is the SHA-256 of the block's lines joined by newlines, up to the line before its end pattern.
+STREAM_BLOCKS = (
+    ("stream check", re.compile(r"^\s*// Node and root-cut writes back to back"),
+     re.compile(r"^\s*// Rule that matches the given key"),
+     "8e2fc45045437335f6ad49f0b910ada523ba3ec5e1015462c26da251d4cc8220",
+     "1a817c0e01e28857115218252f6e8ac54658941ba97d55b80fdea75abb683f38"),
+    ("stream verdict", re.compile(r'^\s*\$display\("node writes in the next idle slot'),
+     re.compile(r"^\s*if \(stream_rule_prompt != stream_rule_total\)"),
+     "98f80ecd548159f9491b596592a2cfd819d679b3a05b937df8dc67e3080d9413",
+     "193175f6a7a7661d2ab2a49bcd981905806ae38c828c1a249641834c9fae0a08"),
 )
 
 failures = 0
@@ -57,6 +71,31 @@ def find_blocks(path, lines):
             sys.exit(1)
         ranges.append((name, start, end))
     return ranges
+
+
+# Check each stream block against its digest, and fold it into one line of the bench's (index, text) pairs
+def fold_stream_blocks(path, lines, side):
+    folded = list(enumerate(lines))
+    for name, start_pattern, end_pattern, old_digest, new_digest in STREAM_BLOCKS:
+        starts = [i for i, line in enumerate(lines) if start_pattern.search(line)]
+        if len(starts) != 1:
+            fail(f"{path} has {len(starts)} starts of the {name} block, where it needs one")
+            continue
+        start = starts[0]
+        end = next((i for i in range(start + 1, len(lines)) if end_pattern.search(lines[i])), None)
+        if end is None:
+            fail(f"{path} has no end of the {name} block")
+            continue
+        digest = hashlib.sha256("\n".join(lines[start:end]).encode()).hexdigest()
+        pinned = old_digest if side == "reference" else new_digest
+        if digest == pinned:
+            say(f"the {name} block of {path}, lines {start + 1} to {end}, is the pinned text")
+        else:
+            fail(f"the {name} block of {path}, lines {start + 1} to {end}, differs from its pinned text (sha256 {digest})")
+        folded = [item for item in folded if not start <= item[0] < end]
+        folded.append((start, f"<{name} block>"))
+        folded.sort()
+    return folded
 
 
 def block_of(ranges, index):
@@ -102,14 +141,20 @@ def main():
     new_blocks = find_blocks(args.bench, new)
     say(f"{args.bench} against {args.reference}")
 
+    # Check the stream blocks and take them out of the comparison
+    old_folded = fold_stream_blocks(args.reference, old, "reference")
+    new_folded = fold_stream_blocks(args.bench, new, "bench")
+
     # Collect the changed lines of both sides
     changes = []
-    matcher = difflib.SequenceMatcher(None, old, new, autojunk=False)
+    old_texts = [text for _, text in old_folded]
+    new_texts = [text for _, text in new_folded]
+    matcher = difflib.SequenceMatcher(None, old_texts, new_texts, autojunk=False)
     for tag, old_start, old_end, new_start, new_end in matcher.get_opcodes():
         if tag == "equal":
             continue
-        changes += [("-", args.reference, i, old[i], old_blocks) for i in range(old_start, old_end)]
-        changes += [("+", args.bench, i, new[i], new_blocks) for i in range(new_start, new_end)]
+        changes += [("-", args.reference, *old_folded[i], old_blocks) for i in range(old_start, old_end)]
+        changes += [("+", args.bench, *new_folded[i], new_blocks) for i in range(new_start, new_end)]
     say(f"{sum(1 for change in changes if change[0] == '-')} lines removed, "
         f"{sum(1 for change in changes if change[0] == '+')} added")
 
@@ -118,7 +163,7 @@ def main():
         where = f"line {index + 1} of {path}"
         block = block_of(ranges, index)
         if block is None:
-            fail(f"{where} differs outside the reset-length lines: {sign} {text.strip()}")
+            fail(f"{where} differs outside the reset-length lines and the stream blocks: {sign} {text.strip()}")
             continue
         reason = refuse(text)
         if reason:
@@ -137,7 +182,7 @@ def main():
     if failures:
         say(f"FAIL: {failures} problems")
         return 1
-    say("PASS: the benches differ only in the reset lengths")
+    say("PASS: the benches differ only in the reset lengths and the stream blocks")
     return 0
 
 
