@@ -42,9 +42,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, and scan_en is held low in function"
 
+# Power on the workload whose master fills every idle slot of the write stream at 1.1 GHz
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,poll_gap=1"
 
 # Port budgets that the specification states outside the locked table
 [[timing.port]]
@@ -151,6 +152,13 @@ name = "busy_blind_to_full_queue"
 patch = "build/r13/faults/busy_blind_to_full_queue.patch"
 fails = "bench"
 says = "BUSY low with both entries held"
+
+# A command one core cycle late at its slot, which the workload's write check must see at the poll gap of 2
+[[fault]]
+name = "command_ready_late"
+patch = "tests/faults/r13/command_ready_late.patch"
+fails = "bench"
+says = "writes that missed the later of the ready and next idle slots"
 
 [[fault]]
 name = "withdrawn_in_release"
