@@ -28,6 +28,21 @@ expect_failure() {
     ! "$@"
 }
 
+# A listed miss: the target must fail, and with the line that the record gives for it
+listed_miss() {
+    local line=$1
+    shift
+    local output
+    if output=$("$@" 2>&1); then
+        echo "$output"
+        echo "listed miss: the target passed, take it off the list"
+        return 1
+    fi
+    echo "$output"
+    grep -q -F -- "$line" <<< "$output" || { echo "listed miss: failed without the listed line: $line"; return 1; }
+    echo "listed miss: failed as listed"
+}
+
 step release make release
 step withdrawn_bad_input expect_failure scripts/check_withdrawn.sh tests/cases/withdrawn_shape.v
 step signoff_function signoff run signoff/hazel_cls.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_function
@@ -51,10 +66,15 @@ step place_s4 make place-s4
 step floorplan_s4 make check-floorplan-s4 check-floorplan-s4-bad
 
 step r13_build make r13-rtl r13-tb r13-fault-patches
-step r13_bench_comparison make check-bench-1.3 check-bench-1.3-bad
+step r13_bench_comparison make check-bench-1.3 check-bench-1.3-bad check-bench-1.3-stream-bad
 step r13_constraints make check-sdc-1.3 check-sdc-1.3-bad
 step r13_bench make -j 4 r13-sim
+step r13_bench_at_1.0 make r13-bench-1.0
 step r13_reset_fault make r13-fault-reset
+step r13_faults make r13-faults
+step r13_ready_fault make r13-fault-ready-gap2
+step r13_ready_fault_gap1_listed_miss listed_miss "FAIL: test-workload_poll_gap-1 passed with command_ready_late" make r13-fault-ready-gap1
+step r13_equivalence make equiv-1.3 equiv-1.3-bad
 step r13_signoff_function signoff run signoff/hazel_cls_1.3.toml --only "${CI_R13_SIGNOFF_CHECKS:-lock,design,bench}" --out build/signoff/ci_r13_function
 step place_1.3 make place-1.3
 step floorplan_1.3 make check-floorplan-1.3 check-floorplan-1.3-bad
