@@ -1,0 +1,94 @@
+# Erratum E6 runs under the simulator Poppy
+
+E6_DIR := $(BUILD)/e6
+E6_BENCH := tests/e6/error_order_tb.sv
+E6_TOP := error_order_tb
+E6_CASES := 28
+E6_FAULT := tests/faults/r13/e6_fix_removed.patch
+E6_FAULT_RTL := $(E6_DIR)/fault/rtl
+E6_MODELS := $(RELEASE)/done $(SIM_DIR)/icg_lvt.v
+
+# Cases that an RTL without the fix fails: a first-level error read in the same cycle as an older key's
+# second-level or leaf error. Under the 1.3 boundaries such an RTL also misses the clear-error and read cases that
+# the fix moved by one key.
+E6_MISSES := same_leaf_l1 same_l2_l1 same_triple
+E6_FAULT_MISSES := $(E6_MISSES) clear_l1_k2 read_l1_k3
+
+# Bench seed at which the 1.3 bench's ecc run meets E6 under this simulator at 0.909 ns
+E6_ECC_SEED := 23
+
+.PHONY: e6-test-1.3 e6-test-1.1 e6-test-fault e6-fault-ecc
+
+# The 1.3 RTL with the fix taken out again
+$(E6_FAULT_RTL)/done: $(E6_FAULT) $(R13_RTL_DIR)/done
+	rm -rf $(E6_DIR)/fault
+	mkdir -p $(E6_DIR)/fault
+	cp -r $(R13_RTL_DIR) $(E6_FAULT_RTL)
+	rm -f $@
+	patch -d $(E6_DIR)/fault -p3 --no-backup-if-mismatch --batch < $(E6_FAULT)
+	touch $@
+
+# List a bench, one RTL folder and the memory models
+# e6_list: $(1) bench files, $(2) RTL folder
+e6_list = @mkdir -p $(@D); { printf '%s\n' $(1); ls $(2)/*.sv | sort; printf '%s\n' $(MACRO_MODELS) $(SIM_DIR)/icg_lvt.v; } > $@
+
+$(E6_DIR)/1.3/test.f: $(E6_BENCH) $(R13_RTL_DIR)/done $(E6_MODELS)
+	$(call e6_list,$(E6_BENCH),$(R13_RTL_DIR))
+$(E6_DIR)/1.1/test.f: $(E6_BENCH) $(ECO_RTL_DIR)/done $(E6_MODELS)
+	$(call e6_list,$(E6_BENCH),$(ECO_RTL_DIR))
+$(E6_DIR)/fault/test.f: $(E6_BENCH) $(E6_FAULT_RTL)/done $(E6_MODELS)
+	$(call e6_list,$(E6_BENCH),$(E6_FAULT_RTL))
+$(E6_DIR)/1.3/ecc.f: $(R13_BUILD)/tb/done $(R13_RTL_DIR)/done $(E6_MODELS)
+	$(call e6_list,$(R13_BENCH_FILES),$(R13_RTL_DIR))
+$(E6_DIR)/fault/ecc.f: $(R13_BUILD)/tb/done $(E6_FAULT_RTL)/done $(E6_MODELS)
+	$(call e6_list,$(R13_BENCH_FILES),$(E6_FAULT_RTL))
+
+# Run the test on one list
+# e6_run: $(1) folder, $(2) release whose boundaries apply, $(3) core period
+e6_run = echo "$@: running $(E6_TOP) on $$(sed -n 2p $(E6_DIR)/$(1)/test.f | xargs dirname) with the $(2) boundaries at $(3) ns"; \
+    $(SIM_RUN) sim -f $(E6_DIR)/$(1)/test.f --top $(E6_TOP) --seed 1 +release=$(2) +period_ns=$(3) > $(E6_DIR)/$(1)/test.log 2>&1
+
+# Require a run that printed every case, failed exactly the cases given, and ended on the matching verdict
+# e6_verdict: $(1) log, $(2) exit status, $(3) cases that must fail
+e6_verdict = status=$(2); log=$(1); \
+    grep '^case \|^summary\|^SETUP\|^watchdog' $$log; \
+    grep -q '^summary: $(E6_CASES) cases, ' $$log || { echo "$@: FAIL: no summary of $(E6_CASES) cases in $$log"; exit 1; }; \
+    test $$(grep -c '^case .* | \(PASS\|FAIL\)$$' $$log) -eq $(E6_CASES) || { echo "$@: FAIL: not every case printed a verdict"; exit 1; }; \
+    ! grep -q '^\(SETUP\|watchdog\)' $$log || { echo "$@: FAIL: the test did not run as planned"; exit 1; }; \
+    failed=$$(sed -n 's/^case \([a-z0-9_]*\) .* | FAIL$$/\1/p' $$log | sort | tr '\n' ' ' | sed 's/ $$//'); \
+    expected="$(sort $(3))"; last=$$(tail -n 1 $$log); \
+    if [ "$$failed" != "$$expected" ]; then \
+        echo "$@: FAIL: failed cases '$$failed', expected '$$expected'"; exit 1; \
+    elif [ -z "$$expected" ] && { [ $$status -ne 0 ] || [ "$$last" != "TEST PASS" ]; }; then \
+        echo "$@: FAIL: exit $$status, last line '$$last'"; exit 1; \
+    elif [ -n "$$expected" ] && { [ $$status -eq 0 ] || [ "$$last" != "TEST FAIL" ]; }; then \
+        echo "$@: FAIL: the test failed its cases but ended with exit $$status and '$$last'"; exit 1; \
+    fi
+
+# Every case on the 1.3 RTL at 0.909 ns
+e6-test-1.3: $(E6_DIR)/1.3/test.f
+	@$(call e6_run,1.3,1.3,$(R13_PERIOD_NS)); $(call e6_verdict,$(E6_DIR)/1.3/test.log,$$?,); \
+	echo "e6-test-1.3: PASS: $(E6_CASES) cases"
+
+# The 1.1 RTL, which must fail the listed same-cycle cases and pass every other
+e6-test-1.1: $(E6_DIR)/1.1/test.f
+	@$(call e6_run,1.1,1.1,$(SIM_PERIOD_NS)); $(call e6_verdict,$(E6_DIR)/1.1/test.log,$$?,$(E6_MISSES)); \
+	echo "e6-test-1.1: PASS: the 1.1 RTL fails exactly $(E6_MISSES)"
+
+# The fault on the 1.3 RTL, judged by the 1.3 boundaries
+e6-test-fault: $(E6_DIR)/fault/test.f
+	@$(call e6_run,fault,1.3,$(R13_PERIOD_NS)); $(call e6_verdict,$(E6_DIR)/fault/test.log,$$?,$(E6_FAULT_MISSES)); \
+	echo "e6-test-fault: PASS: the fault fails exactly $(E6_FAULT_MISSES)"
+
+# The 1.3 bench's ecc run at the seed above: it must pass on the 1.3 RTL and fail on the fault with the patch's message
+e6-fault-ecc: SIM_PERIOD_NS = $(R13_PERIOD_NS)
+e6-fault-ecc: $(E6_DIR)/1.3/ecc.f $(E6_DIR)/fault/ecc.f
+	@message=$$(sed -n 's/^message: //p' $(E6_FAULT)); \
+	test -n "$$message" || { echo "e6-fault-ecc: FAIL: $(E6_FAULT) names no message"; exit 1; }; \
+	echo "e6-fault-ecc: ecc run at bench seed $(E6_ECC_SEED), $(SIM_PERIOD_NS) ns, on $(R13_RTL_DIR) and on $(E6_FAULT_RTL)"; \
+	$(call ECO_SIM_RUN,$(E6_DIR)/1.3/ecc.f,$(SIM_SEED),+test=ecc +seed=$(E6_ECC_SEED),,$(E6_DIR)/1.3/ecc.log); \
+	eco/check_run.sh $(E6_DIR)/1.3/ecc.log $$? ecc-1.3 || exit 1; \
+	$(call ECO_SIM_RUN,$(E6_DIR)/fault/ecc.f,$(SIM_SEED),+test=ecc +seed=$(E6_ECC_SEED),,$(E6_DIR)/fault/ecc.log); \
+	eco/check_run.sh $(E6_DIR)/fault/ecc.log $$? ecc-fault "$$message" || exit 1; \
+	grep -q -F 'core period $(SIM_PERIOD_NS) ns' $(E6_DIR)/fault/ecc.log || { echo "e6-fault-ecc: FAIL: no run at $(SIM_PERIOD_NS) ns"; exit 1; }; \
+	echo "e6-fault-ecc: PASS: the fault fails the ecc run with: $$message"
