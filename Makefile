@@ -121,6 +121,7 @@ ci:
 	scripts/ci.sh
 -include flow/report.mk
 -include tools/signoff_sim.mk
+-include tools/e6.mk
 
 # Whole sign-off from the committed files, then the project's own checks
 .PHONY: signoff own-checks
