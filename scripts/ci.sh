@@ -75,6 +75,7 @@ step r13_faults make r13-faults
 step r13_ready_fault make r13-fault-ready-gap2
 step r13_ready_fault_gap1_listed_miss listed_miss "FAIL: test-workload_poll_gap-1 passed with command_ready_late" make r13-fault-ready-gap1
 step r13_equivalence make equiv-1.3 equiv-1.3-bad
+step r13_error_order make e6-test-1.3 e6-test-1.1 e6-test-fault e6-fault-ecc
 step r13_signoff_function signoff run signoff/hazel_cls_1.3.toml --only "${CI_R13_SIGNOFF_CHECKS:-lock,design,bench}" --out build/signoff/ci_r13_function
 step place_1.3 make place-1.3
 step floorplan_1.3 make check-floorplan-1.3 check-floorplan-1.3-bad

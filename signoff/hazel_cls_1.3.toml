@@ -160,6 +160,13 @@ patch = "tests/faults/r13/command_ready_late.patch"
 fails = "bench"
 says = "writes that missed the later of the ready and next idle slots"
 
+# The 1.1 error path again, which the ecc run must see at the design file's seed (erratum E6)
+[[fault]]
+name = "e6_fix_removed"
+patch = "tests/faults/r13/e6_fix_removed.patch"
+fails = "bench"
+says = "read 048 gave 00000303, expected 00019005"
+
 [[fault]]
 name = "withdrawn_in_release"
 patch = "tests/faults/withdrawn_in_release.patch"
