@@ -762,6 +762,19 @@ The minimum ``core_rst_n`` is 17 ``core_clk`` cycles (15.5 ns) at 1.1 GHz, becau
 0.9 ns (interface specification, section Minimum reset lengths). ``hresetn`` stays at 8 ``hclk`` cycles. The bench of
 1.3 drives its shortest resets at 15 ``core_clk`` and 7 ``hclk`` edges and its rated ones at 17 and 8.
 
+Command rate
+~~~~~~~~~~~~
+
+With keys in nine of every ten cycles an idle slot comes every ten core cycles, 9.09 ns at 1.1 GHz against 10.0 ns at
+1.0 GHz. To fill every idle slot with polled node and root-cut writes, your fabric must offer a write at most every
+9.09 ns. A polled write takes three ``hclk`` cycles (the BUSY read and the command write) plus the gap before the next
+poll, so BUSY must be tested and the next command issued within one ``hclk`` cycle of the poll (8.0 ns a write).
+A fabric that polls with two idle ``hclk`` cycles offers a write every 10.0 ns, which filled every slot at 1.0 GHz but
+leaves about one idle slot in eleven empty at 1.1 GHz. Each write then commits in the first idle slot after its data
+are ready, or in the slot after the previous write's where that is later, so the stream runs at the fabric's rate.
+Rule writes are not affected, because they commit at the rate at which the bus
+delivers their nine transfers.
+
 Hold margin and clocks
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -373,7 +373,10 @@ With keys in nine of every ten cycles, a command waits at most ten cycles for it
 first idle cycle after the command's write data are ready, which is two core cycles after capture. The request and
 acknowledge round trip of one entry is about 6 ``hclk`` cycles, and the fabric fills the other entry in that time. Node
 and root-cut writes issued back to back by polling BUSY therefore commit in consecutive idle slots under nine keys in
-ten cycles, and rule writes commit at the rate at which the bus delivers their nine transfers.
+ten cycles, provided that the fabric offers one at least every ten core cycles (10.0 ns at 1.0 GHz, 9.09 ns at
+1.1 GHz). A fabric that offers them more slowly leaves some idle slots without a write. Each write then commits in the
+later of two idle slots: the first one after its write data are ready, and the one right after the previous write's.
+Rule writes commit at the rate at which the bus delivers their nine transfers.
 
 A clear uses 256 consecutive command slots. Keys between them see each macro word either old or zero, so each gets its
 old result or a miss.
@@ -427,8 +430,57 @@ read of a target or rule slot that does nothing completes with zero readback wor
    * - Uncorrectable errors in the same cycle
      - The oldest key's access is logged first.
    * - Clear-error against errors of keys in flight
-     - Clear-error acts in its slot's rank-2 cycle. An error registered in that cycle is dropped, and every later one is
-       counted, including those of keys taken before the slot whose second-level or leaf access comes after it.
+     - Clear-error acts in its slot's rank-2 cycle. The error that the counts and the log hold in that cycle is dropped,
+       every earlier one is zeroed, and every later one is counted (see Errors of keys in flight).
+   * - Counter read against errors of keys in flight
+     - The read takes the counts and the log in its slot's rank-2 cycle, so it includes the errors registered before
+       that cycle (see Errors of keys in flight).
+
+Errors of keys in flight
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access's error reaches the counts and the log a fixed number of cycles after its key is taken: 3 for the first level
+(2 in releases 1.0 to 1.2 and S4), 6 for the second level and 8 for a leaf. A key that is *k* ahead of a command slot is
+taken *k* cycles before the idle cycle that the slot uses. For a clear-error, the table gives the keys whose errors are
+counted after it, the keys whose errors it drops, and the keys whose errors are counted before it and then zeroed. A
+counter read includes the errors of the keys in its last column and none of the others, which are counted after the
+read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Release
+     - Counted after a clear-error
+     - Dropped by it
+     - Zeroed by it
+     - In a counter read
+   * - First level
+     - 1.3
+     - keys 2 or fewer ahead, and later keys
+     - the key 3 ahead
+     - keys 4 or more ahead
+     - keys 4 or more ahead
+   * - First level
+     - 1.0 to 1.2, S4
+     - keys 1 ahead, and later keys
+     - the key 2 ahead
+     - keys 3 or more ahead
+     - keys 3 or more ahead
+   * - Second level
+     - all
+     - keys 5 or fewer ahead, and later keys
+     - the key 6 ahead
+     - keys 7 or more ahead
+     - keys 7 or more ahead
+   * - Leaf
+     - all
+     - keys 7 or fewer ahead, and later keys
+     - the key 8 ahead
+     - keys 9 or more ahead
+     - keys 9 or more ahead
+
+Software that needs every error counted issues clear-error while no keys are in flight.
 
 Resets
 ------
@@ -589,7 +641,8 @@ Ports, pins, latency, lookups, tables, formats and every register other than tho
 findings named here are those of the Design review, section Review of the 1.1 change.
 
 - The fabric holds two payload entries, and the core takes them in order of acceptance (see Commands). Node and root-cut
-  writes issued back to back commit in consecutive idle slots.
+  writes issued back to back commit in consecutive idle slots while the fabric offers one at least every ten core
+  cycles (see Command slots).
 - STATUS.BUSY is 1 while both entries are occupied or a read is pending, instead of while one command is pending.
 - A read of CMD returns the last accepted command through an index without reset, also after either reset (E3).
 - Each reset loses or completes the commands in flight as given in Commands in flight at a reset, for zero, one or two
@@ -600,3 +653,17 @@ findings named here are those of the Design review, section Review of the 1.1 ch
   read accepted after the reset (E1).
 - The minimum reset lengths are derived again for the new handshake and keep their figures of 16 ``core_clk`` and
   8 ``hclk`` cycles (see Minimum reset lengths).
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 runs at a ``core_clk`` of 1.1 GHz with the function of release 1.1 as this specification states it, and
+differs from release 1.1's RTL in the error path alone.
+
+- Uncorrectable errors of several tables in the same cycle are logged oldest key first, as Error correction states.
+  Releases 1.0 to 1.2 and S4 log a first-level access ahead of an older key's second-level or leaf access in the same
+  cycle (erratum E6 in the Hazel-CLS release notes).
+- The first-level error reaches the counts and the log one cycle later, three cycles after its key. A clear-error
+  therefore drops the first-level error of the key three ahead of its slot instead of two, and the key two ahead is
+  counted and logged, sets STATUS.ERROR and raises ``irq`` where IRQ_EN is 1. A counter read includes first-level
+  errors of keys four or more ahead instead of three (see Errors of keys in flight).
