@@ -47,18 +47,24 @@ hazel_cls_1.2,setup_slack_ns,0.038019
 hazel_cls_1.2,synth_cells,21539
 hazel_cls_1.2,timed_endpoints,32238
 hazel_cls_1.2,wire_length_um,702646
-hazel_cls_1.3,cell_area_um2,4807.58
+hazel_cls_1.3,bench_latency_cycles,11
+hazel_cls_1.3,bench_lookup_mpps,990.1
+hazel_cls_1.3,cell_area_um2,4852.52
+hazel_cls_1.3,cell_power_mw,14.7782
+hazel_cls_1.3,clock_network_mw,3.24183
 hazel_cls_1.3,core_area_um2,52303.2
 hazel_cls_1.3,die_area_um2,55566.4
 hazel_cls_1.3,excepted_endpoints,2176
 hazel_cls_1.3,exceptions,10
-hazel_cls_1.3,hold_slack_ns,0.013173
+hazel_cls_1.3,hold_slack_ns,0.011828
+hazel_cls_1.3,leakage_mw,2.78878
 hazel_cls_1.3,max_delays_ns,0.9
 hazel_cls_1.3,period_ns,0.909
-hazel_cls_1.3,setup_slack_ns,0.025557
-hazel_cls_1.3,synth_cells,21874
-hazel_cls_1.3,timed_endpoints,32238
-hazel_cls_1.3,wire_length_um,704738
+hazel_cls_1.3,power_mw,80.2701
+hazel_cls_1.3,setup_slack_ns,0.003855
+hazel_cls_1.3,synth_cells,22026
+hazel_cls_1.3,timed_endpoints,32278
+hazel_cls_1.3,wire_length_um,715882
 hazel_cls_s4,bench_latency_cycles,11
 hazel_cls_s4,bench_lookup_mpps,900
 hazel_cls_s4,cell_area_um2,3732.07
