@@ -14,7 +14,7 @@ R13_RESET_LENGTHS := minimum lengths: core reset 15 core_clk edges, fabric reset
 R13_RESET_RUNS := $(filter test-resets_%,$(R13_RUNS))
 
 .PHONY: r13-tb check-bench-1.3 check-bench-1.3-bad check-bench-1.3-stream-bad r13-fault-patches r13-sim r13-fault-reset \
-    r13-faults r13-fault-ready-gap2 r13-fault-ready-gap1 r13-bench-1.0
+    r13-faults r13-fault-ready-gap2 r13-fault-ready-gap1 r13-fault-single-gap1 r13-fault-single-gap2 r13-bench-1.0
 
 # Patch copies of the 1.0 bench and model with the release patch, then the 1.3 patch
 $(R13_STAMPS)/tb.sha: FORCE
@@ -210,32 +210,40 @@ r13-faults: $(R13_TB_DIR)/done $(addprefix $(R13_FAULT_DIR)/,$(addsuffix /rtl/do
 	if [ $$status -ne 0 ]; then echo "r13-faults: FAIL"; exit 1; fi; \
 	echo "r13-faults: PASS: $(words $(R13_FAULT_NAMES)) faults caught by the 1.3 bench at $(R13_PERIOD_NS) ns"
 
-# command_ready one core cycle late, planted in a copy of the 1.3 RTL
-R13_READY_FAULT := command_ready_late
-R13_READY_FAULT_DIR := $(R13_FAULT_DIR)/$(R13_READY_FAULT)
+# Command-path faults of 1.3's write stream, each planted in a copy of the 1.3 RTL
+# command_ready_late sets command_ready one core cycle late. single_entry raises BUSY while one entry is held, so
+# that the fabric offers one command at a time and loses write bandwidth, as release 1.0 did.
+R13_STREAM_FAULTS := command_ready_late single_entry
 
-$(R13_READY_FAULT_DIR)/rtl/done: tests/faults/r13/$(R13_READY_FAULT).patch $(R13_RTL_DIR)/done
-	rm -rf $(R13_READY_FAULT_DIR)
-	mkdir -p $(R13_READY_FAULT_DIR)
-	cp -r $(R13_RTL_DIR) $(R13_READY_FAULT_DIR)/rtl
+$(foreach fault,$(R13_STREAM_FAULTS),$(R13_FAULT_DIR)/$(fault)/rtl/done): $(R13_FAULT_DIR)/%/rtl/done: \
+        tests/faults/r13/%.patch $(R13_RTL_DIR)/done
+	rm -rf $(R13_FAULT_DIR)/$*
+	mkdir -p $(R13_FAULT_DIR)/$*
+	cp -r $(R13_RTL_DIR) $(R13_FAULT_DIR)/$*/rtl
 	rm -f $@
-	patch -d $(R13_READY_FAULT_DIR) -p3 --no-backup-if-mismatch --batch < $<
+	patch -d $(R13_FAULT_DIR)/$* -p3 --no-backup-if-mismatch --batch < $<
 	touch $@
 
-# Each workload run must fail on it with the message of the clause that judges it
+# Each workload run must fail on its fault with the message of the clause that judges it
 # The poll gap of 2 offers a write every 10 ns, slower than the idle slots, and the poll gap of 1 every 8 ns.
 r13-fault-ready-gap2: R13_FAULT_RUN := test-workload
 r13-fault-ready-gap2: R13_FAULT_MESSAGE := writes that missed the later of the ready and next idle slots
 r13-fault-ready-gap1: R13_FAULT_RUN := test-workload_poll_gap-1
 r13-fault-ready-gap1: R13_FAULT_MESSAGE := writes in the next idle slot
+r13-fault-ready-gap2 r13-fault-ready-gap1: R13_PLANTED := command_ready_late
+r13-fault-single-gap1: R13_FAULT_RUN := test-workload_poll_gap-1
+r13-fault-single-gap1: R13_FAULT_MESSAGE := writes in the next idle slot
+r13-fault-single-gap1: R13_PLANTED := single_entry
 
-r13-fault-ready-gap2 r13-fault-ready-gap1: $(R13_READY_FAULT_DIR)/rtl/done $(R13_TB_DIR)/done
-	@folder=$(R13_READY_FAULT_DIR)/$(R13_FAULT_RUN); \
+r13-fault-ready-gap2 r13-fault-ready-gap1: $(R13_FAULT_DIR)/command_ready_late/rtl/done $(R13_TB_DIR)/done
+r13-fault-single-gap1: $(R13_FAULT_DIR)/single_entry/rtl/done $(R13_TB_DIR)/done
+r13-fault-ready-gap2 r13-fault-ready-gap1 r13-fault-single-gap1:
+	@folder=$(R13_FAULT_DIR)/$(R13_PLANTED)/$(R13_FAULT_RUN); \
 	rm -rf $$folder; \
-	if $(MAKE) --no-print-directory $(call r13_sim_args,$(R13_READY_FAULT_DIR)/rtl,$$folder) \
+	if $(MAKE) --no-print-directory $(call r13_sim_args,$(R13_FAULT_DIR)/$(R13_PLANTED)/rtl,$$folder) \
 	        $$folder/$(R13_FAULT_RUN).log > $$folder.log 2>&1; then \
 	    grep -E '^(node|root-cut) writes in |judged by' $$folder/$(R13_FAULT_RUN).log | sed 's/^/  /'; \
-	    echo "$@: FAIL: $(R13_FAULT_RUN) passed with $(R13_READY_FAULT)"; exit 1; \
+	    echo "$@: FAIL: $(R13_FAULT_RUN) passed with $(R13_PLANTED)"; exit 1; \
 	fi; \
 	grep '^eco-sim: ' $$folder.log; \
 	if ! grep -q -E '^MISMATCH at [0-9.]+ ns: (node|root-cut) $(R13_FAULT_MESSAGE): [0-9]+ of [0-9]+$$' \
@@ -243,7 +251,19 @@ r13-fault-ready-gap2 r13-fault-ready-gap1: $(R13_READY_FAULT_DIR)/rtl/done $(R13
 	    echo "$@: FAIL: $(R13_FAULT_RUN) failed without the message: $(R13_FAULT_MESSAGE)"; exit 1; \
 	fi; \
 	grep '^MISMATCH' $$folder/$(R13_FAULT_RUN).log.failed | sed 's/^/  /'; \
-	echo "$@: PASS: $(R13_READY_FAULT) caught by $(R13_FAULT_RUN) at $(R13_PERIOD_NS) ns"
+	echo "$@: PASS: $(R13_PLANTED) caught by $(R13_FAULT_RUN) at $(R13_PERIOD_NS) ns"
+
+# The bandwidth that single_entry loses is seen only by the 1.1 clause. The later-of-two clause of the poll-gap-2 run
+# counts from acceptance and passes it, which this target shows.
+r13-fault-single-gap2: $(R13_FAULT_DIR)/single_entry/rtl/done $(R13_TB_DIR)/done
+	@folder=$(R13_FAULT_DIR)/single_entry/test-workload; \
+	rm -rf $$folder; \
+	$(MAKE) --no-print-directory $(call r13_sim_args,$(R13_FAULT_DIR)/single_entry/rtl,$$folder) \
+	    $$folder/test-workload.log > $$folder.log 2>&1; status=$$?; \
+	log=$$folder/test-workload.log; [ -f $$log ] || log=$$log.failed; \
+	grep -E '^(node|root-cut) writes in |judged by|^MISMATCH' $$log | sed 's/^/  /'; \
+	if [ $$status -ne 0 ]; then echo "$@: single_entry fails the poll-gap-2 run"; \
+	else echo "$@: single_entry passes the poll-gap-2 run, whose later-of-two clause cannot see lost bandwidth"; fi
 
 # The 1.3 bench on the 1.1 RTL at 1.0 GHz, where the master keeps pace with the idle slots, must judge the node and
 # root-cut writes by the 1.1 clause and count them as the 1.1 bench does

@@ -73,6 +73,7 @@ step r13_bench_at_1.0 make r13-bench-1.0
 step r13_reset_fault make r13-fault-reset
 step r13_faults make r13-faults
 step r13_ready_fault make r13-fault-ready-gap2
+step r13_single_entry_fault make r13-fault-single-gap1 r13-fault-single-gap2
 step r13_ready_fault_gap1_listed_miss listed_miss "FAIL: test-workload_poll_gap-1 passed with command_ready_late" make r13-fault-ready-gap1
 step r13_equivalence make equiv-1.3 equiv-1.3-bad
 step r13_error_order make e6-test-1.3 e6-test-1.1 e6-test-fault e6-fault-ecc
