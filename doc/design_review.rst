@@ -367,8 +367,81 @@ r13-t1 to r13-t10 are in the run record of 1.3.
 
 Two findings of the 1.3 runs were not foreseen by the review. The workload run of the 1.1 bench cannot pass at
 1.1 GHz, because its polling master issues one node write every 10.0 ns while an idle slot comes every 9.09 ns,
-and the ``ecc`` run at the design file's seed meets erratum E6 of the 1.1 RTL. Both are open items of 1.3 (Hazel-CLS
-release notes, section Release 1.3).
+and the ``ecc`` run at the design file's seed meets erratum E6 of the 1.1 RTL. Both were decided after run main-16,
+and the next section reviews that decision.
+
+Review of the 1.3 completion
+----------------------------
+
+After the first sign-off of 1.3, the plan decided its two open items: the workload's write check at 1.1 GHz and
+erratum E6 (Hazel-CLS architecture, section After the first sign-off of 1.3). The review held that decision against
+the requirements, the 1.0 bench, the 1.1 bench patch, the 1.3 design file, the interface specification, the release
+notes, the 1.3 run record and the RTL of the error path, and worked each case below by reading. Run r13-t11 is the
+layout of the fixed RTL with its sign-off checks, rec-1.3b the whole sign-off with ``--record`` on that layout, and
+main-21 the sign-off of 1.3 from a clean checkout (run record of 1.3, section After the first sign-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A commit rule that took its ready time from the rule-write check (acceptance plus half an ``hclk`` period and
+       seven core periods) names a slot 1.8 to 2.7 ns too late at 909 ps. An equality check would fail correct
+       commits, and a no-later-than check would pass a commit one slot late in 20 to 30% of the stream's writes.
+     - high
+     - Ready is counted in core edges along the specification's command path: the first core edge after the
+       accepting ``hclk`` edge and four more. A write must commit exactly in the later of its ready slot and the slot
+       after the previous write's, and a write whose slot is unknown fails.
+     - ``make r13-bench-1.0``: the 1.3 bench on 1.1's RTL at 1.0 GHz counts 330 of 330 node and 118 of 118 root-cut
+       writes in the next idle slot, as the 1.1 bench does, and passes; ``make r13-fault-ready-gap2``: the late
+       ``command_ready`` fails the poll-gap-2 run at 909 ps (39 of 333 node and 6 of 118 root-cut writes missed);
+       the faults check of rec-1.3b and main-21, which catches the same fault in sign-off's simulator.
+   * - H2
+     - A rule anchored at acceptance cannot see write bandwidth lost in BUSY or the acknowledge path: release 1.0's
+       single entry passes it at both poll gaps while the 1.1 check fails it.
+     - high
+     - Where the master offers writes at least as fast as idle slots come, the 1.1 check stands unchanged. The
+       later-of-two rule applies only where the master is slower.
+     - The poll-gap-1 workload run at 909 ps under the 1.1 check (330 of 330 and 118 of 118 in the simulator, 307 of
+       307 and 140 of 140 in sign-off's bench of main-21); ``make r13-fault-single-gap1`` and
+       ``make r13-fault-single-gap2``, where BUSY held for a single entry fails that run (216 of 330 node writes in
+       the next idle slot) and passes the poll-gap-2 run. The late ``command_ready`` is not caught by that run:
+       the second command entry hides one cycle at 8.0 ns a write, so ``make r13-fault-ready-gap1`` fails and stays
+       a listed miss (Hazel-CLS release notes, section Release 1.3).
+   * - H3
+     - The poll-gap-1 run makes 12 runs and an E6 run would make 13, over sign-off's limit of twelve, and the time
+       of the twelve at 909 ps was not recorded.
+     - medium
+     - Twelve runs. The existing ``ecc`` run is the E6 run, and a fault patch that takes the fix out must fail it.
+       The time of the twelve runs is recorded against the budget.
+     - The faults check of rec-1.3b and main-21, where the ``ecc`` run catches ``e6_fix_removed``; the twelve
+       runs take 14.1 s together against the bench's 40 s.
+   * - H4
+     - The locked bench's directed same-cycle test plants only correctable errors, and the random ``ecc`` run checks
+       one ordering per seed, so a fix that delays the first level by two cycles would pass it.
+     - medium
+     - A directed test of the project's own plants uncorrectable words by write raw and makes the three tables'
+       accesses meet in one cycle, one cycle apart in both orders, and at the clear-error boundary. An equivalence
+       run of 1.3's RTL against 1.1's with only the error path cut supports the claim that nothing else changed.
+     - ``make e6-test-1.3`` (28 of 28 cases pass) and ``make e6-test-1.1`` (exactly the three same-cycle cases with
+       a first-level access fail: leaf and first level, second and first level, and the triple; leaf and second
+       level in one cycle are logged right by 1.1 too); ``make equiv-1.3`` (equivalent, cut at the three
+       first-level error registers only) and ``make equiv-1.3-bad``.
+   * - H5
+     - Delaying the counts and the log together moves the first-level error that a clear-error drops from the key two
+       ahead of its slot to the key three ahead, and nothing stated or tested the boundary.
+     - medium
+     - Counts and log are delayed together. The interface specification states for each table and release which
+       keys' errors a clear-error counts, drops and zeroes and which a counter read includes, and the release notes
+       give the change.
+     - The clear-error and counter-read cases of ``make e6-test-1.3`` and ``make e6-test-1.1``, each judged by its
+       release's boundaries, which pass on both RTLs; ``make e6-test-fault``, where 1.1's error path in the 1.3
+       RTL fails the 1.3 boundaries at the keys two and three ahead.
 
 Surviving mutants
 -----------------

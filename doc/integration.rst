@@ -739,8 +739,8 @@ Release 1.3
 
 Release 1.3 is the block at a ``core_clk`` of 1.1 GHz (909 ps). It has release 1.0's outline, ports, pins, pin places
 and pin order, so you can place it in the same spot of the chip floorplan as releases 1.0 to 1.2. Everything else in
-this guide holds for 1.3 unless this section says otherwise. Release 1.3 is not released yet (Hazel-CLS release notes,
-section Release 1.3), and the figures below come from its layout as signed off in run main-16.
+this guide holds for 1.3 unless this section says otherwise. The figures below come from its layout as signed off
+in runs rec-1.3b and main-21 (Hazel-CLS release notes, section Release 1.3).
 
 Clock and port timing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -751,9 +751,9 @@ minimum of 0 and leave 229 ps inside the block at SS. The ``core_clk`` scan port
 mode. Each crossing between the clocks is bounded to 900 ps instead of 1000 ps. Use the constraints in
 ``constraints/r13`` or the ``func.sdc`` and ``shift.sdc`` of the 1.3 views, not those of 1.0.
 
-The worst setup path of the block is rank 1, from ``key_valid`` to its port register, so a key budget below 650 ps
-leaves the block with less than its sign-off margin. With the 650 ps budget the key inputs keep +25.6 ps of setup at SS
-and +20.8 ps of hold at FF, and the result outputs +58.2 ps of setup and +54.3 ps of hold (run main-16).
+The worst setup path of the block is rank 1, from ``key_data`` to its port register, so a key budget above 650 ps
+fails the block. With the 650 ps budget the key inputs keep +3.9 ps of setup at SS and +21.8 ps of hold at FF, and the
+result outputs +22.1 ps of setup and +62.8 ps of hold. Check the key inputs first in flat timing at the chip.
 
 Resets
 ~~~~~~
@@ -779,11 +779,11 @@ Hold margin and clocks
 ~~~~~~~~~~~~~~~~~~~~~~
 
 1.3 keeps the hold repair margin of 10 ps and the sign-off goal of at least +6 ps of hold slack. Its worst hold
-slack is +13.2 ps at FF (run main-16), between neighbouring scan flops, so at least 7.2 ps remain once flat timing at
-the top has taken its 4 to 6 ps. The AHB inputs keep +19.5 ps of hold at FF. On ``core_clk`` the key port
-registers arrive at 277.1 to 307.6 ps and the result port registers at 287.5 to 308.4 ps at SS, and at 157.3 to
-172.9 ps and 164.2 to 175.3 ps at FF. Sign-off holds every register on a port path within 45.45 ps (5% of the
-period) of the mean arrival, and 1.3's are within 23.0 ps.
+slack is +11.8 ps at FF, between neighbouring scan flops, so at least 5.8 ps remain once flat timing at the top has
+taken its 4 to 6 ps. The AHB inputs keep +25.2 ps of hold at FF. The registers on ``core_clk`` port paths arrive at
+a mean of 286.8 ps with a spread of 15.5 ps at SS, and 165.4 ps with 11.3 ps at FF (``make
+report-targets``). Sign-off holds every register on a port path within 45.45 ps (5% of the period) of the mean
+arrival, and 1.3's are within 24.2 ps.
 
 Views
 ~~~~~

@@ -546,6 +546,25 @@ cycles (``hresetn`` stays at 8 ``hclk`` cycles). The 1.3 bench is the 1.1 bench 
 (``r13/tb.patch``) that derives the shortest and rated reset lengths from the clock periods by that rule, and
 ``make check-bench-1.3`` shows that it changes nothing else.
 
+The first sign-off of 1.3 (run main-16) left two items that no layout closes, and both were decided as follows.
+
+- The 1.1 bench requires each polled node or root-cut write to commit in the idle slot right after the previous
+  one's, which holds only while the master offers a write at least once per idle-slot interval, (3 + poll gap)
+  ``hclk`` periods against ten core periods. At 1.1 GHz the bench's master at poll gap 2 is slower (10.0 ns against
+  9.09 ns). ``r13/tb.patch`` therefore also replaces that check: where the master is at least as fast as the idle
+  slots the 1.1 check stands, and otherwise each write must commit exactly in the later of its ready slot (the first
+  core edge after the accepting ``hclk`` edge, then the synchronizer, capture and encoding edges) and the slot after
+  the previous write's. The design file adds the workload at poll gap 1 (a write every 8.0 ns), which fills every idle
+  slot under the 1.1 check and gives the activity for power, for twelve runs in all.
+- Erratum E6 is fixed in 1.3's RTL by ``r13/rtl.patch``, which holds the first level's error events one more cycle
+  for the counts and the log, so that every table's event arrives two edges after its access. A clear-error then
+  drops the first-level error of the key three ahead of its slot instead of two, which the interface specification
+  states. A directed error-order test, a fault that takes the fix out, and an equivalence run against 1.1's RTL with
+  only the first-level error delay cut judge the change.
+
+1.3 was then synthesized and laid out again with the same settings (run record of 1.3, section After the first
+sign-off).
+
 Sign-off
 --------
 

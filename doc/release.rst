@@ -1,19 +1,18 @@
 Hazel-CLS release notes
 =======================
 
-Release 1.3, the 1.1 GHz grade (not released)
----------------------------------------------
+Release 1.3, the 1.1 GHz grade
+------------------------------
 
 Release 1.3 is release 1.1's function laid out with release 1.2's implementation at a ``core_clk`` of 1.1 GHz
 (909 ps), on release 1.0's outline with its ports, pins and pin order, so that the chip floorplan can take it in
 place of 1.2. Latency stays 11 cycles (10.0 ns), and one lookup per cycle gives 990 Mpps on the nine-in-ten
-workload.
-Release 1.3 is not released: its sign-off ends SIGNOFF OPEN, not PASS, on the two open items below, and it stays
-unreleased until both are decided. The layout itself meets every timing, clock, electrical, routing and layout check
-of sign-off at 909 ps. Its runs were made on a clean checkout of commit ``d2c8715``: ``make signoff-1.3`` (run
-main-16) ended SIGNOFF OPEN with every own check passing, ``signoff run signoff/hazel_cls_1.3.toml --release`` (run
-rel-1.3) failed on the open items, and the same make call signed off releases 1.0, 1.1, 1.2 and S4 again with routed
-DEFs byte for byte those of their release runs (runs main-17 to main-20).
+workload. It is the first release without erratum E6. Release 1.3 is the commit that adds these notes. Its sign-off
+runs were made on a clean checkout of commit ``03b005c``, which differs from it only in documents and run records:
+``make signoff-1.3`` (run main-21) gave SIGNOFF PASS with every own check passing, ``signoff run
+signoff/hazel_cls_1.3.toml --release`` (run rel-1.3b) passed with nothing pending, and the same make call signed off
+releases 1.0, 1.1, 1.2 and S4 again with routed DEFs byte for byte those of their release runs (runs main-22 to
+main-25).
 
 What differs from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -23,9 +22,19 @@ What differs from release 1.2
   ones in nothing else.
 - The minimum ``core_rst_n`` is 17 ``core_clk`` cycles (15.5 ns) by the specification's rule with 0.9 ns crossings.
   ``hresetn`` stays at 8 ``hclk`` cycles.
-- The key and result port registers stand under their pins, as in S4.
-- Each memory's clock is placed for setup at the clock tree, not bounded at its drivers' mean, and the leaf buffers
-  of port registers that arrive late are driven from higher in the tree.
+- Erratum E6 is fixed (``r13/rtl.patch``): uncorrectable errors of several tables in the same cycle are logged
+  oldest key first, as the interface specification states.
+- The first-level error reaches the counts and the log one cycle later. This is the one visible difference from
+  1.1 besides E6: a clear-error drops the first-level error of the key three ahead of its slot instead of two ahead,
+  so the key two ahead is now counted and logged and sets STATUS.ERROR, and a counter read includes first-level
+  errors of keys four or more ahead instead of three (Hazel-CLS interface, section Errors of keys in flight).
+- Polled node and root-cut writes fill every idle slot at 1.1 GHz only if the fabric offers one at most every
+  9.09 ns, that is, tests BUSY and issues the next command within one ``hclk`` cycle of the poll. A fabric that polls
+  with two idle ``hclk`` cycles, which filled every slot at 1.0 GHz, leaves about one slot in eleven empty, and each
+  write then commits in the later of its ready slot and the slot after the previous write's (Hazel-CLS integration
+  guide, section Release 1.3).
+- The key and result port registers stand under their pins, as in S4, each memory's clock is placed for setup at
+  the clock tree, and the leaf buffers of port registers that arrive late are driven from higher in the tree.
 
 Building 1.3
 ~~~~~~~~~~~~
@@ -36,28 +45,91 @@ Building 1.3
 .. code-block:: sh
 
    make signoff-1.3                    # 1.3: layout, sign-off and own checks (builds 1.0's and 1.2's layouts first)
-   make views-1.3 VIEWS_RUN=NAME       # 1.3 views in build/r13/views, after 1.0's
+   signoff run signoff/hazel_cls_1.3.toml --release --out build/signoff/release_1.3
+   make views-1.3 VIEWS_RUN=rel-1.3b   # 1.3 views in build/r13/views, after 1.0's
+   make e6-test-1.3 e6-test-1.1        # error order on 1.3's and 1.1's RTL
+   make equiv-1.3                      # 1.3's RTL against 1.1's, cut at the first-level error delay
 
-Open items
-~~~~~~~~~~
+Figures
+~~~~~~~
 
-Both are rows of ``tb/pending`` and are printed by every sign-off run.
+From run rec-1.3b on the layout that main-21 rebuilt byte for byte, beside release 1.2's from run main-9.
 
-- The workload run of the 1.1 bench counts how many polled node and root-cut writes commit in the idle slot right
-  after the previous one's, and fails below all of them. Its master issues one such write every 5 ``hclk`` cycles
-  (10.0 ns with its poll gap of 2). At 1.1 GHz an idle slot comes every 9.09 ns, so at most 10 of 11 writes can
-  follow one another, and the run counts 283 of 317 node writes and 119 of 130 root-cut writes. Lookups run at
-  990.1 Mpps with 11 cycles of latency in the same run. Because power, IR drop, coverage, the mutant runs and the
-  gate-level workload runs all need this run to pass, none of them is measured, and neither are the goals of
-  lookups, latency and power. Neither the function, which must stay 1.1's, nor the bench, which may change only in
-  its reset lengths, can close it. A pass criterion for the workload at 1.1 GHz has to be decided first.
-- Erratum E6, a defect of the RTL that releases 1.0, 1.1, 1.2 and S4 share (Errata of release 1.0 below). When a key's
-  first-level node and an older key's second-level node or leaf are read uncorrectable in the same cycle, the error
-  log takes the first-level error, because the first level is decoded one cycle nearer to its read than the others.
-  The interface specification logs the oldest key's access first. The ``ecc`` run meets it at the design file's seed
-  at 1.1 GHz, and at 4 of 60 seeds at 1.0 GHz on release 1.1 (``make eco-sim-e6-1.1``, and ``make eco-sim-e6-1.0`` on
-  1.0's RTL). In every failing run only the error log's word differs from the model, and lookups and counts agree. The
-  fix delays the first-level error by one cycle, which changes 1.1's function and waits for a decision.
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Goal of 1.3
+     - Release 1.2
+     - Release 1.3
+   * - Core clock at SS
+     - 909 ps, setup slack at least 0
+     - +38.0 ps at 1.0 ns
+     - +3.9 ps (TT +71.6 ps, FF +106.0 ps)
+   * - Hold at FF, TT and SS
+     - slack at least +6 ps
+     - +18.1, +32.9 and +54.3 ps
+     - +11.8, +17.1 and +29.5 ps
+   * - Scan shift at 100 MHz
+     - slack at least 0
+     - +552.2 ps setup at SS
+     - +506.5 ps setup at SS; all 16 chains shift
+   * - Die area
+     - at most 55,567 um2
+     - 55,566 um2
+     - 55,566 um2
+   * - Placed cells
+     - at most 35,000
+     - 28,703
+     - 31,016
+   * - Cell area
+     - at most 5,100 um2
+     - 4,732.3 um2
+     - 4,852.5 um2
+   * - Standard-cell power at the workload
+     - at most 15.1 mW
+     - 13.065 mW at 1.0 GHz
+     - 14.778 mW at 1.1 GHz (poll gap 1)
+   * - Clock network power, leakage with the memories
+     - recorded
+     - 2.852 mW, 2.753 mW
+     - 3.242 mW, 2.789 mW
+   * - Latency and sustained lookups
+     - 11 cycles, at least 982.2 Mpps
+     - 11 cycles, 900 Mpps
+     - 11 cycles, 990.1 Mpps
+   * - Static IR drop
+     - 3% per rail
+     - 1.26%
+     - 1.28% (8.9 mV), fed over the M9 pins
+   * - Coverage and mutants
+     - 90% lines and branches, 85% and 70% of mutants
+     - 100%, 98.9%, 30 of 30, 20 of 20
+     - 100%, 98.9%, 30 of 30, 20 of 20
+   * - Power at the workload
+     - estimate only
+     - 73.0 mW, of which 60.0 mW in the memories
+     - 80.3 mW, of which 65.5 mW in the memories
+
+Open and unchecked in 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Rank 1 (key inputs) keeps +3.9 ps of setup at SS, the thinnest margin of any release, and the key inputs keep
+  +21.8 ps of hold at FF against the aim of about 15 ps. Flat timing at the chip should be checked on the key inputs
+  first.
+- The poll-gap-1 workload run does not catch ``command_ready`` one core cycle late, because the second command
+  entry hides the cycle at 8.0 ns a write; ``make r13-fault-ready-gap1`` fails and is a listed miss. The poll-gap-2
+  run catches it.
+- ``make views-1.3 VIEWS_RUN=rel-1.3b`` fails on the project's view-slack comparison: the views read the worst setup
+  at TT 2.14 ps better than sign-off, against a 2 ps bound, because the view constraints give the key inputs one
+  reference pin where sign-off's SDC procedure chooses one per corner. SS and FF agree within 0.54 ps. The Liberty
+  comparison, run alone on the same views, passed: 4,139 of 4,140 arcs within 2 ps at SS, TT and FF, and the late
+  output of ``hrdata[11]`` at SS 2.009 ps on the safe side, within the 3 ps that the ``hrdata`` outputs are allowed
+  there. The LEF's pin order equals 1.0's (run record "Sign-off of release 1.3 from a clean checkout").
+- The bench applies 0.910 ns to ``core_clk``, because its 1 ps precision rounds the half period, and sign-off
+  accepts that as within 1% of 0.909 ns.
+- DRC ran on the sign-off command's sample of windows, the memories have no layout, the kit has no antenna rules,
+  IR drop is fed over all M9 pins, and the memories have typical-only Liberty, as for the earlier releases.
 
 Derivative S4, release 1.0
 --------------------------
@@ -346,9 +418,9 @@ Errata of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~
 
 The review of the 1.1 change found two faults of release 1.0 in the command handshake across the clock crossing. Both
-need a fabric reset while the core is running. The runs of release 1.3 found a third, E6, in the error log, which no
-release has fixed yet. Each is shown failing on 1.0's RTL by a target that passes only if it
-fails there with the bench's own message.
+need a fabric reset while the core is running. The runs of release 1.3 found a third, E6, in the error log, which
+releases 1.0, 1.1, 1.2 and S4 keep and release 1.3 fixes. Each is shown failing on 1.0's RTL by a target that passes
+only if it fails there with the bench's own message.
 
 .. list-table::
    :header-rows: 1
@@ -380,8 +452,8 @@ fails there with the bench's own message.
        logs the oldest key's access first. Lookups and counts are not affected. Found in the 1.3 runs, and numbered
        after the review findings E3 to E5 of the 1.1 change.
      - ``make eco-sim-e6-1.0`` and ``make eco-sim-e6-1.1``: the ``ecc`` run at seed 23, "read 048 gave 00000303,
-       expected 00019005"
-     - open in 1.0 to 1.3
+       expected 00019005"; ``make e6-test-1.1``: three same-cycle cases
+     - open in 1.0 to 1.2 and S4, fixed in 1.3
 
 Building each release
 ~~~~~~~~~~~~~~~~~~~~~

@@ -353,9 +353,41 @@ figure rests on the macros' typical-only view with a 10% derate, so it is an est
      - 0
      - 
      - ``release_1.3.rst``
+   * - r13-t11
+     - 6
+     - ``make layout-1.3`` of the RTL with the E6 fix at ``6af646c``, first sign-off's settings, judged by sign-off's
+       slack, electrical and power checks
+     - +0.004
+     - 0
+     - +0.012 (FF)
+     - 0
+     - not run
+     - 54.0% (flow)
+     - ``speed_1.3.rst``
+   * - rec-1.3b
+     - 6
+     - whole sign-off of 1.3 with ``--record`` on the layout of r13-t11 (SIGNOFF PASS)
+     - +0.004
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 54.0% (flow)
+     - ``speed_1.3.rst``
+   * - main-21 to main-25
+     - 6
+     - ``make signoff-1.3``, ``make signoff``, ``make signoff-1.1``, ``make signoff-1.2`` and ``make signoff-s4`` in one
+       make call on a clean checkout of ``03b005c``, and rel-1.3b (``--release``) on the same build
+     - see the record
+     - 0
+     - see the record
+     - 0
+     - 0
+     - 
+     - ``release_1.3.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command records (renewed by main-5 for 1.0, by eco-rec for 1.1 and
-by rec-1.2 for 1.2, written by rec-s4 for S4 and by rec-1.3 for release 1.3). ``power_1.2.rst`` records the attribution, the levers and the final figures of release 1.2, and
+by rec-1.2 for 1.2, written by rec-s4 for S4, and by rec-1.3 and renewed by rec-1.3b for release 1.3). ``power_1.2.rst`` records the attribution, the levers and the final figures of release 1.2, and
 ``release_1.2.rst`` its clean-checkout runs. ``s4.rst`` records derivative S4 and ``release_s4.rst`` its clean-checkout
 runs. ``speed_1.3.rst`` records release 1.3 and ``release_1.3.rst`` its clean-checkout runs, and ``layout_1.3.png``
 is its routed layout (``make runs-pictures-1.3``). ``layout_s4.png``, ``s4_floorplan.png``, ``s4_placement.png`` and ``s4_first_level.png`` are copies of the S4

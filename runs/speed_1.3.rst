@@ -6,8 +6,9 @@ release 1.0's outline with its ports, pins and pin order. Everything of 1.3 is b
 (1.0's RTL with the 1.1 patch, no patch of its own), its bench, its synthesis against ``constraints/r13/func.sdc``
 (21,874 cells) and its layout (``make layout-1.3``, four threads). Each trial below ran in a build folder of its own
 with one more settings layer, and was judged at the clock tree in the layout timer or by sign-off's slack, electrical
-and clock checks on the routed layout. Run main-16 is the whole sign-off of the final layout from a clean checkout
-(``release_1.3.rst``).
+and clock checks on the routed layout. Run main-16 is the first whole sign-off from a clean checkout
+(``release_1.3.rst``). It met every layout check and left two items open, which were then decided. The section After
+the first sign-off records what changed and the final layout, r13-t11, which main-21 signed off.
 
 Sources, bench and constraints
 ------------------------------
@@ -170,13 +171,11 @@ buffer of a late port register to the net above its own, so each buffer keeps it
 Its port-register skew is 23.0 ps and its worst clock-pin slew at TT 34.6 ps. r13-t10's settings are 1.3's, and
 ``make layout-1.3`` gives its routed DEF byte for byte.
 
-Final layout
-------------
+Layout of the first sign-off
+----------------------------
 
 The figures below are sign-off's on the layout of r13-t10, which ``make signoff-1.3`` rebuilt byte for byte in run
-main-16.
-
-.. image:: layout_1.3.png
+main-16. The picture of the final layout is in the section After the first sign-off.
 
 Timing of run main-16 in ps:
 
@@ -264,30 +263,207 @@ ports 146, mixed 52 and AHB ports 12. The key and result port registers stand wi
 split and lengths: 413 or 414 flops on ``core_clk`` and 564 and 565 on ``hclk``, each within 4 flops of the same
 chain of 1.2 (``make chain-lengths-1.3``).
 
+After the first sign-off
+------------------------
+
+main-16 stopped on two items that no layout closes. The plan decided both, and each decision was carried out and run
+before 1.3 was laid out again.
+
+The workload's write check at 1.1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 check requires every polled node or root-cut write after the first to commit in the idle slot right after
+the previous one's. That holds only while the master offers a write at least once per idle-slot interval, (3 + poll
+gap) ``hclk`` periods against 10 core periods, which at the poll gap of 2 is 10.0 ns against 9.09 ns at 1.1 GHz.
+``r13/tb.patch`` now keeps the 1.1 check where the master is at least as fast as the idle slots, and otherwise holds
+each write to exactly the later of two idle slots: the first at or after its ready edge, and the one after the previous
+write's. The ready edge is the fourth core edge after the first core edge that follows the accepting ``hclk`` edge
+(synchronizer, capture filter, capture and encoding), read from the core edges that the bench records while the
+stream runs. A write whose slot is unknown counts as a miss. Every workload run prints both clauses' counts and the
+clause that judged it. ``make check-bench-1.3`` accepts the reset lines and the two blocks of the stream check, each
+pinned by its text, and fails on a changed workload line and on a copy whose stream check takes any slot up to the
+later one (``check-bench-1.3-stream-bad``).
+
+``r13/design.json`` runs the workload a second time at ``+poll_gap=1``, a write every 8.0 ns, under the unchanged 1.1
+check, and sign-off's power is simulated on that run. That makes twelve runs, sign-off's most, which took 13.9 s
+together in rec-1.3b against the bench's 40 s (``rtl_simulation_s``). Counts of node and root-cut writes:
+
+======================================== ====================== ====================== ===========
+Run                                      Next idle slot         Later of the two       Judged by
+======================================== ====================== ====================== ===========
+main-16, poll gap 2, 1.1 bench           283/317, 119/130       not counted            next slot, fail
+rec-1.3b, poll gap 2                     283/317, 119/130       320/320, 130/130       later, pass
+rec-1.3b, poll gap 1                     307/307, 140/140       310/310, 140/140       next slot, pass
+Simulator, 0.909 ns, poll gap 2          298/330, 105/118       333/333, 118/118       later, pass
+Simulator, 0.909 ns, poll gap 1          330/330, 118/118       333/333, 118/118       next slot, pass
+1.3 bench on 1.1's RTL, 1.0 GHz          330/330, 118/118       333/333, 118/118       next slot, pass
+1.1 bench on 1.1's RTL, 1.0 GHz          330/330, 118/118       not counted            next slot, pass
+======================================== ====================== ====================== ===========
+
+The later-of-two counts include the first write of each of the three rounds, which the 1.1 check does not judge.
+Sign-off's simulator and the project's simulator draw different random streams, so their counts differ.
+``make r13-bench-1.0`` compares the count lines of the last two rows and passes. A fault that sets ``command_ready``
+one core cycle after the encoding (``tests/faults/r13/command_ready_late.patch``) fails the poll-gap-2 run at 909 ps
+in both simulators (``make r13-fault-ready-gap2``: 39 of 333 node and 6 of 118 root-cut writes missed; rec-1.3b's
+faults check: 31 of 330). It does not fail the poll-gap-1 run: at 8.0 ns a write the second command entry holds the
+next command ready three to six core edges after a slot, against the ten edges to the next one, so one more cycle is
+hidden. ``make r13-fault-ready-gap1`` therefore fails and is a listed miss (below). A fault that loses write
+bandwidth shows what the poll-gap-1 run is for: with BUSY held while a single entry is occupied
+(``tests/faults/r13/single_entry.patch``), the fabric offers one command at a time as release 1.0 did. The poll-gap-1
+run fails it under the 1.1 check (216 of 330 node and 72 of 118 root-cut writes in the next idle slot,
+``make r13-fault-single-gap1``), while the poll-gap-2 run passes it (333 of 333 and 118 of 118 in the later of the
+two slots, ``make r13-fault-single-gap2``), because the later-of-two clause counts from acceptance. The five
+command-path faults of 1.1 are caught on the 1.3 RTL as before (``make r13-faults``), and so is the core-reset fault
+(``make r13-fault-reset``).
+
+Erratum E6 in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+``r13/rtl.patch`` holds the first level's error events (corrected, uncorrectable and address) one more cycle in
+``cls_commit.sv`` before the counts and the log, in new registers ``l1_corr_d``, ``l1_unc_d`` and ``l1_addr_d``, so
+that every table's event arrives two edges after its access. The log keeps its registers and its fixed priority
+(leaf, second level, first level), which is then oldest key first. The delay moves the first-level error that a
+clear-error drops from the key two ahead of its slot to the key three ahead, which the interface specification now
+states (section Errors of keys in flight).
+
+The error-order test (``tests/e6/error_order_tb.sv``) plants uncorrectable words by write raw and runs keys every
+cycle, with a single idle cycle for each command, so that the accesses meet exactly as each case needs. Results on
+both RTLs (``make e6-test-1.3``, ``make e6-test-1.1``):
+
+================================================ =================== ======== ========
+Case                                             Expected            1.1 RTL  1.3 RTL
+================================================ =================== ======== ========
+Each table alone                                 that table logged   pass     pass
+Leaf and second level in one cycle               leaf                pass     pass
+Leaf and first level in one cycle                leaf                fail     pass
+Second and first level in one cycle              second level        fail     pass
+All three in one cycle                           leaf                fail     pass
+Each pair one cycle apart, both orders (6)       the older access    pass     pass
+Clear-error, first level 1 to 4 keys ahead       release's boundary  pass     pass
+Clear-error, second level 5 and 6, leaf 7 and 8  release's boundary  pass     pass
+Counter read, first level 2 to 4 keys ahead      release's boundary  pass     pass
+Counter read, second level 6 and 7, leaf 8 and 9 release's boundary  pass     pass
+================================================ =================== ======== ========
+
+28 cases in all; in each the uncorrectable count equals the number of planted errors met, so every logged access is
+counted. A leaf and a second-level access in one cycle are logged right by 1.1 as well, because both tables register
+their events two edges after the access. The fault ``tests/faults/r13/e6_fix_removed.patch`` restores 1.1's error
+path in the 1.3 RTL. The test fails it on the three same-cycle cases and on the clear-error and counter-read cases at
+the keys two and three ahead (``make e6-test-fault``), and sign-off's ``ecc`` run at the design file's seed catches
+it (rec-1.3b, ``read 048 gave 00000303, expected 00019005``). The project's simulator meets E6 in that run only at
+other seeds (``make e6-fault-ecc`` uses bench seed 23).
+
+``make equiv-1.3`` compares 1.3's RTL with 1.1's in the equivalence checker, register by register in strict mode on
+both clocks, in two jobs. One cuts ``l1_corr_q``, ``l1_unc_q`` and ``l1_addr_q`` on both sides and compares the new
+registers' inputs with 1.1's inputs of those registers. The other replaces the new registers with wires. Both end
+equivalent (exit 0, 13 s), so nothing outside the first-level error delay changed, and the counts and the log are
+compared in full. The delay itself and the crossings between the clocks are not checked there. ``make
+equiv-1.3-bad`` ends not equivalent at ``irq`` on a copy whose ``irq`` ignores IRQ_EN.
+
+Layout r13-t11
+~~~~~~~~~~~~~~
+
+The patched RTL synthesizes to 22,026 cells (21,874 before). It was laid out with the first sign-off's settings at
+four threads (run r13-t11, ``make layout-1.3`` at ``6af646c``). Ten more registers change no rank's logic, but the
+placement starts differently, and the ranks moved:
+
+==== =========== ============ ======================================================
+Rank main-16     r13-t11      r13-t11 worst setup path
+==== =========== ============ ======================================================
+1    +25.6       +3.9         ``key_data[22]`` to its port register
+2    +45.4       +56.4        root cut to the first-level address
+3    +66.9       +69.3        core reset to ``valid_rank3``
+4    +80.0       +54.7        first-level node to the index
+5    +49.2       +35.8        base to a second-level bank address
+6    +97.2       +68.8        core reset to ``valid_rank6``
+7    +36.9       +35.4        second-level node to a leaf address
+8    +63.5       +76.2        core reset to ``leaf_lookup_rank8``
+9    +34.9       +25.9        leaf data to a corrected half
+10   +34.5       +19.3        core reset to a lane match
+11   +38.7       +27.7        core reset to a result register
+==== =========== ============ ======================================================
+
+All slacks are in ps, at SS, from sign-off's timing (``scripts/rank_slack.py``). Rank 1 took the loss. In the layout timer its worst
+path spends 20.4 ps in the port buffer and 134.8 ps in two hold buffers (``HB1xp67`` and ``HB4xp67``), and its
+register is clocked 60 ps before the reference pin of the input delay, against 45 ps in main-16. The key inputs keep
++21.8 ps of hold at FF, so the hold repair padded them beyond the aim of about 15 ps again. The layout timer read
+the routed layout at -10.4 ps, 14.3 ps worse than sign-off at the worst endpoint (``make attribution-1.3``), and its
+ECO stage could not mend the hold buffers on the path. All memories kept their own leaf (level 0) at the clock tree,
+32 to 85 ps after their drivers' mean at SS in the layout timer, and 1,135 of the 2,556 hold buffers stand at memory inputs.
+
+Sign-off on r13-t11 passed every check (rec-1.3b, with ``--record``), so the layout was kept. No ECO was run, because
+nothing was violated.
+
 Power
------
+~~~~~
 
-Sign-off simulates power on the workload run, and that run fails at 1.1 GHz on its idle-slot count (see Open
-items), so sign-off measured no standard-cell, leakage or clock-network power for 1.3, and ``make attribution-1.3``
-stops at power with its other reports written. The goal of at most 15.1 mW is therefore unjudged. Nothing in this
-record estimates it by other means.
+Standard-cell power at the poll-gap-1 workload is 14.778 mW against the goal of 15.1 mW, measured at 1.1 GHz for the
+first time (rec-1.3b, ``make attribution-1.3``). Threshold recovery was therefore not pulled further. By group and
+threshold, beside release 1.2 at 1.0 GHz (attr-1.2):
 
-Open items
-----------
+=============================== ===================== =====================
+Standard-cell power (mW)        1.2 (attr-1.2)        1.3 (rec-1.3b)
+=============================== ===================== =====================
+Sequential                      5.781                 6.374
+Clock network                   2.852                 3.242
+Timing-repair buffers           2.112                 2.419
+Combinational logic             2.039                 2.393
+Hold buffers                    0.121                 0.178
+Port buffers                    0.160                 0.173
+All standard cells              13.065                14.778
+SLVT, LVT, RVT                  1.344, 3.253, 8.469   2.629, 3.855, 8.295
+=============================== ===================== =====================
 
-- The workload run of the 1.1 bench fails at 0.909 ns on the count of writes in the next idle slot (283 of 317 node
-  writes, 119 of 130 root-cut writes). Its master issues one polled write every 5 ``hclk`` cycles (10.0 ns), and an
-  idle slot comes every 9.09 ns at 1.1 GHz, so no layout or RTL with 1.1's function can pass it. Power, IR drop,
-  coverage, the mutant runs, the gate-level workload runs and the goals of lookups, latency and power rest on it and
-  are open in ``tb/pending``. The failing run itself prints 990.1 Mpps and 11 cycles.
-- Erratum E6: the ``ecc`` run fails at the design file's seed at 0.909 ns with one mismatch of the error log
-  (``read 048 gave 00000303, expected 00019005``). The 1.1 RTL logs a first-level uncorrectable error one cycle ahead
-  of a second-level or leaf error that an older key read in the same cycle. The same bench at 1.0 GHz fails at 4 of
-  60 seeds on release 1.1's RTL (seeds 23, 40, 50 and 51 of ``+seed``, ``make eco-sim-e6-1.1``) and at seed 23 on
-  release 1.0's (``make eco-sim-e6-1.0``), so releases 1.0, 1.1, 1.2 and S4 have it too. The number follows the
-  review findings E3 to E5 of the 1.1 change. It is open in ``tb/pending`` for 1.3.
-- ``signoff run signoff/hazel_cls_1.3.toml --release`` cannot pass while items are open.
-- Lane 4's memories are clocked early, which costs hold buffers (above), and the key inputs keep more hold than the
-  aim.
+1.2's figure scaled by the clock (1.1) gives 14.37 mW. The rest comes from 8% more cells and a larger SLVT share
+(23.6% against 13.1%). Leakage, macros included, is 2.789 mW against 1.2's 2.753 mW, and the clock network takes
+3.242 mW. Static drop at that power is 1.26% on VDD and 1.28% on VSS.
+
+Final figures
+~~~~~~~~~~~~~
+
+.. image:: layout_1.3.png
+
+Sign-off of r13-t11's layout, which main-21 rebuilt from a clean checkout. Timing in ps:
+
+============ ====== ====== ======
+Check        SS     TT     FF
+============ ====== ====== ======
+Setup, func  +3.9   +71.6  +106.0
+Hold, func   +29.5  +17.1  +11.8
+Setup, shift +506.5 +641.5 +715.3
+Hold, shift  +29.5  +17.1  +11.8
+============ ====== ====== ======
+
+========================== ================== ==================
+Figure                     main-16            r13-t11 (rec-1.3b)
+========================== ================== ==================
+Synthesized cells          21,874             22,026
+Placed standard cells      30,650             31,016
+Cell area                  4,807.6 um2        4,852.5 um2
+Hold buffers               2,036              2,556
+Timing-repair buffers      5,886              5,431
+SLVT share                 19.05%             23.55%
+Worst clock-pin slew at SS 65.3 ps            65.0 ps
+Port-register skew at SS   23.0 ps            24.2 ps
+Standard-cell power        not measured       14.778 mW
+Lookups, latency           not measured       990.1 Mpps, 11 cycles
+========================== ================== ==================
+
+Open items and weaknesses
+-------------------------
+
+- ``make r13-fault-ready-gap1`` is a listed miss: the poll-gap-1 run does not catch ``command_ready`` one cycle
+  late, because the second command entry hides the cycle at 8.0 ns a write. The poll-gap-2 run catches it. An
+  extra flop on the fabric's acknowledge was not caught by the poll-gap-1 run either. The run still shows that every
+  idle slot of the stream takes a write under the 1.1 check.
+- The project's simulator meets E6 in the design file's ``ecc`` run only at other seeds than sign-off's simulator,
+  so the ``ecc`` run catches the fault by its random draw. The error-order test checks the order deterministically.
+- Rank 1 keeps +3.9 ps of setup at SS, the thinnest margin of any release, and the key inputs keep +21.8 ps of
+  hold at FF against the aim of about 15 ps.
+- ``make views-1.3`` fails on the view-slack comparison at TT (2.14 ps against 2 ps), because the view constraints
+  fix one reference pin for the key inputs where sign-off's SDC procedure chooses one per corner
+  (``release_1.3.rst``). The Liberty comparison passed when run alone.
+- The bench applies a ``core_clk`` period of 0.910 ns, because the half period of 454.5 ps rounds to 455 ps at the
+  bench's 1 ps precision. Sign-off accepts it as within 1% of 0.909 ns.
 - DRC ran on the sign-off command's sample of windows, the memories have no layout and the kit has no antenna
   rules, as for the earlier releases.
