@@ -8,8 +8,9 @@ Release 1.3 is release 1.1's function laid out with release 1.2's implementation
 (909 ps), on release 1.0's outline with its ports, pins and pin order, so that the chip floorplan can take it in
 place of 1.2. Latency stays 11 cycles (10.0 ns), and one lookup per cycle gives 990 Mpps on the nine-in-ten
 workload. It is the first release without erratum E6. Release 1.3 is the commit that adds these notes. Its sign-off
-runs were made on a clean checkout of commit ``03b005c``, which differs from it only in documents and run records:
-``make signoff-1.3`` (run main-21) gave SIGNOFF PASS with every own check passing, ``signoff run
+runs were made on a clean checkout of commit ``03b005c``, which differs from it only in documents, run records and two
+bench targets of a fault outside sign-off (``make r13-fault-single-gap1`` and ``r13-fault-single-gap2``) with their CI
+step. There ``make signoff-1.3`` (run main-21) gave SIGNOFF PASS with every own check passing, ``signoff run
 signoff/hazel_cls_1.3.toml --release`` (run rel-1.3b) passed with nothing pending, and the same make call signed off
 releases 1.0, 1.1, 1.2 and S4 again with routed DEFs byte for byte those of their release runs (runs main-22 to
 main-25).

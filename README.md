@@ -14,7 +14,7 @@ pipeline leaves in every ten cycles. The block is flat, on ASAP7 at 1.0 GHz (1.1
 **Release 1.3**, the 1.1 GHz grade, is the commit that adds its release notes. It is release 1.1's function laid out
 with release 1.2's implementation at a `core_clk` period of 909 ps, on release 1.0's outline with its ports, pins and
 pin order, and it fixes erratum E6 of the error log (`r13/rtl.patch`). Its sign-off runs were made on a clean checkout
-of commit `03b005c`, which differs only in documents and run records. There `make signoff-1.3` gave SIGNOFF PASS with
+of commit `03b005c`, which differs only in documents, run records and the single-entry fault targets of the bench. There `make signoff-1.3` gave SIGNOFF PASS with
 every own check passing (run main-21), `signoff run signoff/hazel_cls_1.3.toml --release` passed with nothing pending
 (run rel-1.3b), and the same make call signed off releases 1.0, 1.1, 1.2 and S4 again with routed DEFs byte for byte
 those of their release runs (runs main-22 to main-25, `runs/release_1.3.rst`). Setup at SS is +3.9 ps at 909 ps, and
