@@ -107,7 +107,7 @@ $(ECO_PNR_DIR)/eco_cones.tcl: $(STAMPS)/eco_netlist.sha $(STAMPS)/eco_start.sha 
 	@mkdir -p $(@D)
 	python3 scripts/eco_cones.py $(ECO_SYNTH_NETLIST) $(PNR_DIR)/final.v eco/cones.txt $@
 
-$(ECO_PNR_DIR)/6_eco.odb $(ECO_PNR_DIR)/6_eco.def &: $(ECO_PNR_DIR)/eco_cones.tcl $(STAMPS)/pnr_common.sha \
+$(ECO_PNR_DIR)/6_eco.odb $(ECO_PNR_DIR)/6_eco.def &: $(ECO_PNR_DIR)/eco_cones.tcl $(STAMPS)/pnr_common.sha $(STAMPS)/pnr_eco_lib.sha \
         $(STAMPS)/pnr_eco_1.1.sha
 	$(call eco_stage,eco_1.1,6_eco)
 
