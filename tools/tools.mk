@@ -58,6 +58,17 @@ $(R13_SYNTH_NETLIST): $(R13_RTL_DIR)/done $(R13_STAMPS)/constraints.sha $(RELEAS
 	SYNTH_SDC=constraints/r13/func.sdc $(SYNTH_RUN) tools/synth.tcl $(R13_SYNTH_DIR) $(RULE_SLOTS) $(SYNTH_THREADS) \
 	    $(R13_RTL_FILES) > $(R13_SYNTH_DIR).log 2>&1 || { tail -n 20 $(R13_SYNTH_DIR).log; exit 1; }
 
+# Synthesize the RTL of release 1.3 against 1.0's constraints: the reference of release 1.4's ECO
+R14_SYNTH_DIR := $(BUILD)/r14/synth
+R14_SYNTH_NETLIST := $(R14_SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: r14-synth
+r14-synth: $(R14_SYNTH_NETLIST)
+$(R14_SYNTH_NETLIST): $(R13_RTL_DIR)/done $(STAMPS)/constraints.sha $(RELEASE)/done tools/synth.tcl $(STAMPS)/synth_rule_slots
+	@mkdir -p $(R14_SYNTH_DIR)
+	$(SYNTH_RUN) tools/synth.tcl $(R14_SYNTH_DIR) $(RULE_SLOTS) $(SYNTH_THREADS) $(R13_RTL_FILES) > $(R14_SYNTH_DIR).log 2>&1 || \
+	    { tail -n 20 $(R14_SYNTH_DIR).log; exit 1; }
+
 # Synthesize the candidate rule slot counts side by side
 COUNT_SLOTS := 3 4 5 6
 COUNT_NETLISTS := $(foreach slots,$(COUNT_SLOTS),$(BUILD)/synth_rs$(slots)/$(DESIGN).v)
