@@ -212,5 +212,11 @@ chain-lengths-bad: $(R12_BUILD)/scan/chains_1.1.txt
 # Release 1.3: its bench, layout, sign-off, checks and views
 -include r13/r13.mk
 
+# Release 1.4: its ECO layout, sign-off, checks and views
+-include r14/r14.mk
+
+# Release 1.4 spare cells and the metal-only trial on them
+-include r14/spares.mk
+
 # Timer gap between the layout tool and sign-off, path by path
 -include flow/gap.mk

@@ -84,10 +84,11 @@ set dbu [$block getDbUnitsPerMicron]
 # Sort the instances into classes by flow name and master
 # Synthesis names its cells _N_, its registers after the RTL with a $_ suffix, and the cells that
 # the RTL instantiates by their hierarchical path. The functional ECO of release 1.1 names its own
-# cells eco_*. Release 1.2 keeps the buffers at the chain ends (scan_out_buffer_N, and
-# scan_end_buffer_N where it puts in a new one), and its repairs
-# add max_cap and wire buffers and copies of tie cells (_N__M_). Any other name, or a master that does not fit
-# the name, puts a cell in no class, because a step outside this list then made it.
+# cells eco_*, and that of release 1.4 eco14_*, beside its spare cells spare_*. Release 1.2 keeps
+# the buffers at the chain ends (scan_out_buffer_N, and scan_end_buffer_N where it puts in a new
+# one), and its repairs add max_cap and wire buffers and copies of tie cells (_N__M_). Any other
+# name, or a master that does not fit the name, puts a cell in no class, because a step outside
+# this list then made it.
 set named_classes {
     {^clkbuf_}             clock_buffer {^(BUF|CKINV|INV)}
     {^hold[0-9]+$}         hold         {^(BUF|HB)}
@@ -104,6 +105,8 @@ set named_classes {
     {^eco_clock_[0-9]+$}   clock_buffer {^(BUF|CKINV|INV)}
     {^eco_(cone|entry|readback)_} logic {^(?!SDF|DFF|ICG)}
     {^eco_fill_}           fill         {^(FILLER|DECAP)}
+    {^eco14_}              logic        {^(INV|NOR2)}
+    {^spare_}              spare        {^(SDF|DFF|INV|BUF|NAND|NOR|AND|OR|AO|OA|A2O|O2A|MAJ|TIE|XOR|XNOR|HB)}
 }
 set class_names {
     logic        "logic"
@@ -116,6 +119,7 @@ set class_names {
     tap          "taps"
     fill         "fill and decaps"
     macro        "macros"
+    spare        "spare cells"
 }
 
 proc cell_class {inst} {

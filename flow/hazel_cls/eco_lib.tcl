@@ -129,7 +129,7 @@ proc scan_successor {net} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found $inst
-            } elseif {[regexp {^(BUF|HB|INV)} $master] && ![string match eco_* [$inst getName]]} {
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && ![string match eco_* [$inst getName]]} {
                 lappend pending [pin_net $inst Y]
             }
         }

@@ -1,0 +1,68 @@
+# Release 1.4: functional ECO on release 1.2's routed layout, with spare cells, into a build folder of its own
+
+R14_BUILD := $(BUILD)/r14
+R14_PNR_DIR := $(R14_BUILD)/pnr
+R14_STAMPS := $(R14_BUILD)/stamps
+R14_START := $(R12_PNR_DIR)/final.odb
+# The ECO was judged at four threads, and a run repeats exactly only at the same count.
+R14_THREADS := 4
+R14_PNR_ENV := PNR_DIR=$(R14_PNR_DIR) FLOW_SDC=$(PNR_SDC) FLOW_LAYER="$(R12_LAYER)" THREADS=$(R14_THREADS) \
+    ECO_START=$(R14_START)
+
+.PHONY: layout-1.4
+layout-1.4: $(R14_PNR_DIR)/final.gds
+
+$(R14_STAMPS)/start.sha: $(R14_START) FORCE
+	@scripts/stamp.sh $@ $(R14_START) $(R12_PNR_DIR)/final.spef
+$(R14_STAMPS)/eco.sha: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco_1.4.tcl $(PNR_SCRIPTS)/eco_lib.tcl $(PNR_SCRIPTS)/spares.tcl \
+	    $(wildcard r14/spare_group.txt) $(R12_LAYER)
+
+# Run one stage of the 1.4 ECO with its log
+# Usage: $(call r14_stage,SCRIPT,LOG)
+define r14_stage
+	@mkdir -p $(R14_PNR_DIR)/logs
+	@echo "flow: $(1) -> $(R14_PNR_DIR)/logs/$(2).log"
+	@$(R14_PNR_ENV) $(PNR_RUN) $(PNR_SCRIPTS)/$(1).tcl > $(R14_PNR_DIR)/logs/$(2).log 2>&1 || \
+	    { tail -n 20 $(R14_PNR_DIR)/logs/$(2).log; echo "flow: $(1) failed"; exit 1; }
+	@grep '^flow: \|^eco: \|^spares: ' $(R14_PNR_DIR)/logs/$(2).log | tail -n 16
+endef
+
+$(R14_PNR_DIR)/6_eco.odb $(R14_PNR_DIR)/6_eco.def &: $(R14_STAMPS)/start.sha $(R14_STAMPS)/eco.sha \
+        $(STAMPS)/pnr_common.sha $(RELEASE)/done
+	$(call r14_stage,eco_1.4,6_eco)
+
+$(R14_PNR_DIR)/final.odb $(R14_PNR_DIR)/final.def $(R14_PNR_DIR)/final.v $(R14_PNR_DIR)/final.gds &: \
+        $(R14_PNR_DIR)/6_eco.odb $(STAMPS)/pnr_finish.sha
+	$(call r14_stage,finish,final)
+
+# Sign-off of 1.4, then its own checks
+# The frozen check compares 1.4 with 1.2's routed layout, so both are built in the same make call.
+R14_OWN_CHECKS := PNR_DIR=$(R14_PNR_DIR) SCAN_DIR=$(R14_BUILD)/scan XPROP_DIR=$(R14_BUILD)/xprop \
+    XPROP_NETLISTS="$(R14_SYNTH_NETLIST) $(R14_PNR_DIR)/final.v" TARGETS_DIR=$(R14_BUILD)/targets TARGETS_STAGES=final \
+    CLOCKS_DIR=$(R14_BUILD)/clocks CLOCKS_STAGES=final TARGETS_SLVT_LIMIT=17.2 CLOCKS_HOLD_LIMIT=2900
+
+.PHONY: signoff-1.4 own-checks-1.4 check-withdrawn-1.4 chain-lengths-1.4
+signoff-1.4: layout-1.4 layout-1.2 eco-tb r13-rtl r13-fault-patches r14-synth
+	status=0; \
+	signoff run signoff/$(DESIGN)_1.4.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-1.4 || status=1; \
+	exit $$status
+
+own-checks-1.4: layout-1.4 r14-synth
+	$(MAKE) --no-print-directory check-withdrawn-1.4
+	$(MAKE) --no-print-directory $(R14_OWN_CHECKS) scan-sim xprop-sim report-targets report-clocks
+	$(MAKE) --no-print-directory chain-lengths-1.4
+
+check-withdrawn-1.4: release
+	scripts/check_withdrawn.sh $(RELEASE) $(R14_SYNTH_NETLIST) $(R13_RTL_FILES) \
+	    $(wildcard $(R14_PNR_DIR)/*.v $(R14_PNR_DIR)/*.def $(R14_PNR_DIR)/*.gds)
+
+# Each chain of 1.4 on the clock of the same chain of 1.2, and as long within a few flops
+$(R14_BUILD)/scan/chains_1.2.txt: $(R12_PNR_DIR)/final.v $(NETLIST_CELLS)/done scripts/scan_chains.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py $(R12_PNR_DIR)/final.v --models '$(CELL_MODEL_DIR)/*.v' '$(RELEASE)/verilog/*.v' --out $@
+
+chain-lengths-1.4: $(R14_BUILD)/scan/chains_1.2.txt
+	@test -s $(R14_BUILD)/scan/chains.txt || { echo "chain-lengths: FAIL: no chain list of 1.4, run scan-sim first"; exit 1; }
+	python3 scripts/compare_chains.py $(R14_BUILD)/scan/chains.txt $< --tolerance $(CHAIN_TOLERANCE)
