@@ -66,3 +66,10 @@ $(R14_BUILD)/scan/chains_1.2.txt: $(R12_PNR_DIR)/final.v $(NETLIST_CELLS)/done s
 chain-lengths-1.4: $(R14_BUILD)/scan/chains_1.2.txt
 	@test -s $(R14_BUILD)/scan/chains.txt || { echo "chain-lengths: FAIL: no chain list of 1.4, run scan-sim first"; exit 1; }
 	python3 scripts/compare_chains.py $(R14_BUILD)/scan/chains.txt $< --tolerance $(CHAIN_TOLERANCE)
+
+# Picture of 1.4's routed layout with the spare groups (white) and the fix's cells (red) marked, for the run record,
+# 640 pixels wide with 256 colours
+.PHONY: runs-pictures-1.4
+runs-pictures-1.4: $(R14_PNR_DIR)/final.gds scripts/mark_layout.py
+	python3 scripts/mark_layout.py $(R14_PNR_DIR)/pictures/final_all.png runs/layout_1.4.png --def $(R14_PNR_DIR)/final.def \
+	    --spares $(R14_PNR_DIR)/reports/spares.txt --cells $(R14_PNR_DIR)/reports/eco_cells.txt

@@ -251,11 +251,8 @@ foreach inst $new_cells {
 }
 
 # Spare groups in the free sites that are left
-set spares {}
-if {[setting ECO_SPARES 1]} {
-    source flow/hazel_cls/spares.tcl
-    set spares [place_spares]
-}
+source flow/hazel_cls/spares.tcl
+set spares [place_spares]
 puts "eco: [llength $spares] spare and tie cells"
 
 # Repair on the new paths, then on extracted wires where a limit is still missed
