@@ -92,3 +92,73 @@ e6-fault-ecc: $(E6_DIR)/1.3/ecc.f $(E6_DIR)/fault/ecc.f
 	eco/check_run.sh $(E6_DIR)/fault/ecc.log $$? ecc-fault "$$message" || exit 1; \
 	grep -q -F 'core period $(SIM_PERIOD_NS) ns' $(E6_DIR)/fault/ecc.log || { echo "e6-fault-ecc: FAIL: no run at $(SIM_PERIOD_NS) ns"; exit 1; }; \
 	echo "e6-fault-ecc: PASS: the fault fails the ecc run with: $$message"
+
+# Release 1.4: the RTL that r14/design.json names, and the ECO's routed netlist, at 1.0 GHz under the 1.3 boundaries
+# E6_NETLIST may name another routed netlist. The netlist is checked in the recipe and is no prerequisite, so that
+# make never starts a layout for it.
+E6_R14_DIR := $(BUILD)/r14/e6
+E6_R14_PERIOD_NS := 1.0
+E6_R14_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("r14/design.json"))["files"]))' 2>/dev/null)
+E6_R14_FAULT := tests/faults/r14/e6_fix_removed_order.patch
+E6_R14_FAULT_DIR := $(BUILD)/r14/faults/e6_fix_removed_order
+E6_NETLIST ?= $(BUILD)/r14/pnr/final.v
+E6_BAD_NETLIST := $(R12_PNR_DIR)/final.v
+E6_NETLIST_OPTIONS = -f $(NETLIST_CELLS)/cells.f -nospecify
+
+.PHONY: e6-test-1.4 e6-test-1.4-rtl e6-test-1.4-netlist e6-test-1.4-netlist-bad e6-test-1.4-fault
+
+# Run the test on the list in a folder
+# e6_sim: $(1) folder, $(2) release whose boundaries apply, $(3) core period, $(4) design under test, $(5) more options
+e6_sim = echo "$@: running $(E6_TOP) on $(4) with the $(2) boundaries at $(3) ns"; \
+    $(SIM_RUN) sim -f $(1)/test.f $(5) --top $(E6_TOP) --seed 1 +release=$(2) +period_ns=$(3) > $(1)/test.log 2>&1; \
+    status=$$?; grep -h 'error order test failed' $(1)/test.log; true
+
+# List the bench, a routed netlist and the memory models
+# e6_netlist_list: $(1) folder, $(2) netlist
+e6_netlist_list = test -s $(2) || { echo "$@: FAIL: no netlist $(2)"; exit 1; }; \
+    mkdir -p $(1); printf '%s\n' $(E6_BENCH) $(2) $(MACRO_MODELS) > $(1)/test.f
+
+$(E6_R14_DIR)/rtl/test.f: $(E6_BENCH) r14/design.json $(R13_RTL_DIR)/done $(E6_MODELS)
+	@test -n "$(E6_R14_RTL_FILES)" || { echo "e6: no files in r14/design.json"; exit 1; }
+	@mkdir -p $(@D)
+	printf '%s\n' $(E6_BENCH) $(E6_R14_RTL_FILES) $(MACRO_MODELS) $(SIM_DIR)/icg_lvt.v > $@
+
+# The 1.4 RTL with the fix taken out again
+$(E6_R14_FAULT_DIR)/rtl/done: $(E6_R14_FAULT) $(R13_RTL_DIR)/done
+	rm -rf $(E6_R14_FAULT_DIR)
+	mkdir -p $(E6_R14_FAULT_DIR)
+	cp -r $(R13_RTL_DIR) $(E6_R14_FAULT_DIR)/rtl
+	rm -f $@
+	patch -d $(E6_R14_FAULT_DIR) -p3 --no-backup-if-mismatch --batch < $(E6_R14_FAULT)
+	touch $@
+
+$(E6_R14_DIR)/fault/test.f: $(E6_BENCH) $(E6_R14_FAULT_DIR)/rtl/done $(E6_MODELS)
+	$(call e6_list,$(E6_BENCH),$(E6_R14_FAULT_DIR)/rtl)
+
+# Every case on the RTL of the design file
+e6-test-1.4-rtl: $(E6_R14_DIR)/rtl/test.f
+	@$(call e6_sim,$(E6_R14_DIR)/rtl,1.3,$(E6_R14_PERIOD_NS),$(patsubst %/,%,$(dir $(firstword $(E6_R14_RTL_FILES))))); \
+	$(call e6_verdict,$(E6_R14_DIR)/rtl/test.log,$$status,); \
+	echo "$@: PASS: $(E6_CASES) cases at $(E6_R14_PERIOD_NS) ns"
+
+# Every case on the routed netlist, from unknown registers and memories
+e6-test-1.4-netlist: $(NETLIST_CELLS)/done $(RELEASE)/done
+	@$(call e6_netlist_list,$(E6_R14_DIR)/netlist,$(E6_NETLIST)); \
+	$(call e6_sim,$(E6_R14_DIR)/netlist,1.3,$(E6_R14_PERIOD_NS),$(E6_NETLIST),$(E6_NETLIST_OPTIONS)); \
+	$(call e6_verdict,$(E6_R14_DIR)/netlist/test.log,$$status,); \
+	echo "$@: PASS: $(E6_CASES) cases on $(E6_NETLIST) at $(E6_R14_PERIOD_NS) ns"
+
+e6-test-1.4: e6-test-1.4-rtl e6-test-1.4-netlist
+
+# Release 1.2's routed netlist, which has no fix, must fail exactly the same-cycle cases under the 1.1 boundaries
+e6-test-1.4-netlist-bad: $(NETLIST_CELLS)/done $(RELEASE)/done
+	@$(call e6_netlist_list,$(E6_R14_DIR)/netlist_bad,$(E6_BAD_NETLIST)); \
+	$(call e6_sim,$(E6_R14_DIR)/netlist_bad,1.1,$(E6_R14_PERIOD_NS),$(E6_BAD_NETLIST),$(E6_NETLIST_OPTIONS)); \
+	$(call e6_verdict,$(E6_R14_DIR)/netlist_bad/test.log,$$status,$(E6_MISSES)); \
+	echo "$@: PASS: $(E6_BAD_NETLIST) fails exactly $(E6_MISSES)"
+
+# The fault at 1.0 GHz, judged by the 1.3 boundaries
+e6-test-1.4-fault: $(E6_R14_DIR)/fault/test.f
+	@$(call e6_sim,$(E6_R14_DIR)/fault,1.3,$(E6_R14_PERIOD_NS),$(E6_R14_FAULT_DIR)/rtl); \
+	$(call e6_verdict,$(E6_R14_DIR)/fault/test.log,$$status,$(E6_FAULT_MISSES)); \
+	echo "$@: PASS: the fault fails exactly $(E6_FAULT_MISSES)"
