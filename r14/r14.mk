@@ -1,5 +1,7 @@
 # Release 1.4: functional ECO on release 1.2's routed layout, with spare cells, into a build folder of its own
 
+-include r14/bench.mk
+
 R14_BUILD := $(BUILD)/r14
 R14_PNR_DIR := $(R14_BUILD)/pnr
 R14_STAMPS := $(R14_BUILD)/stamps
@@ -53,6 +55,7 @@ own-checks-1.4: layout-1.4 r14-synth
 	$(MAKE) --no-print-directory check-withdrawn-1.4
 	$(MAKE) --no-print-directory $(R14_OWN_CHECKS) scan-sim xprop-sim report-targets report-clocks
 	$(MAKE) --no-print-directory chain-lengths-1.4
+	$(MAKE) --no-print-directory e6-test-1.4 E6_NETLIST=$(R14_PNR_DIR)/final.v
 
 check-withdrawn-1.4: release
 	scripts/check_withdrawn.sh $(RELEASE) $(R14_SYNTH_NETLIST) $(R13_RTL_FILES) \

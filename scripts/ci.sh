@@ -81,6 +81,8 @@ step r13_signoff_function signoff run signoff/hazel_cls_1.3.toml --only "${CI_R1
 step place_1.3 make place-1.3
 step floorplan_1.3 make check-floorplan-1.3 check-floorplan-1.3-bad
 
+step r14_error_order make e6-test-1.4-rtl e6-test-1.4-fault
+
 echo "ci: missed: ${missed[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
