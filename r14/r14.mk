@@ -76,3 +76,23 @@ chain-lengths-1.4: $(R14_BUILD)/scan/chains_1.2.txt
 runs-pictures-1.4: $(R14_PNR_DIR)/final.gds scripts/mark_layout.py
 	python3 scripts/mark_layout.py $(R14_PNR_DIR)/pictures/final_all.png runs/layout_1.4.png --def $(R14_PNR_DIR)/final.def \
 	    --spares $(R14_PNR_DIR)/reports/spares.txt --cells $(R14_PNR_DIR)/reports/eco_cells.txt
+
+# Standard-cell power of 1.4 against 1.2 by group, from the two sign-off runs' instance tables
+R14_POWER_START ?= $(BUILD)/signoff/$(DESIGN)_1.2/power/instances.tsv
+R14_POWER_ECO ?= $(BUILD)/signoff/$(DESIGN)_1.4/power/instances.tsv
+R14_POWER_GROUPS := --group "fix flops=u_commit.l1_corr_d*,u_commit.l1_unc_d*,u_commit.l1_addr_d*" \
+    --group "fix gates=eco14_*" --group "spare cells=spare_*"
+.PHONY: compare-power-1.4 compare-power-bad
+compare-power-1.4:
+	python3 scripts/compare_power.py $(R14_POWER_START) $(R14_POWER_ECO) $(R14_POWER_GROUPS)
+
+# The same comparison with a row of the ECO's table cut short, which must fail
+compare-power-bad:
+	@mkdir -p $(R14_BUILD)/power_bad
+	@head -n 1000 $(R14_POWER_ECO) > $(R14_BUILD)/power_bad/instances.tsv
+	@tail -n 1 $(R14_POWER_ECO) | cut -f 1-4 >> $(R14_BUILD)/power_bad/instances.tsv
+	@if python3 scripts/compare_power.py $(R14_POWER_START) $(R14_BUILD)/power_bad/instances.tsv $(R14_POWER_GROUPS) \
+	        > $(R14_BUILD)/power_bad/check.log 2>&1; then \
+	    echo "compare-power-bad: FAIL: a cut table passed"; exit 1; \
+	fi; \
+	grep 'compare_power: FAIL' $(R14_BUILD)/power_bad/check.log; echo "compare-power-bad: PASS: the cut table fails as it must"

@@ -82,6 +82,7 @@ step place_1.3 make place-1.3
 step floorplan_1.3 make check-floorplan-1.3 check-floorplan-1.3-bad
 
 step r14_error_order make e6-test-1.4-rtl e6-test-1.4-fault
+step r14_signoff_function signoff run signoff/hazel_cls_1.4.toml --only "${CI_R14_SIGNOFF_CHECKS:-lock,design,bench}" --out build/signoff/ci_r14_function
 
 echo "ci: missed: ${missed[*]:-none}"
 echo "$passed passed, $failed failed"
