@@ -6,6 +6,7 @@ NETLIST_CELLS := $(BUILD)/scan/cells
 SCAN_DIR ?= $(BUILD)/scan
 SCAN_NETLIST ?= $(PNR_DIR)/final.v
 SCAN_SETTINGS ?= flow/hazel_cls/setup.tcl
+SCAN_SPARES ?=
 XPROP_DIR ?= $(BUILD)/xprop
 XPROP_NETLISTS ?= $(SYNTH_NETLIST)
 XPROP_SEED ?= 1
@@ -34,7 +35,8 @@ scan-sim: $(NETLIST_CELLS)/done
 	@test -n "$(wildcard $(RELEASE)/verilog/*.v)" || { echo "scan-sim: FAIL: no memory models"; exit 1; }
 	@echo "scan-sim: tracing the chains of $(SCAN_NETLIST)"
 	@python3 scripts/scan_chains.py $(SCAN_NETLIST) --models '$(CELL_MODEL_DIR)/*.v' '$(RELEASE)/verilog/*.v' \
-	    --settings $(SCAN_SETTINGS) --out $(SCAN_DIR)/chains.txt || { echo "scan-sim: FAIL: chain trace"; exit 1; }
+	    --settings $(SCAN_SETTINGS) $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)') --out $(SCAN_DIR)/chains.txt || \
+	    { echo "scan-sim: FAIL: chain trace"; exit 1; }
 	@awk '!/^#/ { printf "+chain%d_length=%d +chain%d_inverted=%d\n", $$1, $$2, $$1, $$3 }' \
 	    $(SCAN_DIR)/chains.txt > $(SCAN_DIR)/plusargs.txt
 	@printf '%s\n' tb/scan_shift_tb.sv $(SCAN_NETLIST) $(wildcard $(RELEASE)/verilog/*.v) > $(SCAN_DIR)/files.f
