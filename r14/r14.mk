@@ -40,11 +40,11 @@ $(R14_PNR_DIR)/final.odb $(R14_PNR_DIR)/final.def $(R14_PNR_DIR)/final.v $(R14_P
 
 # Sign-off of 1.4, then its own checks
 # The frozen check compares 1.4 with 1.2's routed layout, so both are built in the same make call.
-R14_OWN_CHECKS := PNR_DIR=$(R14_PNR_DIR) SCAN_DIR=$(R14_BUILD)/scan XPROP_DIR=$(R14_BUILD)/xprop \
+R14_OWN_CHECKS := PNR_DIR=$(R14_PNR_DIR) SCAN_DIR=$(R14_BUILD)/scan SCAN_SPARES='spare_*' XPROP_DIR=$(R14_BUILD)/xprop \
     XPROP_NETLISTS="$(R14_SYNTH_NETLIST) $(R14_PNR_DIR)/final.v" TARGETS_DIR=$(R14_BUILD)/targets TARGETS_STAGES=final \
     CLOCKS_DIR=$(R14_BUILD)/clocks CLOCKS_STAGES=final TARGETS_SLVT_LIMIT=17.2 CLOCKS_HOLD_LIMIT=2900
 
-.PHONY: signoff-1.4 own-checks-1.4 check-withdrawn-1.4 chain-lengths-1.4
+.PHONY: signoff-1.4 own-checks-1.4 check-withdrawn-1.4 chain-lengths-1.4 scan-spares-bad
 signoff-1.4: layout-1.4 layout-1.2 eco-tb r13-rtl r13-fault-patches r14-synth
 	status=0; \
 	signoff run signoff/$(DESIGN)_1.4.toml -j $(THREADS) || status=1; \
@@ -54,12 +54,25 @@ signoff-1.4: layout-1.4 layout-1.2 eco-tb r13-rtl r13-fault-patches r14-synth
 own-checks-1.4: layout-1.4 r14-synth
 	$(MAKE) --no-print-directory check-withdrawn-1.4
 	$(MAKE) --no-print-directory $(R14_OWN_CHECKS) scan-sim xprop-sim report-targets report-clocks
-	$(MAKE) --no-print-directory chain-lengths-1.4
+	$(MAKE) --no-print-directory chain-lengths-1.4 scan-spares-bad
 	$(MAKE) --no-print-directory e6-test-1.4 E6_NETLIST=$(R14_PNR_DIR)/final.v
 
 check-withdrawn-1.4: release
 	scripts/check_withdrawn.sh $(RELEASE) $(R14_SYNTH_NETLIST) $(R13_RTL_FILES) \
 	    $(wildcard $(R14_PNR_DIR)/*.v $(R14_PNR_DIR)/*.def $(R14_PNR_DIR)/*.gds)
+
+# The chain trace on 1.4's netlist with one spare flop's clock pin on the error registers' leaf, which must fail
+scan-spares-bad: $(NETLIST_CELLS)/done
+	@mkdir -p $(R14_BUILD)/scan/bad_spare
+	@test -s $(R14_PNR_DIR)/final.v || { echo "scan-spares-bad: FAIL: no netlist $(R14_PNR_DIR)/final.v"; exit 1; }
+	@sed '/ spare_00_flop0 (/s/\.CLK(spare_00_low)/.CLK(clknet_leaf_40_core_clk)/' $(R14_PNR_DIR)/final.v > $(R14_BUILD)/scan/bad_spare/final.v
+	@if python3 scripts/scan_chains.py $(R14_BUILD)/scan/bad_spare/final.v --models '$(CELL_MODEL_DIR)/*.v' '$(RELEASE)/verilog/*.v' \
+	        --spares 'spare_*' --out $(R14_BUILD)/scan/bad_spare/chains.txt > $(R14_BUILD)/scan/bad_spare/check.log 2>&1; then \
+	    echo "scan-spares-bad: FAIL: a clocked spare flop passed"; exit 1; \
+	fi; \
+	grep -q 'spare flop spare_00_flop0 has its CLK pin on no tie cell' $(R14_BUILD)/scan/bad_spare/check.log || \
+	    { echo "scan-spares-bad: FAIL: the trace failed for another reason"; tail -n 3 $(R14_BUILD)/scan/bad_spare/check.log; exit 1; }; \
+	grep 'error: spare' $(R14_BUILD)/scan/bad_spare/check.log; echo "scan-spares-bad: PASS: a clocked spare flop fails as it must"
 
 # Each chain of 1.4 on the clock of the same chain of 1.2, and as long within a few flops
 $(R14_BUILD)/scan/chains_1.2.txt: $(R12_PNR_DIR)/final.v $(NETLIST_CELLS)/done scripts/scan_chains.py

@@ -2,6 +2,7 @@
 """Scan chain tracer"""
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -130,6 +131,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--settings", nargs="+", default=SETTINGS)
+    parser.add_argument("--spares", help="name pattern of spare flops, which stay off the chains with every input tied")
     args = parser.parse_args()
 
     try:
@@ -260,6 +262,19 @@ def main():
         say(f"chain {index}: {len(chain)} flops, {inversions} inversions, clock {clock}, last {last}")
 
     missing = sorted(flops - set(chained))
+    if args.spares:
+        spares = [name for name in missing if fnmatch.fnmatchcase(name, args.spares)]
+        for name in spares:
+            cell, pins = instances[name]
+            for pin in ("CLK", "D", "SI", "SE"):
+                driver = driver_of(pins[pin][0]) if pins.get(pin) else None
+                if driver is None or not base_name(instances[driver[0]][0]).startswith("TIE"):
+                    problems.append(f"spare flop {name} has its {pin} pin on no tie cell")
+                    break
+        missing = [name for name in missing if name not in spares]
+        say(f"{len(spares)} spare flops off the chains, every input on a tie cell")
+        if not spares:
+            problems.append(f"no spare flop matches {args.spares}")
     if missing:
         problems.append(f"{len(missing)} scan flops are on no chain, first {missing[0]}")
 
