@@ -65,6 +65,24 @@ hazel_cls_1.3,setup_slack_ns,0.003855
 hazel_cls_1.3,synth_cells,22026
 hazel_cls_1.3,timed_endpoints,32278
 hazel_cls_1.3,wire_length_um,715882
+hazel_cls_1.4,bench_latency_cycles,11
+hazel_cls_1.4,bench_lookup_mpps,900
+hazel_cls_1.4,cell_area_um2,4786.91
+hazel_cls_1.4,cell_power_mw,13.0857
+hazel_cls_1.4,clock_network_mw,2.85484
+hazel_cls_1.4,core_area_um2,52303.2
+hazel_cls_1.4,die_area_um2,55566.4
+hazel_cls_1.4,excepted_endpoints,2176
+hazel_cls_1.4,exceptions,10
+hazel_cls_1.4,hold_slack_ns,0.015193
+hazel_cls_1.4,leakage_mw,2.75326
+hazel_cls_1.4,max_delays_ns,1
+hazel_cls_1.4,period_ns,1
+hazel_cls_1.4,power_mw,73.0634
+hazel_cls_1.4,setup_slack_ns,0.038019
+hazel_cls_1.4,synth_cells,21704
+hazel_cls_1.4,timed_endpoints,32278
+hazel_cls_1.4,wire_length_um,702966
 hazel_cls_s4,bench_latency_cycles,11
 hazel_cls_s4,bench_lookup_mpps,900
 hazel_cls_s4,cell_area_um2,3732.07
