@@ -443,6 +443,73 @@ main-21 the sign-off of 1.3 from a clean checkout (run record of 1.3, section Af
        release's boundaries, which pass on both RTLs; ``make e6-test-fault``, where 1.1's error path in the 1.3
        RTL fails the 1.3 boundaries at the keys two and three ahead.
 
+Review of the 1.4 plan
+----------------------
+
+Release 1.4 fixes erratum E6 in the 1.0 GHz grade as a functional ECO on release 1.2's routed layout, with spare cells
+in its base layers (Hazel-CLS architecture, section Release 1.4). The review read the requirements, the whole plan
+and the limits of 1.2 and 1.4, and worked each case below by hand. Run r14-1 is ``make signoff-1.4`` at commit
+``c767b70``, rec-1.4 the whole sign-off with ``--record`` on the same layout, and main-26 the sign-off of 1.4 from a
+clean checkout (run record of the 1.4 ECO; release record of 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - With release 1.1's design file, the ``rtl`` check compares the ECO netlist with 1.1's RTL register by
+       register. There the ``l1_*_q`` registers take ``err_l1_*`` directly, and the ten new flops have no
+       counterpart, so the check fails, and bench, coverage and mutants judge 1.1's RTL, not what 1.4 ships.
+     - high
+     - ``r14/design.json`` names 1.3's RTL as the build makes it from the locked patches, 1.1's locked bench and
+       ``core_clk`` at 1.0 ns.
+     - The ``rtl`` and ``equiv`` checks of r14-1, rec-1.4 and main-26 pass on the ECO netlist, ``equiv`` against the
+       synthesis of 1.3's RTL at 1.0 ns (``make r14-synth``).
+   * - J2
+     - Copying the new registers' fan-in cones from 1.3's synthesis rebuilds the first-level SEC-DED decoder beside
+       the commit unit, loads 39 memory read nets of rank 3, and costs about 0.1 mW, three times the 35 uW headroom.
+     - high
+     - Flops go onto the existing nets: each ``l1_*_d`` takes the data net of 1.2's ``l1_*_q``, and each ``l1_*_q``
+       takes its ``l1_*_d`` behind the same reset gating, all found by register name.
+     - The ECO's own cell list: 10 flops, 11 gates and 6 hold buffers, with no cone copied; the ``equiv`` check
+       against 1.3's synthesis; rec-1.4's standard-cell power of 13.086 mW (run record of the 1.4 ECO).
+   * - J3
+     - The frozen check fails an exception that matches no change. Added logic, hold buffers, tie cells and spare
+       gates are not changes of start cells, and a leaf buffer that gains sinks is not a change under
+       ``clock_tree`` or ``placement``, so listing any of them fails sign-off.
+     - medium
+     - The exceptions list only the new registers and the spare flops, which the check reports as added clock sinks.
+       The leaf buffers that gain sinks are named in the reason, and added cells are counted from ``cells_added``.
+     - The ``frozen`` check of r14-1, rec-1.4 and main-26: 7 of 7 items, 365 cells added, none removed, resized or
+       moved, 124 nets rerouted. The first full layout, with only the new registers listed, failed on the 78 spare
+       flops (run r14-a).
+   * - J4
+     - 1.1's design file's ``ecc`` seed misses E6 in sign-off's simulator. Bench, gate-level runs and mutants never
+       reach E6, and a fault that removes the fix passes both equivalence checks, which are built from the same
+       inputs.
+     - medium
+     - A twelfth run, ``+test=ecc +seed=42``, meets E6 in sign-off's simulator at 1.0 GHz. It is shown by sign-off's
+       bench check failing on 1.1's RTL with the E6 mismatch. The fix-removal fault then fails the bench, and the
+       error-order test stays as the deterministic check.
+     - ``make r14-seed-1.1``: on 1.1's RTL only the seed-42 run fails, with "read 048 gave 00000303, expected
+       00016805"; ``make r14-seed-1.1-bad``; the faults check of r14-1, rec-1.4 and main-26, which catches
+       ``e6_fix_removed`` on that run and ``e6_fix_removed_order`` with the error-order test.
+   * - J5
+     - 1.2's threshold recovery already raised every cell with setup slack above its 30 ps floor. Running it again
+       finds almost nothing, going below the floor leaves no room for the layout timer's optimism of up to 9.7 ps,
+       and any swap on 1.2's cells changes paths and views that the chip has closed against.
+     - medium
+     - Budget the fix's power before the ECO, take any saving from the ECO's own cells, and list a miss rather than
+       touch 1.2's cells.
+     - The budget of 11.7 uW beside rec-1.4's measured 20.2 uW by group (``make compare-power-1.4``). 13.086 mW
+       meets the goal, so no saving was needed and no start cell was resized. The budget missed the free-running
+       clock of the new flops (1.53 uW each, against 1.2's mean of 0.84) and the two leaf buffers (2.8 uW).
+
 Surviving mutants
 -----------------
 

@@ -793,6 +793,55 @@ corner's Liberty written in a session of its own. The LEF has the pin order and 
 ``check_views.py`` holds it to. The Liberty views are corrected and compared as described in Timing views above, at
 909 ps.
 
+Release 1.4
+-----------
+
+Release 1.4 is the 1.0 GHz block without erratum E6, and it replaces release 1.2 in place. It is 1.2's routed layout
+with a functional ECO, so its outline, ports, pin places, pin order, macro places, power grid, clock trees, scan pins
+and all routing away from the fix are 1.2's. Everything in this guide that holds for 1.2 holds for 1.4 unless this
+section says otherwise. The figures below come from run rec-1.4 (Hazel-CLS release notes, section Release 1.4).
+
+Timing
+~~~~~~
+
+Use the constraints in ``constraints`` (those of 1.0 and 1.2) or the ``func.sdc`` and ``shift.sdc`` of the 1.4 views.
+Setup at SS is +38.0 ps on 1.2's own worst path, and every port path keeps 1.2's timing. The worst hold slack at FF is
++15.2 ps, on a new scan path between two flops of the commit unit, against 1.2's +18.1 ps, so at least 9 ps remain
+once flat timing at the top has taken its 4 to 6 ps. The registers on ``core_clk`` port paths arrive at a mean of
+291.1 ps with a spread of 29.3 ps at SS and 170.0 ps with 14.2 ps at FF, as in 1.2 (``make report-targets``).
+
+Function and scan
+~~~~~~~~~~~~~~~~~
+
+The error counts and the log take a first-level error one cycle later than 1.2 does, as in release 1.3. A clear-error
+drops the first-level error of the key three ahead of its slot, where 1.2 drops the key two ahead, and a counter read
+includes first-level errors of keys four or more ahead (Hazel-CLS interface, section Errors of keys in flight).
+Chains 2 to 6 hold two more flops each, 413 to 416 flops in the core chains, and the longest chain is still 565 flops
+on ``hclk``, so the shift length is unchanged.
+
+Power
+~~~~~
+
+Standard-cell power at the workload is 13.086 mW, 21 uW above 1.2's, and power with the memories 73.1 mW. Budget the
+chip's supply as for 1.2.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers hold 26 groups of 14 spare cells each: three scan flops, one NAND2, two NOR2, one AOI22, one AO22, three
+inverters and one buffer, all RVT, with a tie-low cell that holds every spare input and an open tie-high cell. Most
+groups lie in the south band, about 30 um apart, and the rest about 70 um apart over the lane and bank channels. A
+later fix of up to about a dozen gates and a few flops can be made in metal alone. The spares are named ``spare_*``,
+and ``build/r14/pnr/reports/spares.txt`` gives each group's place. The spare flops are on no clock and no chain: a fix
+that uses one connects its clock pin to the nearest leaf of the right clock. Do not remove the spares or their tie
+cells in your own ECOs.
+
+Views
+~~~~~
+
+``make views-1.4`` writes 1.4's views into ``build/r14/views`` from its own layout and 1.0's mode constraints. The
+LEF has the pin order and pin places of 1.0's views, which ``check_views.py`` holds it to.
+
 Derivative S4
 -------------
 

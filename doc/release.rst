@@ -1,6 +1,129 @@
 Hazel-CLS release notes
 =======================
 
+Release 1.4, erratum E6 fixed at 1.0 GHz
+----------------------------------------
+
+Release 1.4 is the 1.0 GHz slice that replaces release 1.2 in place. It has release 1.3's function, so it has no
+erratum E6, and it is made as a functional ECO on 1.2's routed layout. Ports, pin places, pin order, outline, macro
+places, power grid, placement, clock trees, scan pins and routing are 1.2's, except for the fix's cells, the spare
+cells and the nets that they touch. Its base layers carry 26 groups of spare cells for a later fix in metal alone.
+Release 1.4 is the commit that adds these notes; its sign-off runs and the commit they were made on are in the
+release record of 1.4 (``runs/release_1.4.rst``), and the ECO's record is ``runs/eco_1.4.rst``.
+
+What differs from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Erratum E6 is fixed, with the same RTL as release 1.3 (``r13/rtl.patch``). Uncorrectable errors of several tables
+  in one cycle are logged oldest key first.
+- The first-level error reaches the counts and the log one cycle later, as in 1.3. A clear-error now drops the
+  first-level error of the key three ahead of its slot instead of two ahead. The key two ahead is counted and logged,
+  and sets STATUS.ERROR. A counter read includes first-level errors of keys four or more ahead instead of three
+  (Hazel-CLS interface, section Errors of keys in flight). Second-level and leaf errors keep 1.2's boundaries.
+- Ten flops (``u_commit.l1_corr_d``, ``l1_unc_d`` and ``l1_addr_d[7:0]``), eleven gates and six hold buffers lie
+  beside the commit unit's error registers. The flops hang on the leaves ``clkbuf_leaf_40_core_clk`` and
+  ``clkbuf_leaf_41_core_clk``, and chains 2 to 6 are two flops longer (413 to 416 flops). The scan pins and the
+  chains' order of clocks are unchanged.
+- The worst hold path at FF is a new scan path into ``u_commit.l1_addr_d[2]``, at +15.2 ps against 1.2's +18.1 ps.
+  Setup at SS is 1.2's +38.0 ps, on 1.2's own path.
+- 364 spare cells take 50.0 um2 (section Spare cells for integration).
+
+Spare cells for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 26 groups holds 14 cells, all RVT:
+
+- three SDFHx1 flops, one NAND2x1, two NOR2x1, one AOI22x1, one AO22x1 (the kit has no two-input multiplexer),
+  three INVx1 and one BUFx2;
+- one TIELOx1 cell, which holds every spare input, and one TIEHIx1 cell, left open.
+
+The groups sit on a grid of 31.1 x 29.3 um over the south band (18 groups) and 70.0 x 64.2 um over the rest of the
+core (8 groups); ``build/r14/pnr/reports/spares.txt`` lists their places. The spare flops have every input on the
+tie-low net and no clock. A fix that uses one connects its clock pin to the nearest leaf net of the right clock and
+joins it to a chain or leaves its scan pins tied. The cells and tie nets are marked untouchable in the database: a
+fix must release that mark before it reconnects them. ``make metal-trial`` shows one such change in metal alone, and
+sign-off's frozen check with ``base_layers`` kept passes on it.
+
+Building 1.4
+~~~~~~~~~~~~
+
+1.4 builds from the same checkout as the other releases, under ``build/r14``. It starts from release 1.2's routed
+layout as main builds it, and the ECO repeats exactly at 4 threads, which ``R14_THREADS`` fixes.
+
+.. code-block:: sh
+
+   make signoff-1.4                    # 1.2's layout, the ECO, sign-off and own checks
+   signoff run signoff/hazel_cls_1.4.toml --release --out build/signoff/release_1.4
+   make views-1.4 VIEWS_RUN=rel-1.4    # 1.4 views in build/r14/views, after 1.0's
+   make e6-test-1.4                    # error order on 1.3's RTL and on 1.4's routed netlist at 1.0 GHz
+   make metal-trial metal-trial-frozen # trial metal-only change on the spares, not a release
+
+Figures
+~~~~~~~
+
+From run rec-1.4, beside release 1.2's from run main-9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Goal
+     - Release 1.2
+     - Release 1.4
+   * - Core clock at SS
+     - 1.0 GHz, setup slack at least +20 ps
+     - +38.0 ps (TT +156.8, FF +194.9)
+     - +38.0 ps (TT +155.2, FF +194.6)
+   * - Hold at FF, TT and SS
+     - slack at least +6 ps
+     - +18.1, +32.9 and +54.3 ps
+     - +15.2, +30.7 and +53.6 ps
+   * - Scan shift at 100 MHz
+     - slack at least 0
+     - +552.2 ps setup at SS
+     - +552.2 ps setup at SS; all 16 chains shift
+   * - Placed cells
+     - at most 31,500
+     - 28,703
+     - 29,094, of which 364 spare cells
+   * - Cell area
+     - at most 4,830 um2
+     - 4,732.3 um2
+     - 4,786.9 um2, of which 50.0 um2 spare cells
+   * - Standard-cell power at the workload
+     - at most 13.1 mW
+     - 13.065 mW
+     - 13.086 mW
+   * - Clock network power, leakage with the memories
+     - recorded
+     - 2.852 mW, 2.753 mW
+     - 2.855 mW, 2.753 mW
+   * - Hold buffers, SLVT share (own targets)
+     - at most 2,900 and 17.2%
+     - 1,568, 13.06%
+     - 1,574, 12.88%
+   * - Latency and sustained lookups
+     - 11 cycles, at least 892.9 Mpps
+     - 11 cycles, 900 Mpps
+     - 11 cycles, 900 Mpps
+   * - Static IR drop
+     - 3% per rail
+     - 1.26%
+     - 1.26%
+   * - Power at the workload
+     - estimate only
+     - 73.0 mW, of which 60.0 mW in the memories
+     - 73.1 mW, of which 60.0 mW in the memories
+
+Open and unchecked in 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The fix's power budget of 11.7 uW took 1.2's mean flop power, which includes gated flops. The fix measured
+  20.2 uW, and 1.4 meets its goal with 14 uW to spare.
+- No metal-only change with a spare flop has been routed or timed. The trial used one spare inverter.
+- DRC ran on the sign-off command's sample of windows, the memories have no layout, the kit has no antenna rules,
+  IR drop is fed over all M9 pins, and the memories have typical-only Liberty, as for the earlier releases.
+
 Release 1.3, the 1.1 GHz grade
 ------------------------------
 
@@ -420,7 +543,7 @@ Errata of release 1.0
 
 The review of the 1.1 change found two faults of release 1.0 in the command handshake across the clock crossing. Both
 need a fabric reset while the core is running. The runs of release 1.3 found a third, E6, in the error log, which
-releases 1.0, 1.1, 1.2 and S4 keep and release 1.3 fixes. Each is shown failing on 1.0's RTL by a target that passes
+releases 1.0, 1.1, 1.2 and S4 keep and releases 1.3 and 1.4 fix. Each is shown failing on 1.0's RTL by a target that passes
 only if it fails there with the bench's own message.
 
 .. list-table::
@@ -453,8 +576,9 @@ only if it fails there with the bench's own message.
        logs the oldest key's access first. Lookups and counts are not affected. Found in the 1.3 runs, and numbered
        after the review findings E3 to E5 of the 1.1 change.
      - ``make eco-sim-e6-1.0`` and ``make eco-sim-e6-1.1``: the ``ecc`` run at seed 23, "read 048 gave 00000303,
-       expected 00019005"; ``make e6-test-1.1``: three same-cycle cases
-     - open in 1.0 to 1.2 and S4, fixed in 1.3
+       expected 00019005"; ``make e6-test-1.1``: three same-cycle cases; ``make r14-seed-1.1``: sign-off's
+       ``ecc`` run at seed 42, "read 048 gave 00000303, expected 00016805"
+     - open in 1.0 to 1.2 and S4, fixed in 1.3 and 1.4
 
 Building each release
 ~~~~~~~~~~~~~~~~~~~~~

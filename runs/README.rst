@@ -385,12 +385,67 @@ figure rests on the macros' typical-only view with a 10% derate, so it is an est
      - 0
      - 
      - ``release_1.3.rst``
+   * - r14-a
+     - 6
+     - first full layout of the 1.4 ECO (``make layout-1.4``), trial configuration with every check but the bench,
+       coverage, mutants, faults and record; frozen failed on the 78 spare flops as added clock sinks
+     - +0.038
+     - 0
+     - +0.015 (FF)
+     - 0
+     - 0
+     - 53.9% (flow)
+     - ``eco_1.4.rst``
+   * - r14-1
+     - 6
+     - ``make signoff-1.4`` at ``c767b70``: 30 passed, record not yet written; the own checks' chain trace failed on
+       the spare flops off the chains, and the trace now accepts spares with every input tied
+     - +0.038
+     - 0
+     - +0.015 (FF)
+     - 0
+     - 0
+     - 53.9% (flow)
+     - ``eco_1.4.rst``
+   * - rec-1.4
+     - 6
+     - whole sign-off of 1.4 with ``--record`` on the same layout
+     - +0.038
+     - 0
+     - +0.015 (FF)
+     - 0
+     - 0
+     - 53.9% (flow)
+     - ``eco_1.4.rst``
+   * - r12-power, r12-slack
+     - 6
+     - 1.2's power and slack checks alone, for the comparison with 1.4
+     - +0.038
+     - 0
+     - +0.018 (FF)
+     - 
+     - 
+     - 
+     - ``eco_1.4.rst``
+   * - metal-trial
+     - 6
+     - trial metal-only change on 1.4's routed layout, ``--only frozen`` with ``base_layers`` kept: 5 of 5 items, 0
+       cells changed, 3 nets rerouted
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - ``eco_1.4.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command records (renewed by main-5 for 1.0, by eco-rec for 1.1 and
-by rec-1.2 for 1.2, written by rec-s4 for S4, and by rec-1.3 and renewed by rec-1.3b for release 1.3). ``power_1.2.rst`` records the attribution, the levers and the final figures of release 1.2, and
+by rec-1.2 for 1.2, written by rec-s4 for S4, by rec-1.3 and renewed by rec-1.3b for release 1.3, and written by rec-1.4 for release 1.4). ``power_1.2.rst`` records the attribution, the levers and the final figures of release 1.2, and
 ``release_1.2.rst`` its clean-checkout runs. ``s4.rst`` records derivative S4 and ``release_s4.rst`` its clean-checkout
 runs. ``speed_1.3.rst`` records release 1.3 and ``release_1.3.rst`` its clean-checkout runs, and ``layout_1.3.png``
-is its routed layout (``make runs-pictures-1.3``). ``layout_s4.png``, ``s4_floorplan.png``, ``s4_placement.png`` and ``s4_first_level.png`` are copies of the S4
+is its routed layout (``make runs-pictures-1.3``). ``eco_1.4.rst`` records the functional ECO of release 1.4 and
+``release_1.4.rst`` its clean-checkout runs, and ``layout_1.4.png`` is its routed layout with the spare groups and the
+fix marked (``make runs-pictures-1.4``). ``layout_s4.png``, ``s4_floorplan.png``, ``s4_placement.png`` and ``s4_first_level.png`` are copies of the S4
 pictures that ``make runs-pictures-s4`` writes from the build.
 ``workload.rst`` and ``withdrawn.rst`` record the two results of the memory change, and ``errata.rst`` shows E1 and E2
 failing on 1.0's RTL and passing on 1.1's. ``eco_1.1.rst`` records the functional ECO of release 1.1, and ``layout.png``
