@@ -138,9 +138,9 @@ TT     +156.8 / +155.2 ps    +32.9 / +30.7 ps      +705.9 / +705.9 ps    +32.9 /
 FF     +194.9 / +194.6 ps    +18.1 / +15.2 ps      +794.1 / +794.1 ps    +18.1 / +15.2 ps
 ====== ===================== ===================== ===================== =====================
 
-**Setup.** The worst path at SS is 1.2's own and is unchanged. At TT the worst path is also 1.2's, ``u_commit.rd_stat[2]``
-into ``u_ahb_slave.readback_status[2]``, and it is 1.6 ps slower. Both reserves of 1.2 hold: setup at least +20 ps and
-hold at least +6 ps.
+**Setup.** The worst path at SS is 1.2's own and is unchanged. At TT the worst path is also 1.2's,
+``u_commit.rd_stat[2]`` into ``u_ahb_slave.readback_status[2]``, and it is 1.6 ps slower. Both reserves of 1.2
+hold: setup at least +20 ps and hold at least +6 ps.
 
 **Hold.** The worst hold path at FF is new. It is the scan path from ``u_commit.l1_cmd_addr[5]`` into the SI pin of
 ``u_commit.l1_addr_d[2]``, with the capturing leaf ``clkbuf_leaf_41_core_clk`` 3 ps later than the launching one, at
@@ -234,8 +234,8 @@ younger key's error. That is E6. The same run passes on 1.3's RTL.
 ``make r14-seed-1.1-bad`` shows the seed verdict failing on 1.3's bench report, and the design comparison failing on
 a design file with another seed.
 
-The twelve runs took 15.5 s together in rec-1.4's bench check (15.1 s in r14-1), against the bench's 40 s. The failing trial on 1.1's
-RTL took 16.3 s.
+The twelve runs took 15.5 s together in rec-1.4's bench check (15.1 s in r14-1), against the bench's 40 s. The
+failing trial on 1.1's RTL took 16.3 s.
 
 Both E6 faults of the 1.4 sign-off take the fix out of the RTL that the design file names, and both were caught in
 r14-1 and rec-1.4:
