@@ -565,6 +565,29 @@ The first sign-off of 1.3 (run main-16) left two items that no layout closes, an
 1.3 was then synthesized and laid out again with the same settings (run record of 1.3, section After the first
 sign-off).
 
+Release 1.4, erratum E6 fixed at 1.0 GHz
+----------------------------------------
+
+Release 1.4 takes release 1.3's RTL, which fixes erratum E6, into the 1.0 GHz grade without laying the block out
+again. It is a functional ECO on release 1.2's routed layout, so every path outside the error registers keeps the
+timing that a chip closed against 1.2 has, and it adds spare cells to the base layers for the next fix.
+
+- Design file ``r14/design.json``: 1.3's RTL from the locked patches, 1.1's bench at 1.0 ns, and 1.1's eleven runs
+  plus the ``ecc`` test at seed 42, the first seed at which sign-off's own simulator meets E6 on 1.1's RTL.
+- The fix is a one-cycle delay on ten register inputs. Ten flops go onto the data nets of ``u_commit.l1_*_q``, and
+  each ``l1_*_q`` then takes its flop's output through an inverter, or through a NOR2 with the core reset where the
+  RTL resets it. No cone is copied, and the equivalence check proves the result against 1.3's synthesis at 1.0 ns.
+- The new flops hang on the leaves of the registers that they feed and join the nearest core chains, two at most to a
+  chain. Every 1.2 cell is locked, repair touches only the new nets, and the touched nets are routed again.
+- Power is budgeted before the ECO against 1.2's 35 uW of headroom. Any saving would come from the ECO's own cells,
+  never from 1.2's, whose threshold recovery already went to its 30 ps floor.
+- One spare group follows the functions that the block's two fixes needed: three flops, a NAND2, two NOR2, an
+  AOI22, an AO22, three inverters and a buffer, all RVT, with a tie-low and a tie-high cell. Groups lie on a grid of
+  about 30 um over the south band, where the command, commit, error and result logic lies, and about 70 um
+  elsewhere, for about 1% of 1.2's cell area.
+
+The settings of the layout are 1.2's, and the ECO runs at four threads (``flow/hazel_cls/eco_1.4.tcl``).
+
 Sign-off
 --------
 
