@@ -44,7 +44,8 @@ VIEWS_ENV := $(PNR_ENV) VIEWS_PNR_DIR=$(VIEWS_PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) VI
     VIEWS_MODEL_SETTINGS=$(VIEWS_MODEL_SETTINGS) VIEWS_SDC_DIR=$(VIEWS_SDC_DIR)
 VIEWS_CHECK_ENV := RELEASE=$(RELEASE) VIEWS_LIB_DIR=$(VIEWS_LIB_DIR) DESIGN=$(DESIGN)
 
-.PHONY: views views-check views-slack views-liberty views-bad views-1.1 views-1.2 views-s4 views-1.3
+.PHONY: views views-check views-slack views-slack-check views-liberty views-bad views-1.1 views-1.2 views-s4 views-1.3 \
+    views-1.4
 
 views: $(VIEWS_DIR)/done
 
@@ -68,25 +69,35 @@ $(VIEWS_LIB_DIR)/done:
 # Check a views folder: files, abstract, layout, then each mode's constraints in a fresh timer
 # The pin order must equal the reference with the pin places (VIEWS_PIN_ORDER_KEEP=places), or in order,
 # edge and layer alone (order), for a layout on an outline of its own.
+# Each corner's constraints are timed at their corner and their slacks recorded. The constraints for all
+# corners together are read at SS for errors and unconstrained endpoints only.
 # Usage: $(call views_check,FOLDER)
 define views_check
 	$(PYTHON) scripts/check_views.py $(1) $(DESIGN) $(RELEASE) \
 	    $(if $(VIEWS_PIN_ORDER_REFERENCE),$(VIEWS_PIN_ORDER_REFERENCE) $(VIEWS_PIN_ORDER_KEEP))
 	@rm -f $(1)/logs/timing.tsv
-	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
-	    log=$(1)/logs/timing_$${mode}_$${corner}.log; \
-	    $(VIEWS_CHECK_ENV) VIEWS_DIR=$(1) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_RECORD=$(1)/logs/timing.tsv \
+	@check() { \
+	    log=$(1)/logs/timing_$${3%.sdc}.log; \
+	    $(VIEWS_CHECK_ENV) VIEWS_DIR=$(1) VIEW_MODE=$$1 VIEW_CORNER=$$2 VIEW_SDC=$$3 VIEW_RECORD=$$4 \
 	        $(VIEWS_TIMER) scripts/check_view_timing.tcl > $$log 2>&1; \
 	    status=$$?; \
 	    grep '^check_view_timing: ' $$log | tail -n 1; \
 	    grep -q '^check_view_timing: PASS' $$log && [ $$status -eq 0 ] || \
-	        { tail -n 5 $$log; echo "check_view_timing: FAIL: $$mode at $$corner, see $$log"; exit 1; }; \
-	done; done
+	        { tail -n 5 $$log; echo "check_view_timing: FAIL: $$3 at $$2, see $$log"; exit 1; }; \
+	}; \
+	for mode in $(VIEWS_MODES); do \
+	    for corner in $(VIEWS_CORNERS); do \
+	        check $$mode $$corner $${mode}_$$corner.sdc $(1)/logs/timing.tsv || exit 1; \
+	    done; \
+	    check $$mode SS $$mode.sdc "" || exit 1; \
+	done
 endef
 
-# Extract again and write the constraints in the open tools, each corner's Liberty in a session of
-# its own (with several corners loaded, every view gets the slow corner's clock-to-output), and the
-# abstract, pin order and copies in the slow session.
+# Extract again and write the constraints in the open tools, and each corner's constraints and Liberty
+# in sessions of their own, as sign-off times each corner alone. With several corners loaded, the
+# reference register of the port budgets is the one nearest the mean at every corner, not at each, and
+# every Liberty view gets the slow corner's clock-to-output. The abstract, pin order and copies come
+# from the slow session.
 # Each timing model gets the derates of the function constraints on its clock-to-output arcs, which
 # the model writer leaves out, and the outputs that the open timer lumps are moved toward the lumped
 # load, as the Liberty session lists them, before it becomes the view.
@@ -105,9 +116,10 @@ $(VIEWS_DIR)/done: $(VIEWS_DIR)_settings.txt $(VIEWS_LIB_DIR)/done $(VIEWS_LAYOU
 	    grep -E '^(views|derate_view_liberty): ' $$log || true; \
 	}; \
 	run parasitics VIEW_TASK=parasitics $(VIEWS_OPENROAD) $(PNR_SCRIPTS)/views.tcl && \
-	for mode in $(VIEWS_MODES); do \
-	    run constraints_$$mode VIEW_TASK=constraints VIEW_MODE=$$mode $(VIEWS_OPENROAD) $(PNR_SCRIPTS)/views.tcl || exit 1; \
-	done && \
+	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS) all; do \
+	    run constraints_$${mode}_$$corner VIEW_TASK=constraints VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	        $(VIEWS_OPENROAD) $(PNR_SCRIPTS)/views.tcl || exit 1; \
+	done; done && \
 	for corner in $(VIEWS_CORNERS); do \
 	    run liberty_$$corner VIEW_TASK=liberty VIEW_CORNER=$$corner $(PNR_RUN) $(PNR_SCRIPTS)/views.tcl || exit 1; \
 	    run derate_$$corner $(PYTHON) scripts/derate_view_liberty.py $(VIEWS_DIR)/logs/$(DESIGN)_$${corner}_model.lib \
@@ -121,9 +133,14 @@ $(VIEWS_DIR)/done: $(VIEWS_DIR)_settings.txt $(VIEWS_LIB_DIR)/done $(VIEWS_LAYOU
 views-check: $(VIEWS_LIB_DIR)/done
 	$(call views_check,$(VIEWS_DIR))
 
-# Compare the fresh timer's slacks with the sign-off figures of the same layout
+# Compare the fresh timer's slacks with the sign-off figures of the same layout, and each corner's
+# reference registers with those of the constraints that sign-off read at that corner
 views-slack: $(VIEWS_DIR)/done
-	$(PYTHON) scripts/compare_view_slack.py $(VIEWS_DIR)/logs/timing.tsv $(VIEWS_SIGNOFF_REPORT) $(VIEWS_TOLERANCE_PS)
+	$(PYTHON) scripts/compare_view_slack.py $(VIEWS_DIR) $(VIEWS_SIGNOFF_REPORT) $(VIEWS_TOLERANCE_PS)
+
+# Compare them again without rebuilding the views
+views-slack-check:
+	$(PYTHON) scripts/compare_view_slack.py $(VIEWS_DIR) $(VIEWS_SIGNOFF_REPORT) $(VIEWS_TOLERANCE_PS)
 
 # Compare each Liberty view with a fresh timer on the view netlist, parasitics and constraints
 views-liberty: $(VIEWS_LIB_DIR)/done
@@ -196,3 +213,12 @@ VIEWS_R13 = VIEWS_PNR_DIR=$(R13_PNR_DIR) VIEWS_DIR=$(R13_BUILD)/views VIEWS_SDC_
 views-1.3: $(BUILD)/views/done
 	$(MAKE) --no-print-directory views views-slack $(VIEWS_R13)
 	$(MAKE) --no-print-directory views-liberty $(VIEWS_R13)
+
+# Make the views of release 1.4 from its own layout, held to the pin order of 1.0's views
+# Usage: make views-1.4 VIEWS_RUN=NAME
+VIEWS_R14 := VIEWS_PNR_DIR=$(BUILD)/r14/pnr VIEWS_DIR=$(BUILD)/r14/views \
+    VIEWS_SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_1.4/report.json VIEWS_PIN_ORDER_REFERENCE=$(BUILD)/views/pin_order.txt
+
+views-1.4: $(BUILD)/views/done
+	$(MAKE) --no-print-directory views views-slack $(VIEWS_R14)
+	$(MAKE) --no-print-directory views-liberty $(VIEWS_R14)

@@ -14,6 +14,7 @@ set lib_dir [setting VIEWS_LIB_DIR /opt/orfs/flow/platforms/asap7/lib/NLDM]
 set release [setting RELEASE build/release]
 set corner [setting VIEW_CORNER ""]
 set mode [setting VIEW_MODE ""]
+set sdc [setting VIEW_SDC ""]
 set record [setting VIEW_RECORD ""]
 set name "check_view_timing"
 
@@ -23,12 +24,12 @@ proc fail {text} {
     exit 1
 }
 
-if {$corner ni {SS TT FF} || $mode eq "" || $record eq ""} {
-    fail "VIEW_CORNER (SS, TT or FF), VIEW_MODE and VIEW_RECORD must be set"
+if {$corner ni {SS TT FF} || $mode eq "" || $sdc eq ""} {
+    fail "VIEW_CORNER (SS, TT or FF), VIEW_MODE and VIEW_SDC must be set"
 }
 set netlist $views_dir/$design.v
 set parasitics $views_dir/$design.spef
-set constraints $views_dir/$mode.sdc
+set constraints $views_dir/$sdc
 foreach file [list $netlist $parasitics $constraints] {
     if {![file isfile $file] || [file size $file] == 0} {
         fail "$file missing or empty"
@@ -36,7 +37,7 @@ foreach file [list $netlist $parasitics $constraints] {
 }
 
 # Read the kit at this corner, the memory release, the netlist and its parasitics
-puts "$name: $mode at $corner"
+puts "$name: $mode at $corner from $constraints"
 source [file join [file dirname [info script]] view_design.tcl]
 read_view_design $name $corner $lib_dir $release $design $netlist $parasitics
 
@@ -102,13 +103,15 @@ if {[llength $lines] > 0} {
 }
 puts "$name: no unconstrained endpoint"
 
-# Record the worst slacks
+# Record the worst slacks where asked
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 if {abs($setup) > 1e6 || abs($hold) > 1e6} {
     fail "no timed path in $mode at $corner"
 }
-set handle [open $record a]
-puts $handle [format "%s\t%s\t%.6f\t%.6f" $mode $corner $setup $hold]
-close $handle
-puts [format "%s: PASS: %s at %s setup %.4f ns hold %.4f ns" $name $mode $corner $setup $hold]
+if {$record ne ""} {
+    set handle [open $record a]
+    puts $handle [format "%s\t%s\t%.6f\t%.6f" $mode $corner $setup $hold]
+    close $handle
+}
+puts [format "%s: PASS: %s at %s setup %.4f ns hold %.4f ns" $name $sdc $corner $setup $hold]

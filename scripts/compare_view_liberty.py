@@ -277,7 +277,7 @@ def run_corner(corner, views_dir, design, timer, environment, clock_slew, data_s
     print("%s: %s at %g ps on the clocks, %g ps on the inputs and %g fF on the outputs" % (
         NAME, liberty, clock_slew, data_slew, load))
     arcs, capacitance, port_load = liberty_arcs(liberty, design, clock_slew, data_slew, load)
-    clocks = port_clocks(os.path.join(views_dir, "func.sdc"))
+    clocks = port_clocks(os.path.join(views_dir, "func_%s.sdc" % corner))
     for port in sorted(port for port in port_load if abs(port_load[port] - load) > 1e-9):
         print("%s: %s at %s compared at %g fF, the largest load that every one of its tables holds" % (
             NAME, port, corner, port_load[port]))

@@ -26,7 +26,7 @@ if {$corner ni {SS TT FF} || $points eq "" || $record eq ""} {
 }
 set netlist $views_dir/$design.v
 set parasitics $views_dir/$design.spef
-set constraints $views_dir/func.sdc
+set constraints $views_dir/func_$corner.sdc
 foreach file [list $netlist $parasitics $constraints $points] {
     if {![file isfile $file] || [file size $file] == 0} {
         fail "$file missing or empty"

@@ -57,6 +57,8 @@ lines = [
     "note hazel_cls.spef is extracted again from final.def by the open extractor with the platform's via resistance",
     "note hazel_cls.lef gives the clock pins USE CLOCK, where the routed database has them as signals",
     "note the Liberty views describe function mode only, without the bounds of the clock crossings",
+    "note func_CORNER.sdc and shift_CORNER.sdc are for a timer with that corner alone and count the port budgets from "
+    "that corner's reference registers, while func.sdc and shift.sdc are for the three corners loaded together",
     "note the clock-to-output arcs of the Liberty views carry the derates of the function constraints, scaled in after "
     "the timing model was written",
     "",

@@ -15,8 +15,8 @@ file mkdir $views_dir
 if {$task ni {parasitics constraints liberty}} {
     error "views: VIEW_TASK must be parasitics, constraints or liberty, not '$task'"
 }
-if {$corner ni $corners} {
-    error "views: VIEW_CORNER must be SS, TT or FF, not '$corner'"
+if {$corner ni $corners && !($task eq "constraints" && $corner eq "all")} {
+    error "views: VIEW_CORNER must be SS, TT or FF (or all for constraints), not '$corner'"
 }
 
 proc read_abstracts {} {
@@ -78,22 +78,30 @@ if {$task eq "parasitics"} {
 }
 
 # Write the constraints of one mode with the clock arrival resolved
-# The port budgets count from the registers' mean clock arrival, which the sign-off SDC helper finds
-# in the timed layout. Written back from a session with all corners loaded, each budget names the
-# reference register that lies nearest that mean at every corner, and the helper is no longer needed.
+# The sign-off SDC procedure counts the port budgets from the register nearest the mean clock arrival at
+# the one corner that sign-off loads, and at every corner where several are loaded. Each corner's
+# constraints are therefore written in a session with that corner alone, and VIEW_CORNER=all writes
+# the mode's constraints for a timer that loads the three together.
 if {$task eq "constraints"} {
     read_abstracts
-    define_corners {*}$corners
-    foreach name $corners {
-        read_corner $name -corner $name
+    if {$corner eq "all"} {
+        define_corners {*}$corners
+        foreach name $corners {
+            read_corner $name -corner $name
+        }
+        set scope "SS, TT and FF together"
+        set constraints $views_dir/$mode.sdc
+    } else {
+        read_corner $corner
+        set scope $corner
+        set constraints $views_dir/${mode}_$corner.sdc
     }
     read_def $layout_dir/final.def
     read_spef $parasitics
     set ::clock_tree_built 1
     read_sdc $sdc_dir/$mode.sdc
-    puts "views: timed $mode from $sdc_dir/$mode.sdc at [join $corners {, }]"
+    puts "views: timed $mode from $sdc_dir/$mode.sdc at $scope"
 
-    set constraints $views_dir/$mode.sdc
     set scratch $constraints.tmp
     write_sdc -no_timestamp -digits 4 $scratch
     set handle [open $scratch]
@@ -109,12 +117,12 @@ if {$task eq "constraints"} {
         error "views: $mode constraints name no reference pin for the clock arrival"
     }
     set handle [open $constraints w]
-    puts $handle "# Hazel-CLS $mode mode constraints (ps, fF), written from the routed layout"
+    puts $handle "# Hazel-CLS $mode mode constraints at $scope (ps, fF), written from the routed layout"
     puts $handle "set_units -time ps -capacitance fF"
     puts -nonewline $handle $text
     close $handle
     foreach reference $references {
-        puts "views: $mode budgets count from $reference"
+        puts "views: $mode at $scope budgets count from $reference"
     }
     puts "views: wrote $constraints"
     exit
@@ -130,13 +138,14 @@ puts "views: loaded final at $corner"
 # Drop the driving cells from the function constraints
 # write_timing_model adds the clock port's driving cell to every arc, so the views are written
 # without any, and the chip's own drivers come in at the top.
-set model_sdc $views_dir/logs/func_model.sdc
-set source [open $views_dir/func.sdc]
+set function_sdc $views_dir/func_$corner.sdc
+set model_sdc $views_dir/logs/func_${corner}_model.sdc
+set source [open $function_sdc]
 set lines [split [read $source] \n]
 close $source
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if {[llength $kept] == [llength $lines]} {
-    error "views: $views_dir/func.sdc has no set_driving_cell line to drop"
+    error "views: $function_sdc has no set_driving_cell line to drop"
 }
 set target [open $model_sdc w]
 puts -nonewline $target [join $kept \n]
@@ -264,7 +273,7 @@ foreach line $lines {
     }
 }
 if {[llength $clock_ports] == 0} {
-    error "views: $views_dir/func.sdc creates no clock on a port"
+    error "views: $function_sdc creates no clock on a port"
 }
 foreach port [lsort -unique $clock_ports] {
     set bterm [$block findBTerm $port]
