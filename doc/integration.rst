@@ -36,8 +36,11 @@ function constraints without driving cells, so that no arc carries the clock por
      - routed netlist with the scan chains stitched
    * - ``hazel_cls.spef``
      - parasitics extracted again from the routed wires, with the same extractor and via resistance as sign-off
+   * - ``func_SS.sdc``, ``func_TT.sdc``, ``func_FF.sdc``, ``shift_SS.sdc``, ``shift_TT.sdc``, ``shift_FF.sdc``
+     - function and scan shift constraints of one corner each, in ps and fF, which need no procedure of the sign-off
+       command; load each with its corner alone, as sign-off does
    * - ``func.sdc``, ``shift.sdc``
-     - function and scan shift constraints in ps and fF, which need no procedure of the sign-off command
+     - the same constraints for a timer that loads the three corners together
    * - ``release_memories.tcl``
      - the memory release script
    * - ``manifest.txt``
@@ -52,9 +55,15 @@ fake memories have no layout. You must place their layout in these cells, or kee
 checks.
 
 The view constraints give every port budget against a reference clock pin, the register whose arrival lies nearest
-the mean arrival of its clock, as ``-reference_pin``. They read in a plain timer. ``make views`` reads the view
-netlist, SPEF and constraints in a fresh timer session at each corner, and ``make views-slack`` compares the slacks
-with sign-off's. For run main-5 every slack was within 1.5 ps of sign-off's.
+the mean arrival of its clock, as ``-reference_pin``. They read in a plain timer. That register depends on the corner,
+so each corner's constraints are written in a session with that corner alone, as sign-off reads its constraints, and
+name the register that sign-off takes there. Constraints written with the three corners loaded name the one register
+nearest the mean at all three, which put the 1.3 views' TT setup 2.14 ps away from sign-off's; ``func.sdc`` and
+``shift.sdc`` are such constraints. ``make views`` reads the view netlist, SPEF and each corner's constraints in a
+fresh timer session, and ``make views-slack`` compares the slacks and every budget's clock and reference register with
+sign-off's. The table below is from run main-5, with the constraints of one register for all corners; with the
+constraints of each corner every slack of releases 1.0 to 1.4 and S4 equals sign-off's to 0.01 ps (release record of
+1.4, section Views).
 
 .. list-table::
    :header-rows: 1

@@ -244,12 +244,12 @@ Open and unchecked in 1.3
 - The poll-gap-1 workload run does not catch ``command_ready`` one core cycle late, because the second command
   entry hides the cycle at 8.0 ns a write; ``make r13-fault-ready-gap1`` fails and is a listed miss. The poll-gap-2
   run catches it.
-- ``make views-1.3 VIEWS_RUN=rel-1.3b`` fails on the project's view-slack comparison: the views read the worst setup
-  at TT 2.14 ps better than sign-off, against a 2 ps bound, because the view constraints give the key inputs one
-  reference pin where sign-off's SDC procedure chooses one per corner. SS and FF agree within 0.54 ps. The Liberty
-  comparison, run alone on the same views, passed: 4,139 of 4,140 arcs within 2 ps at SS, TT and FF, and the late
-  output of ``hrdata[11]`` at SS 2.009 ps on the safe side, within the 3 ps that the ``hrdata`` outputs are allowed
-  there. The LEF's pin order equals 1.0's (run record "Sign-off of release 1.3 from a clean checkout").
+- At its release, ``make views-1.3 VIEWS_RUN=rel-1.3b`` failed on the project's view-slack comparison: the views read
+  the worst setup at TT 2.14 ps better than sign-off, against a 2 ps bound, because the view constraints gave the key
+  inputs one reference register chosen over three corners where sign-off's SDC procedure chooses one per corner. The
+  view writer now writes each corner's constraints with that corner alone, and 1.3's views, made again from the same
+  layout after the release, pass both comparisons with every slack equal to sign-off's (release record of 1.4,
+  section Views). 1.3's layout and sign-off are unchanged.
 - The bench applies 0.910 ns to ``core_clk``, because its 1 ps precision rounds the half period, and sign-off
   accepts that as within 1% of 0.909 ns.
 - DRC ran on the sign-off command's sample of windows, the memories have no layout, the kit has no antenna rules,

@@ -109,6 +109,11 @@ Liberty comparison, which ``make views-1.3`` runs after the slack comparison, wa
 One arc, the late output of ``hrdata[11]`` at SS, lies 2.009 ps on the safe side, within the 3 ps that the
 comparison allows the ``hrdata`` outputs on that side. The pin order of 1.3's LEF equals 1.0's.
 
+After the release the view writer was changed at the cause: each corner's constraints are now written with that
+corner alone, so that they name the reference register that sign-off takes there. 1.3's views were made again from
+the same layout on the clean build of release 1.4, and both comparisons passed (release record of 1.4, section
+Views). The miss above stays as the record of what 1.3 shipped with.
+
 First sign-off, main-16 to main-20
 ----------------------------------
 
