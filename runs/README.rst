@@ -438,6 +438,29 @@ figure rests on the macros' typical-only view with a 10% derate, so it is an est
      - 0
      - 
      - ``eco_1.4.rst``
+   * - main-26 to main-31
+     - 6
+     - ``make signoff-1.4``, ``make signoff-1.3``, ``make signoff``, ``make signoff-1.1``, ``make signoff-1.2`` and
+       ``make signoff-s4`` in one make call on a clean checkout of ``2dbb82c``, rel-1.4 (``--release``), the trials
+       and the views of 1.4 and 1.3 (at ``54d7303``) on the same build
+     - see the record
+     - 0
+     - see the record
+     - 0
+     - 0
+     - 
+     - ``release_1.4.rst``
+   * - views-r10, views-r11, views-r12, views-s4, views-r13
+     - 6
+     - sign-off timing alone on the layouts of 1.0, 1.1, 1.2, S4 and 1.3, for the views written once a corner, whose
+       slacks all equal sign-off's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1.4.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command records (renewed by main-5 for 1.0, by eco-rec for 1.1 and
 by rec-1.2 for 1.2, written by rec-s4 for S4, by rec-1.3 and renewed by rec-1.3b for release 1.3, and written by rec-1.4 for release 1.4). ``power_1.2.rst`` records the attribution, the levers and the final figures of release 1.2, and
