@@ -8,8 +8,9 @@ Release 1.4 is the 1.0 GHz slice that replaces release 1.2 in place. It has rele
 erratum E6, and it is made as a functional ECO on 1.2's routed layout. Ports, pin places, pin order, outline, macro
 places, power grid, placement, clock trees, scan pins and routing are 1.2's, except for the fix's cells, the spare
 cells and the nets that they touch. Its base layers carry 26 groups of spare cells for a later fix in metal alone.
-Release 1.4 is the commit that adds these notes. Its sign-off runs were made on a clean checkout of commit
-``2dbb82c``, which differs from it only in documents, run records, the tools README and the view writer. There
+Release 1.4 is the commit that adds its clean-checkout record (``runs/release_1.4.rst``). Its sign-off runs were made
+on a clean checkout of commit ``2dbb82c``, which differs from it only in documents, run records, the tools README and
+the view writer. There
 ``make signoff-1.4`` (run main-26) gave SIGNOFF PASS with every own check passing, ``signoff run
 signoff/hazel_cls_1.4.toml --release`` (run rel-1.4) passed with nothing pending, and the same make call signed off
 releases 1.3, 1.0, 1.1, 1.2 and S4 again with routed DEFs byte for byte those of their release runs (runs main-27 to

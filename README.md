@@ -37,8 +37,8 @@ ran on a drawn share of the die's windows, and the macros have no layout in the 
 ## Releases
 
 - **1.4**, the 1.0 GHz slice without erratum E6, replaces 1.2 in place: 1.3's function as a functional ECO on 1.2's
-  routed layout, with 26 groups of spare cells (`runs/eco_1.4.rst`). It is the commit that adds its release notes,
-  signed off from a clean checkout of `2dbb82c` (runs main-26 and rel-1.4, `runs/release_1.4.rst`).
+  routed layout, with 26 groups of spare cells (`runs/eco_1.4.rst`). It is the commit that adds its clean-checkout
+  record, signed off from a clean checkout of `2dbb82c` (runs main-26 and rel-1.4, `runs/release_1.4.rst`).
 - **1.3**, the 1.1 GHz grade, is the commit that adds its release notes, signed off from a clean checkout of `03b005c`
   (runs main-21 and rel-1.3b, `runs/release_1.3.rst`, `runs/speed_1.3.rst`).
 - **S4 1.0**, four rule slots on its own outline, is the commit that adds its release notes, signed off from a clean
