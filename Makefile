@@ -106,6 +106,28 @@ $(R13_RTL_DIR)/done: $(R13_STAMPS)/rtl.sha
 	$(if $(R13_RTL_PATCH),patch -d $(R13_BUILD) -p1 --no-backup-if-mismatch --batch < $(R13_RTL_PATCH))
 	touch $@
 
+# Derivative S4 1.1: release 1.3's function at four rule slots, built into a folder of its own
+S41_BUILD := $(BUILD)/s41
+S41_STAMPS := $(S41_BUILD)/stamps
+S41_RTL_DIR := $(S41_BUILD)/rtl
+S41_RTL_FILES := $(patsubst $(ECO_RTL_DIR)/%,$(S41_RTL_DIR)/%,$(ECO_RTL_FILES))
+
+.PHONY: s41-rtl
+
+# The RTL of 1.0 with the patches of 1.1, 1.3 and S4, in that order
+$(S41_STAMPS)/rtl.sha: FORCE
+	@scripts/stamp.sh $@ $(RTL_FILES) eco/rtl.patch r13/rtl.patch s4/rtl.patch
+
+s41-rtl: $(S41_RTL_DIR)/done
+$(S41_RTL_DIR)/done: $(S41_STAMPS)/rtl.sha
+	rm -rf $(S41_RTL_DIR)
+	mkdir -p $(S41_BUILD)
+	cp -r rtl $(S41_RTL_DIR)
+	patch -d $(S41_BUILD) -p1 --no-backup-if-mismatch --batch < eco/rtl.patch
+	patch -d $(S41_BUILD) -p1 --no-backup-if-mismatch --batch < r13/rtl.patch
+	patch -d $(S41_BUILD) -p1 --no-backup-if-mismatch --batch < s4/rtl.patch
+	touch $@
+
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/equiv_r13.mk
@@ -217,6 +239,9 @@ chain-lengths-bad: $(R12_BUILD)/scan/chains_1.1.txt
 
 # Release 1.4 spare cells and the metal-only trial on them
 -include r14/spares.mk
+
+# Derivative S4 1.1: its RTL, bench, ECO layout, sign-off, checks and views
+-include s41/s41.mk
 
 # Timer gap between the layout tool and sign-off, path by path
 -include flow/gap.mk
