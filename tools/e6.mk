@@ -162,3 +162,65 @@ e6-test-1.4-fault: $(E6_R14_DIR)/fault/test.f
 	@$(call e6_sim,$(E6_R14_DIR)/fault,1.3,$(E6_R14_PERIOD_NS),$(E6_R14_FAULT_DIR)/rtl); \
 	$(call e6_verdict,$(E6_R14_DIR)/fault/test.log,$$status,$(E6_FAULT_MISSES)); \
 	echo "$@: PASS: the fault fails exactly $(E6_FAULT_MISSES)"
+
+# Derivative S4 1.1: the RTL that s41/design.json names, and the ECO's routed netlist, at 1.0 GHz under the 1.3
+# boundaries, at the top's default of four rule slots
+# The RTL test has no prerequisite, because sign-off's fault check patches its copy of build/s41/rtl and runs the
+# test there, and a rebuild would undo the patch. E6_S41_NETLIST may name another routed netlist.
+E6_S41_DIR := $(BUILD)/s41/e6
+E6_S41_RTL_DIR := $(BUILD)/s41/rtl
+E6_S41_PERIOD_NS := 1.0
+E6_S41_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("s41/design.json"))["files"]))' 2>/dev/null)
+E6_S41_RTL_LIST := $(E6_BENCH) $(E6_S41_RTL_FILES) $(MACRO_MODELS) $(SIM_DIR)/icg_lvt.v
+E6_S41_FAULT := tests/faults/s41/e6_fix_removed_order.patch
+E6_S41_NETLIST ?= $(BUILD)/s41/pnr/final.v
+E6_S41_BAD_NETLIST := $(BUILD)/s4/pnr/final.v
+
+.PHONY: e6-test-s4-1.1 e6-test-s4-1.1-rtl e6-test-s4-1.1-netlist e6-test-s4-1.1-netlist-bad e6-test-s4-1.1-fault
+
+# Build the RTL and the models, then test the RTL and the routed netlist
+e6-test-s4-1.1: s41-rtl release $(SIM_DIR)/icg_lvt.v $(NETLIST_CELLS)/done
+	@$(MAKE) --no-print-directory e6-test-s4-1.1-rtl
+	@$(MAKE) --no-print-directory e6-test-s4-1.1-netlist
+
+# Every case on the RTL of the design file, as it stands
+e6-test-s4-1.1-rtl:
+	@test -n "$(E6_S41_RTL_FILES)" || { echo "$@: FAIL: no files in s41/design.json"; exit 1; }
+	@for file in $(E6_S41_RTL_LIST); do test -s $$file || { echo "$@: FAIL: missing $$file"; exit 1; }; done
+	@mkdir -p $(E6_S41_DIR)/rtl
+	@printf '%s\n' $(E6_S41_RTL_LIST) > $(E6_S41_DIR)/rtl/test.f
+	@$(call e6_sim,$(E6_S41_DIR)/rtl,1.3,$(E6_S41_PERIOD_NS),$(patsubst %/,%,$(dir $(firstword $(E6_S41_RTL_FILES))))); \
+	$(call e6_verdict,$(E6_S41_DIR)/rtl/test.log,$$status,); \
+	echo "$@: PASS: $(E6_CASES) cases at $(E6_S41_PERIOD_NS) ns"
+
+# Every case on the routed netlist, from unknown registers and memories
+e6-test-s4-1.1-netlist: $(NETLIST_CELLS)/done $(RELEASE)/done
+	@$(call e6_netlist_list,$(E6_S41_DIR)/netlist,$(E6_S41_NETLIST)); \
+	$(call e6_sim,$(E6_S41_DIR)/netlist,1.3,$(E6_S41_PERIOD_NS),$(E6_S41_NETLIST),$(E6_NETLIST_OPTIONS)); \
+	$(call e6_verdict,$(E6_S41_DIR)/netlist/test.log,$$status,); \
+	echo "$@: PASS: $(E6_CASES) cases on $(E6_S41_NETLIST) at $(E6_S41_PERIOD_NS) ns"
+
+# S4 1.0's routed netlist, which has no fix, must fail exactly the same-cycle cases under the 1.1 boundaries
+e6-test-s4-1.1-netlist-bad: $(NETLIST_CELLS)/done $(RELEASE)/done
+	@$(call e6_netlist_list,$(E6_S41_DIR)/netlist_bad,$(E6_S41_BAD_NETLIST)); \
+	$(call e6_sim,$(E6_S41_DIR)/netlist_bad,1.1,$(E6_S41_PERIOD_NS),$(E6_S41_BAD_NETLIST),$(E6_NETLIST_OPTIONS)); \
+	$(call e6_verdict,$(E6_S41_DIR)/netlist_bad/test.log,$$status,$(E6_MISSES)); \
+	echo "$@: PASS: $(E6_S41_BAD_NETLIST) fails exactly $(E6_MISSES)"
+
+# S4 1.1's RTL with the fix taken out again
+$(E6_S41_DIR)/fault/rtl/done: $(E6_S41_FAULT) $(E6_S41_RTL_DIR)/done
+	rm -rf $(E6_S41_DIR)/fault
+	mkdir -p $(E6_S41_DIR)/fault
+	cp -r $(E6_S41_RTL_DIR) $(E6_S41_DIR)/fault/rtl
+	rm -f $@
+	patch -d $(E6_S41_DIR)/fault -p3 --no-backup-if-mismatch --batch < $(E6_S41_FAULT)
+	touch $@
+
+$(E6_S41_DIR)/fault/test.f: $(E6_BENCH) $(E6_S41_DIR)/fault/rtl/done $(E6_MODELS)
+	$(call e6_list,$(E6_BENCH),$(E6_S41_DIR)/fault/rtl)
+
+# The fault at 1.0 GHz, judged by the 1.3 boundaries
+e6-test-s4-1.1-fault: $(E6_S41_DIR)/fault/test.f
+	@$(call e6_sim,$(E6_S41_DIR)/fault,1.3,$(E6_S41_PERIOD_NS),$(E6_S41_DIR)/fault/rtl); \
+	$(call e6_verdict,$(E6_S41_DIR)/fault/test.log,$$status,$(E6_FAULT_MISSES)); \
+	echo "$@: PASS: the fault fails exactly $(E6_FAULT_MISSES)"

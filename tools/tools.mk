@@ -69,6 +69,17 @@ $(R14_SYNTH_NETLIST): $(R13_RTL_DIR)/done $(STAMPS)/constraints.sha $(RELEASE)/d
 	$(SYNTH_RUN) tools/synth.tcl $(R14_SYNTH_DIR) $(RULE_SLOTS) $(SYNTH_THREADS) $(R13_RTL_FILES) > $(R14_SYNTH_DIR).log 2>&1 || \
 	    { tail -n 20 $(R14_SYNTH_DIR).log; exit 1; }
 
+# Synthesize the RTL of derivative S4 1.1 at S4's slot count and constraints: the reference of its ECO
+S41_SYNTH_DIR := $(BUILD)/s41/synth
+S41_SYNTH_NETLIST := $(S41_SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: s41-synth
+s41-synth: $(S41_SYNTH_NETLIST)
+$(S41_SYNTH_NETLIST): $(S41_RTL_DIR)/done $(S4_STAMPS)/constraints.sha $(RELEASE)/done tools/synth.tcl $(S4_STAMPS)/synth_rule_slots
+	@mkdir -p $(S41_SYNTH_DIR)
+	SYNTH_SDC=constraints/s4/func.sdc $(SYNTH_RUN) tools/synth.tcl $(S41_SYNTH_DIR) $(S4_SLOTS) $(SYNTH_THREADS) \
+	    $(S41_RTL_FILES) > $(S41_SYNTH_DIR).log 2>&1 || { tail -n 20 $(S41_SYNTH_DIR).log; exit 1; }
+
 # Synthesize the candidate rule slot counts side by side
 COUNT_SLOTS := 3 4 5 6
 COUNT_NETLISTS := $(foreach slots,$(COUNT_SLOTS),$(BUILD)/synth_rs$(slots)/$(DESIGN).v)
