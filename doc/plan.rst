@@ -588,6 +588,40 @@ timing that a chip closed against 1.2 has, and it adds spare cells to the base l
 
 The settings of the layout are 1.2's, and the ECO runs at four threads (``flow/hazel_cls/eco_1.4.tcl``).
 
+Derivative S4 1.1, erratum E6 fixed at four rule slots
+------------------------------------------------------
+
+S4 1.1 is S4 1.0 with release 1.3's function at four rule slots, made by release 1.4's ECO and spare-cell scripts on
+S4 1.0's routed layout, so that a chip that integrates S4 takes 1.1 in its place.
+
+- Design file ``s41/design.json``: S4 1.0's RTL with 1.3's patch (``build/s41/rtl``), S4's bench at 1.0 ns and its
+  eleven runs, plus the ``ecc`` test at a seed that meets E6 in sign-off's own simulator at four slots. Sign-off's
+  synthesis reference, fault patches and error-order command are S4 1.1's own.
+- The ECO is 1.4's script with S4 1.0's routed database as its start and S4's settings layers, which give 13 core
+  chains. Every object is found by query, so the reset tree, the clock leaves and the chains are S4's.
+- The spare group is 1.4's. The dense grid covers the placed extent of ``u_commit`` and ``u_ahb_slave``, which in S4
+  lie in the centre channel above the first-level macro, and is set by a settings layer of S4 1.1's own
+  (``settings_s41.tcl``). 1.4 keeps its south band, so its routed DEF does not change.
+- A trial metal-only change uses a spare flop as a real fix would: clocked from the nearest free-running leaf of its
+  clock and stitched into the nearest chain of that clock.
+
+The fix's standard-cell power was budgeted from 1.4's measured split before S4 1.1's sign-off measured it, against
+S4 1.0's 9.980 mW and the 11.2 mW goal:
+
+=================================== ====================================================
+Item                                Budget
+=================================== ====================================================
+Ten new flops                       15.3 uW (1.53 uW a free-running flop)
+Reset gate and inverters            0.5 uW (as 1.4's eleven cells)
+Hold buffers of the new paths       1.5 uW (about ten at 0.15 uW)
+Leaf clock buffers that gain sinks  2.8 uW (ten clock pins, as in 1.4)
+Other start cells                   0.6 uW
+Spare cells, leakage                0.05 uW
+Total                               20.8 uW, about 10.001 mW
+=================================== ====================================================
+
+The budget leaves about 1.2 mW to the goal, so no saving is planned.
+
 Sign-off
 --------
 

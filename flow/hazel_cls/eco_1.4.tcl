@@ -1,8 +1,9 @@
-# Hazel-CLS release 1.4 functional ECO on the routed 1.2 layout: erratum E6 fixed, spare cells placed
+# Hazel-CLS erratum E6 functional ECO on a routed layout, with spare cells
 #
 # The first-level error events are held one more cycle ahead of u_commit.l1_*_q. Each new l1_*_d flop takes
-# the data net that drives its l1_*_q in 1.2, and each l1_*_q then takes its l1_*_d, behind the same
-# synchronous reset as before where the RTL resets it. No cone is copied.
+# the data net that drives its l1_*_q in the start layout, and each l1_*_q then takes its l1_*_d, behind the
+# same synchronous reset as before where the RTL resets it. No cone is copied. Release 1.4 starts from 1.2's
+# routed database and S4 1.1 from S4 1.0's, with ECO_START, PNR_DIR and the settings layers chosen by the build.
 
 source flow/hazel_cls/setup.tcl
 source flow/lib.tcl
@@ -51,18 +52,26 @@ proc reset_tree {} {
     global block
     set pin_net [[$block findBTerm core_rst_n] getNet]
     set sync_net [pin_net [register u_core_reset.u_pin_sync.sync_stage2] QN]
-    # Port and synchronizer copy, each through one input buffer or inverter at most
+    # Port and synchronizer copy, each through any chain of buffers, hold buffers and inverters
     set sources [dict create]
     foreach {kind net} [list pin $pin_net sync $sync_net] {
         set nets [list $net]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-                lappend nets [pin_net $inst Y]
+        for {set index 0} {$index < [llength $nets]} {incr index} {
+            foreach iterm [[lindex $nets $index] getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                    set next [pin_net $inst Y]
+                    if {[lsearch -exact $nets $next] < 0} {
+                        lappend nets $next
+                    }
+                }
             }
         }
         dict set sources $kind $nets
     }
+
+    # The root gate takes both copies and nothing else; synthesis may merge the join into gates with other
+    # inputs too, and those are the tree's loads, not its root.
     set roots {}
     foreach net [dict get $sources pin] {
         foreach iterm [$net getITerms] {
@@ -73,11 +82,21 @@ proc reset_tree {} {
             if {[regexp {^(BUF|HB|INV|SDF)} [[$inst getMaster] getName]]} {
                 continue
             }
+            set kinds {}
             foreach other [$inst getITerms] {
-                if {[$other isInputSignal] && [$other getNet] ne "NULL"
-                        && [lsearch -exact [dict get $sources sync] [$other getNet]] >= 0} {
-                    lappend roots [pin_net $inst Y]
+                if {![$other isInputSignal] || [$other getNet] eq "NULL"} {
+                    continue
                 }
+                if {[lsearch -exact [dict get $sources pin] [$other getNet]] >= 0} {
+                    lappend kinds pin
+                } elseif {[lsearch -exact [dict get $sources sync] [$other getNet]] >= 0} {
+                    lappend kinds sync
+                } else {
+                    lappend kinds other
+                }
+            }
+            if {[lsearch $kinds sync] >= 0 && [lsearch $kinds other] < 0} {
+                lappend roots [pin_net $inst Y]
             }
         }
     }
@@ -255,6 +274,28 @@ source flow/hazel_cls/spares.tcl
 set spares [place_spares]
 puts "eco: [llength $spares] spare and tie cells"
 
+# Report the spare group nearest the error registers
+set group_cells [dict create]
+foreach name $spares {
+    regexp {^(spare_[0-9]+)_} $name -> group
+    dict lappend group_cells $group [$block findInst $name]
+}
+set error_registers {}
+foreach {name twin resets} $fix {
+    lappend error_registers [register $twin]
+}
+lassign [centre $error_registers] ex ey
+set nearest ""
+dict for {group insts} $group_cells {
+    lassign [centre $insts] gx gy
+    set distance [expr {hypot($gx - $ex, $gy - $ey) / [$block getDbUnitsPerMicron]}]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $group $distance]
+    }
+}
+set spare_nearest [format "%s %.1f" {*}$nearest]
+puts "eco: nearest spare group to the error registers' centre: $spare_nearest um"
+
 # Repair on the new paths, then on extracted wires where a limit is still missed
 estimate_parasitics -placement
 read_spef [file rootname $start].spef
@@ -301,6 +342,7 @@ set handle [open $pnr_dir/reports/eco_summary.txt w]
 puts $handle "start_cells [dict size $start_cells]"
 puts $handle "fix_cells [llength $new_cells]"
 puts $handle "spare_cells [llength $spares]"
+puts $handle "spare_nearest_um $spare_nearest"
 puts $handle "start_fill_removed [llength $fill_removed]"
 puts $handle "rounds $rounds"
 puts $handle "chains_joined $inserted"

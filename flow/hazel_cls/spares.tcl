@@ -1,13 +1,18 @@
 # Hazel-CLS spare cells
 
 # Group mix and grid
-# The south band, below the second-level banks' halo, holds the command, commit, error and result logic that a
-# fix is most likely to touch, so it takes groups at under half the pitch of the rest of the core. The pitches give
-# 18 groups there and 8 elsewhere, 50 um2 of cells, about 1% of release 1.2's cell area.
+# The dense region holds the command, commit, error and result logic that a fix is most likely to touch, so it
+# takes groups at under half the pitch of the rest of the core. On release 1.2's floorplan that logic lies in the
+# south band, below the second-level banks' halo (18 groups there and 8 elsewhere, 50 um2 of cells, about 1% of
+# 1.2's cell area). A settings layer that names modules in spare_dense_modules makes their placed extent the
+# dense region instead.
 set ::spare_group_file [setting SPARE_GROUP r14/spare_group.txt]
 set ::spare_south_macros {u_level2.*}
-set ::spare_pitch_south 30.0
-set ::spare_pitch_north 70.0
+if {![info exists ::spare_dense_modules]} {
+    set ::spare_dense_modules {}
+}
+set ::spare_pitch_dense 30.0
+set ::spare_pitch_sparse 70.0
 set ::spare_report [setting SPARE_REPORT ""]
 
 # Read the group mix: function, master and count on each line
@@ -183,27 +188,78 @@ proc place_spares {} {
     set cells [lsort -integer -decreasing -index 2 $cells]
     set cells [concat [lsearch -all -inline -index 3 $cells 0] [lsearch -all -inline -index 3 $cells 1]]
 
-    # Split the core at the second-level banks' halo
-    set south_top [$core yMax]
-    foreach inst [$block getInsts] {
-        foreach pattern $::spare_south_macros {
-            if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-                set south_top [expr {min($south_top, [[$inst getBBox] yMin] - round($::macro_halo * $dbu))}]
+    if {[llength $::spare_dense_modules] > 0} {
+        # Take the placed extent of the named modules as the dense region
+        set dense_box {}
+        set dense_count 0
+        foreach inst [$block getInsts] {
+            set inst_name [$inst getName]
+            foreach module $::spare_dense_modules {
+                if {[string first $module. $inst_name] == 0} {
+                    set box [$inst getBBox]
+                    if {$dense_box eq ""} {
+                        set dense_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    } else {
+                        lassign $dense_box x0 y0 x1 y1
+                        set dense_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+                    }
+                    incr dense_count
+                    break
+                }
             }
         }
+        if {$dense_count == 0} {
+            error "spares: no placed cell of $::spare_dense_modules"
+        }
+        lassign $dense_box dx0 dy0 dx1 dy1
+        set dense [spare_windows $dx0 $dy0 $dx1 $dy1 $::spare_pitch_dense $dbu]
+
+        # Keep the sparse windows whose centre lies outside the dense region
+        set sparse [spare_windows [$core xMin] [$core yMin] [$core xMax] [$core yMax] $::spare_pitch_sparse $dbu]
+        set outside {}
+        foreach window [lindex $sparse 4] {
+            lassign $window wx0 wy0 wx1 wy1
+            set cx [expr {($wx0 + $wx1) / 2.0}]
+            set cy [expr {($wy0 + $wy1) / 2.0}]
+            if {$cx < $dx0 || $cx > $dx1 || $cy < $dy0 || $cy > $dy1} {
+                lappend outside $window
+            }
+        }
+        lset sparse 4 $outside
+        set bands {dense sparse}
+        set region_line [format "dense_region_um %.3f %.3f %.3f %.3f %s" [expr {double($dx0) / $dbu}] \
+            [expr {double($dy0) / $dbu}] [expr {double($dx1) / $dbu}] [expr {double($dy1) / $dbu}] $::spare_dense_modules]
+        puts [format "spares: dense region over %d cells of %s, %d x %d windows of %.2f x %.2f um" \
+            $dense_count $::spare_dense_modules {*}[lrange $dense 0 3]]
+        puts [format "spares: rest of the core, %d of %d x %d windows of %.2f x %.2f um" \
+            [llength $outside] {*}[lrange $sparse 0 3]]
+    } else {
+        # Split the core at the second-level banks' halo
+        set south_top [$core yMax]
+        foreach inst [$block getInsts] {
+            foreach pattern $::spare_south_macros {
+                if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+                    set south_top [expr {min($south_top, [[$inst getBBox] yMin] - round($::macro_halo * $dbu))}]
+                }
+            }
+        }
+        set dense [spare_windows [$core xMin] [$core yMin] [$core xMax] $south_top $::spare_pitch_dense $dbu]
+        set sparse [spare_windows [$core xMin] $south_top [$core xMax] [$core yMax] $::spare_pitch_sparse $dbu]
+        set region_line [format "south_band_top_um %.3f" [expr {double($south_top) / $dbu}]]
+        set bands {south north}
+        puts [format "spares: south band up to %.3f um, %d x %d windows of %.2f x %.2f um" \
+            [expr {double($south_top) / $dbu}] {*}[lrange $dense 0 3]]
+        puts [format "spares: rest of the core, %d x %d windows of %.2f x %.2f um" {*}[lrange $sparse 0 3]]
     }
-    set south [spare_windows [$core xMin] [$core yMin] [$core xMax] $south_top $::spare_pitch_south $dbu]
-    set north [spare_windows [$core xMin] $south_top [$core xMax] [$core yMax] $::spare_pitch_north $dbu]
-    puts [format "spares: south band up to %.3f um, %d x %d windows of %.2f x %.2f um" \
-        [expr {double($south_top) / $dbu}] {*}[lrange $south 0 3]]
-    puts [format "spares: rest of the core, %d x %d windows of %.2f x %.2f um" {*}[lrange $north 0 3]]
 
     lassign [spare_free_spans] row_height spans
     set made {}
     set places {}
     set skipped {}
     set group 0
-    foreach {band windows} [list south [lindex $south 4] north [lindex $north 4]] {
+    lassign $bands dense_band sparse_band
+    foreach {band windows} [list $dense_band [lindex $dense 4] $sparse_band [lindex $sparse 4]] {
         foreach window $windows {
             lassign $window wx0 wy0 wx1 wy1
             set cx [expr {($wx0 + $wx1) / 2.0}]
@@ -289,17 +345,17 @@ proc place_spares {} {
     # Report the groups and their places
     set groups [llength $places]
     set area [expr {$groups * $group_area}]
-    set south_groups [llength [lsearch -all -index 1 $places south]]
+    set dense_groups [llength [lsearch -all -index 1 $places $dense_band]]
     set lines [list \
         "group_file $::spare_group_file" \
         [format "group_area_um2 %.4f" $group_area] \
         "group_cells [llength $cells]" \
-        [format "south_band_top_um %.3f" [expr {double($south_top) / $dbu}]] \
-        [format "pitch_south_um %.2f x %.2f" {*}[lrange $south 2 3]] \
-        [format "pitch_north_um %.2f x %.2f" {*}[lrange $north 2 3]] \
+        $region_line \
+        [format "pitch_%s_um %.2f x %.2f" $dense_band {*}[lrange $dense 2 3]] \
+        [format "pitch_%s_um %.2f x %.2f" $sparse_band {*}[lrange $sparse 2 3]] \
         "groups $groups" \
-        "groups_south $south_groups" \
-        "groups_north [expr {$groups - $south_groups}]" \
+        "groups_$dense_band $dense_groups" \
+        "groups_$sparse_band [expr {$groups - $dense_groups}]" \
         "windows_without_room [llength $skipped]" \
         "cells [llength $made]" \
         [format "area_um2 %.2f" $area]]
