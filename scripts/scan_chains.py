@@ -263,6 +263,9 @@ def main():
 
     missing = sorted(flops - set(chained))
     if args.spares:
+        # A spare flop that a metal change has used is stitched into a chain and traced like any other
+        for name in sorted(name for name in chained if fnmatch.fnmatchcase(name, args.spares)):
+            say(f"spare flop {name} on chain {chained[name]}")
         spares = [name for name in missing if fnmatch.fnmatchcase(name, args.spares)]
         for name in spares:
             cell, pins = instances[name]
