@@ -74,3 +74,21 @@ $(S41_BUILD)/scan/chains_s4.txt: $(S4_PNR_DIR)/final.v $(NETLIST_CELLS)/done scr
 chain-lengths-s4-1.1: $(S41_BUILD)/scan/chains_s4.txt
 	@test -s $(S41_BUILD)/scan/chains.txt || { echo "chain-lengths: FAIL: no chain list of S4 1.1, run scan-sim first"; exit 1; }
 	python3 scripts/compare_chains.py $(S41_BUILD)/scan/chains.txt $< --tolerance $(CHAIN_TOLERANCE)
+
+# Views of S4 1.1 from its own layout and S4's mode constraints, held to the pin order of 1.0's views
+# Usage: make views-s4-1.1 VIEWS_RUN=NAME
+VIEWS_S41 := VIEWS_PNR_DIR=$(S41_PNR_DIR) VIEWS_DIR=$(S41_BUILD)/views VIEWS_SDC_DIR=constraints/s4 \
+    VIEWS_SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_s4_1.1/report.json VIEWS_PIN_ORDER_REFERENCE=$(BUILD)/views/pin_order.txt \
+    VIEWS_PIN_ORDER_KEEP=order
+
+.PHONY: views-s4-1.1
+views-s4-1.1: $(BUILD)/views/done
+	$(MAKE) --no-print-directory views views-slack $(VIEWS_S41)
+	$(MAKE) --no-print-directory views-liberty $(VIEWS_S41)
+
+# Picture of S4 1.1's routed layout with the spare groups (white) and the fix's cells (red) marked, for the run
+# record, 640 pixels wide with 256 colours
+.PHONY: runs-pictures-s4-1.1
+runs-pictures-s4-1.1: $(S41_PNR_DIR)/final.gds scripts/mark_layout.py
+	python3 scripts/mark_layout.py $(S41_PNR_DIR)/pictures/final_all.png runs/layout_s4_1.1.png --def $(S41_PNR_DIR)/final.def \
+	    --spares $(S41_PNR_DIR)/reports/spares.txt --cells $(S41_PNR_DIR)/reports/eco_cells.txt

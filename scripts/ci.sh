@@ -84,6 +84,10 @@ step floorplan_1.3 make check-floorplan-1.3 check-floorplan-1.3-bad
 step r14_error_order make e6-test-1.4-rtl e6-test-1.4-fault
 step r14_signoff_function signoff run signoff/hazel_cls_1.4.toml --only "${CI_R14_SIGNOFF_CHECKS:-lock,design,bench}" --out build/signoff/ci_r14_function
 
+step s41_build make s41-rtl s4-tb s41-fault-patches s41-e6-fault-patches
+step s41_error_order make e6-test-s4-1.1-fault e6-test-s4-1.1-rtl
+step s41_signoff_function signoff run signoff/hazel_cls_s4_1.1.toml --only "${CI_S41_SIGNOFF_CHECKS:-lock,design,bench}" --out build/signoff/ci_s41_function
+
 echo "ci: missed: ${missed[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
