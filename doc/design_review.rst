@@ -510,6 +510,68 @@ clean checkout (run record of the 1.4 ECO; release record of 1.4).
        meets the goal, so no saving was needed and no start cell was resized. The budget missed the free-running
        clock of the new flops (1.53 uW each, against 1.2's mean of 0.84) and the two leaf buffers (2.8 uW).
 
+Review of the S4 1.1 plan
+-------------------------
+
+Derivative S4 1.1 fixes erratum E6 at four rule slots as a functional ECO on S4 1.0's routed layout, with the
+scripts of release 1.4 and spare cells in its base layers (Hazel-CLS architecture, section Derivative S4 1.1). The
+review read the requirements, the whole plan, the S4 and 1.4 records and scripts, and the locked limits. Run s41-1 is
+``make signoff-s4-1.1`` on the content of commit ``4bd336c``, s41-trial the trial targets on the same build, and
+main-32 to main-38 the sign-offs from a clean checkout (run record of the S4 1.1 ECO; release record of S4 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A south band taken from the port-register rows either moves 1.4's spare groups, so that its DEF is no longer
+       ``dff2eb3b``, or makes S4's dense grid a strip about 1 um tall, since S4's four port-register rows are that
+       tall and 1.0 to 1.2 have none.
+     - high
+     - 1.4 keeps its band below the second-level banks' halo. The spare script takes a dense region only from a
+       settings layer that names modules, and S4 1.1's alone does.
+     - ``make layout-1.4`` on the main that builds S4 1.1 gives DEF ``dff2eb3b`` (on this main's build and in the
+       clean checkout, run main-37).
+   * - K2
+     - In S4 the AHB slave and the command logic lie in the centre channel above the first-level macro, and the south
+       band holds only the port registers. The 1.4 windows give about 16 groups there and none in the channel, so a
+       fix in the commit unit finds its nearest group 45 to 50 um away.
+     - medium
+     - The dense region is the placed extent of ``u_commit`` and ``u_ahb_slave``, found by query from the settings
+       layer ``settings_s41.tcl``.
+     - S4 1.1's spare report: a dense region of 28.6 to 168.3 um by 40.2 to 164.7 um over 2,163 cells, 20 groups at
+       27.9 x 31.1 um and 2 in the rest of the core, 42.3 um2, and the nearest group 9.4 um from the error registers'
+       centre (``build/s41/pnr/reports/spares.txt``, ``eco_summary.txt``); ``runs/layout_s4_1.1.png``.
+   * - K3
+     - A spare flop with its data and scan pins tied and its output open starts and ends no timed path, so the timing
+       check passes without timing it. Clocked with tied scan pins it is a non-scan flop against the full-scan rule,
+       and the project's chain trace rejects it.
+     - medium
+     - The trial's flop takes a live register net, drives a live endpoint through one spare gate, is clocked from
+       the nearest free-running leaf of its clock and is stitched into the nearest chain of that clock. The release
+       notes tell integrators that such a flop joins a chain.
+     - Run s41-trial: the frozen check with ``base_layers`` (5 of 5), sign-off's slack and electrical checks with
+       ``spare_01_flop1`` starting and ending timed paths in both modes at every corner (``scripts/timed_paths.py``,
+       whose bad case is an unused spare), the chain trace with the spare on chain 13, the shift simulation and the
+       chain balance.
+   * - K4
+     - 1.4's E6 faults patch ``build/r13/rtl``, its bench fault's message is seed 42's at six slots, its command
+       fault reads ``r14/design.json``, and its ``equiv`` reference is six slots. Copied into S4 1.1, the bench fault
+       patches a folder that S4 1.1's bench does not read, and the command fault tests 1.3's RTL.
+     - medium
+     - The build writes S4 1.1's faults into ``build/s41/faults`` on ``build/s41/rtl``, the bench fault says seed
+       12's mismatch at four slots, the command fault runs ``make e6-test-s4-1.1-rtl``, which reads the files of
+       ``s41/design.json`` with no build step, and the synthesis of ``build/s41/rtl`` at four slots is the ``equiv``
+       reference.
+     - The ``faults`` and ``equiv`` checks of s41-1 and main-32; ``make s41-fault-files``, in which both E6 patches
+       edit ``build/s41/rtl/cls_commit.sv`` and the 1.4 patch fails; ``make s41-seed-s4``, in which only the
+       seed-12 run fails on S4 1.0's RTL.
+
 Surviving mutants
 -----------------
 

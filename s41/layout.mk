@@ -92,3 +92,10 @@ views-s4-1.1: $(BUILD)/views/done
 runs-pictures-s4-1.1: $(S41_PNR_DIR)/final.gds scripts/mark_layout.py
 	python3 scripts/mark_layout.py $(S41_PNR_DIR)/pictures/final_all.png runs/layout_s4_1.1.png --def $(S41_PNR_DIR)/final.def \
 	    --spares $(S41_PNR_DIR)/reports/spares.txt --cells $(S41_PNR_DIR)/reports/eco_cells.txt
+
+# Standard-cell power of S4 1.1 against S4 1.0 by group, from the two sign-off runs' instance tables
+S41_POWER_START ?= $(BUILD)/signoff/$(DESIGN)_s4/power/instances.tsv
+S41_POWER_ECO ?= $(BUILD)/signoff/$(DESIGN)_s4_1.1/power/instances.tsv
+.PHONY: compare-power-s4-1.1
+compare-power-s4-1.1:
+	python3 scripts/compare_power.py $(S41_POWER_START) $(S41_POWER_ECO) $(R14_POWER_GROUPS)
