@@ -842,8 +842,8 @@ inverters and one buffer, all RVT, with a tie-low cell that holds every spare in
 groups lie in the south band, about 30 um apart, and the rest about 70 um apart over the lane and bank channels. A
 later fix of up to about a dozen gates and a few flops can be made in metal alone. The spares are named ``spare_*``,
 and ``build/r14/pnr/reports/spares.txt`` gives each group's place. The spare flops are on no clock and no chain: a fix
-that uses one connects its clock pin to the nearest leaf of the right clock. Do not remove the spares or their tie
-cells in your own ECOs.
+that uses one connects its clock pin to the nearest free-running leaf of its clock and stitches it into the nearest
+chain of that clock. Do not remove the spares or their tie cells in your own ECOs.
 
 Views
 ~~~~~
@@ -1107,6 +1107,53 @@ Views
 ``core_clk`` and ``hclk`` as clock pins, and ``check_views.py`` holds its pin order to the six-slot views by name,
 edge, layer and order, without the pin places. The Liberty views are corrected and compared as described in Timing
 views above, with no list of ports.
+
+Derivative S4 1.1
+-----------------
+
+S4 1.1 is the four-slot block without erratum E6, and it replaces S4 1.0 in place. It is S4 1.0's routed layout with
+a functional ECO, so its outline, ports, pin places, pin order, macro places, power grid, clock trees, scan pins and
+all routing away from the fix are S4 1.0's. Everything in this guide that holds for S4 1.0 holds for S4 1.1 unless
+this section says otherwise. The figures below come from run rec-s4-1.1 (Hazel-CLS release notes, section
+Derivative S4 1.1).
+
+Timing
+~~~~~~
+
+Use S4's constraints in ``constraints/s4`` or the ``func.sdc`` and ``shift.sdc`` of the S4 1.1 views. Every mode and
+corner is within 0.6 ps of S4 1.0: setup +48.3 ps at SS and hold +13.9 ps at FF, both on S4 1.0's own paths, and the
+port paths keep S4 1.0's timing. A chip closed against S4 1.0 needs no new timing budget.
+
+Function and scan
+~~~~~~~~~~~~~~~~~
+
+The error counts and the log take a first-level error one cycle later than S4 1.0 does, as in releases 1.3 and 1.4.
+A clear-error drops the first-level error of the key three ahead of its slot, where S4 1.0 drops the key two ahead,
+and a counter read includes first-level errors of keys four or more ahead (Hazel-CLS interface, section Errors of
+keys in flight). Software that relied on S4 1.0's boundary must allow one more key. Chains 1 to 5 hold 363 flops
+instead of 361, and the longest chain is still 377 flops on ``hclk``, so the shift length is unchanged. Regenerate
+the patterns from the S4 1.1 netlist.
+
+Power
+~~~~~
+
+Standard-cell power at the workload is 10.000 mW, 20 uW above S4 1.0's, and power with the memories 58.5 mW. Budget
+the chip's supply as for S4 1.0.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers hold 22 groups of release 1.4's 14 spare cells. Twenty lie about 30 um apart over the command,
+commit and error logic in the centre channel and the AHB slave, and two about 70 um apart over the rest of the core.
+The spares are named ``spare_*``, and ``build/s41/pnr/reports/spares.txt`` gives each group's place. A fix that uses
+a spare flop hangs it on the nearest free-running leaf of its clock and stitches it into the nearest chain of that
+clock, which grows by one flop. Do not remove the spares or their tie cells in your own ECOs.
+
+Views
+~~~~~
+
+``make views-s4-1.1`` writes S4 1.1's views into ``build/s41/views`` from its own layout and S4's mode constraints,
+as for S4 1.0. The LEF keeps the six-slot views' pin order, and its pins are S4 1.0's.
 
 What is not checked
 -------------------
