@@ -101,3 +101,21 @@ hazel_cls_s4,setup_slack_ns,0.048377
 hazel_cls_s4,synth_cells,17879
 hazel_cls_s4,timed_endpoints,26720
 hazel_cls_s4,wire_length_um,439830
+hazel_cls_s4_1.1,bench_latency_cycles,11
+hazel_cls_s4_1.1,bench_lookup_mpps,900
+hazel_cls_s4_1.1,cell_area_um2,3779.11
+hazel_cls_s4_1.1,cell_power_mw,10.0001
+hazel_cls_s4_1.1,clock_network_mw,2.34394
+hazel_cls_s4_1.1,core_area_um2,40285.5
+hazel_cls_s4_1.1,die_area_um2,43154.6
+hazel_cls_s4_1.1,excepted_endpoints,2176
+hazel_cls_s4_1.1,exceptions,10
+hazel_cls_s4_1.1,hold_slack_ns,0.013883
+hazel_cls_s4_1.1,leakage_mw,2.20493
+hazel_cls_s4_1.1,max_delays_ns,1
+hazel_cls_s4_1.1,period_ns,1
+hazel_cls_s4_1.1,power_mw,58.5234
+hazel_cls_s4_1.1,setup_slack_ns,0.048336
+hazel_cls_s4_1.1,synth_cells,17858
+hazel_cls_s4_1.1,timed_endpoints,26760
+hazel_cls_s4_1.1,wire_length_um,440124
