@@ -44,7 +44,10 @@ S41_OWN_CHECKS := PNR_DIR=$(S41_PNR_DIR) SCAN_DIR=$(S41_BUILD)/scan SCAN_SETTING
 
 .PHONY: signoff-s4-1.1 own-checks-s4-1.1 check-withdrawn-s4-1.1 chain-balance-s4-1.1 \
     chain-lengths-s4-1.1
-signoff-s4-1.1: layout-s4-1.1 layout-s4 s41-synth s4-tb s41-fault-patches s41-e6-fault-patches
+# The error-order fault runs its test with no build step, so the memory and clock-gate models that it reads are
+# made here first.
+signoff-s4-1.1: layout-s4-1.1 layout-s4 s41-synth s4-tb s41-fault-patches s41-e6-fault-patches release \
+        $(SIM_DIR)/icg_lvt.v
 	status=0; \
 	signoff run signoff/$(DESIGN)_s4_1.1.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-s4-1.1 || status=1; \
