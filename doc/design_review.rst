@@ -536,7 +536,7 @@ main-32 to main-38 the sign-offs from a clean checkout (run record of the S4 1.1
      - 1.4 keeps its band below the second-level banks' halo. The spare script takes a dense region only from a
        settings layer that names modules, and S4 1.1's alone does.
      - ``make layout-1.4`` on the main that builds S4 1.1 gives DEF ``dff2eb3b`` (on this main's build and in the
-       clean checkout, run main-37).
+       clean checkout, run main-35).
    * - K2
      - In S4 the AHB slave and the command logic lie in the centre channel above the first-level macro, and the south
        band holds only the port registers. The 1.4 windows give about 16 groups there and none in the channel, so a
