@@ -1,6 +1,142 @@
 Hazel-CLS release notes
 =======================
 
+Derivative S4 1.1, erratum E6 fixed at four rule slots
+------------------------------------------------------
+
+S4 1.1 is the four-slot slice that replaces S4 1.0 in place. It has release 1.3's function at ``RULE_SLOTS = 4``, so
+it has no erratum E6, and it is made as a functional ECO on S4 1.0's routed layout with release 1.4's scripts. Ports,
+pin places, pin order, outline, macro places, power grid, placement, clock trees, scan pins and routing are S4 1.0's,
+except for the fix's cells, the spare cells and the nets that they touch. Its base layers carry 22 groups of spare
+cells. S4 1.1 is the commit that adds its clean-checkout record (``runs/release_s4_1.1.rst``). Its sign-off runs were
+made on a clean checkout of commit ``9c3878c``, which differs from it only in documents and run records. There
+``make signoff-s4-1.1`` (run main-32) gave SIGNOFF PASS with every own check passing, ``signoff run
+signoff/hazel_cls_s4_1.1.toml --release`` (run rel-s4-1.1) passed with nothing pending, and the same make call signed
+off releases 1.0, S4 1.0, 1.4, 1.1, 1.2 and 1.3 again with routed DEFs byte for byte those of their release runs (runs
+main-33 to main-38). The ECO's record is ``runs/eco_s4_1.1.rst``.
+
+What differs from S4 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Erratum E6 is fixed, with the same RTL change as releases 1.3 and 1.4 (``r13/rtl.patch``). Uncorrectable errors of
+  several tables in one cycle are logged oldest key first.
+- The first-level error reaches the counts and the log one cycle later. A clear-error now drops the first-level error
+  of the key three ahead of its slot instead of two ahead, so the key two ahead is counted and logged, and sets
+  STATUS.ERROR. A counter read includes first-level errors of keys four or more ahead instead of three (Hazel-CLS
+  interface, section Errors of keys in flight). Second-level and leaf errors keep S4 1.0's boundaries.
+- Ten flops (``u_commit.l1_corr_d``, ``l1_unc_d`` and ``l1_addr_d[7:0]``), eleven gates and eight hold buffers lie
+  beside the commit unit's error registers. The flops hang on the eight leaves of the registers that they feed, and
+  chains 1 to 5 are two flops longer (363 flops). The scan pins, the 13 ``core_clk`` and 3 ``hclk`` chains and the
+  longest chain (377 flops) are unchanged.
+- Timing is S4 1.0's to within 0.6 ps on every mode and corner: setup +48.3 ps at SS and hold +13.9 ps at FF, both
+  on S4 1.0's own paths.
+- 308 spare cells take 42.3 um2 (section Spare cells for integration below).
+
+Spare cells for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 22 groups holds release 1.4's 14 cells, all RVT: three SDFHx1 flops, one NAND2x1, two NOR2x1, one
+AOI22x1, one AO22x1, three INVx1 and one BUFx2, with one TIELOx1 cell that holds every spare input and one TIEHIx1
+cell left open. Twenty groups lie on a grid of 27.9 x 31.1 um over the placed extent of the command, commit and
+error logic (28.6 to 168.3 um by 40.2 to 164.7 um, the centre channel and the AHB slave), and two on a grid of
+61.5 x 81.9 um over the rest of the core. ``build/s41/pnr/reports/spares.txt`` lists their places.
+
+A fix that uses a spare flop connects its clock pin to the nearest free-running leaf net of its clock, and stitches
+its scan input and enable into the nearest chain of that clock, so that every clocked flop stays on a chain. The
+chain then grows by one flop. The cells and tie nets are marked untouchable in the database, and a fix must release
+that mark before it reconnects them. ``make metal-trial-s4-1.1`` shows such a change with a spare flop and a spare
+inverter, in metal alone, and ``make metal-trial-s4-1.1-checks`` passes on it: sign-off's frozen check with
+``base_layers`` kept, sign-off's timing with the flop's paths timed in both modes at every corner, the chain trace
+with the flop on chain 13, the shift simulation and the chain balance.
+
+Building S4 1.1
+~~~~~~~~~~~~~~~
+
+S4 1.1 builds from the same checkout as the other releases, under ``build/s41``. It starts from S4 1.0's routed
+layout as main builds it, and the ECO repeats exactly at 4 threads, which ``S41_THREADS`` fixes.
+
+.. code-block:: sh
+
+   make signoff-s4-1.1                 # S4 1.0's layout, the ECO, sign-off and own checks
+   signoff run signoff/hazel_cls_s4_1.1.toml --release --out build/signoff/release_s4_1.1
+   make views-s4-1.1 VIEWS_RUN=rel-s4-1.1  # S4 1.1 views in build/s41/views, after 1.0's
+   make e6-test-s4-1.1                 # error order on S4 1.1's RTL and routed netlist at 1.0 GHz
+   make metal-trial-s4-1.1-checks      # trial metal-only change with a spare flop, not a release
+
+Figures
+~~~~~~~
+
+From run rec-s4-1.1, beside S4 1.0's from run rec-s4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Goal of S4
+     - S4 1.0
+     - S4 1.1
+   * - Core clock at SS
+     - setup slack at least +20 ps
+     - +48.4 ps (TT +149.0, FF +195.3)
+     - +48.3 ps (TT +148.4, FF +195.2)
+   * - Hold at FF, TT and SS
+     - slack at least +6 ps
+     - +13.9, +24.6 and +39.9 ps
+     - +13.9, +24.6 and +39.9 ps
+   * - Scan shift at 100 MHz
+     - slack at least 0
+     - +614.2 ps setup at SS
+     - +614.2 ps setup at SS; all 16 chains shift
+   * - Die area
+     - at most 43,155 um2
+     - 43,155 um2
+     - 43,155 um2
+   * - Placed cells
+     - at most 26,100
+     - 22,347
+     - 22,684, of which 308 spare cells
+   * - Cell area
+     - at most 4,050 um2
+     - 3,732.1 um2
+     - 3,779.1 um2, of which 42.3 um2 spare cells
+   * - Standard-cell power at the workload
+     - at most 11.2 mW
+     - 9.980 mW
+     - 10.000 mW
+   * - Clock network power, leakage with the memories
+     - recorded
+     - 2.341 mW, 2.205 mW
+     - 2.344 mW, 2.205 mW
+   * - Hold buffers, SLVT share (own targets)
+     - at most 2,400 and 17.2%
+     - 1,523, 2.96%
+     - 1,531, 2.92%
+   * - Longest scan chain
+     - within 5% of the mean (own target)
+     - 377 (3.6% over)
+     - 377 (3.5% over)
+   * - Latency and sustained lookups
+     - 11 cycles, at least 892.9 Mpps
+     - 11 cycles, 900 Mpps
+     - 11 cycles, 900 Mpps
+   * - Static IR drop
+     - 3% per rail
+     - 0.93%
+     - 0.93%
+   * - Power at the workload
+     - estimate only
+     - 58.5 mW, of which 48.5 mW in the memories
+     - 58.5 mW, of which 48.5 mW in the memories
+
+Open and unchecked in S4 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The design file's E6 run (``ecc`` at seed 12) meets E6 only in sign-off's simulator, through the test's random
+  dense-error step. The error-order test is the deterministic check.
+- Only one spare flop of one group has been used in a routed trial.
+- DRC ran on the sign-off command's sample of windows, the memories have no layout, the kit has no antenna rules,
+  IR drop is fed over all M9 pins, and the memories have typical-only Liberty, as for S4 1.0.
+
 Release 1.4, erratum E6 fixed at 1.0 GHz
 ----------------------------------------
 
@@ -45,8 +181,9 @@ Each of the 26 groups holds 14 cells, all RVT:
 
 The groups sit on a grid of 31.1 x 29.3 um over the south band (18 groups) and 70.0 x 64.2 um over the rest of the
 core (8 groups); ``build/r14/pnr/reports/spares.txt`` lists their places. The spare flops have every input on the
-tie-low net and no clock. A fix that uses one connects its clock pin to the nearest leaf net of the right clock and
-joins it to a chain or leaves its scan pins tied. The cells and tie nets are marked untouchable in the database: a
+tie-low net and no clock. A fix that uses one connects its clock pin to the nearest free-running leaf net of its
+clock and stitches its scan input and enable into the nearest chain of that clock, as S4 1.1's trial does; a clocked
+flop with tied scan pins would break the full-scan rule. (The text as released said the scan pins could stay tied.) The cells and tie nets are marked untouchable in the database: a
 fix must release that mark before it reconnects them. ``make metal-trial`` shows one such change in metal alone, and
 sign-off's frozen check with ``base_layers`` kept passes on it.
 
@@ -126,7 +263,8 @@ Open and unchecked in 1.4
 
 - The fix's power budget of 11.7 uW took 1.2's mean flop power, which includes gated flops. The fix measured
   20.2 uW, and 1.4 meets its goal with 14 uW to spare.
-- No metal-only change with a spare flop has been routed or timed. The trial used one spare inverter.
+- No metal-only change with a spare flop has been routed or timed on 1.4. The trial used one spare inverter. S4
+  1.1's trial has since routed and timed one with a spare flop on S4 1.1's layout.
 - DRC ran on the sign-off command's sample of windows, the memories have no layout, the kit has no antenna rules,
   IR drop is fed over all M9 pins, and the memories have typical-only Liberty, as for the earlier releases.
 
@@ -549,7 +687,7 @@ Errata of release 1.0
 
 The review of the 1.1 change found two faults of release 1.0 in the command handshake across the clock crossing. Both
 need a fabric reset while the core is running. The runs of release 1.3 found a third, E6, in the error log, which
-releases 1.0, 1.1, 1.2 and S4 keep and releases 1.3 and 1.4 fix. Each is shown failing on 1.0's RTL by a target that passes
+releases 1.0, 1.1, 1.2 and S4 1.0 keep and releases 1.3, 1.4 and S4 1.1 fix. Each is shown failing on 1.0's RTL by a target that passes
 only if it fails there with the bench's own message.
 
 .. list-table::
@@ -583,8 +721,9 @@ only if it fails there with the bench's own message.
        after the review findings E3 to E5 of the 1.1 change.
      - ``make eco-sim-e6-1.0`` and ``make eco-sim-e6-1.1``: the ``ecc`` run at seed 23, "read 048 gave 00000303,
        expected 00019005"; ``make e6-test-1.1``: three same-cycle cases; ``make r14-seed-1.1``: sign-off's
-       ``ecc`` run at seed 42, "read 048 gave 00000303, expected 00016805"
-     - open in 1.0 to 1.2 and S4, fixed in 1.3 and 1.4
+       ``ecc`` run at seed 42, "read 048 gave 00000303, expected 00016805"; ``make s41-seed-s4``: at four slots,
+       sign-off's ``ecc`` run at seed 12, "read 048 gave 00000403, expected 00016805"
+     - open in 1.0 to 1.2 and S4 1.0, fixed in 1.3, 1.4 and S4 1.1
 
 Building each release
 ~~~~~~~~~~~~~~~~~~~~~

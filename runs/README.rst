@@ -461,14 +461,70 @@ figure rests on the macros' typical-only view with a 10% derate, so it is an est
      - 
      - 
      - ``release_1.4.rst``
+   * - s41-1
+     - 4
+     - ``make signoff-s4-1.1`` on the content of ``4bd336c``: 30 passed, record not yet written; every own check
+       passed
+     - +0.048
+     - 0
+     - +0.014 (FF)
+     - 0
+     - 0
+     - 53.4% (flow)
+     - ``eco_s4_1.1.rst``
+   * - rec-s4-1.1
+     - 4
+     - whole sign-off of S4 1.1 with ``--record`` on the same layout: SIGNOFF PASS
+     - +0.048
+     - 0
+     - +0.014 (FF)
+     - 0
+     - 0
+     - 53.4% (flow)
+     - ``eco_s4_1.1.rst``
+   * - s4-power, s4-slack
+     - 4
+     - S4 1.0's power and slack checks alone, for the comparison with S4 1.1
+     - +0.048
+     - 0
+     - +0.014 (FF)
+     - 
+     - 
+     - 
+     - ``eco_s4_1.1.rst``
+   * - s41-trial
+     - 4
+     - trial metal-only change with a spare flop on S4 1.1's routed layout: frozen with ``base_layers`` 5 of 5 (0
+       cells changed, 7 nets rerouted), slack 36 of 36 with the flop's paths timed, chain trace and shift passing
+     - +0.048
+     - 0
+     - +0.014 (FF)
+     - 0
+     - 0
+     - 
+     - ``eco_s4_1.1.rst``
+   * - main-32 to main-38
+     - 4 and 6
+     - ``make signoff-s4-1.1``, ``make signoff``, ``make signoff-s4``, ``make signoff-1.4``, ``make signoff-1.1``,
+       ``make signoff-1.2`` and ``make signoff-1.3`` in one make call on a clean checkout of ``9c3878c``,
+       rel-s4-1.1 (``--release``), the trials and the views of S4 1.1 on the same build
+     - see the record
+     - 0
+     - see the record
+     - 0
+     - 0
+     - 
+     - ``release_s4_1.1.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command records (renewed by main-5 for 1.0, by eco-rec for 1.1 and
-by rec-1.2 for 1.2, written by rec-s4 for S4, by rec-1.3 and renewed by rec-1.3b for release 1.3, and written by rec-1.4 for release 1.4). ``power_1.2.rst`` records the attribution, the levers and the final figures of release 1.2, and
+by rec-1.2 for 1.2, written by rec-s4 for S4, by rec-1.3 and renewed by rec-1.3b for release 1.3, written by rec-1.4 for release 1.4, and written by rec-s4-1.1 for S4 1.1). ``power_1.2.rst`` records the attribution, the levers and the final figures of release 1.2, and
 ``release_1.2.rst`` its clean-checkout runs. ``s4.rst`` records derivative S4 and ``release_s4.rst`` its clean-checkout
 runs. ``speed_1.3.rst`` records release 1.3 and ``release_1.3.rst`` its clean-checkout runs, and ``layout_1.3.png``
 is its routed layout (``make runs-pictures-1.3``). ``eco_1.4.rst`` records the functional ECO of release 1.4 and
 ``release_1.4.rst`` its clean-checkout runs, and ``layout_1.4.png`` is its routed layout with the spare groups and the
-fix marked (``make runs-pictures-1.4``). ``layout_s4.png``, ``s4_floorplan.png``, ``s4_placement.png`` and ``s4_first_level.png`` are copies of the S4
+fix marked (``make runs-pictures-1.4``). ``eco_s4_1.1.rst`` records the functional ECO of derivative S4 1.1 and
+``release_s4_1.1.rst`` its clean-checkout runs, and ``layout_s4_1.1.png`` is its routed layout with the spare groups
+and the fix marked (``make runs-pictures-s4-1.1``). ``layout_s4.png``, ``s4_floorplan.png``, ``s4_placement.png`` and ``s4_first_level.png`` are copies of the S4
 pictures that ``make runs-pictures-s4`` writes from the build.
 ``workload.rst`` and ``withdrawn.rst`` record the two results of the memory change, and ``errata.rst`` shows E1 and E2
 failing on 1.0's RTL and passing on 1.1's. ``eco_1.1.rst`` records the functional ECO of release 1.1, and ``layout.png``
