@@ -8,7 +8,7 @@ S4 1.1 is the four-slot slice that replaces S4 1.0 in place. It has release 1.3'
 it has no erratum E6, and it is made as a functional ECO on S4 1.0's routed layout with release 1.4's scripts. Ports,
 pin places, pin order, outline, macro places, power grid, placement, clock trees, scan pins and routing are S4 1.0's,
 except for the fix's cells, the spare cells and the nets that they touch. Its base layers carry 22 groups of spare
-cells. S4 1.1 is the commit that adds its clean-checkout record (``runs/release_s4_1.1.rst``). Its sign-off runs were
+cells. S4 1.1 is commit ``37bd6e0``, which adds its clean-checkout record (``runs/release_s4_1.1.rst``). Its sign-off runs were
 made on a clean checkout of commit ``9c3878c``, which differs from it only in documents and run records. There
 ``make signoff-s4-1.1`` (run main-32) gave SIGNOFF PASS with every own check passing, ``signoff run
 signoff/hazel_cls_s4_1.1.toml --release`` (run rel-s4-1.1) passed with nothing pending, and the same make call signed

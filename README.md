@@ -42,7 +42,7 @@ ran on a drawn share of the die's windows, and the macros have no layout in the 
 - **1.3**, the 1.1 GHz grade, is the commit that adds its release notes, signed off from a clean checkout of `03b005c`
   (runs main-21 and rel-1.3b, `runs/release_1.3.rst`, `runs/speed_1.3.rst`).
 - **S4 1.1**, four rule slots without erratum E6, replaces S4 1.0 in place: 1.3's function as a functional ECO on S4
-  1.0's routed layout, with 22 groups of spare cells (`runs/eco_s4_1.1.rst`). It is the commit that adds its
+  1.0's routed layout, with 22 groups of spare cells (`runs/eco_s4_1.1.rst`). It is commit `37bd6e0`, which adds its
   clean-checkout record, signed off from a clean checkout of `9c3878c` (runs main-32 and rel-s4-1.1,
   `runs/release_s4_1.1.rst`).
 
