@@ -56,7 +56,8 @@ def group_of(text):
     return match.group(1), match.group(4).split()
 
 
-# Read the accepted replacements: each "- old" line followed by its "+ new" line
+# Read the accepted replacements: each "- old" line followed by its "+ new" line, and "+ new" lines alone, which
+# are accepted added statements
 def read_accepted(path):
     pairs = set()
     old = None
@@ -73,6 +74,8 @@ def read_accepted(path):
         elif line.startswith("+ ") and old is not None:
             pairs.add((old, line[2:].strip()))
             old = None
+        elif line.startswith("+ "):
+            pairs.add((None, line[2:].strip()))
         else:
             fail(f"line {number} of {path} is not a '- ' line followed by a '+ ' line")
     if old is not None or not pairs:
@@ -142,6 +145,9 @@ def main():
             differences += 1
             say(f"line {line} of {args.derived_sdc} is not in {args.locked_sdc}")
             say(f"  + {text}")
+            if (None, text) in accepted:
+                say("  accepted")
+                continue
             problems.append(f"line {line} of {args.derived_sdc} was added")
     say(f"{differences} statements differ")
     if args.differences is not None and differences != args.differences:
