@@ -245,3 +245,5 @@ chain-lengths-bad: $(R12_BUILD)/scan/chains_1.1.txt
 
 # Timer gap between the layout tool and sign-off, path by path
 -include flow/gap.mk
+# Release 1.5: its layout, sign-off, checks and views
+-include r15/r15.mk

@@ -145,12 +145,15 @@ route-1.2: $(R12_PNR_DIR)/5_route.odb
 layout-1.2: $(R12_PNR_DIR)/final.gds
 
 # Stages of a full layout into a folder of its own, for the release whose make variables begin with $(1):
-# $(1)_PNR_DIR, $(1)_STAMPS, $(1)_LAYER, $(1)_NETLIST, $(1)_PNR_ENV and $(1)_FLOORPLAN_INPUTS
+# $(1)_PNR_DIR, $(1)_STAMPS, $(1)_LAYER, $(1)_NETLIST, $(1)_PNR_ENV and $(1)_FLOORPLAN_INPUTS, and optionally
+# $(1)_CLOCK_SCRIPTS and $(1)_ROUTE_SCRIPTS, further inputs of the clock and routing stages
 define full_layout
 $$($(1)_STAMPS)/layer.sha: FORCE
 	@scripts/stamp.sh $$@ $$($(1)_LAYER)
 $$($(1)_STAMPS)/clock.sha: FORCE
-	@scripts/stamp.sh $$@ flow/hazel_cls/restitch.tcl flow/hazel_cls/macro_clock.tcl
+	@scripts/stamp.sh $$@ flow/hazel_cls/restitch.tcl flow/hazel_cls/macro_clock.tcl $$($(1)_CLOCK_SCRIPTS)
+$$($(1)_STAMPS)/route.sha: FORCE
+	@scripts/stamp.sh $$@ $$($(1)_ROUTE_SCRIPTS)
 $$($(1)_STAMPS)/netlist.sha: $$($(1)_NETLIST) FORCE
 	@scripts/stamp.sh $$@ $$($(1)_NETLIST)
 
@@ -170,7 +173,8 @@ $$($(1)_PNR_DIR)/4_cts.odb $$($(1)_PNR_DIR)/4_cts.def &: $$($(1)_PNR_DIR)/3_plac
         $$($(1)_STAMPS)/clock.sha
 	$$(call layout_stage,$(1),clock,4_cts)
 
-$$($(1)_PNR_DIR)/5_route.odb $$($(1)_PNR_DIR)/5_route.def &: $$($(1)_PNR_DIR)/4_cts.odb $$(STAMPS)/pnr_route.sha
+$$($(1)_PNR_DIR)/5_route.odb $$($(1)_PNR_DIR)/5_route.def &: $$($(1)_PNR_DIR)/4_cts.odb $$(STAMPS)/pnr_route.sha \
+        $$(if $$($(1)_ROUTE_SCRIPTS),$$($(1)_STAMPS)/route.sha)
 	$$(call layout_stage,$(1),route,5_route)
 
 $$($(1)_PNR_DIR)/5_recover.odb $$($(1)_PNR_DIR)/5_recover.def &: $$($(1)_PNR_DIR)/5_route.odb $$(STAMPS)/pnr_recover.sha

@@ -146,6 +146,11 @@ if {$macro_clock_setup} {
     source flow/hazel_cls/macro_clock.tcl
     place_macro_clocks_for_setup $macro_clock_levels $macro_clock_slew_limit $macro_clock_step
 }
+if {$macro_clock_earliest} {
+    source flow/hazel_cls/macro_clock.tcl
+    source flow/hazel_cls/macro_clock_reserve.tcl
+    place_macro_clocks_earliest $macro_clock_levels $macro_clock_slew_limit $macro_clock_reserve
+}
 
 # Repair setup, then hold
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
@@ -164,6 +169,11 @@ if {$port_register_window > 0} {
     source flow/hazel_cls/macro_clock.tcl
     source flow/hazel_cls/port_clock.tcl
     pull_port_registers $port_register_window $port_register_levels
+}
+if {$key_padding_aim > 0} {
+    estimate_parasitics -placement
+    source flow/hazel_cls/key_padding.tcl
+    pad_key_inputs $key_padding_aim $key_padding_masters $key_padding_rounds
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -84,6 +84,15 @@ foreach inst $port_registers {
 }
 estimate_parasitics -placement
 
+# Bar the named thresholds from the repairs of this stage
+if {[llength $place_barred_thresholds] > 0} {
+    set barred {}
+    foreach vt $place_barred_thresholds {
+        lappend barred *_ASAP7_75t_$vt
+    }
+    set_dont_use $barred
+}
+
 # Buffer long and heavy nets, scan_en included
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin

@@ -11,6 +11,12 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Place the spare groups in the room that the clock step left
+if {$spares_before_route} {
+    source flow/hazel_cls/spares.tcl
+    place_spares
+}
+
 # Route globally, and on overflow keep the crowded route for a look
 file mkdir $pnr_dir/reports
 set congestion_report $pnr_dir/reports/5_global_route.congestion.rpt

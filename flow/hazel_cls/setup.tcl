@@ -64,6 +64,7 @@ set place_timing_options {}
 set port_register_rows 0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set repair_dont_use {}
+set place_barred_thresholds {}
 
 # Clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
@@ -79,6 +80,10 @@ set macro_clock_slew_limit 80
 set macro_clock_step 5
 set port_register_window 0
 set port_register_levels 2
+set macro_clock_earliest 0
+set key_padding_aim 0
+set key_padding_masters {}
+set key_padding_rounds 6
 set hold_margin [setting HOLD_MARGIN 10]
 set setup_margin 30
 set slew_margin 10
@@ -86,6 +91,7 @@ set slew_margin 10
 # Routing and repair of the routed design
 set eco_start 5_route
 set power_recovery 0
+set spares_before_route 0
 set recovery_setup_reserve 50
 set recovery_headroom 20
 set signal_layers M2-M7

@@ -11,8 +11,15 @@ set ::spare_south_macros {u_level2.*}
 if {![info exists ::spare_dense_modules]} {
     set ::spare_dense_modules {}
 }
-set ::spare_pitch_dense 30.0
-set ::spare_pitch_sparse 70.0
+if {![info exists ::spare_dense_share]} {
+    set ::spare_dense_share 1.0
+}
+if {![info exists ::spare_pitch_dense]} {
+    set ::spare_pitch_dense 30.0
+}
+if {![info exists ::spare_pitch_sparse]} {
+    set ::spare_pitch_sparse 70.0
+}
 set ::spare_report [setting SPARE_REPORT ""]
 
 # Read the group mix: function, master and count on each line
@@ -213,6 +220,31 @@ proc place_spares {} {
             error "spares: no placed cell of $::spare_dense_modules"
         }
         lassign $dense_box dx0 dy0 dx1 dy1
+
+        # Trim the extent to the middle share of the cells along each axis
+        # A few port registers at the core's edge would otherwise stretch the region over half the core.
+        if {$::spare_dense_share < 1.0} {
+            set xs {}
+            set ys {}
+            foreach inst [$block getInsts] {
+                foreach module $::spare_dense_modules {
+                    if {[string first $module. [$inst getName]] == 0} {
+                        set box [$inst getBBox]
+                        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+                        break
+                    }
+                }
+            }
+            set xs [lsort -integer $xs]
+            set ys [lsort -integer $ys]
+            set low [expr {int(floor((1.0 - $::spare_dense_share) / 2.0 * ($dense_count - 1)))}]
+            set high [expr {$dense_count - 1 - $low}]
+            lassign [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]] dx0 dy0 dx1 dy1
+            puts [format "spares: middle %.0f%% of the cells along each axis, x %.2f to %.2f um, y %.2f to %.2f um" \
+                [expr {100.0 * $::spare_dense_share}] [expr {double($dx0) / $dbu}] [expr {double($dx1) / $dbu}] \
+                [expr {double($dy0) / $dbu}] [expr {double($dy1) / $dbu}]]
+        }
         set dense [spare_windows $dx0 $dy0 $dx1 $dy1 $::spare_pitch_dense $dbu]
 
         # Keep the sparse windows whose centre lies outside the dense region
