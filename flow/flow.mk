@@ -146,7 +146,7 @@ layout-1.2: $(R12_PNR_DIR)/final.gds
 
 # Stages of a full layout into a folder of its own, for the release whose make variables begin with $(1):
 # $(1)_PNR_DIR, $(1)_STAMPS, $(1)_LAYER, $(1)_NETLIST, $(1)_PNR_ENV and $(1)_FLOORPLAN_INPUTS, and optionally
-# $(1)_CLOCK_SCRIPTS and $(1)_ROUTE_SCRIPTS, further inputs of the clock and routing stages
+# $(1)_CLOCK_SCRIPTS, $(1)_ROUTE_SCRIPTS and $(1)_ECO_SCRIPTS, further inputs of the clock, routing and ECO stages
 define full_layout
 $$($(1)_STAMPS)/layer.sha: FORCE
 	@scripts/stamp.sh $$@ $$($(1)_LAYER)
@@ -154,6 +154,8 @@ $$($(1)_STAMPS)/clock.sha: FORCE
 	@scripts/stamp.sh $$@ flow/hazel_cls/restitch.tcl flow/hazel_cls/macro_clock.tcl $$($(1)_CLOCK_SCRIPTS)
 $$($(1)_STAMPS)/route.sha: FORCE
 	@scripts/stamp.sh $$@ $$($(1)_ROUTE_SCRIPTS)
+$$($(1)_STAMPS)/eco.sha: FORCE
+	@scripts/stamp.sh $$@ $$($(1)_ECO_SCRIPTS)
 $$($(1)_STAMPS)/netlist.sha: $$($(1)_NETLIST) FORCE
 	@scripts/stamp.sh $$@ $$($(1)_NETLIST)
 
@@ -180,7 +182,8 @@ $$($(1)_PNR_DIR)/5_route.odb $$($(1)_PNR_DIR)/5_route.def &: $$($(1)_PNR_DIR)/4_
 $$($(1)_PNR_DIR)/5_recover.odb $$($(1)_PNR_DIR)/5_recover.def &: $$($(1)_PNR_DIR)/5_route.odb $$(STAMPS)/pnr_recover.sha
 	$$(call layout_stage,$(1),recover,5_recover)
 
-$$($(1)_PNR_DIR)/6_eco.odb $$($(1)_PNR_DIR)/6_eco.def &: $$($(1)_PNR_DIR)/5_recover.odb $$(STAMPS)/pnr_eco.sha
+$$($(1)_PNR_DIR)/6_eco.odb $$($(1)_PNR_DIR)/6_eco.def &: $$($(1)_PNR_DIR)/5_recover.odb $$(STAMPS)/pnr_eco.sha \
+        $$(if $$($(1)_ECO_SCRIPTS),$$($(1)_STAMPS)/eco.sha)
 	$$(call layout_stage,$(1),eco,6_eco)
 
 $$($(1)_PNR_DIR)/final.odb $$($(1)_PNR_DIR)/final.def $$($(1)_PNR_DIR)/final.v $$($(1)_PNR_DIR)/final.gds &: \

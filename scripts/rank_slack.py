@@ -53,6 +53,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('facts', help='sta.tsv of one mode and corner')
     parser.add_argument('--check', default='setup', choices=['setup', 'hold'])
+    parser.add_argument('--at-most', nargs=2, action='append', default=[], metavar=('LABEL', 'PS'),
+                        help='worst slack of a rank or port group that must not exceed PS')
     arguments = parser.parse_args()
 
     ranks = {}
@@ -84,6 +86,20 @@ def main():
             print('%-20s %8.1f ps  %s -> %s' % (label, slack * 1000.0, startpoint, endpoint))
     if missing:
         print('rank_slack: FAIL: no %s slack for %s' % (arguments.check, ', '.join(missing)))
+        return 1
+    over = []
+    for label, limit in arguments.at_most:
+        table = ranks if label in rank_labels else ports
+        if label not in table:
+            print('rank_slack: FAIL: no rank or port group %s' % label)
+            return 1
+        slack = table[label][0] * 1000.0
+        if slack > float(limit):
+            over.append('%s %s slack %.1f ps, more than %s ps' % (label, arguments.check, slack, limit))
+        else:
+            print('rank_slack: %s %s slack %.1f ps, at most %s ps' % (label, arguments.check, slack, limit))
+    if over:
+        print('rank_slack: FAIL: %s' % '; '.join(over))
         return 1
     print('rank_slack: PASS: every rank and port group has a %s slack' % arguments.check)
     return 0

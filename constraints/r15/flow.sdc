@@ -36,9 +36,9 @@ set core_budget [at_mean_arrival core_clk]
 # Each budget counts from the register nearest the mean of the corner that sign-off checks it at: the
 # maximum from the slow corner's, the minimum from the fast corner's.
 set_input_delay {*}[at_corner_mean_arrival core_clk slow] -max 650 [get_ports {key_valid key_data[*] key_tag[*]}]
-set_input_delay {*}[at_corner_mean_arrival core_clk fast] -min 0 -add_delay [get_ports {key_valid key_data[*] key_tag[*]}]
+set_input_delay {*}[at_corner_mean_arrival core_clk fast] -min 0 [get_ports {key_valid key_data[*] key_tag[*]}]
 set_output_delay {*}[at_corner_mean_arrival core_clk slow] -max 650 [get_ports {res_valid res_bitmap[*] res_tag[*] res_miss}]
-set_output_delay {*}[at_corner_mean_arrival core_clk fast] -min 0 -add_delay [get_ports {res_valid res_bitmap[*] res_tag[*] res_miss}]
+set_output_delay {*}[at_corner_mean_arrival core_clk fast] -min 0 [get_ports {res_valid res_bitmap[*] res_tag[*] res_miss}]
 
 # Core reset
 set_input_delay {*}$core_budget -max 500 [get_ports core_rst_n]

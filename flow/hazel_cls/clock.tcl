@@ -173,7 +173,7 @@ if {$port_register_window > 0} {
 if {$key_padding_aim > 0} {
     estimate_parasitics -placement
     source flow/hazel_cls/key_padding.tcl
-    pad_key_inputs $key_padding_aim $key_padding_masters $key_padding_rounds
+    pad_key_inputs $key_padding_aim $key_padding_masters $key_padding_rounds $key_port_buffer
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

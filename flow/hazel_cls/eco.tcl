@@ -12,7 +12,7 @@ report_stage 6_eco_before
 
 set violated [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 \
     || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
-if {!$violated} {
+if {!$violated && !$eco_trim} {
     puts "eco: no violation on the extracted wires, nothing to change"
 } else {
     # Take out fillers and decaps to make room for the repair
@@ -33,6 +33,11 @@ if {!$violated} {
 
     # Repair on the extracted wires within an incremental route
     global_route -start_incremental
+    if {$eco_trim} {
+        source flow/hazel_cls/trim.tcl
+        trim_padding $recovery_setup_reserve $hold_margin [dict keys $key_padding_masters] $eco_trim_cells
+        set held [lmap inst $held { expr {$inst in $::trim_removed ? [continue] : $inst} }]
+    }
     repair_design -slew_margin $slew_margin
     repair_timing -setup -skip_pin_swap
     repair_timing -hold -hold_margin $hold_margin

@@ -6,9 +6,29 @@
 # slack. Here each key register's input gets the least padding that lifts its hold slack to the aim: a cell is
 # added, or the last one made larger, whichever ends nearest above the aim, and the timer is read again before
 # the next step. The masters are low-threshold buffers, whose slow to fast delay ratio is about 1.8.
-proc pad_key_inputs {aim masters rounds} {
+proc pad_key_inputs {aim masters rounds {port_buffer ""} {parasitics placement}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
+
+    # Give every key port the same small buffer, since the repairs size some of them up to slow hold cells
+    if {$port_buffer ne ""} {
+        set master [$db findMaster $port_buffer]
+        if {$master eq "NULL"} {
+            error "key_padding: no master $port_buffer"
+        }
+        set changed 0
+        foreach port [get_ports {key_valid key_data[*] key_tag[*]}] {
+            foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [$inst getMaster] ne $master} {
+                    $inst swapMaster $master
+                    incr changed
+                }
+            }
+        }
+        estimate_parasitics -$parasitics
+        puts "key_padding: $changed key port buffers set to $port_buffer"
+    }
 
     # Fast-corner delay of each master, from a first estimate that the rounds then correct
     set steps {}
@@ -31,6 +51,13 @@ proc pad_key_inputs {aim masters rounds} {
         set before [expr {min($before, [get_property [get_pins $name] slack_min])}]
     }
     puts [format "key_padding: %d key register inputs, worst hold %.1f ps, aim %.1f ps" [llength $ends] $before $aim]
+
+    # Stop where the steps cannot reach the aim, which points at the constraints rather than the padding
+    set reach [expr {[lindex $steps end 1] * $rounds}]
+    if {$aim - $before > $reach} {
+        error [format "key_padding: worst hold %.1f ps is more than %.1f ps under the aim, which %d rounds cannot pad" \
+            $before $reach $rounds]
+    }
 
     for {set round 1} {$round <= $rounds} {incr round} {
         set changed 0
@@ -77,7 +104,7 @@ proc pad_key_inputs {aim masters rounds} {
             }
             incr changed
         }
-        estimate_parasitics -placement
+        estimate_parasitics -$parasitics
         puts "key_padding: round $round changed $changed inputs"
         if {$changed == 0} {
             break

@@ -80,6 +80,42 @@ proc raise_threshold {from to reserve headroom {cells *}} {
     puts "recover: $from to $to on [llength $swapped] cells of $cells, $raised tried, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
 }
 
+# Raise the threshold of one cell at a time, keeping each change whose cell keeps the reserve
+# The pass above raises every cell over the reserve at once and lowers again each one whose paths fell under it,
+# so a path with several such cells loses them all. Here the cells are taken one by one, those of most slack
+# first, and each is timed before the next. Flops are left to the pass above, because their clock pins move the
+# port budgets.
+proc raise_threshold_one_by_one {from to reserve {cells *}} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp "^(.*_ASAP7_75t_)$from\$" [$master getName] -> base] || ![string match $cells [$master getName]]
+                || [string match clkbuf* [$inst getName]] || [regexp {^(ICG|TAPCELL|FILLER|DECAP|SDFH)} [$master getName]]} {
+            continue
+        }
+        if {[$db findMaster $base$to] eq "NULL"} {
+            continue
+        }
+        set slack [cell_slack $inst]
+        if {$slack > $reserve} {
+            lappend candidates [list $inst $master [$db findMaster $base$to] $slack]
+        }
+    }
+    set kept 0
+    foreach entry [lsort -real -decreasing -index 3 $candidates] {
+        lassign $entry inst master target
+        $inst swapMaster $target
+        if {[cell_slack $inst] < $reserve} {
+            $inst swapMaster $master
+        } else {
+            incr kept
+        }
+    }
+    puts "recover: $from to $to one by one on $kept cells of $cells, [llength $candidates] tried, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+}
+
 # Count the cells by master, to name what the recovery changed
 proc master_of_cells {} {
     set masters [dict create]
@@ -108,6 +144,10 @@ if {!$power_recovery} {
     foreach cells {SDFH* *} {
         raise_threshold SL L $recovery_setup_reserve $recovery_headroom $cells
         raise_threshold L R $recovery_setup_reserve $recovery_headroom $cells
+    }
+    if {$recovery_one_by_one} {
+        raise_threshold_one_by_one SL L $recovery_setup_reserve
+        raise_threshold_one_by_one L R $recovery_setup_reserve
     }
     repair_design -slew_margin $slew_margin
 

@@ -15,6 +15,9 @@ foreach {layer adjustment} $layer_adjustments {
 if {$spares_before_route} {
     source flow/hazel_cls/spares.tcl
     place_spares
+    set handle [open $pnr_dir/reports/spares.txt a]
+    puts $handle [spare_nearest_group $spare_error_registers]
+    close $handle
 }
 
 # Route globally, and on overflow keep the crowded route for a look
@@ -31,6 +34,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+if {$key_padding_aim > 0} {
+    source flow/hazel_cls/key_padding.tcl
+    pad_key_inputs $key_padding_aim $key_padding_masters $key_padding_rounds $key_port_buffer global_routing
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 if {[catch {global_route -end_incremental} message]} {

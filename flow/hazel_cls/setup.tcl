@@ -84,6 +84,7 @@ set macro_clock_earliest 0
 set key_padding_aim 0
 set key_padding_masters {}
 set key_padding_rounds 6
+set key_port_buffer ""
 set hold_margin [setting HOLD_MARGIN 10]
 set setup_margin 30
 set slew_margin 10
@@ -92,8 +93,12 @@ set slew_margin 10
 set eco_start 5_route
 set power_recovery 0
 set spares_before_route 0
+set spare_error_registers {u_commit.l1_*_d*}
 set recovery_setup_reserve 50
 set recovery_headroom 20
+set recovery_one_by_one 0
+set eco_trim 0
+set eco_trim_cells {hold* key_pad*}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7

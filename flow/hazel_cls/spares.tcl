@@ -410,3 +410,46 @@ proc place_spares {} {
     puts "spares: report $report"
     return $made
 }
+
+# Report the spare group nearest the centre of the named registers
+proc spare_nearest_group {pattern} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        if {[string match $pattern [$inst getName]]} {
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            incr count
+        } elseif {[regexp {^(spare_[0-9]+)_} [$inst getName]  -> group]} {
+            dict lappend groups $group [list $x $y]
+        }
+    }
+    if {$count == 0 || [dict size $groups] == 0} {
+        error "spares: no register matches $pattern, or no spare group is placed"
+    }
+    set ex [expr {$sx / $count}]
+    set ey [expr {$sy / $count}]
+    set nearest ""
+    dict for {group places} $groups {
+        set gx 0.0
+        set gy 0.0
+        foreach place $places {
+            set gx [expr {$gx + [lindex $place 0] / [llength $places]}]
+            set gy [expr {$gy + [lindex $place 1] / [llength $places]}]
+        }
+        set distance [expr {hypot($gx - $ex, $gy - $ey) / $dbu}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+            set nearest [list $group $distance]
+        }
+    }
+    set line [format "nearest_group %s %.1f um from the centre of %d registers %s" {*}$nearest $count $pattern]
+    puts "spares: $line"
+    return $line
+}
