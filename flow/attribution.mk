@@ -11,6 +11,7 @@ ATTR_LEF ?= $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.
 ATTR_PYTHON ?= python3
 ATTR_GAP_SESSIONS := flow:slow:SS flow:fast:FF func:slow:SS func:fast:FF
 ATTR_SDC_DIR ?= constraints
+ATTR_FLOW_SDC ?=
 
 .PHONY: attribution-bad
 
@@ -38,6 +39,15 @@ attribution-1.3: ATTR_PNR_LABEL = r13
 attribution-1.3: ATTR_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_1.3
 attribution-1.3: ATTR_SDC_DIR = constraints/r13
 
+# Release 1.5 likewise, with 1.3's mode constraints
+attribution-1.5: ATTR_START_DIR = $(R15_PNR_DIR)
+attribution-1.5: ATTR_PNR_DIR = $(R15_PNR_DIR)
+attribution-1.5: ATTR_PNR_STAGES = final
+attribution-1.5: ATTR_PNR_LABEL = r15
+attribution-1.5: ATTR_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_1.5
+attribution-1.5: ATTR_SDC_DIR = constraints/r13
+attribution-1.5: ATTR_FLOW_SDC = constraints/r15/flow.sdc
+
 # Cells, timer gap, macro clocks and power of one layout, into ATTR_DIR
 # The four timer sessions run side by side at one thread each. Power comes last, so that a sign-off run without
 # a power figure still leaves the other reports, and fails the target.
@@ -53,8 +63,10 @@ attribution-%:
 	        tail -n 5 $(ATTR_DIR)/cells.log; echo "attribution: FAIL: cells"; exit 1; fi
 	@for session in $(ATTR_GAP_SESSIONS); do \
 	    set -- $$(echo $$session | tr : ' '); \
-	    echo "attribution: layout timer, $$1.sdc at $$3, log in $(ATTR_DIR)/gap/$$1_$$3.log"; \
-	    ( PNR_DIR=$(ATTR_PNR_DIR) FLOW_SDC=$(ATTR_SDC_DIR)/$$1.sdc GAP_CORNER=$$2 GAP_OUT=$(ATTR_DIR)/gap/$$1_$$3.tsv \
+	    sdc=$(ATTR_SDC_DIR)/$$1.sdc; \
+	    if [ $$1 = flow ] && [ -n "$(ATTR_FLOW_SDC)" ]; then sdc=$(ATTR_FLOW_SDC); fi; \
+	    echo "attribution: layout timer, $$sdc at $$3, log in $(ATTR_DIR)/gap/$$1_$$3.log"; \
+	    ( PNR_DIR=$(ATTR_PNR_DIR) FLOW_SDC=$$sdc GAP_CORNER=$$2 GAP_OUT=$(ATTR_DIR)/gap/$$1_$$3.tsv \
 	      THREADS=1 timeout 1800 $(PNR_RUN) scripts/timer_gap.tcl > $(ATTR_DIR)/gap/$$1_$$3.log 2>&1; \
 	      echo $$? > $(ATTR_DIR)/gap/$$1_$$3.status ) & \
 	done; wait; \

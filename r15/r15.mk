@@ -119,3 +119,115 @@ key-hold-1.5-bad:
 	fi; \
 	grep 'rank_slack: FAIL' $(R15_CHECKS_DIR)/key_hold_bad/check.log; \
 	echo "key-hold-1.5-bad: PASS: key inputs padded past the aim fail as they must"
+
+# Views of 1.5 from its own layout and 1.3's mode constraints, held to the pin order of 1.0's views
+# Usage: make views-1.5 VIEWS_RUN=NAME
+VIEWS_R15 := VIEWS_PNR_DIR=$(R15_PNR_DIR) VIEWS_DIR=$(R15_BUILD)/views VIEWS_SDC_DIR=constraints/r13 \
+    VIEWS_SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_1.5/report.json VIEWS_PIN_ORDER_REFERENCE=$(BUILD)/views/pin_order.txt \
+    VIEWS_PIN_ORDER_KEEP=order
+
+.PHONY: views-1.5
+views-1.5: $(BUILD)/views/done
+	$(MAKE) --no-print-directory views views-slack $(VIEWS_R15)
+	$(MAKE) --no-print-directory views-liberty $(VIEWS_R15)
+
+# Metal-only trial with a spare flop on 1.5's routed layout, the change of S4 1.1's trial. The trial is not a release.
+R15_TRIAL_DIR := $(R15_BUILD)/metal_trial
+R15_TRIAL_ENV := NETLIST=$(R13_SYNTH_NETLIST) PNR_DIR=$(R15_TRIAL_DIR) FLOW_SDC=constraints/r15/flow.sdc \
+    FLOW_LAYER="$(R15_SETTINGS)" THREADS=$(R15_THREADS) METAL_TRIAL_START=$(R15_TRIAL_DIR)/start.odb METAL_TRIAL_KIND=flop
+R15_TRIAL_THREADS := 4
+
+.PHONY: metal-trial-1.5 metal-trial-1.5-frozen metal-trial-1.5-timing metal-trial-1.5-timing-bad metal-trial-1.5-scan \
+    metal-trial-1.5-checks
+metal-trial-1.5: $(R15_TRIAL_DIR)/final.gds
+
+$(R15_STAMPS)/metal_trial_start.sha: $(R15_PNR_DIR)/final.odb FORCE
+	@scripts/stamp.sh $@ $(R15_PNR_DIR)/final.odb $(R15_PNR_DIR)/final.def
+
+$(R15_TRIAL_DIR)/final.odb $(R15_TRIAL_DIR)/final.def $(R15_TRIAL_DIR)/final.v $(R15_TRIAL_DIR)/final.gds &: \
+        $(R15_STAMPS)/metal_trial_start.sha $(STAMPS)/pnr_common.sha $(STAMPS)/pnr_metal_trial.sha flow/merge_gds.py
+	@mkdir -p $(R15_TRIAL_DIR)/logs
+	cp $(R15_PNR_DIR)/final.odb $(R15_TRIAL_DIR)/start.odb
+	cp $(R15_PNR_DIR)/final.def $(R15_TRIAL_DIR)/start.def
+	@echo "trial: metal_trial -> $(R15_TRIAL_DIR)/logs/metal_trial.log"
+	@$(R15_TRIAL_ENV) $(PNR_RUN) flow/hazel_cls/metal_trial.tcl > $(R15_TRIAL_DIR)/logs/metal_trial.log 2>&1 || \
+	    { tail -n 20 $(R15_TRIAL_DIR)/logs/metal_trial.log; echo "trial: metal_trial failed"; exit 1; }
+	@grep '^trial: \|^flow: \|^merge: wrote' $(R15_TRIAL_DIR)/logs/metal_trial.log
+
+# The spare flop that the trial used, from its log
+r15_trial_flop = $$(sed -n 's/^trial: \(spare_[0-9]*_flop[0-9]*\) is .*/\1/p' $(R15_TRIAL_DIR)/logs/metal_trial.log)
+
+# Base layers, ports, pins, pin order and outline of the trial against its start
+metal-trial-1.5-frozen: $(R15_TRIAL_DIR)/final.gds
+	signoff run r15/metal_trial.toml --only frozen --out $(R15_TRIAL_DIR)/signoff_frozen -j $(R15_TRIAL_THREADS) \
+	    -D layout=$(R15_TRIAL_DIR)
+
+# Sign-off's timing of the trial in both modes and every corner, with paths to and from the spare flop
+metal-trial-1.5-timing: $(R15_TRIAL_DIR)/final.gds
+	signoff run signoff/$(DESIGN)_1.5.toml --only slack,electrical --out $(R15_TRIAL_DIR)/signoff_timing \
+	    -j $(R15_TRIAL_THREADS) -D layout=$(R15_TRIAL_DIR)
+	python3 scripts/timed_paths.py $(R15_TRIAL_DIR)/signoff_timing/timing "$(r15_trial_flop)"
+
+# The same search for a spare flop that the trial left on its tie net, which times no path and must fail
+metal-trial-1.5-timing-bad:
+	@test -d $(R15_TRIAL_DIR)/signoff_timing/timing || { echo "$@: FAIL: no timing run of the trial"; exit 1; }
+	@unused=$$(grep -o 'spare_[0-9]*_flop[0-9]*' $(R15_TRIAL_DIR)/final.def | sort -u | grep -vx "$(r15_trial_flop)" | head -n 1); \
+	if python3 scripts/timed_paths.py $(R15_TRIAL_DIR)/signoff_timing/timing $$unused > $(R15_TRIAL_DIR)/timing_bad.log 2>&1; then \
+	    echo "$@: FAIL: unused spare $$unused passed"; exit 1; \
+	fi; \
+	grep -q "times no path to $$unused" $(R15_TRIAL_DIR)/timing_bad.log || { echo "$@: FAIL: no verdict"; exit 1; }; \
+	tail -n 1 $(R15_TRIAL_DIR)/timing_bad.log; echo "$@: PASS: unused spare $$unused times no path, as it must"
+
+# The project's chain trace and shift simulation on the trial netlist, with the spare flop on its chain, and every
+# chain within a few flops of 1.3's
+metal-trial-1.5-scan: $(R15_TRIAL_DIR)/final.gds $(R15_BUILD)/scan/chains_1.3.txt
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(R15_TRIAL_DIR)/final.v SCAN_DIR=$(R15_TRIAL_DIR)/scan \
+	    SCAN_SETTINGS="flow/hazel_cls/setup.tcl $(R15_SETTINGS)" SCAN_SPARES='spare_*' \
+	    > $(R15_TRIAL_DIR)/scan.log 2>&1; status=$$?; cat $(R15_TRIAL_DIR)/scan.log; exit $$status
+	@grep -q "spare flop $(r15_trial_flop) on chain" $(R15_TRIAL_DIR)/scan.log || \
+	    { echo "$@: FAIL: the chain trace did not find $(r15_trial_flop) on a chain"; exit 1; }
+	python3 scripts/compare_chains.py $(R15_TRIAL_DIR)/scan/chains.txt $(R15_BUILD)/scan/chains_1.3.txt \
+	    --tolerance $(CHAIN_TOLERANCE)
+
+metal-trial-1.5-checks: metal-trial-1.5-frozen metal-trial-1.5-timing metal-trial-1.5-timing-bad metal-trial-1.5-scan
+
+# Key-input budget of 1.3's and 1.5's routed layouts, term by term, from the layout timer on sign-off's parasitics
+# and constraints, beside sign-off's key-input slacks
+R15_BUDGET_DIR := $(R15_BUILD)/key_budget
+R15_BUDGET_RUNS := r13:$(R13_PNR_DIR):$(BUILD)/signoff/$(DESIGN)_1.3 r15:$(R15_PNR_DIR):$(BUILD)/signoff/$(DESIGN)_1.5
+.PHONY: key-budget-1.5
+key-budget-1.5:
+	@mkdir -p $(R15_BUDGET_DIR)
+	@for run in $(R15_BUDGET_RUNS); do \
+	    set -- $$(echo $$run | tr : ' '); \
+	    for corner in slow:SS fast:FF; do \
+	        name=$${corner%%:*}; tag=$${corner#*:}; \
+	        test -s $$3/timing/func/$$tag/effective.sdc || { echo "key-budget-1.5: FAIL: no sign-off timing in $$3"; exit 1; }; \
+	        echo "key-budget-1.5: $$1 at $$tag, log in $(R15_BUDGET_DIR)/$$1_$$tag.log"; \
+	        RULE_SLOTS=$(RULE_SLOTS) NETLIST=$(R13_SYNTH_NETLIST) FLOW_SDC=constraints/r13/flow.sdc THREADS=1 \
+	            FLOW_LAYER="$(R13_SETTINGS)" PNR_DIR=$$2 KEY_CORNER=$$name KEY_SPEF=$$3/parasitics/$$tag.spef \
+	            KEY_SDC=$$3/timing/func/$$tag/effective.sdc KEY_OUT=$(R15_BUDGET_DIR)/$$1_$$tag.rpt \
+	            $(PNR_RUN) scripts/key_budget.tcl > $(R15_BUDGET_DIR)/$$1_$$tag.log 2>&1 || \
+	            { tail -n 5 $(R15_BUDGET_DIR)/$$1_$$tag.log; echo "key-budget-1.5: FAIL: $$1 at $$tag"; exit 1; }; \
+	    done; \
+	done
+	@python3 scripts/key_budget.py \
+	    $(foreach run,$(R15_BUDGET_RUNS),--run $(word 1,$(subst :, ,$(run))) $(R15_BUDGET_DIR)/$(word 1,$(subst :, ,$(run)))_SS.rpt \
+	        $(R15_BUDGET_DIR)/$(word 1,$(subst :, ,$(run)))_FF.rpt $(word 3,$(subst :, ,$(run)))/timing/func/SS/sta.tsv \
+	        $(word 3,$(subst :, ,$(run)))/timing/func/FF/sta.tsv) \
+	    $(foreach run,$(R15_BUDGET_RUNS),--signoff $(word 1,$(subst :, ,$(run))) \
+	        $(word 3,$(subst :, ,$(run)))/timing/func/SS/sta.tsv $(word 3,$(subst :, ,$(run)))/timing/func/FF/sta.tsv) \
+	    > $(R15_BUDGET_DIR)/budget.txt; status=$$?; cat $(R15_BUDGET_DIR)/budget.txt; exit $$status
+
+# Memory clocks of 1.3's and 1.5's routed layouts against their drivers, with the least sign-off slack into and out
+# of each memory and the hold buffers at its inputs, from each release's attribution and sign-off
+.PHONY: memory-clocks-1.5
+memory-clocks-1.5:
+	@for release in 1.3:$(R13_PNR_DIR) 1.5:$(R15_PNR_DIR); do \
+	    name=$${release%%:*}; pnr=$${release#*:}; \
+	    echo "memory-clocks-1.5: release $$name"; \
+	    python3 scripts/memory_clocks.py $(BUILD)/attribution_$$name/macro_clocks.txt \
+	        $(BUILD)/signoff/$(DESIGN)_$$name/timing/func/SS/sta.tsv $(BUILD)/attribution_$$name/cells.tsv $$pnr/final.v \
+	        > $(R15_BUILD)/memory_clocks_$$name.txt 2>&1; status=$$?; cat $(R15_BUILD)/memory_clocks_$$name.txt; \
+	    [ $$status -eq 0 ] || { echo "memory-clocks-1.5: FAIL: release $$name"; exit 1; }; \
+	done

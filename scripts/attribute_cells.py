@@ -14,6 +14,7 @@ HIGH_FANOUT = 16
 NAMED_CLASSES = [
     (r'^clkbuf_', 'clock_buffer', r'^(BUF|CKINV|INV)'),
     (r'^hold[0-9]+$', 'hold', r'^(BUF|HB)'),
+    (r'^key_pad[0-9]+$', 'hold', r'^(BUF|HB)'),
     (r'^rebuffer[0-9]+$', 'repair', r'^(BUF|HB|INV|CKINV)'),
     (r'^load_slew[0-9]+$', 'repair', r'^(BUF|HB|INV)'),
     (r'^split[0-9]+$', 'repair', r'^(BUF|HB|INV)'),

@@ -88,6 +88,11 @@ step s41_build make s41-rtl s4-tb s41-fault-patches s41-e6-fault-patches
 step s41_error_order make e6-test-s4-1.1-fault e6-test-s4-1.1-rtl
 step s41_signoff_function signoff run signoff/hazel_cls_s4_1.1.toml --only "${CI_S41_SIGNOFF_CHECKS:-lock,design,bench}" --out build/signoff/ci_s41_function
 
+step r15_signoff_lock signoff run signoff/hazel_cls_1.5.toml --only lock,design --out build/signoff/ci_r15_lock
+step r15_constraints make check-sdc-1.5 check-sdc-1.5-bad
+step place_1.5 make place-1.5
+step floorplan_1.5 make check-floorplan-1.5
+
 echo "ci: missed: ${missed[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

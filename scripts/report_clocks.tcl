@@ -92,6 +92,7 @@ set dbu [$block getDbUnitsPerMicron]
 set named_classes {
     {^clkbuf_}             clock_buffer {^(BUF|CKINV|INV)}
     {^hold[0-9]+$}         hold         {^(BUF|HB)}
+    {^key_pad[0-9]+$}      hold         {^(BUF|HB)}
     {^rebuffer[0-9]+$}     repair       {^(BUF|HB|INV|CKINV)}
     {^load_slew[0-9]+$}    repair       {^(BUF|HB|INV)}
     {^split[0-9]+$}        repair       {^(BUF|HB|INV)}

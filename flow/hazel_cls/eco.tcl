@@ -35,16 +35,16 @@ if {!$violated && !$eco_trim} {
     global_route -start_incremental
     if {$eco_trim} {
         source flow/hazel_cls/trim.tcl
-        trim_padding $recovery_setup_reserve $hold_margin [dict keys $key_padding_masters] $eco_trim_cells
+        trim_padding $recovery_setup_reserve $hold_margin $key_trim_aim [dict keys $key_padding_masters] $eco_trim_cells
         set held [lmap inst $held { expr {$inst in $::trim_removed ? [continue] : $inst} }]
     }
     repair_design -slew_margin $slew_margin
     repair_timing -setup -skip_pin_swap
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
     # Mend the slew of the new hold cells, then hold behind them
     repair_design -slew_margin $slew_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
     detailed_placement
     foreach inst $held {
         $inst setPlacementStatus PLACED

@@ -40,9 +40,14 @@ proc pad_key_inputs {aim masters rounds {port_buffer ""} {parasitics placement}}
     }
     set steps [lsort -real -index 1 $steps]
 
+    # Take the registers' data pins alone, since key_valid also enables the key registers' clock gate, whose clock
+    # arrives early and leaves no setup slack for padding
     set ends {}
     foreach pin [get_fanout -from [get_ports {key_valid key_data[*] key_tag[*]}] -endpoints_only -flat] {
-        lappend ends [get_full_name $pin]
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {[string match */D [get_full_name $pin]] && [string match SDFH* [[$inst getMaster] getName]]} {
+            lappend ends [get_full_name $pin]
+        }
     }
     set ends [lsort -unique $ends]
     set added [dict create]

@@ -12,15 +12,35 @@ set macro_clock_setup 0
 set macro_clock_earliest 1
 set macro_clock_reserve 30
 
-# Pad the key inputs to 14 ps of hold, the repair margin and 4 ps for routing, with LVT buffers in small steps.
-# Fast-corner delays in ps are first estimates, which the rounds correct.
+# Pad the key inputs to 14 ps of hold, the repair margin and 4 ps for routing, with LVT buffers in small steps,
+# behind one small LVT port buffer each. Fast-corner delays in ps are first estimates, which the rounds correct.
 set key_padding_aim 14
 set key_padding_masters {BUFx2_ASAP7_75t_L 14 HB1xp67_ASAP7_75t_L 15.5 HB2xp67_ASAP7_75t_L 23
     HB3xp67_ASAP7_75t_L 30 HB4xp67_ASAP7_75t_L 38}
+set key_port_buffer BUFx2_ASAP7_75t_L
+
+# Pad only the ends under the hold margin. Without this option the repair also pads every end that meets the
+# margin narrowly, for coupling and variation that sign-off does not time. In trial r15-t3 the routing stage's
+# hold repair put in 1,597 buffers for 45 ends under the margin.
+set hold_repair_options {-hold_missed_only}
 
 # Routing
 # Put the spare groups in after the clock step, where the chains are stitched and the tree and its hold padding
-# are built, and before routing, so that no routed net moves for them.
+# are built, and before routing, so that no routed net moves for them. The dense grid covers the middle 80% of
+# the command and commit logic along each axis, at about a third of the pitch of 1.4's, so that it holds about
+# as many groups as 1.4's south band.
 set spares_before_route 1
 set spare_dense_modules {u_commit u_ahb_slave}
 set spare_dense_share 0.8
+set spare_pitch_dense 11.0
+
+# Routing and repair of the routed design
+# Raise thresholds one cell at a time after the bulk pass, and keep 40 ps in this timer: the 20 ps reserve, and
+# up to 20 ps by which this timer reads weak, slow-slew paths better than sign-off (13.3 ps at u_commit.rd_data in
+# trial r15-t4).
+set recovery_one_by_one 1
+set recovery_setup_reserve 40
+
+# Make hold padding smaller on the routed wires where it costs the reserve or the key inputs are over their aim
+set eco_trim 1
+set key_trim_aim 16

@@ -86,6 +86,7 @@ set key_padding_masters {}
 set key_padding_rounds 6
 set key_port_buffer ""
 set hold_margin [setting HOLD_MARGIN 10]
+set hold_repair_options {}
 set setup_margin 30
 set slew_margin 10
 
@@ -99,6 +100,7 @@ set recovery_headroom 20
 set recovery_one_by_one 0
 set eco_trim 0
 set eco_trim_cells {hold* key_pad*}
+set key_trim_aim 16
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7

@@ -27,8 +27,9 @@ proc buffer_loads {inst {pin Y}} {
 # Padding is added against the placement's and the global route's wire estimates, and the clock tree, the repairs
 # and the threshold recovery move both checks after it. On the extracted wires each padding cell whose setup slack
 # is under the reserve, and each key input's padding, is tried at every smaller master of the list and taken out
-# altogether, and the change that leaves the least hold slack at or over the aim is kept. Its nets are routed again.
-proc trim_padding {setup_reserve hold_aim masters patterns} {
+# altogether, and the change that leaves the least hold slack at or over its aim is kept. Its nets are routed again.
+# The key inputs have an aim of their own, because this timer reads their hold a few ps over sign-off.
+proc trim_padding {setup_reserve hold_aim key_aim masters patterns} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set candidates {}
@@ -46,20 +47,21 @@ proc trim_padding {setup_reserve hold_aim masters patterns} {
         set loads [buffer_loads $inst]
         set setup [pins_slack $loads slack_max]
         set hold [pins_slack $loads slack_min]
-        if {$hold <= $hold_aim || (![string match key_pad* $name] && $setup >= $setup_reserve)} {
+        set aim [expr {[string match key_pad* $name] ? $key_aim : $hold_aim}]
+        if {$hold <= $aim || (![string match key_pad* $name] && $setup >= $setup_reserve)} {
             continue
         }
-        lappend candidates [list $inst $loads $setup $hold]
+        lappend candidates [list $inst $loads $setup $hold $aim]
     }
-    puts [format "trim: %d padding cells under %.0f ps of setup or on key inputs, with hold over %.0f ps" \
-        [llength $candidates] $setup_reserve $hold_aim]
+    puts [format "trim: %d padding cells under %.0f ps of setup with hold over %.0f ps, or on key inputs with hold over %.0f ps" \
+        [llength $candidates] $setup_reserve $hold_aim $key_aim]
 
     set nets {}
     set removed 0
     set smaller 0
     set ::trim_removed {}
     foreach entry [lsort -real -index 2 $candidates] {
-        lassign $entry inst loads setup_before hold_before
+        lassign $entry inst loads setup_before hold_before hold_aim
         if {$inst in $::trim_removed} {
             continue
         }
