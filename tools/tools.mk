@@ -2,6 +2,8 @@
 
 SYNTH_RUN := gatesyn
 PNR_RUN := laypnr -no_init -exit
+PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_HOOKS
 SIM_RUN := poppy
 EQUIV_RUN := eqcheck
 
