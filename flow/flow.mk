@@ -19,7 +19,7 @@ layout: $(PNR_DIR)/final.gds
 $(STAMPS)/pnr_netlist.sha: $(SYNTH_NETLIST) FORCE
 	@scripts/stamp.sh $@ $(SYNTH_NETLIST)
 $(STAMPS)/pnr_common.sha: FORCE
-	@scripts/stamp.sh $@ flow/lib.tcl $(PNR_SCRIPTS)/setup.tcl $(PNR_SDC)
+	@scripts/stamp.sh $@ flow/lib.tcl $(PNR_SCRIPTS)/setup.tcl $(PNR_SDC) $(PNR_HOOKS)
 $(STAMPS)/pnr_finish.sha: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/finish.tcl flow/merge_gds.py flow/picture.tcl
 $(STAMPS)/pnr_%.sha: FORCE

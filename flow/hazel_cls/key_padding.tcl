@@ -10,7 +10,10 @@ proc pad_key_inputs {aim masters rounds {port_buffer ""} {parasitics placement}}
     set block [ord::get_db_block]
     set db [ord::get_db]
 
-    # Give every key port the same small buffer, since the repairs size some of them up to slow hold cells
+    # Give every key port that feeds one register the same small buffer, since the repairs size some of them up to
+    # slow hold cells
+    # key_valid also drives the key registers' clock gate, whose early clock leaves its enable little setup slack,
+    # so its buffer keeps the repairs' size.
     if {$port_buffer ne ""} {
         set master [$db findMaster $port_buffer]
         if {$master eq "NULL"} {
@@ -20,7 +23,16 @@ proc pad_key_inputs {aim masters rounds {port_buffer ""} {parasitics placement}}
         foreach port [get_ports {key_valid key_data[*] key_tag[*]}] {
             foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
                 set inst [$iterm getInst]
-                if {[$iterm isInputSignal] && [$inst getMaster] ne $master} {
+                if {![$iterm isInputSignal] || [$inst getMaster] eq $master} {
+                    continue
+                }
+                set loads 0
+                foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        incr loads
+                    }
+                }
+                if {$loads == 1} {
                     $inst swapMaster $master
                     incr changed
                 }

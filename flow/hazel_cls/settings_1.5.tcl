@@ -19,10 +19,10 @@ set key_padding_masters {BUFx2_ASAP7_75t_L 14 HB1xp67_ASAP7_75t_L 15.5 HB2xp67_A
     HB3xp67_ASAP7_75t_L 30 HB4xp67_ASAP7_75t_L 38}
 set key_port_buffer BUFx2_ASAP7_75t_L
 
-# Pad only the ends under the hold margin. Without this option the repair also pads every end that meets the
-# margin narrowly, for coupling and variation that sign-off does not time. In trial r15-t3 the routing stage's
-# hold repair put in 1,597 buffers for 45 ends under the margin.
-set hold_repair_options {-hold_missed_only}
+# Pad only the ends under the hold margin. Otherwise the repair also pads ends that meet the margin narrowly, for
+# coupling and variation that sign-off does not time. In trial r15-t3 the routing stage's hold repair put in 1,597
+# buffers for 45 ends under the margin.
+set hold_missed_only 1
 
 # Routing
 # Put the spare groups in after the clock step, where the chains are stitched and the tree and its hold padding

@@ -86,7 +86,7 @@ set key_padding_masters {}
 set key_padding_rounds 6
 set key_port_buffer ""
 set hold_margin [setting HOLD_MARGIN 10]
-set hold_repair_options {}
+set hold_missed_only 0
 set setup_margin 30
 set slew_margin 10
 
@@ -116,3 +116,6 @@ foreach vt $vt_list {
 foreach layer [setting FLOW_LAYER ""] {
     source $layer
 }
+
+# Layout tool hooks
+source [setting PNR_HOOKS tools/pnr_hooks.tcl]

@@ -101,19 +101,19 @@ proc trim_padding {setup_reserve hold_aim key_aim masters patterns} {
         $inst swapMaster $original
 
         # Try taking the cell out
-        begin_trial
+        trial_open
         remove_buffers [list [$inst getName]]
         set new_hold [pins_slack $loads slack_min]
         set new_sibling_hold [pins_slack $siblings slack_min]
         if {$new_hold >= $hold_aim && $new_sibling_hold >= min($hold_aim, $sibling_hold)
                 && ($best eq "" || $new_hold < [lindex $best 1])} {
-            end_trial -keep
+            trial_keep
             lappend nets $input_net
             lappend ::trim_removed $inst
             incr removed
             continue
         }
-        end_trial -undo
+        trial_undo
         if {$best ne ""} {
             $inst swapMaster [lindex $best 0]
             $inst setPlacementStatus PLACED
