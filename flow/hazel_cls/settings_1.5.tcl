@@ -12,9 +12,9 @@ set macro_clock_setup 0
 set macro_clock_earliest 1
 set macro_clock_reserve 30
 
-# Pad the key inputs to 14 ps of hold, the repair margin and 4 ps for routing, with LVT buffers in small steps,
-# behind one small LVT port buffer each. Fast-corner delays in ps are first estimates, which the rounds correct.
-set key_padding_aim 14
+# Pad the key inputs to 20 ps of hold with LVT buffers in small steps, behind one small LVT port buffer each.
+# Fast-corner delays in ps are first estimates, which the rounds correct.
+set key_padding_aim 20
 set key_padding_masters {BUFx2_ASAP7_75t_L 14 HB1xp67_ASAP7_75t_L 15.5 HB2xp67_ASAP7_75t_L 23
     HB3xp67_ASAP7_75t_L 30 HB4xp67_ASAP7_75t_L 38}
 set key_port_buffer BUFx2_ASAP7_75t_L
@@ -42,5 +42,7 @@ set recovery_one_by_one 1
 set recovery_setup_reserve 40
 
 # Make hold padding smaller on the routed wires where it costs the reserve or the key inputs are over their aim
+# The key inputs lost 8.4 ps of hold between the trim and the final extraction in trial r15-t6 (16 ps aimed, 7.6 ps
+# left, 6.5 ps at sign-off), so they are trimmed to 22 ps for about 13 ps in the end.
 set eco_trim 1
-set key_trim_aim 16
+set key_trim_aim 22
