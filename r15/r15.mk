@@ -71,7 +71,7 @@ R15_SIGNOFF_TIMING := $(BUILD)/signoff/$(DESIGN)_1.5/timing
 # Key-input hold at FF, the aim of the padding with room for the router, in ps
 R15_KEY_HOLD_LIMIT := 20
 
-.PHONY: signoff-1.5 own-checks-1.5 check-withdrawn-1.5 check-floorplan-1.5 chain-lengths-1.5 key-hold-1.5 \
+.PHONY: signoff-1.5 own-checks-1.5 own-checks-1.5-layout check-withdrawn-1.5 check-floorplan-1.5 chain-lengths-1.5 key-hold-1.5 \
     key-hold-1.5-bad
 signoff-1.5: layout-1.5 layout layout-1.3 r13-synth r13-tb r13-fault-patches release
 	status=0; \
@@ -80,9 +80,14 @@ signoff-1.5: layout-1.5 layout layout-1.3 r13-synth r13-tb r13-fault-patches rel
 	exit $$status
 
 own-checks-1.5: layout-1.5
+	$(MAKE) --no-print-directory own-checks-1.5-layout
+	$(MAKE) --no-print-directory key-hold-1.5 key-hold-1.5-bad
+
+# The own checks that read the layout alone
+own-checks-1.5-layout: layout-1.5
 	$(MAKE) --no-print-directory check-withdrawn-1.5 check-sdc-1.5 check-sdc-1.5-bad check-floorplan-1.5
 	$(MAKE) --no-print-directory $(R15_OWN_CHECKS) scan-sim xprop-sim report-targets report-clocks
-	$(MAKE) --no-print-directory chain-lengths-1.5 key-hold-1.5 key-hold-1.5-bad
+	$(MAKE) --no-print-directory chain-lengths-1.5
 
 check-withdrawn-1.5: release
 	scripts/check_withdrawn.sh $(RELEASE) $(R13_SYNTH_NETLIST) $(R13_RTL_FILES) \

@@ -6,6 +6,10 @@ load_stage 3_place
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {$fix_port_registers} {
+    source flow/hazel_cls/key_padding.tcl
+    fix_port_registers
+}
 
 # Take the macros' clock pins off the tree
 # The tree builder would give the macros a tree of their own, clocked well before the flops around them. They are

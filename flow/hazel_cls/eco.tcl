@@ -8,6 +8,9 @@ load_stage $eco_start
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_for_timing 6_eco_before
+if {$read_constraints_after_parasitics} {
+    read_constraints
+}
 report_stage 6_eco_before
 
 set violated [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 \

@@ -1,5 +1,29 @@
 # Hazel-CLS key input padding
 
+# Fix the key and result port registers under their pins
+# Setup repair moves registers along late paths, and took a result port register 28.6 um from its pin (trial
+# r15-t7, with the core reset's rank 11 path into it). Fixed, they stay where placement set them.
+proc fix_port_registers {} {
+    set block [ord::get_db_block]
+    set fixed 0
+    foreach port [get_ports {key_* res_*}] {
+        if {[get_property $port direction] eq "input"} {
+            set ends [get_fanout -from $port -endpoints_only -flat]
+        } else {
+            set ends [get_fanin -to $port -startpoints_only -flat]
+        }
+        foreach pin $ends {
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]
+                    && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus FIRM
+                incr fixed
+            }
+        }
+    }
+    puts "key_padding: $fixed key and result port registers fixed in place"
+}
+
 # Pad each key input to the hold aim, one small step at a time
 # The repair's own padding of the key inputs went 7 to 20 ps past the aim at the fast corner in release 1.3, in
 # cells whose slow-corner delay is 2.5 times their fast one, and every such picosecond came off rank 1's setup
@@ -9,6 +33,7 @@
 proc pad_key_inputs {aim masters rounds {port_buffer ""} {parasitics placement}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
+
 
     # Give every key port that feeds one register the same small buffer, since the repairs size some of them up to
     # slow hold cells

@@ -31,6 +31,9 @@ if {!$routable} {
 
 # Repair on global wires
 estimate_parasitics -global_routing
+if {$read_constraints_after_parasitics} {
+    read_constraints
+}
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin

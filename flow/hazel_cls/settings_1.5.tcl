@@ -6,6 +6,10 @@
 set place_barred_thresholds {SL}
 
 # Clock tree
+# Fix the key and result port registers under their pins for the rest of the flow, since setup repair moves
+# registers along late paths (a result register 28.6 um from its pin in trial r15-t7).
+set fix_port_registers 1
+
 # Clock each memory as early as the 30 ps reserve of the ranks into and out of it allows, instead of at the
 # level of most slack, so that its inputs need the least hold padding.
 set macro_clock_setup 0
@@ -25,6 +29,11 @@ set key_port_buffer BUFx2_ASAP7_75t_L
 set hold_missed_only 1
 
 # Routing
+# Read the constraints again once the routing stage has its global wires, and the ECO stage its extraction, so that
+# the port budgets count from the registers nearest the means on those wires. The pins picked on the placement's
+# estimate read the key inputs' hold 12 ps apart from sign-off in trial r15-t8, where the trim left them over the aim.
+set read_constraints_after_parasitics 1
+
 # Put the spare groups in after the clock step, where the chains are stitched and the tree and its hold padding
 # are built, and before routing, so that no routed net moves for them. The dense grid covers the middle 80% of
 # the command and commit logic along each axis, at about a third of the pitch of 1.4's, so that it holds about
@@ -42,7 +51,6 @@ set recovery_one_by_one 1
 set recovery_setup_reserve 40
 
 # Make hold padding smaller on the routed wires where it costs the reserve or the key inputs are over their aim
-# The key inputs lost 8.4 ps of hold between the trim and the final extraction in trial r15-t6 (16 ps aimed, 7.6 ps
-# left, 6.5 ps at sign-off), so they are trimmed to 22 ps for about 13 ps in the end.
+# The key inputs are trimmed to 16 ps of hold, 10 ps over sign-off's bar for what routing the trim's changes moves.
 set eco_trim 1
-set key_trim_aim 22
+set key_trim_aim 16

@@ -85,6 +85,7 @@ set key_padding_aim 0
 set key_padding_masters {}
 set key_padding_rounds 6
 set key_port_buffer ""
+set fix_port_registers 0
 set hold_margin [setting HOLD_MARGIN 10]
 set hold_missed_only 0
 set setup_margin 30
@@ -92,6 +93,7 @@ set slew_margin 10
 
 # Routing and repair of the routed design
 set eco_start 5_route
+set read_constraints_after_parasitics 0
 set power_recovery 0
 set spares_before_route 0
 set spare_error_registers {u_commit.l1_*_d*}
