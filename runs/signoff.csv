@@ -83,6 +83,24 @@ hazel_cls_1.4,setup_slack_ns,0.038019
 hazel_cls_1.4,synth_cells,21704
 hazel_cls_1.4,timed_endpoints,32278
 hazel_cls_1.4,wire_length_um,702966
+hazel_cls_1.5,bench_latency_cycles,11
+hazel_cls_1.5,bench_lookup_mpps,990.1
+hazel_cls_1.5,cell_area_um2,4907.48
+hazel_cls_1.5,cell_power_mw,14.6913
+hazel_cls_1.5,clock_network_mw,3.22754
+hazel_cls_1.5,core_area_um2,52303.2
+hazel_cls_1.5,die_area_um2,55566.4
+hazel_cls_1.5,excepted_endpoints,2176
+hazel_cls_1.5,exceptions,10
+hazel_cls_1.5,hold_slack_ns,0.008787
+hazel_cls_1.5,leakage_mw,2.74158
+hazel_cls_1.5,max_delays_ns,0.9
+hazel_cls_1.5,period_ns,0.909
+hazel_cls_1.5,power_mw,80.1873
+hazel_cls_1.5,setup_slack_ns,0.021424
+hazel_cls_1.5,synth_cells,22026
+hazel_cls_1.5,timed_endpoints,32278
+hazel_cls_1.5,wire_length_um,723078
 hazel_cls_s4,bench_latency_cycles,11
 hazel_cls_s4,bench_lookup_mpps,900
 hazel_cls_s4,cell_area_um2,3732.07
