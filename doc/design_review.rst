@@ -572,6 +572,67 @@ main-32 to main-38 the sign-offs from a clean checkout (run record of the S4 1.1
        edit ``build/s41/rtl/cls_commit.sv`` and the 1.4 patch fails; ``make s41-seed-s4``, in which only the
        seed-12 run fails on S4 1.0's RTL.
 
+Review of the release 1.5 plan
+------------------------------
+
+Release 1.5 lays out release 1.3 again so that the 1.1 GHz grade keeps the 1.0 GHz grade's +20 ps setup reserve,
+uses fewer SLVT cells and carries spare cells (Hazel-CLS architecture, section Release 1.5). The review read the
+requirements, the whole plan, the 1.3, 1.4 and S4 1.1 records, the layout's scripts and constraints, and the locked
+limits. Runs r15-t1 to r15-t8 are the layout trials, rec-1.5 the whole sign-off with ``--record`` on the final
+layout, r15-trial the metal-only trial, and main-39 to main-46 the sign-offs from a clean checkout (run record of
+release 1.5; release record of 1.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The plan took 1.3's early port-register clock and its padding as two separate losses. They trade: an early
+       clock buys hold at the clock tree's SS to FF ratio (1.7 to 1.8), RVT padding at 2.4 to 3.3, so clocking the
+       port registers at the mean costs more hold than it gains setup.
+     - high
+     - No clock-at-the-mean lever. A key-path budget, term by term and calibrated on r13-t1, main-16 and r13-t11,
+       chose LVT padding (ratio 1.7 to 1.85, which makes the offset worth nothing), padding on each key register's
+       data pin to a hold aim in small steps behind one small port buffer, and a routed trim of padding over the aim.
+     - The budget of ``runs/speed_1.5.rst`` beside 1.5's routed figures (``make key-budget-1.5`` on rec-1.5); rank 1
+       at SS and the key inputs' hold at FF in rec-1.5 and main-39; the own check ``key-hold-1.5`` with its bad case.
+   * - L2
+     - Lane 4's memories clocked 85 ps before their drivers were main-16's. In r13-t11 every memory was clocked 32 to
+       85 ps after its drivers, and 1,135 hold buffers stood at memory inputs.
+     - high
+     - Each memory's clock is moved up the tree to the earliest level that keeps 30 ps of setup into and out of it in
+       the layout timer, and its input hold buffers are counted beside 1.3's.
+     - The memory clock table of 1.3 and 1.5 with input hold buffers per memory (``make memory-clocks-1.5`` on the
+       attributions of rec-1.3b and rec-1.5).
+   * - L3
+     - 1.3's layout constraints pick one reference pin for both corners in the layout's two-corner session, while
+       sign-off picks one at each corner.
+     - high
+     - ``constraints/r15/flow.sdc`` takes the key and result budgets' maximum from the slow corner's pin and their
+       minimum from the fast corner's; the constraint check accepts exactly those statements.
+     - ``make check-sdc-1.5`` and ``check-sdc-1.5-bad`` (CI and main-39), and the gap between the layout timer and
+       sign-off on the key inputs before (r13-t11) and after (rec-1.5) in ``runs/speed_1.5.rst``.
+   * - L4
+     - Spares placed before the clock step stop the scan restitch on a flop clocked from neither clock, and lose their
+       tied scan inputs.
+     - medium
+     - The spare groups are placed at the start of the routing stage, after the clock step (restitch, port-register
+       clock moves, hold repair) and before global routing; 1.4 and S4 1.1 keep their ECO path.
+     - ``make layout-1.5`` with its spare report, the chain trace of rec-1.5's own checks with every spare flop off
+       the chains and every input tied, and 1.4's and S4 1.1's DEFs ``dff2eb3b`` and ``356ab09a`` in main-42 and
+       main-46.
+   * - L5
+     - The 5% chain balance compares the longest chain with the mean of all, and 1.3's split into 14 ``core_clk``
+       and 2 ``hclk`` chains is 31% over; a new split would change the chip's scan table.
+     - medium
+     - Each chain within 4 flops of 1.3's length, on the layout and on the spare-flop trial.
+     - ``make chain-lengths-1.5`` in main-39's own checks, and ``make metal-trial-1.5-scan`` in r15-trial.
+
 Surviving mutants
 -----------------
 
