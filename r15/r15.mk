@@ -236,3 +236,10 @@ memory-clocks-1.5:
 	        > $(R15_BUILD)/memory_clocks_$$name.txt 2>&1; status=$$?; cat $(R15_BUILD)/memory_clocks_$$name.txt; \
 	    [ $$status -eq 0 ] || { echo "memory-clocks-1.5: FAIL: release $$name"; exit 1; }; \
 	done
+
+# Picture of 1.5's routed layout with the spare groups marked in white, for the run record, 640 pixels wide with 256
+# colours
+.PHONY: runs-pictures-1.5
+runs-pictures-1.5: $(R15_PNR_DIR)/final.gds scripts/mark_layout.py
+	python3 scripts/mark_layout.py $(R15_PNR_DIR)/pictures/final_all.png runs/layout_1.5.png --def $(R15_PNR_DIR)/final.def \
+	    --spares $(R15_PNR_DIR)/reports/spares.txt

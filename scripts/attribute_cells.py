@@ -15,6 +15,7 @@ NAMED_CLASSES = [
     (r'^clkbuf_', 'clock_buffer', r'^(BUF|CKINV|INV)'),
     (r'^hold[0-9]+$', 'hold', r'^(BUF|HB)'),
     (r'^key_pad[0-9]+$', 'hold', r'^(BUF|HB)'),
+    (r'^spare_', 'spare', r'^(SDF|DFF|INV|BUF|NAND|NOR|AND|OR|AO|OA|A2O|O2A|MAJ|TIE|XOR|XNOR|HB)'),
     (r'^rebuffer[0-9]+$', 'repair', r'^(BUF|HB|INV|CKINV)'),
     (r'^load_slew[0-9]+$', 'repair', r'^(BUF|HB|INV)'),
     (r'^split[0-9]+$', 'repair', r'^(BUF|HB|INV)'),

@@ -15,11 +15,12 @@ GROUPS = {
     'hold': 'hold buffers',
     'repair': 'timing-repair buffers',
     'port_buffer': 'port buffers',
+    'spare': 'spare cells',
     'tap': 'other',
     'fill': 'other',
 }
 GROUP_ORDER = ['clock network', 'sequential', 'combinational logic', 'hold buffers', 'timing-repair buffers',
-               'port buffers', 'other']
+               'port buffers', 'spare cells', 'other']
 TOLERANCE_MW = 0.001
 
 

@@ -86,7 +86,7 @@ def parse_path(text, source):
         elif instance.startswith('input'):
             path['port_buffer'] += delay
             path['port_buffer_master'] = master
-        elif instance.startswith('hold'):
+        elif instance.startswith(('hold', 'key_pad')):
             path['pads'].append((instance, master, delay))
         else:
             path['other'] += delay

@@ -18,7 +18,7 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spares", required=True, help="spare report: group band x0 y0 x1 y1 cells")
-    parser.add_argument("--cells", required=True, help="ECO cell list: name master x y")
+    parser.add_argument("--cells", help="ECO cell list: name master x y; without it no fix is marked")
     parser.add_argument("--fix", default="eco14_* u_commit.l1_*_d*", help="name patterns of the fix's cells")
     parser.add_argument("--um-per-pixel", type=float, default=0.1)
     parser.add_argument("--width", type=int, default=640)
@@ -68,6 +68,15 @@ def main():
 
     patterns = [re.compile("^" + re.escape(p).replace(r"\*", ".*") + "$") for p in args.fix.split()]
     xs, ys = [], []
+    command = ["convert", args.picture, "-fill", "none", "-strokewidth", "8", "-stroke", "white"]
+    for draw in draws:
+        command += ["-draw", draw]
+    if args.cells is None:
+        command += ["-resize", f"{args.width}x", "-colors", "256", f"PNG8:{args.out}"]
+        if subprocess.run(command).returncode != 0:
+            fail("convert failed")
+        print(f"mark_layout: {groups} spare groups in white -> {args.out}")
+        return 0
     with open(args.cells) as handle:
         for line in handle:
             fields = line.split()
@@ -82,9 +91,6 @@ def main():
     x0, y0 = pixel(min(xs) - 2, min(ys) - 2)
     x1, y1 = pixel(max(xs) + 3, max(ys) + 3)
 
-    command = ["convert", args.picture, "-fill", "none", "-strokewidth", "8", "-stroke", "white"]
-    for draw in draws:
-        command += ["-draw", draw]
     command += ["-stroke", "red", "-draw", f"rectangle {x0:.0f},{y1:.0f} {x1:.0f},{y0:.0f}",
                 "-resize", f"{args.width}x", "-colors", "256", f"PNG8:{args.out}"]
     if subprocess.run(command).returncode != 0:
