@@ -743,6 +743,36 @@ fails the check and lists the first lines that differ. To write the 1.1 views, y
 ``make views-1.2`` does the same from 1.2's layout in ``build/r12/pnr`` and its sign-off report, and writes 1.0's views
 first if they are missing.
 
+Release 1.5
+-----------
+
+Release 1.5 replaces release 1.3 in place: the same pins, pin places, pin order, outline and function at a
+``core_clk`` of 1.1 GHz (909 ps), laid out again. Everything in the section Release 1.3 below holds for 1.5 (clock
+and port timing, resets, command rate), with the figures of this section. They come from its layout as signed off in
+runs rec-1.5 and main-39 (Hazel-CLS release notes, section Release 1.5). Take 1.5's views, made by ``make views-1.5``,
+in place of 1.3's.
+
+Timing
+~~~~~~
+
+The block keeps +21.4 ps of setup at SS over every path with the 650 ps key and result budgets, so a chip may lose
+that much on them at the top and the block still meets. The worst setup endpoint is the enable of the key registers'
+clock gate, from ``key_valid`` (+21.4 ps). The key data and tag inputs keep +39.9 ps of setup at SS and +14.9 to
++48.6 ps of hold at FF, and the result outputs +42.3 ps of setup and +45.2 ps of hold. The worst hold slack is
++8.8 ps at FF, at a first-level memory's write enable, so 2.8 ps remain once flat timing at the top has taken its 4
+to 6 ps. The registers on ``core_clk`` port paths stand within 29.1 ps of the mean arrival at SS against sign-off's
+45.45 ps, and within 2.9 um of their pins.
+
+Spare cells
+~~~~~~~~~~~
+
+25 groups of 14 cells (three SDFHx1 flops, one NAND2x1, two NOR2x1, one AOI22x1, one AO22x1, three INVx1, one BUFx2,
+and TIELOx1 and TIEHIx1 cells) lie in the base layers, 13 of them over the command, commit and AHB slave logic. Every
+spare input is tied low and the cells are marked untouchable in the database. A metal-only fix releases the cells it
+uses, and a spare flop takes the nearest free-running leaf of its clock and joins the nearest chain of that clock,
+which grows by one flop; your scan table then needs that chain's new length. ``make metal-trial-1.5-checks`` shows
+such a change.
+
 Release 1.3
 -----------
 

@@ -622,6 +622,29 @@ Total                               20.8 uW, about 10.001 mW
 
 The budget leaves about 1.2 mW to the goal, so no saving is planned.
 
+Release 1.5, the 1.1 GHz grade with a setup reserve
+---------------------------------------------------
+
+Release 1.5 lays out release 1.3 again so that the 1.1 GHz grade keeps +20 ps of setup and +6 ps of hold over every
+mode and corner, uses at most 20% SLVT cells and carries spare cells, on 1.3's RTL, bench, design file, synthesis,
+mode constraints, scan split, pins, outline and macro places.
+
+- Key inputs: a budget of the key path, term by term and calibrated on 1.3's layouts, shows that LVT padding, whose
+  SS to FF delay ratio equals the clock tree's, makes the port register's clock offset worth nothing. Each key
+  register's data pin is padded to a hold aim in small LVT steps behind one small port buffer, and a routed trim
+  makes the padding smaller where it stands over the aim.
+- Reference pins: the layout's constraints ``constraints/r15/flow.sdc`` take the key and result budgets' maximum
+  from the slow corner's register nearest the mean and their minimum from the fast corner's, as sign-off does one
+  corner at a time, and the routing and ECO stages read them again on their own wires.
+- Memory clocks: each memory is clocked at the earliest tree level that keeps 30 ps of setup into and out of it, so
+  that its inputs need the least hold padding.
+- Thresholds: the recovery raises thresholds one cell at a time after its bulk pass, against 40 ps in the layout
+  timer, the 20 ps reserve and up to 20 ps by which the layout timer reads slow-slew paths better than sign-off.
+- Hold repair pads only the ends under its 10 ps margin, so that hold buffers stay well under 2,900.
+- Spare cells: 1.4's group mix, placed at the start of the routing stage after the clock step, on a dense grid over
+  the middle 80% of the command, commit and AHB slave logic and a sparse grid elsewhere, about 1% of the cell area.
+- Scan: 1.3's split is kept, and each chain must stay within 4 flops of 1.3's length, also after a spare flop joins.
+
 Sign-off
 --------
 

@@ -1,6 +1,137 @@
 Hazel-CLS release notes
 =======================
 
+Release 1.5, the 1.1 GHz grade with the 1.0 GHz grade's reserves
+----------------------------------------------------------------
+
+Release 1.5 is the 1.1 GHz slice that replaces release 1.3 in place. It is release 1.3 laid out again: the same RTL,
+function, bench, synthesis, mode constraints, scan split, ports, pin places, pin order, outline and macro places, with
+a new placement, clock tree, repair and threshold recovery, and spare cells in its base layers. It keeps the 1.0 GHz
+grade's reserves, +20 ps of setup and +6 ps of hold over every mode and corner. Release 1.5 is the commit that adds
+its clean-checkout record (``runs/release_1.5.rst``). Its sign-off runs were made on a clean checkout of commit
+``5223ae6``, which differs from it in documents and run records, and in three report scripts that no sign-off target
+runs (the attribution's class of spare cells and its power group, and the key padding in the key-path budget), and
+in the picture script's option to mark spares alone. The layout's record is ``runs/speed_1.5.rst``.
+
+What differs from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Setup slack at SS is +21.4 ps, against 1.3's +3.9 ps. Rank 1, the key inputs, keeps +39.9 ps (1.3: +3.9 ps), the
+  clock-gate enable of the key registers +21.4 ps, and every other rank +31.9 ps or more.
+- Hold slack at FF is +8.8 ps (1.3: +11.8 ps), and the key inputs keep +14.9 to +48.6 ps of hold at FF (1.3: +21.8 ps
+  and more).
+- 5.94% of the cells are SLVT (1.3: 23.55%), and 984 are hold buffers (1.3: 2,556). Standard-cell power at the
+  workload is 14.691 mW (1.3: 14.778 mW).
+- 25 groups of spare cells take 48.11 um2 (section Spare cells for integration below).
+- The key and result port registers stand within 2.9 um of their pins, and the memories are clocked closer to their
+  drivers, eleven of them before.
+- The views are new, with the same pins and pin order as 1.0's. Take 1.5's views in place of 1.3's; the pins and
+  function do not change.
+
+Spare cells for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 25 groups holds release 1.4's 14 cells, all RVT: three SDFHx1 flops, one NAND2x1, two NOR2x1, one
+AOI22x1, one AO22x1, three INVx1 and one BUFx2, with one TIELOx1 cell that holds every spare input and one TIEHIx1
+cell left open. Thirteen groups lie on a grid of 10.4 x 12.6 um over the middle of the command, commit and AHB slave
+logic (111.6 to 184.5 um by 41.2 to 79.0 um), and twelve on a grid of 70.0 x 62.3 um over the rest of the core. The
+nearest group is 7.1 um from the commit unit's error registers. ``build/r15/pnr/reports/spares.txt`` lists their
+places.
+
+A fix that uses a spare flop connects its clock pin to the nearest free-running leaf net of its clock and stitches
+its scan input and enable into the nearest chain of that clock, so that every clocked flop stays on a chain, and the
+chain grows by one flop. ``make metal-trial-1.5-checks`` shows such a change in metal alone (not a release): the
+frozen check with ``base_layers`` kept, sign-off's timing with the flop's paths timed in both modes at every corner,
+the chain trace, the shift simulation, and every chain within 4 flops of 1.3's.
+
+Building 1.5
+~~~~~~~~~~~~
+
+1.5 builds from the same checkout as the other releases, under ``build/r15``. It starts from 1.3's synthesis, and its
+layout repeats exactly at 4 threads, which ``R15_THREADS`` fixes.
+
+.. code-block:: sh
+
+   make signoff-1.5                    # 1.5: layout, sign-off and own checks (builds 1.0's and 1.3's layouts first)
+   signoff run signoff/hazel_cls_1.5.toml --release --out build/signoff/release_1.5
+   make views-1.5 VIEWS_RUN=rel-1.5    # 1.5 views in build/r15/views, after 1.0's
+   make metal-trial-1.5-checks         # trial metal-only change with a spare flop, not a release
+   make key-budget-1.5 memory-clocks-1.5   # key-path budget and memory clock table beside 1.3's
+
+Figures
+~~~~~~~
+
+From run rec-1.5, beside release 1.3's from run rec-1.3b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Goal of 1.5
+     - Release 1.3
+     - Release 1.5
+   * - Core clock at SS
+     - 909 ps, setup slack at least +20 ps
+     - +3.9 ps (TT +71.6, FF +106.0)
+     - +21.4 ps (TT +80.7, FF +111.3)
+   * - Rank 1, key inputs, at SS
+     - recorded
+     - +3.9 ps
+     - +39.9 ps
+   * - Hold at FF, TT and SS
+     - slack at least +6 ps
+     - +11.8, +17.1 and +29.5 ps
+     - +8.8, +18.5 and +31.0 ps
+   * - Scan shift at 100 MHz
+     - slack at least 0
+     - +506.5 ps setup at SS
+     - +501.8 ps setup at SS; all 16 chains shift
+   * - Die area
+     - at most 55,567 um2
+     - 55,566 um2
+     - 55,566 um2
+   * - Placed cells
+     - at most 35,000
+     - 31,016
+     - 30,970, 350 of them spares
+   * - Cell area
+     - at most 5,100 um2
+     - 4,852.5 um2
+     - 4,907.5 um2
+   * - SLVT share, hold buffers (own targets)
+     - at most 20% and 2,900
+     - 23.55%, 2,556
+     - 5.94%, 984
+   * - Standard-cell power at the workload
+     - at most 15.1 mW
+     - 14.778 mW
+     - 14.691 mW
+   * - Latency and sustained lookups
+     - 11 cycles, at least 982.2 Mpps
+     - 11 cycles, 990.1 Mpps
+     - 11 cycles, 990.1 Mpps
+   * - Static IR drop
+     - 3% per rail
+     - 1.28%
+     - 1.24% (8.6 mV)
+   * - Power at the workload
+     - estimate only
+     - 80.3 mW, of which 65.5 mW in the memories
+     - 80.2 mW, of which 65.5 mW in the memories
+
+Open and unchecked in 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Hold at FF is +8.8 ps, 3.0 ps less than 1.3's, because the repairs pad only the ends under their 10 ps margin.
+  Flat timing at the chip keeps 2.8 ps over the +6 ps bar after the 4 to 6 ps that it takes.
+- The key registers' clock-gate enable from ``key_valid`` keeps +21.4 ps of setup, the block's worst.
+- The key padding's steps are coarse, so some key inputs keep up to +48.6 ps of hold at FF and rank 1 keeps +39.9 ps,
+  not the +102 ps that the key-path budget predicted.
+- The poll-gap-1 workload run does not catch ``command_ready`` one core cycle late (``make r13-fault-ready-gap1``, a
+  listed miss since 1.3). The bench applies 0.910 ns, within sign-off's 1%.
+- DRC ran on the sign-off command's sample of windows, the memories have no layout, the kit has no antenna rules, IR
+  drop is fed over all M9 pins, and the memories have typical-only Liberty, as for the earlier releases.
+
 Derivative S4 1.1, erratum E6 fixed at four rule slots
 ------------------------------------------------------
 
@@ -271,9 +402,9 @@ Open and unchecked in 1.4
 Release 1.3, the 1.1 GHz grade
 ------------------------------
 
-Release 1.3 is release 1.1's function laid out with release 1.2's implementation at a ``core_clk`` of 1.1 GHz
-(909 ps), on release 1.0's outline with its ports, pins and pin order, so that the chip floorplan can take it in
-place of 1.2. Latency stays 11 cycles (10.0 ns), and one lookup per cycle gives 990 Mpps on the nine-in-ten
+Release 1.5 replaces release 1.3 in place, with the same pins and function. Release 1.3 is release 1.1's function
+laid out with release 1.2's implementation at a ``core_clk`` of 1.1 GHz (909 ps), on release 1.0's outline with its
+ports, pins and pin order, so that the chip floorplan can take it in place of 1.2. Latency stays 11 cycles (10.0 ns), and one lookup per cycle gives 990 Mpps on the nine-in-ten
 workload. It is the first release without erratum E6. Release 1.3 is the commit that adds these notes. Its sign-off
 runs were made on a clean checkout of commit ``03b005c``, which differs from it only in documents, run records and two
 bench targets of a fault outside sign-off (``make r13-fault-single-gap1`` and ``r13-fault-single-gap2``) with their CI

@@ -516,15 +516,61 @@ figure rests on the macros' typical-only view with a 10% derate, so it is an est
      - 
      - ``release_s4_1.1.rst``
 
+   * - r15-t1 to r15-t9
+     - 6
+     - layout trials of release 1.5, each ``make layout-1.5`` in a folder of its own with one settings layer more,
+       judged by sign-off's slack, electrical and clock checks; r15-t9's settings are 1.5's
+     - +0.001 to +0.031
+     - 0
+     - +0.004 to +0.012 (FF)
+     - 0
+     - 
+     - 
+     - ``speed_1.5.rst``
+   * - rec-1.5
+     - 6
+     - whole sign-off of 1.5 with ``--record`` on the layout of r15-t9 (DEF ``94c6f65e``): SIGNOFF PASS
+     - +0.021
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0
+     - 4,907.5 um2 of cells, 5.94% SLVT
+     - ``speed_1.5.rst``
+   * - r15-trial
+     - 6
+     - trial metal-only change with a spare flop on 1.5's routed layout: frozen with ``base_layers``, slack and
+       electrical with the flop's paths timed, chain trace, shift and chain lengths within 4 flops of 1.3's
+     - +0.021
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0
+     - 
+     - ``speed_1.5.rst``
+   * - main-39 to main-46
+     - 4 and 6
+     - ``make signoff-1.5``, ``make signoff``, ``make signoff-s4``, ``make signoff-1.4``, ``make signoff-1.1``,
+       ``make signoff-1.2``, ``make signoff-1.3`` and ``make signoff-s4-1.1`` on a clean checkout of ``5223ae6``,
+       rel-1.5 (``--release``), the views and the trial of 1.5 on the same build
+     - see the record
+     - 0
+     - see the record
+     - 0
+     - 0
+     - 
+     - ``release_1.5.rst``
 ``signoff.csv`` holds the figures that the sign-off command records (renewed by main-5 for 1.0, by eco-rec for 1.1 and
-by rec-1.2 for 1.2, written by rec-s4 for S4, by rec-1.3 and renewed by rec-1.3b for release 1.3, written by rec-1.4 for release 1.4, and written by rec-s4-1.1 for S4 1.1). ``power_1.2.rst`` records the attribution, the levers and the final figures of release 1.2, and
+by rec-1.2 for 1.2, written by rec-s4 for S4, by rec-1.3 and renewed by rec-1.3b for release 1.3, written by rec-1.4 for release 1.4, written by rec-s4-1.1 for S4 1.1, and written by rec-1.5 for release 1.5). ``power_1.2.rst`` records the attribution, the levers and the final figures of release 1.2, and
 ``release_1.2.rst`` its clean-checkout runs. ``s4.rst`` records derivative S4 and ``release_s4.rst`` its clean-checkout
 runs. ``speed_1.3.rst`` records release 1.3 and ``release_1.3.rst`` its clean-checkout runs, and ``layout_1.3.png``
 is its routed layout (``make runs-pictures-1.3``). ``eco_1.4.rst`` records the functional ECO of release 1.4 and
 ``release_1.4.rst`` its clean-checkout runs, and ``layout_1.4.png`` is its routed layout with the spare groups and the
 fix marked (``make runs-pictures-1.4``). ``eco_s4_1.1.rst`` records the functional ECO of derivative S4 1.1 and
 ``release_s4_1.1.rst`` its clean-checkout runs, and ``layout_s4_1.1.png`` is its routed layout with the spare groups
-and the fix marked (``make runs-pictures-s4-1.1``). ``layout_s4.png``, ``s4_floorplan.png``, ``s4_placement.png`` and ``s4_first_level.png`` are copies of the S4
+and the fix marked (``make runs-pictures-s4-1.1``). ``speed_1.5.rst`` records release 1.5 and ``release_1.5.rst``
+its clean-checkout runs, and ``layout_1.5.png`` is its routed layout with the spare groups marked
+(``make runs-pictures-1.5``). ``layout_s4.png``, ``s4_floorplan.png``, ``s4_placement.png`` and ``s4_first_level.png`` are copies of the S4
 pictures that ``make runs-pictures-s4`` writes from the build.
 ``workload.rst`` and ``withdrawn.rst`` record the two results of the memory change, and ``errata.rst`` shows E1 and E2
 failing on 1.0's RTL and passing on 1.1's. ``eco_1.1.rst`` records the functional ECO of release 1.1, and ``layout.png``

@@ -190,3 +190,224 @@ in place: the ECO stage read its constraints before the extraction, so the budge
 nearest the means on the placement's estimate, and on the extracted wires that reference read the key inputs'
 hold 12 ps off (29.9 ps against 41.6 ps for ``key_data[27]``), where no single smaller master reached the aim.
 r15-t9 reads the constraints again once the routing stage has its global wires and the ECO stage its extraction.
+
+Final layout
+------------
+
+.. image:: layout_1.5.png
+
+r15-t9's settings are 1.5's, and ``make layout-1.5`` gives its routed DEF (``94c6f65e``) at four threads. The spare
+groups are circled in white. Sign-off of that layout (rec-1.5), in ps:
+
+============ ====== ====== ======
+Check        SS     TT     FF
+============ ====== ====== ======
+Setup, func  +21.4  +80.7  +111.3
+Hold, func   +31.0  +18.5  +8.8
+Setup, shift +501.8 +638.2 +713.5
+Hold, shift  +31.0  +18.5  +8.8
+============ ====== ====== ======
+
+The worst setup endpoint is the enable of the key registers' clock gate, from ``key_valid``, whose gate clock
+arrives 60 ps before the registers'. The worst register path is ``u_commit.command_q[282]`` to ``rd_data[245]`` at
++22.6 ps. Worst setup slack at SS into each rank and worst hold slack at FF (``scripts/rank_slack.py``), beside
+r13-t11:
+
+==== ============= ============= ============ ============ ==============================================
+Rank 1.3 setup     1.5 setup     1.3 hold     1.5 hold     1.5 worst setup path
+==== ============= ============= ============ ============ ==============================================
+1    +3.9          +39.9         +18.2        +13.4        ``key_data[42]`` to its port register
+2    +56.4         +55.6         +16.9        +8.8         root cut to the first-level address
+3    +69.3         +60.0         +19.0        +13.8        first-level data to ``live_rank3``
+4    +54.7         +70.3         +16.4        +18.5        first-level node to the index
+5    +35.8         +54.4         +17.6        +11.1        index to a second-level bank enable
+6    +68.8         +66.1         +19.2        +17.6        second-level address to its data register
+7    +35.4         +46.0         +16.8        +19.4        second-level data to a leaf address
+8    +76.2         +83.5         +17.9        +13.6        core reset to ``leaf_lookup_rank8``
+9    +25.9         +31.9         +13.7        +12.4        leaf data to a corrected half
+10   +19.3         +40.7         +14.1        +9.4         key copy to a lane bitmap
+11   +27.7         +41.2         +11.8        +11.2        core reset to a result register
+Out  +22.1         +42.3         +62.8        +45.2        result register to ``res_bitmap[48]``
+==== ============= ============= ============ ============ ==============================================
+
+Every rank keeps the +20 ps reserve with at least 11.9 ps to spare, and the reset ranks 8 and 11 with over 40 ps.
+The key inputs' hold at FF runs from +14.9 to +48.6 ps (median +17.9 ps) over the 146 key inputs, and their setup
+from +39.9 to +64.3 ps.
+
+Key-path budget against the result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make key-budget-1.5`` splits rec-1.5's worst key paths as above, beside 1.3's (``build/r15/key_budget``):
+
+=============================================== ============== ==============
+Term, SS setup / FF hold                        1.3 (r13-t11)  1.5 (rec-1.5)
+=============================================== ============== ==============
+Worst path                                      key_data[22]   key_data[42]
+                                                / key_data[0]  / key_data[17]
+Reference pin clock arrival                     300.8 / 154.1  300.9 / 153.3
+Port buffer                                     20.2 / 12.6    22.6 / 10.0
+Padding                                         134.4 / 41.4   102.2 / 33.5
+Register early of the reference pin             45.4 / -20.6   45.2 / -16.3
+of which the derates                            27.8 / -16.4   27.8 / -16.1
+Register from the mean (early +)                4.2 / 2.7      5.5 / 5.1
+Library setup or hold time                      23.7 / 4.1     17.6 / 4.9
+Slack                                           +3.8 / +21.8   +39.9 / +14.9
+=============================================== ============== ==============
+
+The reference pin and the register's offset are 1.3's, as the budget chose. The padding is LVT and the hold at FF
+sits within 1 ps of the trim's aim on the worst bit. Rank 1 gained 36.0 ps, against the +102 ps that the budget
+predicted. The budget took one bit with its padding at its own hold need, in a cell of the library's ratio. On the
+layout, the worst setup bit, ``key_data[42]``, carries an ``HB4xp67_L`` (75.8 ps at SS, 33.5 ps at FF with the
+derates, a ratio of 2.26) and a ``BUFx2_L`` (26.4 ps), and keeps +24.2 ps of hold at FF, 8 ps over the aim: the
+smallest change that the trim can make to it, one master size down, takes it under the aim. Finer steps, such as RVT
+cells between the LVT sizes, would take rank 1 further; 1.5 does not need them for the reserve.
+
+Reference pin gap
+~~~~~~~~~~~~~~~~~
+
+The layout timer against sign-off on the key inputs, the layout timer with the flow's own extraction and both
+corners loaded:
+
+========================================== ============== ============== ===========
+Layout and constraints                     Setup at SS    Hold at FF     Sign-off
+========================================== ============== ============== ===========
+r13-t11, 1.3's layout constraints          +1.3           +24.3          +3.9 / +21.8
+r13-t11, 1.5's layout constraints          +0.5           +24.3          +3.9 / +21.8
+1.5, 1.3's layout constraints              +18.8          +15.6          +21.4 / +14.9
+1.5, 1.5's layout constraints              +19.2          +15.8          +21.4 / +14.9
+========================================== ============== ============== ===========
+
+Setup is the worst key-input endpoint, which on 1.5 is the clock-gate enable. The layout timer reads the key inputs
+within 2.6 ps of sign-off before and after. On these two final layouts both constraint files pick references near
+both corners' means. Where the pins were picked matters more than which corner picks them: r15-t8's trim read the key
+inputs' hold 12 ps off, with references picked on the placement's estimate, and from r15-t9 the routing and ECO
+stages read the constraints again on their own wires.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+``make memory-clocks-1.5`` on the attributions of rec-1.3b and rec-1.5 (``build/r15/memory_clocks_1.5.txt``). Hold
+buffers are those whose chain of hold buffers reaches the memory's pins:
+
+=========================== ================ ================ ============ ============ ======= =======
+Memory                      Clock less       Clock less       Slack in     Slack in     Holds   Holds
+                            drivers, 1.3     drivers, 1.5     1.3          1.5          1.3     1.5
+=========================== ================ ================ ============ ============ ======= =======
+Lane 0, halves 0 and 1      +63.3, +62.8     +62.1, +23.6     +50.4, +51.4 +64.5, +71.8 5, 3    1, 0
+Lane 1, halves 0 and 1      +61.3, +59.3     -76.5, -76.7     +54.7, +55.1 +46.0, +48.8 4, 3    0, 0
+Lane 2, halves 0 and 1      +48.6, +45.3     +14.9, +13.3     +73.0, +71.8 +126.7,      4, 3    0, 0
+                                                                           +100.9
+Lane 3, halves 0 and 1      +64.3, +82.9     -12.8, -12.2     +53.8, +35.4 +57.1, +56.5 74, 109 1, 1
+Lane 4, halves 0 and 1      +81.9, +81.1     -13.6, -12.4     +41.3, +44.8 +53.9, +51.6 35, 35  1, 1
+Lane 5, halves 0 and 1      +84.4, +83.6     -10.7, -10.3     +37.1, +37.9 +49.0, +48.2 34, 42  0, 0
+First level                 +32.3            -13.1            +56.4        +55.6        79      10
+Second level, banks 0 to 3  +36.8 to +44.1   -3.8 to +27.6    +64 to +119  +76 to +98   7 to 20 0 to 3
+Second level, banks 4 to 7  +46.1 to +59.9   +27.9 to +34.3   +36 to +50   +54 to +67   25 to 54 1 to 4
+=========================== ================ ================ ============ ============ ======= =======
+
+In 1.3 every memory was clocked 32 to 84 ps after its drivers; in 1.5 eleven are clocked before them, and the
+hold buffers that reach memory pins fell from 638 to 27 (by the attribution's classes, from 1,135 at memory inputs to
+32). Every memory input keeps +46.0 ps or more at SS, so none of them binds. The first level's outputs keep +60.0 ps.
+
+Hold buffers, thresholds and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make attribution-1.5`` (``build/attribution_1.5``) beside ``build/attribution_1.3``:
+
+============================ ========== ==========
+Hold buffers by the path     1.3        1.5
+============================ ========== ==========
+Memory inputs                1,135      32
+Register to register         782        567
+Scan QN to SI                304        106
+Key ports                    156        273
+Mixed and other              175        5
+AHB ports                    4          1
+All                          2,556      984
+============================ ========== ==========
+
+The key ports' count includes the key padding, which is a chain of small LVT cells where 1.3 had one or two large RVT
+ones. 5.94% of the 30,970 placed cells are SLVT (1,840), against 23.55% in 1.3; LVT 17.39% and RVT 76.67%.
+Standard-cell power at the poll-gap-1 workload, in mW:
+
+============================ ========== ==========
+Group                        1.3        1.5
+============================ ========== ==========
+Clock network                3.242      3.228
+Sequential                   6.374      6.161
+Combinational logic          2.393      2.159
+Timing-repair buffers        2.419      2.845
+Hold buffers                 0.178      0.108
+Port buffers                 0.173      0.191
+Spare cells                  none       0.000
+All standard cells           14.778     14.691
+SLVT, LVT, RVT               2.629,     0.808,
+                             3.855,     4.634,
+                             8.295      9.249
+============================ ========== ==========
+
+The timing-repair buffers grew by 1,354 cells: 479 more in placement's repair, which had no SLVT cells, and 1,117
+in the repair on the global wires, against 37 in 1.3. The recovery moved the power from SLVT to LVT and RVT cells. Leakage with the memories is 2.742 mW (2.789 mW in 1.3).
+The layout timer reads the worst setup 19.5 ps under sign-off (3.1 against 21.4 ps) and the median endpoint 2.9 ps
+under it, and the worst hold 3.3 ps under sign-off (``timer_gap_summary.txt``).
+
+Spare cells
+~~~~~~~~~~~
+
+25 groups of release 1.4's 14-cell mix (350 cells, 48.11 um2, about 1% of the cell area) are placed at the start of
+the routing stage, after the clock step. The dense region is the middle 80% of the 2,164 cells of ``u_commit`` and
+``u_ahb_slave`` along each axis, 111.6 to 184.5 um by 41.2 to 79.0 um, found by query on 1.5's placement, and holds
+13 groups at 10.4 x 12.6 um; the rest of the core holds 12 at 70.0 x 62.3 um. Eight dense windows had no room. The
+nearest group (``spare_14``) is 7.1 um from the centre of the ten error registers ``u_commit.l1_*_d``. The chain
+trace of rec-1.5's own checks finds the 75 spare flops off the chains with every input on a tie cell, and 1.4's and
+S4 1.1's DEFs stay ``dff2eb3b`` and ``356ab09a``.
+
+Spare-flop trial
+~~~~~~~~~~~~~~~~
+
+``make metal-trial-1.5-checks`` (run r15-trial) makes S4 1.1's trial change on 1.5's routed layout in
+``build/r15/metal_trial``: ``spare_00_flop1``, 5.0 um from ``u_ahb_slave.readback_status[0]``, registers RBSTAT bit 0
+one ``hclk`` cycle late on the leaf net ``clknet_leaf_8_hclk`` and drives the read select through ``spare_00_inv0``,
+stitched ahead of ``u_ahb_slave.data_word[1]``. Seven nets are routed again and every start cell keeps its master,
+place and orientation. The frozen check with ``base_layers`` passes 5 of 5, and sign-off's slack and electrical
+checks pass with the flop starting and ending timed paths in both modes at every corner (worst hold +20.0 ps into it
+at FF). An unused spare flop, ``spare_00_flop0``, times no path and fails the same search, as it must. The chain
+trace finds the flop on chain 14 and the other 74 spare flops off the chains, the shift simulation passes, and every
+chain is within 4 flops of 1.3's. It is not a release.
+
+Figures
+~~~~~~~
+
+================================== ================== ==================
+Figure                             1.3 (rec-1.3b)     1.5 (rec-1.5)
+================================== ================== ==================
+Setup at SS, worst                 +3.9 ps            +21.4 ps
+Hold at FF, worst                  +11.8 ps           +8.8 ps
+Synthesized cells                  22,026             22,026
+Placed standard cells              31,016             30,970 (350 spares)
+Cell area                          4,852.5 um2        4,907.5 um2
+Hold buffers                       2,556              984
+SLVT share                         23.55%             5.94%
+Worst clock-pin slew at SS         65.0 ps            64.8 ps
+Port-register skew at SS           24.2 ps            29.1 ps
+Standard-cell power                14.778 mW          14.691 mW
+Static IR drop                     1.28%              1.24%
+Lookups, latency                   990.1 Mpps, 11     990.1 Mpps, 11
+================================== ================== ==================
+
+Open items and weaknesses
+-------------------------
+
+- The hold slack at FF is +8.8 ps, 3.0 ps under 1.3's, because the repairs now pad only ends under their 10 ps
+  margin. It meets the +6 ps bar, but flat timing at the chip has 2.8 ps left after the 4 to 6 ps that it takes.
+- The key registers' clock-gate enable from ``key_valid`` keeps +21.4 ps of setup, 1.4 ps over the reserve. The
+  gate's clock arrives 60 ps before the registers', and its enable has no padding.
+- ``u_commit.rd_data`` paths read up to 13.3 ps better in the layout timer than at sign-off, on weak LVT cells with
+  slow slews. The recovery keeps 40 ps in the layout timer for that; rec-1.5 keeps +22.6 ps there.
+- The key padding's steps are coarse: the trim cannot take ``key_data[42]`` from +24.2 ps of hold to the aim, and
+  rank 1 keeps +39.9 ps where finer steps would give more.
+- The core reset tree was not rebuilt, because its ranks kept +41 ps and more without it.
+- The layout constraints of the design file (1.3's, locked) name ``constraints/r13/flow.sdc``, so sign-off's note on
+  the flow's constraints refers to 1.3's file. 1.5's layout reads ``constraints/r15/flow.sdc``.
+- DRC ran on the sign-off command's sample of windows, the memories have no layout, the kit has no antenna rules, IR
+  drop is fed over all M9 pins, and the memories have typical-only Liberty, as for the earlier releases.
