@@ -9,9 +9,12 @@ function, bench, synthesis, mode constraints, scan split, ports, pin places, pin
 a new placement, clock tree, repair and threshold recovery, and spare cells in its base layers. It keeps the 1.0 GHz
 grade's reserves, +20 ps of setup and +6 ps of hold over every mode and corner. Release 1.5 is the commit that adds
 its clean-checkout record (``runs/release_1.5.rst``). Its sign-off runs were made on a clean checkout of commit
-``5223ae6``, which differs from it in documents and run records, and in three report scripts that no sign-off target
-runs (the attribution's class of spare cells and its power group, and the key padding in the key-path budget), and
-in the picture script's option to mark spares alone. The layout's record is ``runs/speed_1.5.rst``.
+``5223ae6``, which differs from it in documents and run records, in four report scripts that no sign-off target runs
+(the attribution's class and power group of spare cells, the key padding in the key-path budget, and a layout picture
+with spares alone) and in the make target of that picture. There ``make signoff-1.5`` (run main-39) gave SIGNOFF PASS
+with every own check passing, ``signoff run signoff/hazel_cls_1.5.toml --release`` (run rel-1.5) passed with nothing
+pending, and the same build signed off releases 1.0, S4 1.0, 1.4, 1.1, 1.2, 1.3 and S4 1.1 again with routed DEFs
+byte for byte those of their release runs (runs main-40 to main-46). The layout's record is ``runs/speed_1.5.rst``.
 
 What differs from release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

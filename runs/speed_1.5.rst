@@ -348,8 +348,23 @@ SLVT, LVT, RVT               2.629,     0.808,
 
 The timing-repair buffers grew by 1,354 cells: 479 more in placement's repair, which had no SLVT cells, and 1,117
 in the repair on the global wires, against 37 in 1.3. The recovery moved the power from SLVT to LVT and RVT cells. Leakage with the memories is 2.742 mW (2.789 mW in 1.3).
-The layout timer reads the worst setup 19.5 ps under sign-off (3.1 against 21.4 ps) and the median endpoint 2.9 ps
-under it, and the worst hold 3.3 ps under sign-off (``timer_gap_summary.txt``).
+
+The timer gap is the layout timer's slack, with the flow's constraints and extraction, less sign-off's, at the worst
+endpoint and at the median endpoint (``timer_gap_summary.txt`` of each attribution):
+
+=============================== ======================== ========================
+Gap, worst / median             1.3 (r13-t11)            1.5 (rec-1.5)
+=============================== ======================== ========================
+Setup at SS                     -10.4 against +3.9 ps:   +3.1 against +21.4 ps:
+                                -14.3 / -3.2 ps          -19.5 / -2.9 ps
+Hold at FF                      +12.0 against +11.8 ps:  +5.5 against +8.8 ps:
+                                +0.2 / +0.9 ps           -3.3 / +0.8 ps
+=============================== ======================== ========================
+
+The layout timer is pessimistic at the worst endpoints of both and within 3.2 ps at the median. Its worst setup on
+1.5 is the result output ``res_bitmap[48]`` (+3.1 ps, sign-off +42.3 ps), where it takes the output delay's reference
+register at its early arrival, as found on S4. The worst-slack gap compares the endpoints that both timers list, which
+leave out the clock-gate enable.
 
 Spare cells
 ~~~~~~~~~~~
