@@ -560,6 +560,7 @@ figure rests on the macros' typical-only view with a 10% derate, so it is an est
      - 0
      - 
      - ``release_1.5.rst``
+
 ``signoff.csv`` holds the figures that the sign-off command records (renewed by main-5 for 1.0, by eco-rec for 1.1 and
 by rec-1.2 for 1.2, written by rec-s4 for S4, by rec-1.3 and renewed by rec-1.3b for release 1.3, written by rec-1.4 for release 1.4, written by rec-s4-1.1 for S4 1.1, and written by rec-1.5 for release 1.5). ``power_1.2.rst`` records the attribution, the levers and the final figures of release 1.2, and
 ``release_1.2.rst`` its clean-checkout runs. ``s4.rst`` records derivative S4 and ``release_s4.rst`` its clean-checkout

@@ -11,7 +11,7 @@ base layers.
 
 The figures come from these runs:
 
-- r15-t1 to r15-t7: layout trials, each in a build folder of its own, judged by sign-off's slack, electrical and
+- r15-t1 to r15-t9: layout trials, each in a build folder of its own, judged by sign-off's slack, electrical and
   clock checks on the routed layout (``signoff run --only electrical,slack,clocks``).
 - rec-1.5: the whole sign-off with ``--record`` on the final layout.
 - r15-trial: ``make metal-trial-1.5-checks`` on the same build.
@@ -89,19 +89,19 @@ In r13-t11 every memory is clocked 32 to 84 ps after its drivers' mean at SS, on
 layout timer's, and the slacks are sign-off's least setup slack at SS into and out of the memory. Earlier is how far
 the clock could move while the ranks into it keep +30 ps, the 20 ps reserve and 10 ps for the timer gap.
 
-=========================== ====== ======= ====== ======== ========= ======= =========
-Memory (r13-t11)            Clock  Drivers Offset Slack in Slack out Earlier Hold bufs
-=========================== ====== ======= ====== ======== ========= ======= =========
-Lanes 0 and 1, both halves  351-354 290-291 +59-63 +50-55  +439-514  20-25   3-5
-Lane 2, both halves         337-339 291    +45-49 +72-73   +486-530  42-43   3-4
-Lane 3 half 0               354.7  290.4   +64.3  +53.8    +502.6    23.8    74
-Lane 3 half 1               374.1  291.2   +82.9  +35.4    +497.2    5.4     109
-Lane 4, both halves         372.3  290-291 +81-82 +41-45   +464-497  11-15   35
-Lane 5, both halves         374.9  290-291 +84    +37-38   +446-500  7-8     34-42
-First level                 321.1  288.8   +32.3  +56.4    +77.3     26.4    79
-Second level, banks 0 to 3  330-337 293.3  +37-44 +64-119  not read  35-89   7-20
-Second level, banks 4 to 7  339-353 293.3  +46-60 +36-50   not read  6-20    25-54
-=========================== ====== ======= ====== ======== ========= ======= =========
+========================== ======= ======= ====== ======== ========= ======= =========
+Memory (r13-t11)           Clock   Drivers Offset Slack in Slack out Earlier Hold bufs
+========================== ======= ======= ====== ======== ========= ======= =========
+Lanes 0 and 1, both halves 351-354 290-291 +59-63 +50-55   +439-514  20-25   3-5
+Lane 2, both halves        337-339 291     +45-49 +72-73   +486-530  42-43   3-4
+Lane 3 half 0              354.7   290.4   +64.3  +53.8    +502.6    23.8    74
+Lane 3 half 1              374.1   291.2   +82.9  +35.4    +497.2    5.4     109
+Lane 4, both halves        372.3   290-291 +81-82 +41-45   +464-497  11-15   35
+Lane 5, both halves        374.9   290-291 +84    +37-38   +446-500  7-8     34-42
+First level                321.1   288.8   +32.3  +56.4    +77.3     26.4    79
+Second level, banks 0 to 3 330-337 293.3   +37-44 +64-119  not read  35-89   7-20
+Second level, banks 4 to 7 339-353 293.3   +46-60 +36-50   not read  6-20    25-54
+========================== ======= ======= ====== ======== ========= ======= =========
 
 Hold buffers are those whose own output, or that of the hold buffers after them, reaches the memory's pins (638 in
 all, against 1,135 that the attribution counts at memory inputs with repair buffers between them). The second-level
@@ -289,21 +289,20 @@ Memory clocks
 ``make memory-clocks-1.5`` on the attributions of rec-1.3b and rec-1.5 (``build/r15/memory_clocks_1.5.txt``). Hold
 buffers are those whose chain of hold buffers reaches the memory's pins:
 
-=========================== ================ ================ ============ ============ ======= =======
-Memory                      Clock less       Clock less       Slack in     Slack in     Holds   Holds
-                            drivers, 1.3     drivers, 1.5     1.3          1.5          1.3     1.5
-=========================== ================ ================ ============ ============ ======= =======
-Lane 0, halves 0 and 1      +63.3, +62.8     +62.1, +23.6     +50.4, +51.4 +64.5, +71.8 5, 3    1, 0
-Lane 1, halves 0 and 1      +61.3, +59.3     -76.5, -76.7     +54.7, +55.1 +46.0, +48.8 4, 3    0, 0
-Lane 2, halves 0 and 1      +48.6, +45.3     +14.9, +13.3     +73.0, +71.8 +126.7,      4, 3    0, 0
-                                                                           +100.9
-Lane 3, halves 0 and 1      +64.3, +82.9     -12.8, -12.2     +53.8, +35.4 +57.1, +56.5 74, 109 1, 1
-Lane 4, halves 0 and 1      +81.9, +81.1     -13.6, -12.4     +41.3, +44.8 +53.9, +51.6 35, 35  1, 1
-Lane 5, halves 0 and 1      +84.4, +83.6     -10.7, -10.3     +37.1, +37.9 +49.0, +48.2 34, 42  0, 0
-First level                 +32.3            -13.1            +56.4        +55.6        79      10
-Second level, banks 0 to 3  +36.8 to +44.1   -3.8 to +27.6    +64 to +119  +76 to +98   7 to 20 0 to 3
-Second level, banks 4 to 7  +46.1 to +59.9   +27.9 to +34.3   +36 to +50   +54 to +67   25 to 54 1 to 4
-=========================== ================ ================ ============ ============ ======= =======
+========================== ============== ============== ============ ============== ======== ======
+Memory                     Clock less     Clock less     Slack in     Slack in       Holds    Holds
+                           drivers, 1.3   drivers, 1.5   1.3          1.5            1.3      1.5
+========================== ============== ============== ============ ============== ======== ======
+Lane 0, halves 0 and 1     +63.3, +62.8   +62.1, +23.6   +50.4, +51.4 +64.5, +71.8   5, 3     1, 0
+Lane 1, halves 0 and 1     +61.3, +59.3   -76.5, -76.7   +54.7, +55.1 +46.0, +48.8   4, 3     0, 0
+Lane 2, halves 0 and 1     +48.6, +45.3   +14.9, +13.3   +73.0, +71.8 +126.7, +100.9 4, 3     0, 0
+Lane 3, halves 0 and 1     +64.3, +82.9   -12.8, -12.2   +53.8, +35.4 +57.1, +56.5   74, 109  1, 1
+Lane 4, halves 0 and 1     +81.9, +81.1   -13.6, -12.4   +41.3, +44.8 +53.9, +51.6   35, 35   1, 1
+Lane 5, halves 0 and 1     +84.4, +83.6   -10.7, -10.3   +37.1, +37.9 +49.0, +48.2   34, 42   0, 0
+First level                +32.3          -13.1          +56.4        +55.6          79       10
+Second level, banks 0 to 3 +36.8 to +44.1 -3.8 to +27.6  +64 to +119  +76 to +98     7 to 20  0 to 3
+Second level, banks 4 to 7 +46.1 to +59.9 +27.9 to +34.3 +36 to +50   +54 to +67     25 to 54 1 to 4
+========================== ============== ============== ============ ============== ======== ======
 
 In 1.3 every memory was clocked 32 to 84 ps after its drivers; in 1.5 eleven are clocked before them, and the
 hold buffers that reach memory pins fell from 638 to 27 (by the attribution's classes, from 1,135 at memory inputs to
