@@ -24,6 +24,9 @@ $(STAMPS)/pnr_finish.sha: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/finish.tcl flow/merge_gds.py flow/picture.tcl
 $(STAMPS)/pnr_%.sha: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/$*.tcl
+# The clock stage sources the port registers' clock script, so a change to either reruns it
+$(STAMPS)/pnr_clock.sha: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/clock.tcl $(PNR_SCRIPTS)/port_clock.tcl
 
 # Run one stage with its log
 # Usage: $(call pnr_stage,SCRIPT,LOG)

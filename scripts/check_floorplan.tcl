@@ -51,10 +51,14 @@ close $handle
 if {![regexp {utilization_pct ([0-9.]+)} $text -> floorplan_utilization]} {
     verdict 0 "no utilization line in $floorplan_report"
 } else {
-    verdict [expr {abs($floorplan_utilization - 52.0) <= 1.0}] "utilization at the floorplan $floorplan_utilization% (52 +- 1)"
+    lassign $check_utilization least most
+    verdict [expr {$floorplan_utilization >= $least && $floorplan_utilization <= $most}] \
+        "utilization at the floorplan $floorplan_utilization% ($least to $most)"
 }
 set aspect [expr {double([$core dx]) / [$core dy]}]
-verdict [expr {abs($aspect - 1.5) <= 0.05}] [format "core outline %.1f x %.1f um, aspect %.3f (1.5 +- 0.05)" [um [$core dx]] [um [$core dy]] $aspect]
+lassign $check_aspect least most
+verdict [expr {$aspect >= $least && $aspect <= $most}] [format "core outline %.1f x %.1f um, aspect %.3f (%s to %s)" \
+    [um [$core dx]] [um [$core dy]] $aspect $least $most]
 
 # Check macros: count, keep-outs, orientation and rows
 set macros {}
@@ -88,6 +92,8 @@ foreach inst $macros {
         verdict [expr {[$box yMax] >= [$core yMax] - round(0.54 * $dbu)}] "leaf macro $name against the north edge"
     } elseif {[regexp {bank[^0-9]*([0-9]+)} $name -> bank]} {
         set expected [expr {$bank % 2 == 0 ? "R180" : "MX"}]
+    } elseif {$first_level_column ne "" && $first_level_column < $rule_slots / 2} {
+        set expected R180
     } else {
         set expected MX
     }
@@ -95,6 +101,40 @@ foreach inst $macros {
 }
 set order [lmap entry [lsort -integer -index 1 $lane_x] {lindex $entry 0}]
 verdict [expr {$order eq [lsort -integer $order]}] "lane columns in lane order from west to east"
+
+# Check the placeable width of each lane channel: between the keep-outs of its two leaf macros, at mid height
+if {$check_channel_placeable > 0} {
+    set leaf_boxes [dict create]
+    foreach inst $macros {
+        if {[regexp {lane[^0-9]*([0-9]+)} [$inst getName] -> lane] && [regexp {half([01])} [$inst getName] -> half]} {
+            dict set leaf_boxes $lane $half [$inst getBBox]
+        }
+    }
+    foreach lane [lsort -integer [dict keys $leaf_boxes]] {
+        set west [dict get $leaf_boxes $lane 0]
+        set east [dict get $leaf_boxes $lane 1]
+        if {[$west xMin] > [$east xMin]} {
+            lassign [list $east $west] west east
+        }
+        set from [$west xMax]
+        set to [$east xMin]
+        set y [expr {([$west yMin] + [$west yMax]) / 2}]
+        foreach area $blockages {
+            if {[$area yMin] > $y || [$area yMax] < $y} {
+                continue
+            }
+            if {[$area xMin] <= [$west xMax] && [$area xMax] > $from} {
+                set from [$area xMax]
+            }
+            if {[$area xMax] >= [$east xMin] && [$area xMin] < $to} {
+                set to [$area xMin]
+            }
+        }
+        verdict [expr {[um [expr {$to - $from}]] >= $check_channel_placeable}] [format \
+            "lane %d channel %.2f um, %.2f um placeable between the keep-outs (at least %s um)" \
+            $lane [um [expr {[$east xMin] - [$west xMax]}]] [um [expr {$to - $from}]] $check_channel_placeable]
+    }
+}
 
 # Check that no standard cell sits in a keep-out
 set intruders 0

@@ -46,12 +46,43 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
 
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# Channel proportions of the lanes, west to east: lane_channels, or lane_channel_min for every lane
+proc channel_weights {} {
+    global lane_channels lane_channel_min rule_slots
+    if {[llength $lane_channels] == 0} {
+        return [lrepeat $rule_slots $lane_channel_min]
+    }
+    if {[llength $lane_channels] != $rule_slots} {
+        error "floorplan: [llength $lane_channels] lane channels for RULE_SLOTS = $rule_slots"
+    }
+    return $lane_channels
+}
+
 # Size the core at the target utilization and aspect ratio
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] [expr {$site_width * 8}]]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
+if {$outline_from_channels} {
+    # Size the core as wide as the lane columns with their channels, and as tall as the utilization needs
+    set columns_width [expr {$rule_slots * (2 * $macro_width + $column_gap)}]
+    foreach width [channel_weights] {
+        set columns_width [expr {$columns_width + $width}]
+    }
+    set core_width [snap_up $columns_width [expr {$site_width * 8}]]
+    set core_height [snap [expr {$core_area / $core_width}] $row_height]
+    set aspect [expr {$core_width / $core_height}]
+    puts [format "floorplan: core from the lane columns, %.3f um of columns and channels, aspect %.3f" $columns_width $aspect]
+    if {[llength $aspect_range] == 2 && ($aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1])} {
+        error [format "floorplan: aspect %.3f outside %s to %s" $aspect {*}$aspect_range]
+    }
+} else {
+    set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] [expr {$site_width * 8}]]
+    set core_height [snap [expr {$core_area / $core_width}] $row_height]
+}
 # Keep the outline that was fixed at RTL freeze, and show how far the derived one has moved
-if {[lindex $frozen_outline 0] == $rule_slots} {
+if {!$outline_from_channels && [lindex $frozen_outline 0] == $rule_slots} {
     puts [format "floorplan: derived core %.3f x %.3f um, frozen core %.3f x %.3f um" \
         $core_width $core_height [lindex $frozen_outline 1] [lindex $frozen_outline 2]]
     set core_width [lindex $frozen_outline 1]
@@ -114,16 +145,57 @@ if {$channel < $lane_channel_min} {
 }
 set column_width [expr {2 * $macro_width + $channel + $column_gap}]
 set column_x {}
-for {set column 0} {$column < $rule_slots} {incr column} {
-    if {$column < $columns_west} {
-        lappend column_x [expr {$x_left + $column * $column_width + $column_gap / 2}]
-    } else {
-        lappend column_x [expr {$x_right - ($rule_slots - $column) * $column_width + $column_gap / 2}]
+if {$outline_from_channels || [llength $lane_channels] > 0} {
+    # Share the room between the channels in their proportions, so that each column is as wide as its channel needs
+    set weights [channel_weights]
+    set weight_sum 0.0
+    foreach weight $weights {
+        set weight_sum [expr {$weight_sum + $weight}]
     }
+    set channels [lmap weight $weights {expr {$room * $weight / $weight_sum}}]
+    set column_widths [lmap width $channels {expr {2 * $macro_width + $width + $column_gap}}]
+    foreach width $channels {
+        if {$width < $lane_channel_min} {
+            error [format "floorplan: lane channel of %.1f um at RULE_SLOTS = %d" $width $rule_slots]
+        }
+    }
+    for {set column 0} {$column < $rule_slots} {incr column} {
+        if {$column < $columns_west} {
+            set x $x_left
+            foreach width [lrange $column_widths 0 [expr {$column - 1}]] {
+                set x [expr {$x + $width}]
+            }
+        } else {
+            set x $x_right
+            foreach width [lrange $column_widths $column end] {
+                set x [expr {$x - $width}]
+            }
+        }
+        lappend column_x [expr {$x + $column_gap / 2}]
+    }
+    set centre_west $x_left
+    foreach width [lrange $column_widths 0 [expr {$columns_west - 1}]] {
+        set centre_west [expr {$centre_west + $width}]
+    }
+    set centre_east $x_right
+    foreach width [lrange $column_widths $columns_west end] {
+        set centre_east [expr {$centre_east - $width}]
+    }
+    puts [format "floorplan: lane channels %s um, centre channel %.2f um" \
+        [join [lmap width $channels {format %.2f $width}] " "] [expr {$centre_east - $centre_west}]]
+} else {
+    set channels [lrepeat $rule_slots $channel]
+    for {set column 0} {$column < $rule_slots} {incr column} {
+        if {$column < $columns_west} {
+            lappend column_x [expr {$x_left + $column * $column_width + $column_gap / 2}]
+        } else {
+            lappend column_x [expr {$x_right - ($rule_slots - $column) * $column_width + $column_gap / 2}]
+        }
+    }
+    set centre_west [expr {$x_left + $columns_west * $column_width}]
+    set centre_east [expr {$x_right - ($rule_slots - $columns_west) * $column_width}]
+    puts [format "floorplan: lane channel %.2f um, centre channel %.2f um" $channel [expr {$centre_east - $centre_west}]]
 }
-set centre_west [expr {$x_left + $columns_west * $column_width}]
-set centre_east [expr {$x_right - ($rule_slots - $columns_west) * $column_width}]
-puts [format "floorplan: lane channel %.2f um, centre channel %.2f um" $channel [expr {$centre_east - $centre_west}]]
 
 # Place a macro with its pin edge facing west or east and its address pins at the south end
 proc place_facing {inst x y side} {
@@ -143,7 +215,7 @@ foreach entry $leaves {
     if {$half == 0} {
         place_facing $inst $x0 $leaf_y east
     } else {
-        place_facing $inst [expr {$x0 + $macro_width + $channel}] $leaf_y west
+        place_facing $inst [expr {$x0 + $macro_width + [lindex $channels $lane]}] $leaf_y west
     }
 }
 
@@ -159,7 +231,7 @@ set below [lsort -integer [lmap entry [lrange [lsort -real -index 0 $order] 0 [e
 set pair_places {}
 foreach column $below {
     set x0 [lindex $column_x $column]
-    lappend pair_places [list $x0 [expr {$x0 + $macro_width + $channel}] $bank_y]
+    lappend pair_places [list $x0 [expr {$x0 + $macro_width + [lindex $channels $column]}] $bank_y]
 }
 
 # Put pairs that find no column in the centre channel at the leaf height
@@ -179,32 +251,120 @@ foreach {even odd} $banks place $pair_places {
     place_facing [lindex $odd 1] $x_east $y west
 }
 
-# Place the first-level macro in the centre channel at the bank height, or else in the south band
-if {$centre_gap >= $macro_width + 2 * $macro_halo} {
+# Place the first-level macro in the bank row of the column named by first_level_column, at the column's outer edge
+# with its pins towards the centre; or else in the centre channel at the bank height, or else in the south band
+set first_side west
+if {$first_level_column ne ""} {
+    if {$first_level_column in $below || $first_level_column < 0 || $first_level_column >= $rule_slots} {
+        error "floorplan: column $first_level_column has no free bank row for the first-level macro"
+    }
+    set x0 [lindex $column_x $first_level_column]
+    if {$first_level_column < $columns_west} {
+        set first_x $x0
+        set first_side east
+    } else {
+        set first_x [expr {$x0 + $macro_width + [lindex $channels $first_level_column]}]
+    }
+    set first_y $bank_y
+} elseif {$centre_gap >= $macro_width + 2 * $macro_halo} {
     set first_x [expr {$centre_east - $macro_width - $macro_halo}]
     set first_y $bank_y
 } else {
     set first_x [expr {($x_left + $x_right - $macro_width) / 2}]
     set first_y [expr {$bank_y - $node_height - 2 * $macro_halo}]
 }
-place_facing $first_level $first_x $first_y west
+place_facing $first_level $first_x $first_y $first_side
+
+# Halo of a macro on its west and east sides in database units: macro_halo_channel on its pin side, which faces the
+# channel (east at R180, west at MX), and macro_halo on the other
+proc macro_side_halos {inst} {
+    global macro_halo macro_halo_channel dbu
+    set halo [expr {round($macro_halo * $dbu)}]
+    if {$macro_halo_channel eq ""} {
+        return [list $halo $halo]
+    }
+    set pin_halo [expr {round($macro_halo_channel * $dbu)}]
+    if {[$inst getOrient] eq "R180"} {
+        return [list $halo $pin_halo]
+    }
+    return [list $pin_halo $halo]
+}
 
 # Keep cells out of a halo around every macro
+set macro_boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set box [$inst getBBox]
     set halo [expr {round($macro_halo * $dbu)}]
+    lassign [macro_side_halos $inst] halo_west halo_east
     odb::dbBlockage_create $block \
-        [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+        [expr {[$box xMin] - $halo_west}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo_east}] [expr {[$box yMax] + $halo}]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo_west}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo_east}] [expr {[$box yMax] + $halo}]]
     puts "floorplan: [$inst getName] at [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]"
 }
 
+# With a narrower halo on the channel side, cut the rows at each macro's halo box here, since the taps' own cut
+# below is the same on both sides; the cut there then finds nothing more to take.
+if {$macro_halo_channel ne ""} {
+    set site_dbu [expr {round($site_width * $dbu)}]
+    set cut_rows 0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set spans {}
+        foreach area $macro_boxes {
+            lassign $area x0 y0 x1 y1
+            if {$y0 < [$row_box yMax] && $y1 > [$row_box yMin] && $x0 < [$row_box xMax] && $x1 > [$row_box xMin]} {
+                lappend spans [list $x0 $x1]
+            }
+        }
+        if {[llength $spans] == 0} {
+            continue
+        }
+        lassign [$row getOrigin] origin_x origin_y
+        set pieces {}
+        set from [$row_box xMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span x0 x1
+            # Whole sites outside the halo box only
+            set to [expr {$origin_x + int(floor(double($x0 - $origin_x) / $site_dbu)) * $site_dbu}]
+            if {$to > $from} {
+                lappend pieces [list $from $to]
+            }
+            set from [expr {max($from, $origin_x + int(ceil(double($x1 - $origin_x) / $site_dbu)) * $site_dbu)}]
+        }
+        if {$from < [$row_box xMax]} {
+            lappend pieces [list $from [$row_box xMax]]
+        }
+        set name [$row getName]
+        set site_master [$row getSite]
+        set orient [$row getOrient]
+        set direction [$row getDirection]
+        odb::dbRow_destroy $row
+        incr cut_rows
+        set index 0
+        foreach piece $pieces {
+            lassign $piece x0 x1
+            set sites [expr {($x1 - $x0) / $site_dbu}]
+            # Leave out pieces too short for two end caps and a cell
+            if {$sites < 8} {
+                continue
+            }
+            odb::dbRow_create $block ${name}_$index $site_master $x0 $origin_y $orient $direction $sites $site_dbu
+            incr index
+        }
+    }
+    puts [format "floorplan: rows cut at the halo boxes, %.1f um on the pin side and %.1f um elsewhere, %d rows cut" \
+        $macro_halo_channel $macro_halo $cut_rows]
+}
+
 # Cut rows at the macros and place taps
+set tap_halo_x [expr {$macro_halo_channel eq "" ? $macro_halo : $macro_halo_channel}]
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $tap_halo_x -halo_width_y $macro_halo
 
 # Place pins in order along their edges
 proc place_row {ports layer edge from to} {

@@ -29,9 +29,19 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_stack -max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_top
 
 # Reach the macros' M4 supply pins from the M5 straps that cross them
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_256x128} \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+if {$macro_halo_channel eq ""} {
+    define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_256x128} \
+        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_connect -grid macros -layers {M4 M5}
+} else {
+    # The halo is narrower on the pin side, which faces east at R180 and west at MX
+    define_pdn_grid -name macros_east -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_256x128} \
+        -orient R180 -halo [list $macro_halo $macro_halo $macro_halo_channel $macro_halo]
+    add_pdn_connect -grid macros_east -layers {M4 M5}
+    define_pdn_grid -name macros_west -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_256x128} \
+        -orient MX -halo [list $macro_halo_channel $macro_halo $macro_halo $macro_halo]
+    add_pdn_connect -grid macros_west -layers {M4 M5}
+}
 
 pdngen
 check_power_grid -net VDD

@@ -37,6 +37,21 @@ set macro_halo 2.0
 set lane_channel 22.0
 set lane_channel_min 10.0
 set column_gap 1.08
+# Outline from the lane columns instead of the aspect ratio: the core is as wide as the columns with every channel
+# at lane_channel_min, or in the proportions of lane_channels (one width per lane, west to east), and as tall as the
+# target utilization needs; the aspect ratio must fall within aspect_range {min max}. Off (0) keeps the outline above.
+set outline_from_channels 0
+set lane_channels {}
+set aspect_range {}
+# Halo on the pin side of every macro, which faces its channel, in um; empty keeps macro_halo on every side
+set macro_halo_channel ""
+# Lane column whose bank row takes the first-level macro; empty keeps it in the centre channel or the south band
+set first_level_column ""
+# Floorplan check: starting utilization in percent and core aspect ratio, each {least most}, and the least placeable
+# width of every lane channel in um (0 leaves the channels unchecked)
+set check_utilization {51.0 53.0}
+set check_aspect {1.45 1.55}
+set check_channel_placeable 0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set south_pin_layer M5
