@@ -247,3 +247,5 @@ chain-lengths-bad: $(R12_BUILD)/scan/chains_1.1.txt
 -include flow/gap.mk
 # Release 1.5: its layout, sign-off, checks and views
 -include r15/r15.mk
+# Derivative C 1.0: its layout, sign-off, checks and views
+-include c/c.mk

@@ -55,11 +55,14 @@ def main():
     parser.add_argument('--check', default='setup', choices=['setup', 'hold'])
     parser.add_argument('--at-most', nargs=2, action='append', default=[], metavar=('LABEL', 'PS'),
                         help='worst slack of a rank or port group that must not exceed PS')
+    parser.add_argument('--worst-at-least', type=float, metavar='PS',
+                        help='least slack over every end of the file, which must be PS or more')
     arguments = parser.parse_args()
 
     ranks = {}
     ports = {}
     lines = 0
+    worst = None
     with open(arguments.facts) as facts:
         for line in facts:
             fields = line.rstrip('\n').split('\t')
@@ -71,6 +74,8 @@ def main():
                 return 1
             slack, endpoint, startpoint = float(fields[4]), fields[5], fields[6]
             keep_worst(ranks, rank_of(endpoint), slack, startpoint, endpoint)
+            if worst is None or slack < worst[0]:
+                worst = (slack, startpoint, endpoint)
             keep_worst(ports, port_group_of(startpoint, endpoint), slack, startpoint, endpoint)
 
     print('rank_slack: %d %s slacks read from %s' % (lines, arguments.check, arguments.facts))
@@ -98,6 +103,16 @@ def main():
             over.append('%s %s slack %.1f ps, more than %s ps' % (label, arguments.check, slack, limit))
         else:
             print('rank_slack: %s %s slack %.1f ps, at most %s ps' % (label, arguments.check, slack, limit))
+    if arguments.worst_at_least is not None:
+        if worst is None:
+            print('rank_slack: FAIL: no %s slack read' % arguments.check)
+            return 1
+        slack = worst[0] * 1000.0
+        text = 'worst %s slack %.1f ps, %s -> %s' % (arguments.check, slack, worst[1], worst[2])
+        if slack < arguments.worst_at_least:
+            over.append('%s, less than %g ps' % (text, arguments.worst_at_least))
+        else:
+            print('rank_slack: %s, at least %g ps' % (text, arguments.worst_at_least))
     if over:
         print('rank_slack: FAIL: %s' % '; '.join(over))
         return 1
