@@ -136,3 +136,20 @@ proc extract_for_timing {name} {
     write_spef $pnr_dir/$name.spef
     read_spef $pnr_dir/$name.spef
 }
+
+# Repair hold to the margin
+# With hold_margin_scan set, the scan inputs keep a margin of their own: a first pass with the scan inputs' hold
+# checks disabled pads the other ends to hold_margin, and a second pads the scan inputs still under
+# hold_margin_scan. The timing of both passes is the same as sign-off's; only the order of the ends differs.
+proc repair_hold {} {
+    global hold_margin hold_margin_scan
+    if {$hold_margin_scan eq ""} {
+        repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+        return
+    }
+    set flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*"]
+    set_disable_timing -from CLK -to SI $flops
+    repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+    unset_disable_timing -from CLK -to SI $flops
+    repair_timing -hold -hold_margin $hold_margin_scan {*}[hold_repair_options]
+}

@@ -179,7 +179,7 @@ if {$key_padding_aim > 0} {
     source flow/hazel_cls/key_padding.tcl
     pad_key_inputs $key_padding_aim $key_padding_masters $key_padding_rounds $key_port_buffer
 }
-repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -43,11 +43,11 @@ if {!$violated && !$eco_trim} {
     }
     repair_design -slew_margin $slew_margin
     repair_timing -setup -skip_pin_swap
-    repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+    repair_hold
 
     # Mend the slew of the new hold cells, then hold behind them
     repair_design -slew_margin $slew_margin
-    repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+    repair_hold
     detailed_placement
     foreach inst $held {
         $inst setPlacementStatus PLACED

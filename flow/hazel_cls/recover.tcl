@@ -152,7 +152,7 @@ if {!$power_recovery} {
     repair_design -slew_margin $slew_margin
 
     # Check hold at the fast corner and pad what the smaller cells broke
-    repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+    repair_hold
     detailed_placement
 
     # Name the changes

@@ -103,6 +103,8 @@ set key_port_buffer ""
 set fix_port_registers 0
 set hold_margin [setting HOLD_MARGIN 10]
 set hold_missed_only 0
+# Hold margin of the scan inputs, in ps, padded after the other ends; empty pads every end to hold_margin together
+set hold_margin_scan ""
 set setup_margin 30
 set slew_margin 10
 
