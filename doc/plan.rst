@@ -645,6 +645,66 @@ mode constraints, scan split, pins, outline and macro places.
   the middle 80% of the command, commit and AHB slave logic and a sparse grid elsewhere, about 1% of the cell area.
 - Scan: 1.3's split is kept, and each chain must stay within 4 flops of 1.3's length, also after a spare flop joins.
 
+Derivative C 1.0, the 1.0 GHz slice in an outline of its own
+-------------------------------------------------------------
+
+Derivative C is release 1.4's function, RTL, bench, design file (``c/design.json``, which differs from 1.4's in its
+layout constraints alone) and synthesis (``build/r14/synth``) in an outline 12% smaller than release 1.0's, at 60%
+starting utilization, laid out fresh with release 1.5's flow at 1.0 ns. Its ports, pin names, pin edges and the order
+of the pins along each edge are 1.0's; the pin places move with the shorter edges. The six-slot releases 1.0 to 1.5
+keep the specification's outline (about 1.5:1 at 52%); C's outline is its own, and every other target of the
+specification holds for it.
+
+Outline, derived from C's first synthesis before the first placed trial (floorplan stage of ``make layout-c``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+   * - Standard cells at scan size (taps not counted)
+     - 4,204 um2
+   * - Macros (12 leaf, 8 bank and 1 first-level)
+     - 23,174 um2
+   * - Core at 60%
+     - 45,630 um2 needed
+   * - Six lane columns, each two 16.72 um leaf macros, a 1.08 um gap and a 10 um channel
+     - 267.12 um, rounded up to 267.408 um (8 sites)
+   * - Core height, the area over the width, rounded down to a row
+     - 170.370 um (aspect 1.570:1)
+   * - Die, with 1.0's 2.16 um margin and 4.32 um routing strip at the north edge
+     - 271.728 x 179.010 um = 48,642 um2 (locked goal at most 48,800 um2)
+   * - Starting utilization
+     - 60.5%
+
+- Lane channels: the width comes from the channels, not from a chosen ratio. Every channel is at least 10 um (the
+  floorplan script's minimum) and the halo on each macro's pin side, which faces its channel, is 1.0 um (the
+  floorplan check's minimum), so that every channel keeps 8 um placeable (1.0: 8.14 um); the other sides keep
+  2.0 um. The share of the rounding left over goes to the channels equally (10.01 to 10.06 um). Channel widths may
+  follow each lane's placed density (``lane_channels``); equal widths were kept, since the placed densities stayed
+  within those of release 1.2.
+- First-level macro: at 60% the band under the banks is about 42 um, and the first-level macro with its halos is
+  46 um, so it no longer fits the south band. It stands in the bank row of outer column 0, which holds no banks at
+  six slots, with its pins towards the centre (``first_level_column``). Column 0 was chosen over column 5 by placed
+  timing: the least placed slack over ranks 2 to 5 was +116.9 ps in column 0 against +110.2 ps in column 5.
+- Every new choice is a setting of the floorplan script (``outline_from_channels``, ``lane_channels``,
+  ``aspect_range``, ``macro_halo_channel``, ``first_level_column``) whose default keeps releases 1.0 to 1.5 and
+  S4 byte for byte.
+- Flow: 1.5's, at 1.0 ns: layout constraints ``constraints/c/flow.sdc`` (1.0's with the per-corner references of the
+  key and result budgets), SLVT barred from placement's repair, port registers fixed under their pins from the clock
+  step, memory clocks at the earliest level that keeps 30 ps, key padding in small LVT steps to 20 ps and trimmed
+  on the routed wires, threshold recovery one cell at a time against 40 ps, spare groups at the start of routing.
+  Settings that depend on the period are derived again: the port-register window is 40 ps (5% of 1,000 ps less
+  the 7 ps by which the layout timer reads those registers late and 3 ps for the router).
+- Hold: C's own target is at least +12 ps at FF within 1,600 hold buffers, so that flat timing at the chip keeps the
+  specification's +6 ps after its 4 to 6 ps. The data and memory inputs are padded to their margin first with the
+  scan inputs' checks disabled, and the scan inputs then to a margin of their own, since sign-off reads the scan
+  inputs closer to the layout timer (``hold_margin``, ``hold_margin_scan``).
+- Own targets: starting utilization at least 60% at 1.4:1 to 1.6:1, 21 macros and no withdrawn shape, SLVT at most
+  10%, hold at FF at least +12 ps, at most 1,600 hold buffers, key-input hold at FF at most about +20 ps, port
+  registers within 15 um of their pins, clock-pin slew at most 90 ps at SS, each chain within 4 flops of 1.5's.
+  Sign-off's clock check holds the port registers within 5% of the period of the mean.
+
 Sign-off
 --------
 

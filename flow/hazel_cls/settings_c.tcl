@@ -23,6 +23,9 @@ set check_channel_placeable 8.0
 # 1,000 ps less the 7 ps by which this timer reads those registers later than sign-off, and 3 ps for the router.
 set port_register_window 40
 
-# Hold repair of the ends under the margin only (1.5), with the margin raised so that the least hold slack at FF
-# reaches C's +12 ps at sign-off: 1.5's 10 ps margin signed off at +8.8 ps, 1.2 ps under it.
-set hold_margin [setting HOLD_MARGIN 15]
+# Hold repair of the ends under the margin only (1.5), with margins set so that the least hold slack at FF reaches
+# C's +12 ps at sign-off. In trial c-t1, at a 15 ps margin for every end, sign-off read the data and memory inputs up
+# to 5.0 ps under the layout timer and the scan inputs up to 1.3 ps under it, and 690 of the 1,669 hold buffers fed
+# scan inputs. The data and memory inputs are therefore padded to 18 ps first, and the scan inputs then to 14 ps.
+set hold_margin [setting HOLD_MARGIN 18]
+set hold_margin_scan [setting HOLD_MARGIN_SCAN 14]
