@@ -262,8 +262,13 @@ views-c: $(BUILD)/views/done
 # of releases 1.2 and 1.5, for the run record
 C_CHANNELS_DIR := $(C_BUILD)/channels
 .PHONY: channels-c
-channels-c: $(C_PNR_DIR)/5_route.odb $(R12_PNR_DIR)/final.gds $(R15_PNR_DIR)/final.gds
+# It reads the layouts as built and builds none of them.
+channels-c:
 	@mkdir -p $(C_CHANNELS_DIR)
+	@for file in $(C_PNR_DIR)/3_place.odb $(R12_PNR_DIR)/3_place.odb $(foreach pnr,$(C_PNR_DIR) $(R12_PNR_DIR) $(R15_PNR_DIR),\
+	        $(pnr)/5_global_route.def $(pnr)/reports/5_global_route.congestion.rpt); do \
+	    test -s $$file || { echo "channels-c: FAIL: no $$file"; exit 1; }; \
+	done
 	@for run in c:$(C_PNR_DIR) 1.2:$(R12_PNR_DIR); do \
 	    name=$${run%%:*}; pnr=$${run#*:}; \
 	    CHANNEL_DB=$$pnr/3_place.odb CHANNEL_OUT=$(C_CHANNELS_DIR)/density_$$name.txt $(PNR_RUN) scripts/channel_density.tcl \
@@ -283,3 +288,21 @@ channels-c: $(C_PNR_DIR)/5_route.odb $(R12_PNR_DIR)/final.gds $(R15_PNR_DIR)/fin
 runs-pictures-c: $(C_PNR_DIR)/final.gds scripts/mark_layout.py
 	python3 scripts/mark_layout.py $(C_PNR_DIR)/pictures/final_all.png runs/layout_c.png --def $(C_PNR_DIR)/final.def \
 	    --spares $(C_PNR_DIR)/reports/spares.txt
+	@mkdir -p $(C_PNR_DIR)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(C_PNR_DIR)/3_place.def PICTURE_PREFIX=$(abspath $(C_PNR_DIR))/pictures/place \
+	    openroad -exit -no_init flow/picture.tcl > $(C_PNR_DIR)/pictures/place.log 2>&1 || { tail -n 5 $(C_PNR_DIR)/pictures/place.log; exit 1; }
+	@if grep -q 'Failed to write image' $(C_PNR_DIR)/pictures/place.log; then echo "runs-pictures-c: FAIL: no placement picture"; exit 1; fi
+	convert $(C_PNR_DIR)/pictures/place_signals.png -resize 640x -colors 256 PNG8:runs/floorplan_c.png
+
+# Memory clocks of 1.4's and C's routed layouts against their drivers, with the least sign-off slack into and out of
+# each memory and the hold buffers at its inputs, from each layout's attribution and sign-off
+.PHONY: memory-clocks-c
+memory-clocks-c:
+	@for release in 1.4:$(R14_PNR_DIR) c:$(C_PNR_DIR); do \
+	    name=$${release%%:*}; pnr=$${release#*:}; \
+	    echo "memory-clocks-c: $$name"; \
+	    python3 scripts/memory_clocks.py $(BUILD)/attribution_$$name/macro_clocks.txt \
+	        $(BUILD)/signoff/$(DESIGN)_$$name/timing/func/SS/sta.tsv $(BUILD)/attribution_$$name/cells.tsv $$pnr/final.v \
+	        > $(C_BUILD)/memory_clocks_$$name.txt 2>&1; status=$$?; cat $(C_BUILD)/memory_clocks_$$name.txt; \
+	    [ $$status -eq 0 ] || { echo "memory-clocks-c: FAIL: $$name"; exit 1; }; \
+	done

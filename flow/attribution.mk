@@ -48,6 +48,19 @@ attribution-1.5: ATTR_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_1.5
 attribution-1.5: ATTR_SDC_DIR = constraints/r13
 attribution-1.5: ATTR_FLOW_SDC = constraints/r15/flow.sdc
 
+# Release 1.4, the ECO on 1.2's routed layout, against its start
+attribution-1.4: ATTR_START_DIR = $(R12_PNR_DIR)
+attribution-1.4: ATTR_PNR_DIR = $(R14_PNR_DIR)
+attribution-1.4: ATTR_PNR_STAGES = 6_eco final
+attribution-1.4: ATTR_PNR_LABEL = r14
+attribution-1.4: ATTR_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_1.4
+# Derivative C in one folder, with 1.0's mode constraints and its own layout constraints
+attribution-c: ATTR_START_DIR = $(C_PNR_DIR)
+attribution-c: ATTR_PNR_DIR = $(C_PNR_DIR)
+attribution-c: ATTR_PNR_STAGES = final
+attribution-c: ATTR_PNR_LABEL = c
+attribution-c: ATTR_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_c
+attribution-c: ATTR_FLOW_SDC = constraints/c/flow.sdc
 # Cells, timer gap, macro clocks and power of one layout, into ATTR_DIR
 # The four timer sessions run side by side at one thread each. Power comes last, so that a sign-off run without
 # a power figure still leaves the other reports, and fails the target.

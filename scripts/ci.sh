@@ -93,6 +93,12 @@ step r15_constraints make check-sdc-1.5 check-sdc-1.5-bad
 step place_1.5 make place-1.5
 step floorplan_1.5 make check-floorplan-1.5
 
+step c_signoff_lock signoff run signoff/hazel_cls_c.toml --only lock,design --out build/signoff/ci_c_lock
+step c_design_file make check-design-c check-design-c-bad
+step c_constraints make check-sdc-c check-sdc-c-bad
+step place_c make place-c
+step floorplan_c make check-floorplan-c check-floorplan-c-bad
+
 echo "ci: missed: ${missed[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
