@@ -29,3 +29,8 @@ set port_register_window 40
 # scan inputs. The data and memory inputs are therefore padded to 18 ps first, and the scan inputs then to 14 ps.
 set hold_margin [setting HOLD_MARGIN 18]
 set hold_margin_scan [setting HOLD_MARGIN_SCAN 14]
+
+# Setup repairs aim at the sign-off reserve of 20 ps instead of 1.0's 30 ps: the layout timer read C's worst setup
+# path within 1.1 ps of sign-off in trial c-t2, and the recovery keeps 40 ps. At 30 ps, c-t2 signed off at +32.9 ps of
+# setup with 13.152 mW of standard-cell power, over the 13.1 mW goal; at 20 ps, c-t5 gave +34.8 ps and 13.034 mW.
+set setup_margin [setting SETUP_MARGIN 20]
