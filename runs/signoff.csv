@@ -101,6 +101,24 @@ hazel_cls_1.5,setup_slack_ns,0.021424
 hazel_cls_1.5,synth_cells,22026
 hazel_cls_1.5,timed_endpoints,32278
 hazel_cls_1.5,wire_length_um,723078
+hazel_cls_c,bench_latency_cycles,11
+hazel_cls_c,bench_lookup_mpps,900
+hazel_cls_c,cell_area_um2,4773.87
+hazel_cls_c,cell_power_mw,13.0344
+hazel_cls_c,clock_network_mw,2.9369
+hazel_cls_c,core_area_um2,45558.3
+hazel_cls_c,die_area_um2,48642
+hazel_cls_c,excepted_endpoints,2176
+hazel_cls_c,exceptions,10
+hazel_cls_c,hold_slack_ns,0.016637
+hazel_cls_c,leakage_mw,2.72726
+hazel_cls_c,max_delays_ns,1
+hazel_cls_c,period_ns,1
+hazel_cls_c,power_mw,73.0175
+hazel_cls_c,setup_slack_ns,0.03479
+hazel_cls_c,synth_cells,21704
+hazel_cls_c,timed_endpoints,32278
+hazel_cls_c,wire_length_um,687224
 hazel_cls_s4,bench_latency_cycles,11
 hazel_cls_s4,bench_lookup_mpps,900
 hazel_cls_s4,cell_area_um2,3732.07
