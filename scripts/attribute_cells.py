@@ -29,6 +29,7 @@ NAMED_CLASSES = [
     (r'^eco_clock_[0-9]+$', 'clock_buffer', r'^(BUF|CKINV|INV)'),
     (r'^eco_(cone|entry|readback)_', 'logic', r'^(?!SDF|DFF|ICG)'),
     (r'^eco_fill_', 'fill', r'^(FILLER|DECAP)'),
+    (r'^eco14_', 'logic', r'^(?!SDF|DFF|ICG)'),
 ]
 PASS_THROUGH = ('hold', 'repair', 'port_buffer')
 MACRO_PINS = {'addr_in': 'address', 'wd_in': 'write data', 'we_in': 'write enable/mask', 'ce_in': 'chip enable',
