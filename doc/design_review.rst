@@ -633,6 +633,63 @@ release 1.5; release record of 1.5).
      - Each chain within 4 flops of 1.3's length, on the layout and on the spare-flop trial.
      - ``make chain-lengths-1.5`` in main-39's own checks, and ``make metal-trial-1.5-scan`` in r15-trial.
 
+Review of the derivative C plan
+-------------------------------
+
+Derivative C lays out release 1.4's function in an outline 12% smaller than release 1.0's, at 60% starting
+utilization, with release 1.5's flow at 1.0 ns (Hazel-CLS architecture, section Derivative C 1.0). The review read
+the requirements, the whole plan, C's locked limits, and the floorplan script, settings, constraints and run records
+of releases 1.0 to 1.5 and S4. Runs fp-c0 and fp-c5 are the two placed floorplans, c-t1 to c-t6 the layout trials,
+rec-c the whole sign-off with ``--record`` on the final layout, c-trial the metal-only trial, and main-47 to main-55
+the sign-offs from a clean checkout (run record of derivative C; release record of C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - At 60% and 1.6:1 the band under the banks is about 42.5 um and the first-level macro with its halos is 46 um, so
+       it no longer fits the south band; keeping 1.0's topology with 10 um channels needs a die over 48,800 um2.
+     - high
+     - The first-level macro stands in the bank row of an outer column, which holds no banks at six slots
+       (``first_level_column``, default empty), chosen by placed timing of ranks 2 to 5; the earlier releases'
+       floorplans are unchanged.
+     - fp-c0 and fp-c5 with their placed rank timing (column 0: least of ranks 2 to 5 +116.9 ps, column 5
+       +110.2 ps), the floorplan check of ``make layout-c`` (first-level macro at R180 in column 0) in CI and
+       main-47, and the DEFs of every earlier release byte for byte in main-48 to main-55.
+   * - M2
+     - At 1.5:1 and 60% a lane channel would be 9.0 um with 5.0 um placeable between two 2.0 um halos, less room than
+       one lane's logic.
+     - high
+     - The core width comes from six columns with channels of at least 10 um (``outline_from_channels``) and the
+       halo on each macro's pin side is 1.0 um (``macro_halo_channel``), so every channel keeps 8 um placeable; the
+       floorplan check holds each channel to 8 um and fails a C floorplan with 2.0 um halos.
+     - ``make check-floorplan-c`` and ``check-floorplan-c-bad`` (CI and main-47); the placed density of each channel
+       beside 1.2's and the congestion by region at global route of c-t1 and C beside 1.2's and 1.5's
+       (``make channels-c``, run record of derivative C).
+   * - M3
+     - 1.5's hold repair of the ends under a 10 ps margin signed off at +8.8 ps at FF, 6 ps under 1.4's +15.2 ps,
+       which flat timing at the chip would cut to 2.8 ps.
+     - medium
+     - C's own target of +12 ps at FF within 1,600 hold buffers. After c-t1 (+11.6 ps, 1,669 buffers at a 15 ps margin
+       for every end), the data and memory inputs are padded to 18 ps first and the scan inputs, which sign-off reads
+       within 1.3 ps of the layout timer, to 14 ps.
+     - The trials c-t1 to c-t5 with their hold and hold-buffer counts beside 1.4's (``runs/c.rst``); C signs off at
+       +16.6 ps with 1,117 hold buffers (rec-c); the own checks ``hold-floor-c`` (with its bad case) and
+       ``report-clocks`` at 1,600 buffers in rec-c's checks and main-47.
+   * - M4
+     - The specification fixes the outline at about 1.5:1 and 52%; C's content needs about 55,860 um2 at 52%, so C
+       cannot follow it.
+     - low
+     - No target of the specification changes. The six-slot releases keep the specification's outline; C's documents
+       state its own outline (48,642 um2, 60.5%, 1.570:1) as C's.
+     - None to run; the plan's C section and C's release notes.
+
 Surviving mutants
 -----------------
 

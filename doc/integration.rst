@@ -743,6 +743,48 @@ fails the check and lists the first lines that differ. To write the 1.1 views, y
 ``make views-1.2`` does the same from 1.2's layout in ``build/r12/pnr`` and its sign-off report, and writes 1.0's views
 first if they are missing.
 
+Derivative C 1.0
+----------------
+
+C is the 1.0 GHz block with release 1.4's function, ports, pin names, pin edges and pin order in an outline of its
+own, 271.728 x 179.010 um (48,642 um2, against 1.0's 284.256 x 195.480 um). A chip can take C in place of 1.4; the
+function, clocks, resets, port budgets, scan split and command rate are 1.4's, and everything in the section Release
+1.4 below holds for C except its outline, pin places, layout and the figures of this section. They come from runs
+rec-c and main-47 (Hazel-CLS release notes, section Derivative C 1.0).
+
+Outline, pins and views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pin keeps its name, edge and place in the order along its edge, and the pins move with the shorter edges: the
+145 key pins stand 0.864 um apart west of ``core_clk`` and ``core_rst_n`` at the centre of the south edge, the 82
+result pins 1.527 um apart east of them, the AHB-Lite pins on the west edge and the scan pins on the east edge.
+Take C's LEF, Liberty, netlist, SPEF, constraints and GDS from ``make views-c`` (``build/c/views``); the LEF's pin
+order equals 1.0's line by line, and its pin places are C's. The slot in the chip floorplan shrinks by 6,924 um2,
+12.5% of 1.4's.
+
+Timing
+~~~~~~
+
+The block keeps +34.8 ps of setup at SS over every path with the 650 ps key and result budgets. The key inputs keep
++76.1 ps of setup at SS and +16.8 ps of hold at FF, and the result outputs +76.8 ps of setup and +53.2 ps of hold. The
+worst hold slack is +16.6 ps at FF, on a scan input in the AHB slave, so C keeps the specification's +6 ps with room
+once flat timing at the top has taken its 4 to 6 ps (1.4: +15.2 ps). The registers on ``core_clk`` port paths arrive
+within 26.2 ps of the mean at SS, against sign-off's 50 ps, and stand within 3.1 um of their pins.
+
+Power
+~~~~~
+
+Standard-cell power at the workload is 13.034 mW (1.4: 13.086 mW), and power with the memories 73.0 mW, of which
+60.0 mW is in the memories. The static IR drop is 1.06% (7.4 mV) on the same power grid pitch on a smaller die.
+
+Spare cells
+~~~~~~~~~~~
+
+23 groups of release 1.4's 14 cells lie in the base layers, 16 of them on a dense grid over the command, commit and
+AHB slave logic and the nearest 1.5 um from the commit unit's error registers; ``build/c/pnr/reports/spares.txt``
+gives each group's place. The rules for a spare flop are those of release 1.5, and ``make metal-trial-c-checks``
+shows such a change on C.
+
 Release 1.5
 -----------
 

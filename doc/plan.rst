@@ -700,6 +700,9 @@ Outline, derived from C's first synthesis before the first placed trial (floorpl
   specification's +6 ps after its 4 to 6 ps. The data and memory inputs are padded to their margin first with the
   scan inputs' checks disabled, and the scan inputs then to a margin of their own, since sign-off reads the scan
   inputs closer to the layout timer (``hold_margin``, ``hold_margin_scan``).
+- Setup: the repairs aim at the 20 ps sign-off reserve instead of 1.0's 30 ps, since the layout timer reads C's worst
+  setup paths within about 1 ps of sign-off, and the recovery keeps 40 ps; at 30 ps the standard-cell power stood
+  over the 13.1 mW goal (``runs/c.rst``, section Trials).
 - Own targets: starting utilization at least 60% at 1.4:1 to 1.6:1, 21 macros and no withdrawn shape, SLVT at most
   10%, hold at FF at least +12 ps, at most 1,600 hold buffers, key-input hold at FF at most about +20 ps, port
   registers within 15 um of their pins, clock-pin slew at most 90 ps at SS, each chain within 4 flops of 1.5's.

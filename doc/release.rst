@@ -1,6 +1,125 @@
 Hazel-CLS release notes
 =======================
 
+Derivative C 1.0, the 1.0 GHz slice in an outline of its own
+------------------------------------------------------------
+
+Derivative C is the 1.0 GHz slice with release 1.4's function (erratum E6 fixed), ports, pin names, pin edges and
+pin order, laid out fresh in an outline of its own, 12% smaller than release 1.0's. The chip can take C or 1.4; the
+two have the same function and pins. C 1.0 is the commit that adds its clean-checkout record
+(``runs/release_c.rst``). Its sign-off runs were made on a clean checkout of commit ``b64ef82``, which differs from
+it in documents and run records only. There ``make signoff-c`` (run main-47) gave SIGNOFF PASS with every own check
+passing, ``signoff run signoff/hazel_cls_c.toml --release`` (run rel-c) passed with nothing pending, and the same
+build signed off releases 1.0, 1.1, 1.2, S4 1.0, 1.3, 1.4, S4 1.1 and 1.5 again with routed DEFs byte for byte those
+of their release runs (runs main-48 to main-55). The layout's record is ``runs/c.rst``.
+
+C's own outline (M4)
+~~~~~~~~~~~~~~~~~~~~
+
+The specification's outline (about 1.5:1 at 52% starting utilization) stays that of the six-slot releases 1.0 to
+1.5. C's outline is its own: a die of 271.728 x 179.010 um (48,642 um2, locked goal at most 48,800 um2) around a core
+of 267.408 x 170.370 um, 1.570:1 at 60.5% starting utilization. Every other target of the specification holds for C.
+Against release 1.0's 55,566 um2, the chip gains 6,924 um2 per slice (12.5%), and 55,395 um2 over its eight slices,
+about one slice of 1.0's outline.
+
+What changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Pin places: every pin keeps its name, edge and order along the edge, and the pins move with the shorter edges.
+  On the south edge the 145 key pins stand 0.864 um apart west of the clock and reset at the centre (1.0: 0.907 um),
+  and the 82 result pins 1.527 um apart east of it (1.0: 1.604 um). The AHB pins stay on the west edge and the scan
+  pins on the east edge, spread over the 179.0 um edges (1.0: 195.5 um).
+- LEF: C's abstract has C's outline and pin places and 1.0's pin order; take it in place of 1.4's for a C slice.
+- Views: ``make views-c`` writes C's Liberty at SS, TT and FF, netlist, SPEF, constraints and GDS with 1.0's pin
+  order; the key and result budgets are 1.0's.
+- Hold margin: C signs off at +16.6 ps of hold at FF (1.4: +15.2 ps), so flat timing at the chip keeps the
+  specification's +6 ps with room after its 4 to 6 ps. C's own target is +12 ps.
+- Spare cells: 23 groups of 1.4's mix, 322 cells and 44.26 um2, 16 on a dense grid of 10.86 x 12.55 um over the
+  middle of the command, commit and AHB slave logic (73.7 to 160.6 um by 29.8 to 54.9 um) and 7 on a sparse grid
+  elsewhere; the nearest group stands 1.5 um from the commit unit's error registers
+  (``build/c/pnr/reports/spares.txt``). A fix that uses a spare flop follows 1.5's rules (release 1.5, section Spare
+  cells for integration).
+
+Building C
+~~~~~~~~~~
+
+C builds from the same checkout as the other releases, under ``build/c``. It starts from 1.4's synthesis
+(``make r14-synth``), and its layout repeats exactly at 4 threads, which ``C_THREADS`` fixes.
+
+.. code-block:: sh
+
+   make signoff-c                      # C: layout, sign-off and own checks (builds 1.0's and 1.5's layouts first)
+   signoff run signoff/hazel_cls_c.toml --release --out build/signoff/release_c
+   make views-c VIEWS_RUN=rel-c        # C's views in build/c/views, after 1.0's
+   make metal-trial-c-checks           # trial metal-only change with a spare flop, not a release
+   make channels-c memory-clocks-c     # channel densities, congestion and memory clocks beside 1.2's, 1.5's and 1.4's
+
+Figures
+~~~~~~~
+
+From run rec-c, beside release 1.4's from run rec-1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Goal of C
+     - Release 1.4
+     - C 1.0
+   * - Die area
+     - at most 48,800 um2 (C's own outline)
+     - 55,566 um2
+     - 48,642 um2, 60.5% starting utilization at 1.570:1
+   * - Core clock at SS
+     - 1,000 ps, setup slack at least +20 ps
+     - +38.0 ps
+     - +34.8 ps
+   * - Hold at FF
+     - slack at least +6 ps; C's own target +12 ps
+     - +15.2 ps
+     - +16.6 ps
+   * - Placed cells
+     - at most 31,500
+     - 29,094
+     - 29,867, 322 of them spares
+   * - Cell area
+     - at most 4,830 um2
+     - 4,786.9 um2
+     - 4,773.9 um2
+   * - Standard-cell power at the workload
+     - at most 13.1 mW
+     - 13.086 mW
+     - 13.034 mW
+   * - SLVT share, hold buffers (own targets)
+     - at most 10% and 1,600
+     - 12.88%, 1,574
+     - 3.40%, 1,117
+   * - Latency and sustained lookups
+     - 11 cycles, at least 892.9 Mpps
+     - 11 cycles, 900 Mpps
+     - 11 cycles, 900 Mpps
+   * - Static IR drop
+     - 3% per rail
+     - 1.26%
+     - 1.06% (7.4 mV)
+   * - Power at the workload
+     - estimate only
+     - 73.1 mW, of which 60.0 mW in the memories
+     - 73.0 mW, of which 60.0 mW in the memories
+
+Open and unchecked in C
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Standard-cell power keeps 0.066 mW under the 13.1 mW goal. The lever used, the setup repairs' aim, moved the
+  clock network more than the repair buffers; C still carries 5,802 timing-repair buffers (2.372 mW) against 1.4's
+  4,567 (2.112 mW), 3,772 of them from placement's repair with SLVT barred.
+- The layout timer reads C's worst setup 8.3 ps under sign-off (+26.5 against +34.8 ps), so the recovery leaves
+  more slack than the reserve needs.
+- The poll-gap-1 workload run does not catch ``command_ready`` one core cycle late (``make r13-fault-ready-gap1``, a
+  listed miss since 1.3).
+- DRC ran on the sign-off command's sample of windows, the memories have no layout, the kit has no antenna rules, IR
+  drop is fed over all M9 pins, and the memories have typical-only Liberty, as for the other releases.
+
 Release 1.5, the 1.1 GHz grade with the 1.0 GHz grade's reserves
 ----------------------------------------------------------------
 

@@ -560,9 +560,64 @@ figure rests on the macros' typical-only view with a 10% derate, so it is an est
      - 0
      - 
      - ``release_1.5.rst``
+   * - fp-c0, fp-c5
+     - 6
+     - C's floorplan through placement (``make place-c``), first-level macro in column 0 and in column 5; placed rank
+       timing on ideal clocks in the layout timer
+     - -0.026 and -0.010 *flow*
+     - 
+     - 
+     - 
+     - 
+     - 60.5% at the floorplan
+     - ``c.rst``
+   * - c-t1 to c-t6
+     - 6
+     - layout trials of C, each ``make layout-c`` in a folder of its own at four threads, judged by sign-off's slack,
+       electrical and clock checks (c-t4 and c-t5 by slack and power); c-t6 a power recovery by hand on c-t2's routed
+       layout; c-t5's settings are C's
+     - +0.030 to +0.037
+     - 0
+     - +0.011 to +0.017 (FF)
+     - 0
+     - 0
+     - 48,642 um2 die
+     - ``c.rst``
+   * - rec-c1
+     - 6
+     - whole sign-off of C with ``--record`` on c-t2's layout (DEF ``583814da``): SIGNOFF FAIL on the goal of
+       standard-cell power (13.152 mW against 13.1 mW), every other check passing; its figures were not kept
+     - +0.033
+     - 0
+     - +0.015 (FF)
+     - 0
+     - 0
+     - 
+     - ``c.rst``
+   * - rec-c
+     - 6
+     - whole sign-off of C with ``--record`` on c-t5's layout (DEF ``45d1ca43``): SIGNOFF PASS, and every own check
+     - +0.035
+     - 0
+     - +0.017 (FF)
+     - 0
+     - 0
+     - 4,773.9 um2 of cells, 3.40% SLVT, 61.8% utilization
+     - ``c.rst``
+   * - main-47 to main-55
+     - 4 and 6
+     - ``make signoff-c`` and every earlier release's ``make signoff-*`` on a clean checkout of ``b64ef82``, rel-c
+       (``--release``), the views and the trial of C (c-trial) on the same build
+     - see the record
+     - 0
+     - see the record
+     - 0
+     - 0
+     - 
+     - ``release_c.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command records (renewed by main-5 for 1.0, by eco-rec for 1.1 and
-by rec-1.2 for 1.2, written by rec-s4 for S4, by rec-1.3 and renewed by rec-1.3b for release 1.3, written by rec-1.4 for release 1.4, written by rec-s4-1.1 for S4 1.1, and written by rec-1.5 for release 1.5). ``power_1.2.rst`` records the attribution, the levers and the final figures of release 1.2, and
+by rec-1.2 for 1.2, written by rec-s4 for S4, by rec-1.3 and renewed by rec-1.3b for release 1.3, written by rec-1.4 for release 1.4, written by rec-s4-1.1 for S4 1.1, written by rec-1.5 for release 1.5, and written by rec-c for derivative C). ``power_1.2.rst`` records the attribution, the levers and the final figures of release 1.2, and
 ``release_1.2.rst`` its clean-checkout runs. ``s4.rst`` records derivative S4 and ``release_s4.rst`` its clean-checkout
 runs. ``speed_1.3.rst`` records release 1.3 and ``release_1.3.rst`` its clean-checkout runs, and ``layout_1.3.png``
 is its routed layout (``make runs-pictures-1.3``). ``eco_1.4.rst`` records the functional ECO of release 1.4 and
@@ -571,7 +626,9 @@ fix marked (``make runs-pictures-1.4``). ``eco_s4_1.1.rst`` records the function
 ``release_s4_1.1.rst`` its clean-checkout runs, and ``layout_s4_1.1.png`` is its routed layout with the spare groups
 and the fix marked (``make runs-pictures-s4-1.1``). ``speed_1.5.rst`` records release 1.5 and ``release_1.5.rst``
 its clean-checkout runs, and ``layout_1.5.png`` is its routed layout with the spare groups marked
-(``make runs-pictures-1.5``). ``layout_s4.png``, ``s4_floorplan.png``, ``s4_placement.png`` and ``s4_first_level.png`` are copies of the S4
+(``make runs-pictures-1.5``). ``c.rst`` records derivative C and ``release_c.rst`` its clean-checkout runs, and
+``layout_c.png`` is its routed layout with the spare groups marked and ``floorplan_c.png`` its placed floorplan
+(``make runs-pictures-c``). ``layout_s4.png``, ``s4_floorplan.png``, ``s4_placement.png`` and ``s4_first_level.png`` are copies of the S4
 pictures that ``make runs-pictures-s4`` writes from the build.
 ``workload.rst`` and ``withdrawn.rst`` record the two results of the memory change, and ``errata.rst`` shows E1 and E2
 failing on 1.0's RTL and passing on 1.1's. ``eco_1.1.rst`` records the functional ECO of release 1.1, and ``layout.png``
