@@ -8,7 +8,8 @@ Derivative C is the 1.0 GHz slice with release 1.4's function (erratum E6 fixed)
 pin order, laid out fresh in an outline of its own, 12% smaller than release 1.0's. The chip can take C or 1.4; the
 two have the same function and pins. C 1.0 is the commit that adds its clean-checkout record
 (``runs/release_c.rst``). Its sign-off runs were made on a clean checkout of commit ``b64ef82``, which differs from
-it in documents and run records only. There ``make signoff-c`` (run main-47) gave SIGNOFF PASS with every own check
+it in documents, run records and one report script that no sign-off target runs (the attribution's class of the 1.4
+fix's gates). There ``make signoff-c`` (run main-47) gave SIGNOFF PASS with every own check
 passing, ``signoff run signoff/hazel_cls_c.toml --release`` (run rel-c) passed with nothing pending, and the same
 build signed off releases 1.0, 1.1, 1.2, S4 1.0, 1.3, 1.4, S4 1.1 and 1.5 again with routed DEFs byte for byte those
 of their release runs (runs main-48 to main-55). The layout's record is ``runs/c.rst``.
