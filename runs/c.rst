@@ -41,12 +41,12 @@ fp-c0    column 0, pins east (R180)   +136.1   +132.8   +189.5   +116.9   +196.0
 fp-c5    column 5, pins west (MX)     +110.2   +114.4   +193.4   +147.9   +177.9   +110.2
 ======== ============================ ======== ======== ======== ======== ======== =========
 
-Rank 6 is the second-level read, from the bank address registers through the banks into ``l2_raw_rank6``. Column 0
+Rank 1 placed at +206.3 ps in fp-c0 and +219.7 ps in fp-c5. Rank 6 is the second-level read, from the bank address registers through the banks into ``l2_raw_rank6``. Column 0
 keeps the first level's own address and read (ranks 2 and 3) 18 to 26 ps better, and column 5 the second level's
 address from it (rank 5) 31 ps better; column 0 was kept for the better least slack over ranks 2 to 5, its better
 second-level read, and because the key pins and the command logic lie west of centre. Both placed with ranks 2 to 6
 over +100 ps before the tree. No third floorplan was needed, since the first met the die, the channels and the
-overflow map.
+overflow map. fp-c5 was judged at placement alone; its global route was not run.
 
 ``runs/floorplan_c.png`` is C's placed floorplan (``make runs-pictures-c``).
 
@@ -259,6 +259,19 @@ extracted wires, against sign-off. The layout timer reads the worst setup at SS 
 +34.8 ps, median gap over the ends 3.3 ps) and the worst hold at FF 1.3 ps over it (+18.0 against +16.6 ps, median
 0.9 ps). On 1.4's layout the same sessions read setup 14.5 ps under sign-off (+23.6 against +38.0 ps, median
 3.0 ps) and hold 0.6 ps over it (+15.7 against +15.2 ps).
+
+Own checks on bad inputs
+------------------------
+
+Each new own check of C fails on a bad input. Five do so in their own make targets, run in rec-c's checks and
+main-47: ``check-design-c-bad`` (C's design file with one bench run removed), ``check-sdc-c-bad`` (the result budget's
+maximum cut to 600 ps), ``check-floorplan-c-bad`` (a floorplan of C with 2.0 um halos on the channel side: all six
+channels at 6.01 to 6.06 um placeable), ``key-hold-c-bad`` (key inputs 25 ps past the aim: 41.8 ps) and
+``hold-floor-c-bad`` (the least hold slack at FF set to 11 ps). The floorplan check's utilization and aspect ranges
+were seen to fail by hand, with C's settings, on two inputs that no make target builds: release 1.5's placed DEF
+(``FAIL: utilization at the floorplan 52.8% (60.0 to 62.0)``, and its first-level macro at MX where C plans R180),
+and a floorplan of C with every channel at 12 um and no aspect range (``FAIL: core outline 279.5 x 163.1 um, aspect
+1.714 (1.4 to 1.6)``).
 
 Spare cells
 -----------
