@@ -157,4 +157,5 @@ each, with rel-c (46 minutes at 3 threads), the trial (5 minutes), the views (27
 and 1.4 running beside them. CI (``.ci/run`` in
 a fresh clone with an empty HOME) passed 50 of 50 steps in 17.5 minutes on commit ``1a01333`` (the code of
 ``b64ef82``); C's five steps (lock and design, design-file check, constraint checks, placement and floorplan check)
-took 32 seconds of it.
+took 32 seconds of it. It passed 50 of 50 steps again on commit ``098da9e`` (documents added) in 20.0 minutes, while
+the first sign-off call still ran.
