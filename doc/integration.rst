@@ -497,11 +497,12 @@ two edges, the 11-rank pipeline, and the other side seeing the reset and realign
 synchronizers. The two resets may overlap in any way.
 
 A core reset alone resets the lookup side from its third low edge on. Results not delivered by then are dropped, and
-``res_valid`` stays low until the reset ends. The root cut, the pipeline, the command register, any clear in progress,
-the error counts, the error log and the sticky error flag are cleared. The table memories keep their contents, but every
-lookup misses until software writes the root cut again. Within 3 ``hclk`` edges the AHB-Lite side sees the core in
-reset, drops a pending read and sets CMD_LOST. Command writes then get ERROR until software clears CMD_LOST, which it
-can do once CORE_RESET has fallen. Software must then reissue every command that it cannot show was completed.
+``res_valid`` stays low until the reset ends. The root cut, the pipeline, the command register, the error counts, the
+error log and the sticky error flag are cleared. A clear in progress stops with the words that it has reached zero. The
+table memories otherwise keep their contents, but every lookup misses until software writes the root cut again. Within
+3 ``hclk`` edges the AHB-Lite side sees the core in reset, drops a pending read and sets CMD_LOST. Command writes then
+get ERROR until CORE_RESET has fallen and CMD_LOST is cleared. Software must then reissue every command that it cannot
+show was completed.
 
 A fabric reset alone resets the AHB-Lite slave from its third low edge on. ``hreadyout`` is 1 and ``hresp`` is 0 until
 the reset ends. The staging, control and readback registers, CMD_LOST and ``irq`` are cleared, and the command payload

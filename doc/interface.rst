@@ -175,6 +175,8 @@ Bits       Field
 16         lookup enable
 =========  ===============================================================
 
+Other bits are not stored, and a read returns them as zero.
+
 First-level node (256 words) and second-level node (2048 words) have 32 data bits each.
 
 =================  ==========  =================================================================
@@ -266,8 +268,8 @@ Offset    Name         Access  Content
 ========  ===========  ======  ====================================================================
 
 Other offsets read as zero and ignore writes. Bits that the table does not name read as zero, except in STAGE0 to
-STAGE7, which hold all 32 bits. The fabric reset clears STAGE0 to STAGE7, CTRL, READBACK0 to READBACK7, RBSTAT and
-CMD_LOST. It does not clear the two payload entries.
+STAGE7, which hold all 32 bits, and CMD, which returns the last accepted command word whole. The fabric reset clears
+STAGE0 to STAGE7, CTRL, READBACK0 to READBACK7, RBSTAT and CMD_LOST. It does not clear the two payload entries.
 
 CMD fields:
 
@@ -276,8 +278,9 @@ Bits    Field
 ======  ===========================================================================================
 2:0     operation: 0 write, 1 read, 2 clear, 3 clear-error, 4 write raw; 5 to 7 do nothing
 6:4     target: 0 root cut, 1 first-level node, 2 second-level node, 3 rule, 4 counters and error log;
-        5 to 7 do nothing
-18:8    address: first-level node in bits 15:8, second-level node in bits 18:8, leaf in bits 15:8
+        5 to 7 do nothing (clear and clear-error ignore the target)
+18:8    address: first-level node in bits 15:8, second-level node in bits 18:8, leaf in bits 15:8; bits above
+        the target's own are ignored
 26:24   rule slot, 0 to RULE_SLOTS - 1; a higher slot does nothing
 ======  ===========================================================================================
 
@@ -295,8 +298,10 @@ Operations:
   Counters: READBACK0 is the corrected count, READBACK1 the uncorrectable count and READBACK2 the error log. Every
   READBACK word and RBSTAT bit that the target does not use reads as zero.
 - Clear: writes zero to every word of every table macro (all first-level, second-level and leaf words), over 256 command
-  slots, address by address. Target, address and slot are ignored. The root cut is not changed.
-- Clear-error: zeroes both counts and the error log, and clears the sticky error flag.
+  slots, address by address in an order that is free. Target, address and slot are ignored. The root cut is not
+  changed.
+- Clear-error: zeroes both counts and the error log, and clears the sticky error flag. Target, address and slot are
+  ignored.
 
 Error log (READBACK2 after a read of the counters):
 
@@ -305,7 +310,7 @@ Bits    Field
 ======  ====================================================================
 0       valid
 2:1     table: 1 first level, 2 second level, 3 leaf
-5:3     rule slot, for a leaf
+5:3     rule slot for a leaf, 0 otherwise
 18:8    address: first-level index, second-level address or leaf index
 ======  ====================================================================
 
@@ -322,7 +327,8 @@ ERROR is always given in the two-cycle form: ``hreadyout`` low with ``hresp`` hi
 ``hresp`` high. A transfer that gets ERROR has no effect. The causes are:
 
 - ``hsize`` other than 2 (word), for any offset, read or write;
-- a write to CMD while BUSY is 1, CORE_RESET is 1 or CMD_LOST is 1.
+- a write to CMD while BUSY is 1, CORE_RESET is 1 or CMD_LOST is 1, judged in its address phase, so a CMD write right
+  after the write that clears CMD_LOST still gets ERROR.
 
 A transfer presented while ``hready`` is low is not taken, so the transfer that a master cancels in the first ERROR
 cycle has no effect.
@@ -494,18 +500,21 @@ reset and follow the other side at all times.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-If ``core_rst_n`` is low at edges *E1*, *E2*, *E3*, ..., the core runs normally at *E1* and *E2* (keys taken there
-enter rank 1, and results due there are delivered) and is reset from *E3* on. ``res_valid`` is low after *E3* until the
-reset ends, and every key whose result was not delivered by *E2* is dropped. The reset clears the root cut (so lookups
-miss until software writes it), the pipeline, the command register and any clear in progress, both counts, the error log
-and the sticky error flag. Table macros keep their contents. Both acknowledges, the read pointer and read-done go to 0.
+If ``core_rst_n`` is low at edges *E1*, *E2*, *E3*, ..., the core runs normally at *E1* and *E2* (keys taken there enter
+rank 1, and results due there are delivered) and is reset from *E3* on. ``res_valid`` is low after *E3* until the reset
+ends, and every key whose result was not delivered by *E2* is dropped. The reset clears the root cut (so lookups miss
+until software writes it), the pipeline, the command register, both counts, the error log and the sticky error flag. A
+clear in progress stops: the words that it has reached stay zero and the others keep their contents. Table macros
+otherwise keep their contents. Both acknowledges, the read pointer and read-done go to 0.
 
-The fabric sees the core in reset (STATUS.CORE_RESET) within 3 ``hclk`` edges after *E3*. It then sets both requests
-and its write pointer to 0, drops any read that was pending, and sets CMD_LOST. Every command that the fabric accepted
-before that moment and that the core had not completed by *E3* is lost, whether it waited in an entry or was held in the
-core's command register. A read pending at *E3* may end with undefined readback words. While CORE_RESET or CMD_LOST is
-1, command writes get ERROR. Software clears CMD_LOST once CORE_RESET is 0, reissues the commands that it cannot show
-were completed, and writes the root cut.
+The fabric sees the core in reset (STATUS.CORE_RESET) within 3 ``hclk`` edges after *E3*. It then sets both requests and
+its write pointer to 0, drops any read that was pending, and sets CMD_LOST. CMD_LOST is set only when the fabric sees
+the core enter reset outside its own reset, so it stays 0 after a fabric reset that ends while CORE_RESET is 1. Every
+command that the fabric accepted before that moment and that the core had not completed by *E3* is lost, whether it
+waited in an entry or was held in the core's command register. A read pending at *E3* may end with undefined readback
+words. While CORE_RESET or CMD_LOST is 1, command writes get ERROR. A write of 1 clears CMD_LOST at any time, and
+command writes still get ERROR while CORE_RESET is 1. Once CORE_RESET is 0 and CMD_LOST is cleared, software reissues
+the commands that it cannot show were completed, and writes the root cut.
 
 If ``core_rst_n`` is high at edge *R*, a key taken at *R* is looked up (it misses until the root cut is written), and
 CORE_RESET falls within 1 ``core_clk`` edge and 3 ``hclk`` edges after *R*.
@@ -602,8 +611,8 @@ of ``core_clk`` and ``hclk``.
 (15.5 ns), and the fabric reset 5 + (3.636 + 1.8) / 2.0 = 7.7, so 8 cycles.
 
 Use the rule whenever a clock runs at another period, in particular when the other clock runs slower than rated. With
-``hclk`` at 250 MHz, for example, ``core_rst_n`` must be low for 24 ``core_clk`` cycles. Both resets may overlap in any
-way.
+``hclk`` at 250 MHz, for example, ``core_rst_n`` must be low for 24 ``core_clk`` cycles. The ``hclk`` period must be at
+least *B*. Both resets may overlap in any way.
 
 Release 1.0 gave the same two figures. Nothing on the path of the core reset changed, and the count above gives 16 for
 it as well. The fabric's reset state now changes one ``hclk`` edge earlier, at *H2*, which makes up for the two
@@ -626,7 +635,7 @@ Reset windows
    * - Fabric accepts commands during a core reset that it has not seen
      - From *E1* to 3 ``hclk`` edges after *E3*. Those commands are lost and CMD_LOST is set.
    * - Commands get ERROR after a core reset
-     - From CORE_RESET rising until software clears CMD_LOST.
+     - From CORE_RESET rising until CORE_RESET has fallen and CMD_LOST is cleared.
    * - Fabric shows its reset state to the core
      - From *H2* to *R* + 1, where *R* is the first edge at which ``hresetn`` is high.
    * - Core captures commands during a fabric reset that it has not seen
